@@ -1,0 +1,60 @@
+# Vestry-TIE build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_THREADS ?= 8
+STAGE = python3 flow/stage.py
+STAGES = synth floorplan pdn place
+
+.PHONY: all place channel top model bench bench-depths check-floorplan early ci clean
+
+all: place
+
+# Flow stages, each rerun only when the content of its inputs changes
+synth-channel:
+	$(STAGE) vtie_channel synth
+floorplan-channel: synth-channel
+	$(STAGE) vtie_channel floorplan
+pdn-channel: floorplan-channel
+	$(STAGE) vtie_channel pdn
+place-channel: pdn-channel
+	$(STAGE) vtie_channel place
+views-channel: place-channel
+	$(STAGE) vtie_channel views
+
+synth-top:
+	$(STAGE) vtie_top synth
+floorplan-top: synth-top views-channel
+	$(STAGE) vtie_top floorplan
+pdn-top: floorplan-top
+	$(STAGE) vtie_top pdn
+place-top: pdn-top
+	$(STAGE) vtie_top place
+
+channel: place-channel
+top: place-top
+place: place-channel place-top
+
+# Reference model on its own cases
+model:
+	python3 -B -m model.selftest
+
+# Top-level bench through the sign-off command, and the partition bench at the depth limits
+bench:
+	signoff run signoff/vtie_top.toml --only lock,design,bench
+bench-depths:
+	python3 tests/run_channel_bench.py
+
+# Floorplan and scan targets of the placed levels
+check-floorplan:
+	python3 scripts/check_floorplan.py vtie_channel build/vtie_channel/4_place.odb
+
+# Constraints and taps of every level before routing
+early: place-channel synth-top
+	signoff run signoff/vtie_channel.toml --early build/vtie_channel/4_place.odb
+	signoff run signoff/vtie_top.toml --early build/vtie_top/1_synth.v
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/vtie_channel build/vtie_top build/signoff

@@ -1,0 +1,80 @@
+# Channel partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name lane0_clk -period 1999.4 [get_ports lane0_clk]
+create_clock -name lane1_clk -period 1999.4 [get_ports lane1_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -setup 60 [get_clocks {lane0_clk lane1_clk}]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Functional mode: the clock muxes pass the functional clocks and every scan flop captures D
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads of the top; the timing views leave the driver out, because the top times its own
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Lane words, valid 900 ps after the lane clock at the top's pins, plus 30 ps of top wiring
+foreach lane {0 1} {
+    set outside [at_mean_arrival lane${lane}_clk]
+    set ports [get_ports [list lane${lane}_data* lane${lane}_ctrl]]
+    set_input_delay {*}$outside -max 930 $ports
+    set_input_delay {*}$outside -min 0 $ports
+}
+
+# Block reset and configuration from registers of the top, with 500 ps for the top's wiring
+set outside [at_mean_arrival core_clk]
+set ports [get_ports {rst_n cfg_*}]
+set_input_delay {*}$outside -max 500 $ports
+set_input_delay {*}$outside -min 0 $ports
+
+# Record bus and status into registers of the top, which keeps 600 ps for wiring and setup
+set ports [get_ports {rec_* stat_*}]
+set_output_delay {*}$outside -max 600 $ports
+set_output_delay {*}$outside -min 0 $ports
+
+# Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
+set_input_delay {*}$outside 0 [get_ports scan_clk]
+
+# A scan flop captures SI only while scan_en is high, and scan_en is held low in this mode
+set_false_path -to [get_pins -hierarchical */SI]
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Lane resets come from the PHY without a fixed phase: bound the wire into the first synchronizer stage
+set_input_delay 0 -clock lane0_clk [get_ports lane0_rst_n]
+set_input_delay 0 -clock lane1_clk [get_ports lane1_rst_n]
+set_max_delay 600 -ignore_clock_latency -from [get_ports {lane0_rst_n lane1_rst_n}]
+# Their hold is not meaningful, because the synchronizers absorb any arrival
+set_false_path -hold -from [get_ports {lane0_rst_n lane1_rst_n}]
+
+# The block reset crosses into each lane domain through a synchronizer: bound it, no hold
+set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {*block_reset_sync.u_sync.stage_q*}]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {*block_reset_sync.u_sync.stage_q*}]
+
+# Gray pointer buses between the lane and core domains: each bit synchronized, bounded to 600 ps, no hold
+foreach lane {0 1} {
+    set write_sync [get_cells [list u_lane${lane}_buffer.gen_write_pointer_sync*stage_q*]]
+    set read_sync [get_cells [list u_lane${lane}_buffer.gen_read_pointer_sync*stage_q*]]
+    set_max_delay 600 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to $write_sync
+    set_false_path -hold -from [get_clocks lane${lane}_clk] -to $write_sync
+    set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $read_sync
+    set_false_path -hold -from [get_clocks core_clk] -to $read_sync
+
+    # Buffer words are read at least two core cycles after their Gray pointer is seen: bound, no hold
+    set storage [get_cells [list u_lane${lane}_buffer.storage*]]
+    set_max_delay 600 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+    set_false_path -hold -from $storage -to [get_clocks core_clk]
+}

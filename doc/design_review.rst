@@ -1,0 +1,163 @@
+Vestry-TIE design review
+========================
+
+The architecture plan, which became *Vestry-TIE specification*, was reviewed before design
+work by engineers who had no part in it. They worked concrete cases through it in three
+groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the revised plan found six further cases
+(R). Every row below gives the failing case, its severity, the fix that went into the
+specification or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - Skew taken against the preceding strobe edge only. A read DQ edge 10 ps ahead of its
+       strobe edge (UI 2,000 ps) reads as +1,990 ps, and the first bit after the preamble is
+       measured against the preamble edge.
+     - high
+     - DQ keys carry the programmed window, so the following strobe edge leaves first. Skew is
+       signed and taken against the nearest strobe edge.
+     - bench run trigger
+   * - O2
+     - Classifier (one full cycle), five measure stages and the output register give 7 cycles
+       against 6.
+     - high
+     - Stages fixed at classifier 1, measure 4, trigger register 1.
+     - bench run trigger (``FIGURE trigger_latency_cycles``, at most 6)
+   * - O3
+     - ``core_clk`` events counted in ``cfg_clk``. Two drops in consecutive core cycles count as
+       one, and a one-cycle ``cfg_clk`` command acts twice in ``core_clk``.
+     - medium
+     - Counters in ``core_clk``, read through the request path. Commands qualified by the
+       divider phase.
+     - bench runs merge and align (counters against the model), bench run trigger (swap once)
+   * - O4
+     - Marker taken as the current sample count. With 8 samples of detection lag, a marker at
+       1,000,080 releases another channel's edge at 1,000,078 before this channel's edge at
+       1,000,075.
+     - medium
+     - A marker is a lower bound. The front end sends its count less its lag, and the decode
+       subtracts a programmed guard.
+     - bench run merge
+   * - O5
+     - Lanes at independent ppm. Lane 0 at +300 ppm and lane 1 at -300 ppm overflow a 32-entry
+       buffer in about 67 us.
+     - medium
+     - Both lanes of a channel share the transmitter frequency. Channels may differ by up to
+       600 ppm.
+     - bench run workload (+300, -300, +150 and 0 ppm, 8 words of skew, full load,
+       ``FIGURE records_dropped`` 0)
+   * - L1
+     - A reset released between the two lanes' ALIGN words (one release in 16 at 8 words of
+       skew) pairs ALIGN words of different slots, and records are spliced from two slots.
+     - high
+     - ALIGN pair accepted only within 12 words, held ALIGN dropped on timeout, words discarded
+       while unaligned, any single-lane event takes the channel unaligned.
+     - bench run resets (release at every slot from 12 before to 12 after an ALIGN, ±8 words
+       of skew, depths 16 and 48), partition bench
+   * - L2
+     - A synchronously reset divider stops ``cfg_clk`` for the whole reset, so the ``cfg_clk``
+       domain never sees its reset and the AXI4-Lite outputs stay unknown.
+     - high
+     - Divider keeps running and is cleared by a one-cycle pulse. The ``cfg_clk`` reset comes from
+       a ``core_clk`` register held 8 core cycles.
+     - four-state Icarus run, bench run resets (AXI access in the first cycle after reset)
+   * - L3
+     - A channel that wraps first (head 3 x 4096 against 2^56 - 5 x 4096) leaves at once, and
+       the other queues drop every record for a full period.
+     - high
+     - Every comparison by the sign of the 56-bit modular difference. Offsets bounded.
+     - bench run merge (across the 44-bit wrap with negative and positive offsets)
+   * - L4
+     - Sample count bit 30 flipped before the CRC is known holds the queue head for about
+       0.1 s and drops about 50 million records.
+     - medium
+     - The decode checks every time against the previous one, drops and counts an implausible
+       one, and suspends the channel until an ALIGN with good CRCs.
+     - bench run align (single-bit errors in records and markers), partition bench
+   * - L5
+     - A stopped lane clock leaves its channel neither disabled nor unaligned, and the other
+       queues fill in 256 ns.
+     - medium
+     - A lane with no word for 16 core cycles takes its channel unaligned.
+     - bench run align (lane clock stopped at full load)
+   * - B1
+     - At 53% the core is about 292 x 146 µm. Four partitions at least 64.8 µm wide with 12 µm
+       channels need 295 µm, and the 84 µm tables fit above a partition only if it is at most
+       60.1 µm tall.
+     - high
+     - Two arrangements in the floorplan (tables above 70 x 60 µm partitions or beside
+       59 x 71 µm ones), chosen from the first synthesis. Outline kept only if the tables fit
+       with margin.
+     - floorplan computation in the specification, placement run records in runs/, floorplan
+       check script
+   * - B2
+     - Cell limits at twice the estimates let three times the estimate pass, and
+       ``LANE_FIFO_DEPTH`` could be set to reach a cell count.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings alone move the count
+       by half. Every depth from 16 to 48 must meet the skew bound.
+     - first-synthesis cell counts in the run table, bench runs at depths 16 and 48
+   * - B3
+     - ``cfg_clk_out`` had no clock entry, and the AXI4-Lite budgets count from the mean
+       ``cfg_clk`` arrival while the master is clocked from the pin.
+     - medium
+     - ``cfg_clk_out`` defined as a generated clock and balanced within 30 ps of the mean
+       ``cfg_clk`` arrival at the AXI registers.
+     - sign-off constraint check in ``func``, clock script at both corners
+   * - B4
+     - Two queues faced the back of another queue, so 210 nets each crossed a macro with
+       about five hold buffers per input and no rows at the pins.
+     - medium
+     - Queues in two columns with their pin edges facing the merge and 6 to 8 µm of rows in
+       front. Hold buffers counted in the top's area.
+     - placement run records in runs/ (floorplan picture, congestion map, hold buffer count),
+       floorplan check script
+   * - B5
+     - The sign-off limits have no goals for utilization, clock skew and clock latency.
+     - low
+     - None. The command measures one level's bounding box and registers, while the targets
+       apply through both levels. The project's own scripts measure them.
+     - utilization, insertion-delay and skew scripts in ``make signoff``
+   * - R1
+     - The time check rejected legal IDLE markers earlier than the previous edge and then kept
+       the channel from rejoining.
+     - high
+     - Earlier markers are ignored. Every realignment or resume takes a new base confirmed by
+       two consistent times.
+     - bench run align
+   * - R2
+     - A probe-delay offset of 2^20 samples is far more than a 128-record queue absorbs.
+     - high
+     - The spread of the enabled channels' offsets and guards is limited to what a queue holds
+       at full load (256 ns, of which 232 ns are left to software).
+     - bench run merge
+   * - R3
+     - The result stream could not carry one result per DQ edge, and a full FIFO had no rule.
+     - high
+     - 32-bit results packed two per word from one merge pair. The port never stalls the merge,
+       and a full FIFO drops whole words and counts them.
+     - bench run workload
+   * - R4
+     - Closely spaced ALIGN words let the deskew pair different slots.
+     - high
+     - ALIGN words at least 24 slots apart.
+     - bench run resets
+   * - R5
+     - Records queued when their channel becomes unaligned were lost or misordered.
+     - high
+     - Queued records stay in the comparison and only the watermark is ignored. The channel
+       leaves the rule once its path is empty.
+     - bench run align
+   * - R6
+     - The burst tables had no swap or full rule.
+     - medium
+     - Swap only on command with the count latched. A full table drops summaries and counts
+       them.
+     - bench run trigger

@@ -1,0 +1,816 @@
+Vestry-TIE interface
+====================
+
+Vestry-TIE is seen from outside through its lanes, its result stream and trigger, and an
+AXI4-Lite register interface. The channel partition ``vtie_channel`` is a hard macro of its own
+and is specified here at its ports as well. Times are in time units (TU) of 1/4096 sample,
+and cycles are ``core_clk`` cycles unless stated. The rules behind the formats are given in
+*Vestry-TIE specification*.
+
+
+Ports of ``vtie_top``
+---------------------
+
+In the names below, *c* is the channel (0 to 3) and *l* the lane (0 or 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 18 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Block reset, active low, at least 16 core cycles
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     -
+     - ``cfg_clk`` (``core_clk`` divided by two) for the AXI4-Lite master
+   * - ``ch<c>_lane<l>_clk``
+     - in
+     - 1
+     -
+     - Lane clock recovered by the PHY, 500 MHz ±300 ppm
+   * - ``ch<c>_lane<l>_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Lane reset from the PHY, active low, at least 8 lane cycles with the lane clock running
+   * - ``ch<c>_lane<l>_data``
+     - in
+     - 32
+     - ``ch<c>_lane<l>_clk``
+     - Lane word
+   * - ``ch<c>_lane<l>_ctrl``
+     - in
+     - 1
+     - ``ch<c>_lane<l>_clk``
+     - 1 for a control word
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Result word valid
+   * - ``res_data``
+     - out
+     - 64
+     - ``core_clk``
+     - Result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - Sink takes the word
+   * - ``trigger``
+     - out
+     - 1
+     - ``core_clk``
+     - One-cycle pulse per merge pair with an enabled violation
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1
+     - ``cfg_clk``
+     - Write address handshake
+   * - ``axi_awaddr``
+     - in
+     - 16
+     - ``cfg_clk``
+     - Write byte address
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1
+     - ``cfg_clk``
+     - Write data handshake
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - Write data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``cfg_clk``
+     - Byte strobes
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1
+     - ``cfg_clk``
+     - Write response handshake
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - Write response
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1
+     - ``cfg_clk``
+     - Read address handshake
+   * - ``axi_araddr``
+     - in
+     - 16
+     - ``cfg_clk``
+     - Read byte address
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1
+     - ``cfg_clk``
+     - Read data handshake
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - Read data
+   * - ``axi_rresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - Read response
+   * - ``irq``
+     - out
+     - 1
+     - ``cfg_clk``
+     - Interrupt, active high, level
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - ``scan_clk``
+     - Shift enable and scan clock select, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - Chain inputs (not connected in RTL)
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - Chain outputs (0 in RTL, stitched after placement)
+
+Port timing of ``vtie_top``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay outside
+   * - ``ch<c>_lane<l>_data``, ``ch<c>_lane<l>_ctrl``
+     - south
+     - ``ch<c>_lane<l>_clk``
+     - input 0 to 900 ps
+   * - ``res_valid``, ``res_data``, ``trigger``
+     - north
+     - ``core_clk``
+     - output 445 ps
+   * - ``res_ready``
+     - north
+     - ``core_clk``
+     - input 490 ps
+   * - ``axi_*``, ``irq``
+     - north
+     - ``cfg_clk``
+     - input and output 710 ps
+   * - every port in shift mode
+     - north (scan)
+     - ``scan_clk``
+     - input and output 2 ns
+
+The lane pins of channel *c* are on the south edge below ``u_channel<c>``. ``core_clk`` is at the
+centre of the north edge, with ``rst_n``, ``cfg_clk_out`` and the scan pins.
+
+
+Ports of ``vtie_channel``
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 18 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``lane0_clk``, ``lane1_clk``
+     - in
+     - 1
+     -
+     - Lane clocks
+   * - ``lane0_rst_n``, ``lane1_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Lane resets, at least 8 lane cycles low
+   * - ``lane0_data``, ``lane1_data``
+     - in
+     - 32
+     - ``lane<l>_clk``
+     - Lane words
+   * - ``lane0_ctrl``, ``lane1_ctrl``
+     - in
+     - 1
+     - ``lane<l>_clk``
+     - 1 for a control word
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - Block reset, already synchronized by the top, at least 16 cycles low
+   * - ``cfg_enable``
+     - in
+     - 1
+     - ``core_clk``
+     - Channel enable
+   * - ``cfg_offset``
+     - in
+     - 56
+     - ``core_clk``
+     - Probe-delay offset in TU, two's complement, added to every delivered time
+   * - ``cfg_guard``
+     - in
+     - 20
+     - ``core_clk``
+     - Guard in samples, subtracted from marker counts
+   * - ``cfg_max_step``
+     - in
+     - 24
+     - ``core_clk``
+     - Largest plausible step between records, in samples
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Record valid, registered
+   * - ``rec_data``
+     - out
+     - 64
+     - ``core_clk``
+     - Record or marker, registered (format below)
+   * - ``stat_aligned``
+     - out
+     - 1
+     - ``core_clk``
+     - Channel delivering, registered. Falls after the last record of an aligned period.
+   * - ``stat_crc_error``
+     - out
+     - 2
+     - ``core_clk``
+     - One-cycle pulse per lane (bit *l*) on a CRC mismatch
+   * - ``stat_time_error``
+     - out
+     - 1
+     - ``core_clk``
+     - One-cycle pulse when an implausible time is dropped
+   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - Scan clock, shift enable and scan clock select
+   * - ``scan_in``
+     - in
+     - 4
+     - ``scan_clk``
+     - Chain inputs (not connected in RTL)
+   * - ``scan_out``
+     - out
+     - 4
+     - ``scan_clk``
+     - Chain outputs (0 in RTL, stitched after placement)
+
+The configuration inputs are static. They may change only while ``cfg_enable`` is 0, except
+``cfg_enable`` itself. The port budgets of the partition are given in *Vestry-TIE
+specification*, section "Port budgets of the partition".
+
+
+Lane protocol
+-------------
+
+Each lane carries one word per lane clock cycle. Both lanes of a channel carry words of the
+same slot, with up to 8 words of skew between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 60
+
+   * - ``ctrl``
+     - ``data[31:24]``
+     - Word
+     - Other bits
+   * - 0
+     - any
+     - data
+     - Half of a record (below)
+   * - 1
+     - 0xBC
+     - ALIGN
+     - ``[23:8]`` 0, ``[7:0]`` CRC-8 of this lane's data words since its previous ALIGN
+   * - 1
+     - 0x1C
+     - IDLE
+     - Lane 0: ``[23:0]`` = count[43:20]. Lane 1: ``[23:20]`` 0, ``[19:0]`` = count[19:0].
+   * - 1
+     - other
+     - error
+     - Protocol error, the channel becomes unaligned
+
+Both lanes send ALIGN in the same slot. ALIGN slots are at least 24 and at most 128 slots
+apart. The CRC uses polynomial 0x07, initial value 0x00, no reflection and no final XOR, and
+takes each 32-bit data word from bit 31 down. Control words are not included. For example, a
+block holding the single data word 0x12345678 gives the CRC 0x1C.
+
+The pair of words that the deskew takes from the two lanes decides what follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Lane 0 and lane 1
+     - Result
+   * - data and data
+     - Record
+   * - IDLE and IDLE
+     - Marker at ``{count, 12'h000} - {GUARD, 12'h000}`` modulo 2^56
+   * - ALIGN and ALIGN
+     - CRC check of each lane, accumulators restart
+   * - any other pair
+     - Channel becomes unaligned
+
+Record
+~~~~~~
+
+A record is the lane 0 word (bits 63:32) followed by the lane 1 word (bits 31:0) of one slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [63:57]
+     - Reserved, sent 0, ignored
+   * - [56]
+     - Polarity, 1 for a rising edge
+   * - [55:12]
+     - Sample count (44 bits)
+   * - [11:0]
+     - Interpolated fraction
+
+The time of the edge is bits [55:0], in TU.
+
+Partition record bus
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits of ``rec_data``
+     - Field
+   * - [63]
+     - 1 for a marker, 0 for an edge
+   * - [62:57]
+     - 0
+   * - [56]
+     - Polarity (0 for a marker)
+   * - [55:0]
+     - Time plus ``cfg_offset``, modulo 2^56
+
+
+Result stream
+-------------
+
+A result word is offered on ``res_data`` while ``res_valid`` is high and is taken in a cycle in
+which ``res_ready`` is also high. ``res_data`` does not change while ``res_valid`` is high and
+``res_ready`` is low. Each word holds the results of one merge pair, the first result in
+``[31:0]`` and the second in ``[63:32]``. A half with no result is 0, and a word always holds its
+only result in ``[31:0]``. A pair with no result gives no word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits of a result
+     - Field
+   * - [31]
+     - 1 (a null half is all 0)
+   * - [30]
+     - Kind, 0 for the skew of a DQ edge, 1 for the TIE of a strobe edge
+   * - [29:28]
+     - Channel
+   * - [27]
+     - Inside a burst
+   * - [26]
+     - Read burst (0 outside a burst)
+   * - [25]
+     - Violation
+   * - [24:0]
+     - Value in TU, signed, saturated to ±(2^24 - 1). 0 for a strobe edge outside a burst.
+
+With ``CTRL.result_mode`` = 0 every edge that leaves the merge gives a result. With
+``CTRL.result_mode`` = 1 only violating edges do. The port never stalls the merge. When the
+16-word result FIFO is full, the whole word is dropped and counted in ``RESULT_DROP``.
+
+
+Burst summary
+-------------
+
+A 128-bit summary is written at every burst close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bits
+     - Table word
+     - Field
+   * - [55:0]
+     - 0, 1
+     - *t_ref*, the time of data strobe edge 0
+   * - [63:56]
+     - 1
+     - Data strobe edges in the burst, saturating at 255
+   * - [64]
+     - 2
+     - Read burst
+   * - [65]
+     - 2
+     - Any violation in the burst
+   * - [71:66]
+     - 2
+     - 0
+   * - [79:72]
+     - 2
+     - DQ edges measured in the burst, saturating at 255
+   * - [103:80]
+     - 2, 3
+     - Largest absolute skew in TU, saturating at 2^24 - 1
+   * - [127:104]
+     - 3
+     - Largest absolute TIE in TU, saturating at 2^24 - 1
+
+Table word *w* holds summary bits [32\ *w* + 31 : 32\ *w*].
+
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses. Bits not listed read 0 and ignore writes. The
+``core_clk`` column marks registers that live in the core domain and are read through the
+request path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 12 10 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - ``core_clk``
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5654_4945
+     -
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     -
+     - [3:0] channel enable, [5:4] strobe channel, [8] trigger on skew, [9] trigger on TIE,
+       [12] result mode (1 for violations only)
+   * - 0x008
+     - COMMAND
+     - WO
+     - 0
+     - yes
+     - [0] swap tables, [1] clear counters. Reads 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - yes
+     - [3:0] channel aligned, [8] index of the filling table, [24:16] fill count
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - yes
+     - [0] trigger, [1] table full, [2] result dropped, [3] record dropped, [4] channel error
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     -
+     - [4:0], one bit per IRQ_STATUS bit
+   * - 0x018
+     - WINDOW
+     - RW
+     - 0
+     -
+     - [31:0] ordering window in TU, added to the keys of DQ channels
+   * - 0x01C
+     - UI
+     - RW
+     - 0
+     -
+     - [31:0] unit interval in TU
+   * - 0x020
+     - SKEW_LIMIT
+     - RW
+     - 0
+     -
+     - [30:0] in TU
+   * - 0x024
+     - TIE_LIMIT
+     - RW
+     - 0
+     -
+     - [30:0] in TU
+   * - 0x028
+     - GAP
+     - RW
+     - 0
+     -
+     - [31:0] strobe gap that opens a preamble, in TU
+   * - 0x02C
+     - SPLIT
+     - RW
+     - 0
+     -
+     - [31:0] shortest read preamble, in TU
+   * - 0x030
+     - EDGES
+     - RW
+     - 16
+     -
+     - [7:0] data strobe edges per burst
+   * - 0x034
+     - READ_COUNT
+     - RO
+     - 0
+     - yes
+     - [8:0] summaries in the table that software reads
+   * - 0x040 + 0x10 *c*
+     - OFFSET_LO *c*
+     - RW
+     - 0
+     -
+     - [31:0] offset bits 31:0
+   * - 0x044 + 0x10 *c*
+     - OFFSET_HI *c*
+     - RW
+     - 0
+     -
+     - [23:0] offset bits 55:32
+   * - 0x048 + 0x10 *c*
+     - GUARD *c*
+     - RW
+     - 0
+     -
+     - [19:0] guard in samples
+   * - 0x04C + 0x10 *c*
+     - MAX_STEP *c*
+     - RW
+     - 1024
+     -
+     - [23:0] largest plausible step in samples
+   * - 0x100 + 0x10 *c*
+     - CRC_ERR0 *c*
+     - RO
+     - 0
+     - yes
+     - [15:0] CRC mismatches on lane 0
+   * - 0x104 + 0x10 *c*
+     - CRC_ERR1 *c*
+     - RO
+     - 0
+     - yes
+     - [15:0] CRC mismatches on lane 1
+   * - 0x108 + 0x10 *c*
+     - TIME_ERR *c*
+     - RO
+     - 0
+     - yes
+     - [15:0] implausible times dropped
+   * - 0x10C + 0x10 *c*
+     - QUEUE_DROP *c*
+     - RO
+     - 0
+     - yes
+     - [15:0] records and markers dropped at a full queue
+   * - 0x140 + 4 *c*
+     - LATE_DROP *c*
+     - RO
+     - 0
+     - yes
+     - [15:0] records and markers dropped by the late check
+   * - 0x150
+     - RESULT_DROP
+     - RO
+     - 0
+     - yes
+     - [15:0] result words dropped at a full FIFO
+   * - 0x154
+     - SUMMARY_DROP
+     - RO
+     - 0
+     - yes
+     - [15:0] summaries dropped at a full table
+   * - 0x158
+     - VIOLATIONS
+     - RO
+     - 0
+     - yes
+     - [15:0] violating edges
+   * - 0x15C
+     - TRIGGERS
+     - RO
+     - 0
+     - yes
+     - [15:0] trigger pulses
+   * - 0x1000 + 16 *e* + 4 *w*
+     - table window
+     - RO
+     - none
+     - yes
+     - Word *w* (0 to 3) of entry *e* (0 to 255) of the table that software reads
+
+Channel *c* runs from 0 to 3. ``CTRL[c]`` drives ``cfg_enable`` of ``u_channel<c>``, and
+``STATUS[c]`` is its ``stat_aligned`` as registered at the top. The table window returns the
+SRAM contents. Entries at or above ``READ_COUNT`` hold older summaries, or undefined data after
+power-up.
+
+Counters
+~~~~~~~~
+
+Every counter is 16 bits wide and saturates at 0xFFFF. ``VIOLATIONS`` can count two edges in one
+cycle. ``COMMAND.clear`` resets every counter in the core cycle in which it acts, and the events
+of that cycle are counted after the clear, so a counter with an event in that cycle reads 1
+(or 2). A read returns the value held at the start of the core cycle in which the read acts.
+
+Interrupt
+~~~~~~~~~
+
+``IRQ_STATUS`` bits are set by hardware in ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - trigger
+     - A ``trigger`` pulse
+   * - 1
+     - table full
+     - The 256th entry written into the filling table
+   * - 2
+     - result dropped
+     - A result word dropped at a full FIFO
+   * - 3
+     - record dropped
+     - A record or marker dropped at a full queue or by the late check, on any channel
+   * - 4
+     - channel error
+     - A CRC mismatch or a dropped implausible time, on any channel
+
+Writing 1 to a bit clears it. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on
+``cfg_clk``. It rises at the first ``cfg_clk`` edge after a status bit is set, one or two core
+cycles later.
+
+
+AXI4-Lite behaviour
+-------------------
+
+The slave runs on ``cfg_clk`` with 32-bit data and 16-bit byte addresses. Address bits [1:0] are
+ignored. There is no ``prot`` signal. The slave serves one transaction at a time:
+
+* A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high. ``axi_awready`` and
+  ``axi_wready`` are then high together for one cycle, and ``axi_bvalid`` follows.
+* A read is accepted with ``axi_arready`` and answered with ``axi_rvalid`` after a fixed latency.
+  Reads of ``core_clk`` registers and table words are served in ``core_clk`` in the ``cfg_phase``
+  cycle and take longer than reads of configuration registers. A testbench should rely on the
+  handshakes only.
+* Byte strobes are honoured. A byte whose ``axi_wstrb`` bit is 0 is left unchanged, and command
+  and clear bits in it do not act.
+* A mapped address answers OKAY (``2'b00``). A write to a read-only register is ignored.
+* An unmapped address answers SLVERR (``2'b10``). Read data are 0 and a write is ignored.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the ``cfg_clk`` domain is in
+  reset, and a transfer offered in the first cycle after it is accepted.
+
+A write acts in ``core_clk`` in the ``cfg_phase`` cycle that follows its acceptance. A read
+issued after the write response has been received sees the effect of the write.
+
+
+Latencies
+---------
+
+Cycle 0 is the cycle in which the merge output register holds the pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From and to
+     - Latency
+   * - Merge output register to ``trigger`` high
+     - exactly 6 cycles (``trigger`` high in cycle 6)
+   * - Merge output register to the pair's word on ``res_valid`` and ``res_data``, with an empty
+       FIFO and ``res_ready`` high
+     - cycle 8
+   * - ``trigger`` to the same pair's result word, under the same conditions
+     - 2 cycles
+   * - ``IRQ_STATUS`` bit set to ``irq`` high (bit enabled)
+     - 1 or 2 cycles
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - An AXI write and an AXI read offered in the same cycle
+     - The write is served first. The read is accepted after the write response.
+   * - A software clear of an ``IRQ_STATUS`` bit and a hardware set of the same bit in one cycle
+     - The hardware set wins and the bit stays 1.
+   * - ``COMMAND.clear`` and a counted event in one cycle
+     - The counter reads the events of that cycle (1, or 2 for ``VIOLATIONS``).
+   * - A counter read and a counted event in one cycle
+     - The read returns the count before the event.
+   * - ``COMMAND.swap`` and a summary completed in the same cycle
+     - The summary goes to the old filling table, which becomes the table that software reads,
+       and ``READ_COUNT`` includes it. If that table already held 256 entries the summary is
+       dropped and counted.
+   * - ``COMMAND.swap`` and a software read of the table window
+     - They never act in the same cycle, because the slave serves one transaction at a time.
+       Each word comes from the table that software reads when the read acts. A sequence of
+       reads that straddles a swap mixes the two tables, so swap first and then read
+       ``READ_COUNT`` entries.
+   * - A summary for a full filling table
+     - Dropped and counted in ``SUMMARY_DROP``. ``IRQ_STATUS.table_full`` was set when the 256th
+       entry was written.
+   * - A push and a pop of one queue in one cycle
+     - Both are served. A push that finds the queue full at the start of the cycle is dropped and
+       counted, even if a pop is served in that cycle.
+   * - Two records of one queue in one cycle
+     - Both may leave in the same merge pair.
+   * - Two heads with equal keys
+     - The lower channel leaves first.
+   * - A result word for a full FIFO
+     - The whole word is dropped and counted, and the merge goes on.
+   * - Configuration changes while running
+     - ``OFFSET``, ``GUARD`` and ``MAX_STEP`` of channel *c* may change only while ``CTRL[c]`` is 0.
+       ``WINDOW``, ``UI``, ``GAP``, ``SPLIT``, ``EDGES`` and the strobe channel may change only while
+       ``CTRL[3:0]`` is 0. The block accepts such a write at any time but does not define the
+       results until the affected channels have been disabled and enabled again. Channel
+       enables, trigger enables, result mode and ``IRQ_ENABLE`` may change at any time, and a
+       pair that is in flight during the write may see either setting. When you change channel
+       enables while others run, write the strobe channel field unchanged.
+
+
+Resets at the ports
+-------------------
+
+While ``rst_n`` is active and for 8 cycles after the top's synchronized reset rises, the AXI4-Lite
+ready outputs are low. ``res_valid``, ``trigger`` and ``irq`` are low during reset, every register
+takes its reset value, and the channels stay unaligned until software enables them. A lane
+reset discards the words of its lane and takes its channel unaligned. The channel's
+``STATUS`` bit falls after the channel's last record has left. The minimum lengths and their
+reasons are given in *Vestry-TIE specification*, section "Resets".

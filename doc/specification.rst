@@ -1,0 +1,759 @@
+Vestry-TIE specification
+========================
+
+Vestry-TIE is the memory-bus timing-analysis engine of a four-channel oscilloscope ASIC.
+Each of its four input channels receives time-stamped edge records from a front end over two
+PHY lanes. The block aligns and checks the lanes, merges the records of all channels in time
+order, recognizes DDR read and write bursts by the strobe preamble, and measures the
+DQ-to-DQS skew and the burst-relative time interval error (TIE) of every edge. An edge that
+breaks a programmed limit raises a trigger six core cycles after it leaves the merge. Results
+leave on a 64-bit valid/ready stream, and a summary of every burst is stored in one of two
+tables that you read over AXI4-Lite.
+
+The block is an ASAP7 hard macro clocked at 1.125 GHz. The ports, formats and registers are
+given in *Vestry-TIE interface*, and the hand-off views in *Vestry-TIE integration notes*.
+
+
+Levels
+------
+
+The design is built in two levels. The channel partition is hardened once and placed four
+times in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 42
+
+   * - Level
+     - Instances
+     - Own cells (estimate)
+     - Contents
+   * - ``vtie_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 22,000
+     - Lane receivers, elastic buffers, deskew, CRC check, record decode
+   * - ``vtie_top``
+     - one
+     - 18,000, plus six SRAMs
+     - Clocks and resets, edge queues, merge, burst classifier, measurement, burst tables,
+       result port, registers
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 18 16 16
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Insertion cap
+   * - ``core_clk``
+     - port ``core_clk`` at both levels
+     - 888.9 ps (1.125 GHz)
+     - 27 / 10 ps
+     - 590 ps
+   * - ``cfg_clk``
+     - divide-by-two flop in ``vtie_clock_reset``
+     - 1777.8 ps
+     - 55 / 10 ps
+     - 710 ps
+   * - ``cfg_clk_out``
+     - ``cfg_clk`` driven out to the AXI4-Lite master
+     - 1777.8 ps
+     - 55 / 10 ps
+     - within 30 ps of the mean ``cfg_clk`` arrival at the AXI registers
+   * - ``ch<c>_lane<l>_clk`` (top), ``lane<l>_clk`` (partition)
+     - port of the same name, recovered by the PHY
+     - 1999.4 ps (500 MHz +300 ppm)
+     - 60 / 10 ps
+     - 590 ps
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10 ns, shift mode only
+     - 100 / 10 ps
+     - none
+
+Timing is signed off at SS 0.63 V 100 °C with 5% OCV, and hold also at FF. Insertion delay is
+counted from the block's clock port to every flop clock pin, through the partition pins. Skew
+is at most 100 ps within each domain, across both levels.
+
+The block has two modes. In ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) it runs on its
+functional clocks. In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) a clock mux at the root of
+every functional clock selects ``scan_clk``. There are three such muxes in each partition
+(core and both lanes) and two at the top (``core_clk`` and ``cfg_clk``). Every flop is a scan
+flop. Each partition has 4 chains and the top 8, ordered by clock domain, with lock-up latches
+where domains meet. Clock gates are ICG cells whose test enable is ``scan_en``.
+
+Clock relations
+~~~~~~~~~~~~~~~
+
+``core_clk`` and ``cfg_clk`` are related. Every rising edge of ``cfg_clk`` coincides with a
+rising edge of ``core_clk``, and paths between them are timed as ordinary synchronous paths.
+Each lane clock is asynchronous to ``core_clk`` and to every other lane clock. The two lanes of
+one channel are recovered from one transmitter clock, so they share the mean frequency and
+differ in phase. Different channels may differ by up to 600 ppm. Lane data reach the core
+only through the elastic buffers, whose Gray pointer buses are held to 600 ps of delay and
+120 ps of bit-to-bit skew.
+
+Commands between ``cfg_clk`` and ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse of one core cycle can fall between two ``cfg_clk`` edges, and a ``cfg_clk`` strobe lasts
+two core cycles. The block therefore follows three rules:
+
+* Event counters and the interrupt status live in the ``core_clk`` domain next to their
+  sources. Software reads them through the same request path as the burst tables.
+* A command from the ``cfg_clk`` domain (a COMMAND write, an IRQ_STATUS clear, a read request)
+  is used in ``core_clk`` only in the cycle in which ``cfg_phase`` is high. That is the core
+  cycle whose closing edge is a ``cfg_clk`` rising edge, so each command acts once.
+* Configuration registers are ``cfg_clk`` flops that drive the core logic directly. The rules
+  for changing them while the block runs are given in *Vestry-TIE interface*, section
+  "Requests that meet".
+
+
+Resets
+------
+
+Every flop has a synchronous reset or none, because the kit's scan flops have no asynchronous
+reset. An asynchronous reset input is synchronized (``vtie_reset_sync``, two stages) into each
+domain that it clears. Inside the top, ``rst_n`` becomes ``core_rst_n`` in ``core_clk``, and
+``cfg_rst_n`` is a ``core_clk`` register that stays low for 8 core cycles (4 ``cfg_clk``
+cycles) after ``core_rst_n`` rises. The divider keeps running through reset. It is cleared by a
+one-cycle pulse in the first cycle of reset, so ``cfg_clk`` has edges while its domain is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - Reset
+     - Clears
+     - Effect alone
+     - Minimum low time and reason
+   * - ``rst_n``
+     - ``core_clk`` and ``cfg_clk`` domains, both sides of every elastic buffer, counters,
+       interrupt status, configuration registers and table counts. SRAM contents are kept.
+     - The whole block restarts with every channel disabled. The AXI4-Lite ports accept
+       nothing until ``cfg_rst_n`` rises. ``res_valid``, ``trigger`` and ``irq`` are low.
+     - 16 core cycles (14.2 ns), with ``core_clk`` and every lane clock running. Each lane write
+       side sees the reset through a lane-clock synchronizer up to three lane cycles
+       (6.75 core cycles) after it falls, and its cleared write pointer must then pass two
+       core-clock stages before the read side leaves reset. That needs about nine core
+       cycles, and 16 leave seven to spare.
+   * - ``ch<c>_lane<l>_rst_n``
+     - That lane's port register and write side, and the read side of its buffer
+     - Channel *c* loses alignment and stays unaligned while the reset is low. Its other lane
+       is read and discarded. Records already in the decode are delivered, and the other
+       channels are not affected. After release the channel realigns on the next ALIGN pair
+       and takes a new time base.
+     - 8 lane cycles (16 ns), with the lane clock running. The write side is cleared up to
+       three lane cycles after the fall, and the read side leaves reset two to three core
+       cycles after the rise. The cleared write pointer must cross to the read side before
+       then, which needs at least three lane cycles, and 8 give more than twice that.
+
+The ``cfg_clk`` and ``core_clk`` domains cannot be reset alone. A lane reset is the reset of
+one lane domain alone. No port accepts a transfer while the logic behind it is in reset. The
+AXI4-Lite ready outputs are low while ``cfg_rst_n`` is low, ``res_valid`` is low while
+``core_rst_n`` is low, and lane words that arrive while a write side is in reset are
+discarded. A transfer offered in the first cycle after a reset ends is served normally.
+
+
+Lane protocol
+-------------
+
+Each lane delivers one 32-bit word and a control flag (``ctrl``) per lane clock cycle, called
+a slot. Every slot carries a word on each lane. A word is either a data word (``ctrl`` = 0) or
+a control word (``ctrl`` = 1) whose code is in bits 31:24. The codes are ALIGN (0xBC) and
+IDLE (0x1C). Any other code is a protocol error and takes the channel unaligned.
+
+A record is one data word on each lane in the same slot. Lane 0 carries bits 63:32 and
+lane 1 bits 31:0. Its fields are a 44-bit sample count and a 12-bit interpolated fraction,
+which together form a 56-bit time in time units (TU) of 1/4096 sample, and the polarity. The
+7 remaining bits are reserved, sent as zero and ignored.
+
+An IDLE pair is sent in a slot with no edge. It carries a 44-bit sample count, split between
+the two lanes, that no later record of the channel will precede. The front end sends its
+count less its largest edge-detection lag. The decode turns the pair into a time marker.
+
+Both lanes send ALIGN in the same slot, at least 24 and at most 128 slots apart. Each lane's
+ALIGN word carries the CRC-8 of that lane's data words since its previous ALIGN (polynomial
+0x07, initial value 0, no reflection, no final XOR, each word fed from bit 31 down). Control
+words are not included. The lower spacing keeps a held ALIGN from being paired with one of
+another slot (see "Channel partition"), and the upper one bounds the block that a CRC
+covers. One lane may lead the other by at most 8 words.
+
+Note that a record leaves the partition before the CRC of its block is known. A CRC mismatch
+is counted for its lane and raised as a status pulse, but the records of that block have
+already been delivered. The time checks of the decode catch a corrupted time without waiting
+for the CRC. The bit layout of every word is given in *Vestry-TIE interface*, section "Lane
+protocol".
+
+
+Channel partition
+-----------------
+
+Data flows from the lane pins on the south edge of the partition to the record bus on its
+north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``vtie_lane_rx`` (x2)
+     - lane clock
+     - Registers the lane word and control flag at the port and writes every word into the
+       buffer
+   * - ``vtie_elastic_buffer`` (x2)
+     - lane write, core read
+     - Asynchronous FIFO of ``LANE_FIFO_DEPTH`` entries of 33 bits with Gray pointers
+   * - ``vtie_deskew``
+     - core
+     - Aligns the two lanes on ALIGN words and pairs words into records and markers
+   * - ``vtie_crc_check``
+     - core
+     - CRC-8 of each lane's data words, compared at the next ALIGN
+   * - ``vtie_record_decode``
+     - core
+     - Splits the fields, checks every time, adds the probe-delay offset, drives ``rec_*``
+
+Lane receiver
+~~~~~~~~~~~~~
+
+``vtie_lane_rx`` registers ``data`` and ``ctrl`` in one flop stage at the port and writes every
+word into its elastic buffer. There is no backpressure. A word that finds the buffer full is
+lost, which breaks the lane's CRC and the next ALIGN pairing.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each buffer holds ``LANE_FIFO_DEPTH`` entries of ``{ctrl, data}``. The default depth is 32, and
+every even value from 16 to 48 must work. The depth is set after the first synthesis so that
+the partition comes nearest 22,000 cells. The pointers count through 2 x ``LANE_FIFO_DEPTH``
+Gray codes, the middle ones of the 7-bit reflected Gray sequence (indices 64 - depth to
+63 + depth). Because the sequence is reflected, the codes at the two ends of that range differ
+in bit 6 only, so the pointer stays a Gray code when it wraps at any even depth. Each pointer
+bit crosses through ``vtie_sync`` (two stages). The storage is written in the lane domain and
+read through a mux in the core domain, qualified by the synchronized write pointer.
+
+The write side is reset by the lane reset or the block reset, both synchronized to the lane
+clock. The read side is reset by the block reset or by the lane reset synchronized to
+``core_clk``.
+
+Deskew
+~~~~~~
+
+``vtie_deskew`` has three states:
+
+HUNT
+   Every available word of both lanes is popped and discarded. When a lane's head word is
+   ALIGN, that lane stops (HOLD) and a counter starts at zero. If both heads are ALIGN at
+   once, the pair is accepted at once.
+HOLD
+   The other lane keeps being popped, and every word popped there increments the counter. If
+   its head becomes ALIGN while the counter is at most 12, the pair is accepted and both ALIGN
+   words are popped together. If the counter would exceed 12, the held ALIGN is popped and
+   dropped, and the deskew returns to HUNT.
+ALIGNED
+   One word is popped from each lane together, only when both buffers hold a word. Two data
+   words form a record, two IDLE words a marker, and two ALIGN words end a CRC block. Any other
+   pair (ALIGN or IDLE on one lane only, data with control, an unknown code) takes the channel
+   back to HUNT.
+
+On acceptance both CRC accumulators restart, and the first ALIGN pair is not checked. In
+ALIGNED, a lane whose buffer stays empty for 16 consecutive core cycles (a stopped lane clock)
+takes the channel back to HUNT. A reset of either lane or ``cfg_enable`` = 0 takes it to HUNT and
+holds it there.
+
+With 8 words of skew a correct pair is accepted after at most 8 words, and the window of 12
+leaves 4 for the pointer crossings. ALIGN words of different slots are at least 24 - 8 = 16
+words apart, so they are never paired.
+
+CRC check
+~~~~~~~~~
+
+``vtie_crc_check`` keeps one CRC-8 accumulator per lane and takes one 32-bit word per cycle.
+At each ALIGN pair in ALIGNED it compares each lane's accumulator with the CRC in the ALIGN
+word, pulses ``stat_crc_error`` for a lane that differs, and restarts both accumulators.
+
+Record decode
+~~~~~~~~~~~~~
+
+``vtie_record_decode`` forms the time of each record and marker, applies the time checks
+below, adds the channel's offset, and drives ``rec_valid`` and ``rec_data`` from registers at the
+port. The 56-bit offset adder is split into two 28-bit halves over two stages. ``stat_aligned``
+is high while the deskew is in ALIGNED and the decode is not in SUSPEND. It passes through as
+many stages as the records, so it falls after the last record of an aligned period has left.
+While ``cfg_enable`` is 0 the channel stays in HUNT, delivers nothing, and ``stat_aligned`` is 0.
+
+
+Time rules
+----------
+
+Modular comparison
+~~~~~~~~~~~~~~~~~~
+
+Times are 56-bit values that wrap. Every comparison of two times, in the decode, the queues,
+the merge and the measurement, uses the sign of their 56-bit modular difference. Time *a* is
+earlier than *b* when bit 55 of (*a* - *b*) mod 2^56 is set. This is valid while the two times
+lie within 2^55 TU of each other, which the limit on the spread of offsets keeps by a wide
+margin (see "Queue time and the spread of channel offsets"). Nothing special happens when
+the sample count wraps.
+
+Markers
+~~~~~~~
+
+A marker has the time ``(count - GUARD) x 4096`` modulo 2^56, where ``GUARD`` is the channel's
+guard in samples. It is a lower bound on every later record of its channel. The front end
+has already lowered its count by its largest detection lag, and ``GUARD`` adds whatever margin
+you need beyond that. Markers pass through the decode and the queues like edges, so that the
+merge can move past a channel that has no edges. The merge pops them and never passes them
+on.
+
+Time checks
+~~~~~~~~~~~
+
+A record leaves before its CRC is known, so the decode checks every time, markers included,
+against the channel's previous one. ``MAX_STEP`` is the channel's bound in samples. In the
+rules below, *d* is the 56-bit modular difference between the new time and the reference,
+and its sample part *d*\ [55:12] is compared with ``MAX_STEP``.
+
+CONFIRM
+   Entered on every new alignment and every resume, with no reference. The first record is
+   held as a candidate and not delivered. A following marker earlier than the candidate is
+   ignored. A following record R that is not earlier than the candidate and whose sample
+   step is at most ``MAX_STEP`` confirms it. The candidate and then R are delivered, one per
+   cycle (the decode may stall the deskew for one cycle), R becomes the reference, and the
+   decode goes to DELIVER. Any other R drops the candidate, counts one time error, and
+   becomes the new candidate.
+DELIVER
+   A marker earlier than the reference is ignored, without a count. An edge earlier than the
+   reference, or any record whose step exceeds ``MAX_STEP``, is dropped, pulses
+   ``stat_time_error`` and takes the decode to SUSPEND. Every other record is delivered and
+   becomes the reference.
+SUSPEND
+   Records are dropped without a count until an ALIGN pair whose two CRCs both match. The
+   decode then goes to CONFIRM. The ALIGN that closes the corrupted block usually fails, so
+   the channel normally resumes one block later.
+
+When the deskew leaves ALIGNED, the records already in the decode are still delivered, and
+the decode waits in CONFIRM for the next alignment. Markers earlier than the reference are
+legal, because a marker is only a lower bound. ``MAX_STEP`` (reset value 1024) must cover the
+largest legal step between consecutive records of a channel, which is two slots (an ALIGN
+slot carries no record) plus the front end's largest lag.
+
+Offsets
+~~~~~~~
+
+The channel's probe-delay offset ``OFFSET`` (56 bits, two's complement, in TU) is added to
+every delivered time, edges and markers alike, after the checks. Offsets, guards and
+``MAX_STEP`` may be changed only while the channel is disabled. The spread of the enabled
+channels' offsets is limited by the queue size, as derived below.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Job
+   * - ``vtie_clock_reset``
+     - ``cfg_clk`` divider, scan clock muxes, reset synchronizers, ``cfg_phase``, ``cfg_clk_out``
+   * - ``vtie_edge_queue`` (x4)
+     - Input register, late check, one ``vtie_sram_2p_128x64`` (kit macro ``fakeregfile_128x64``),
+       head buffer of keys, watermark
+   * - ``vtie_merge``
+     - Emits the two earliest records of the four queues each core cycle
+   * - ``vtie_burst_classifier``
+     - Detects the preamble on the strobe channel and marks read and write bursts
+   * - ``vtie_measure``
+     - Skew and TIE of every edge, limit checks, trigger, results and burst summaries
+   * - ``vtie_burst_table``
+     - Two ``vtie_sram_1p_256x128`` (kit macro ``fakeram_256x128``), one filling while software
+       reads the other
+   * - ``vtie_result_port``
+     - Result FIFO of 16 words and skid buffer onto ``res_valid``, ``res_data`` and ``res_ready``
+   * - ``vtie_regs``
+     - AXI4-Lite slave on ``cfg_clk``, configuration registers, counters and interrupt status in
+       ``core_clk``, ``irq``
+
+Each partition receives the top's ``core_clk`` port net (it has its own scan mux), ``core_rst_n``
+as its ``rst_n``, and its lane pins straight from the top's pins.
+
+Edge queue
+~~~~~~~~~~
+
+Each queue takes its channel's records into an input register, applies the late check, and
+stores them in its SRAM. A head buffer of at least 4 entries holds the oldest records as
+keys. The key is the record's time for the strobe channel, and the time plus ``WINDOW`` for
+every other channel. The window is added before a head register is loaded, so the merge loop
+has no adder. The queue holds 128 records in the SRAM plus those in the head buffer. A record
+that arrives when the queue is full at the start of the cycle is dropped and counted in
+``QUEUE_DROP``. A push and a pop in the same cycle are both served.
+
+The late check drops a record whose key is earlier than the merge's last emitted key and
+counts it in ``LATE_DROP``. This happens only to records that a rejoining channel delivers
+behind the merge.
+
+Merge ordering rule
+~~~~~~~~~~~~~~~~~~~
+
+Each channel imposes a bound on the merge:
+
+* If its head is valid, the bound is the head's key.
+* Otherwise, if the channel is in the rule, the channel blocks the merge while any record is
+  in its path (input register, SRAM, head refill) or while it has no watermark yet. With an
+  empty path the bound is its watermark, the key of the last record that entered its queue.
+* A channel that is not in the rule imposes no bound.
+
+A channel is in the rule while its path holds a record or its ``stat_aligned``, registered at
+the top, is high. Its watermark is cleared while it is out of the rule. A head may leave when
+its key is not later than every other channel's bound. Equal keys go to the lower channel
+number. Up to two records leave per cycle. The second is chosen after the first has been
+taken away, and both may come from the same queue. The select-and-pop loop closes on the head
+registers and never passes through an SRAM read. Markers are popped and not passed on.
+
+The window makes a DQ edge leave after the strobe edge that follows it within ``WINDOW``, so
+the measurement sees the nearest strobe edge on either side as soon as the DQ edge arrives.
+``WINDOW`` is normally half a unit interval. The merge output carries the time without the
+window.
+
+When a channel loses alignment, its ``stat_aligned`` falls after its last record of that period.
+The records already queued or in flight keep their place in the comparison, and a record
+still in the path blocks the merge until it reaches the head. The watermark is not used
+again. Once the path is empty the channel leaves the rule, so the other channels run on
+without it. When the channel aligns again it rejoins the rule with no watermark and blocks
+the merge until its first record enters its queue. Records that it delivers behind the
+merge's last output are dropped by the late check.
+
+Trigger stage budget
+~~~~~~~~~~~~~~~~~~~~
+
+The merge output register is cycle 0. It carries two slots, each with a valid bit, channel,
+polarity and time, and passes edges only. The stages are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - merge output register
+     - Pair of edges, slot 0 earlier
+   * - 1
+     - ``vtie_burst_classifier``
+     - Gap and preamble checks (a 56-bit subtraction and two comparisons fill the cycle)
+   * - 2 to 5
+     - ``vtie_measure``
+     - Skew, TIE, limit checks, result and summary assembly
+   * - 6
+     - trigger output register
+     - ``trigger`` pulse
+
+``trigger`` is a one-cycle pulse in cycle 6 when any violation of the pair is enabled in
+``CTRL``. The classifier's burst state passes straight to the DQ edges of the same pair, and a
+state change made by slot 0 applies to slot 1.
+
+Bursts
+~~~~~~
+
+The strobe channel is set in ``CTRL``. A strobe edge whose gap since the previous strobe edge is
+larger than ``GAP``, or the first strobe edge since reset, opens a preamble and closes any open
+burst. The next strobe edge ends the preamble. If the preamble lasted at least ``SPLIT`` the
+burst is a read burst, otherwise a write burst. That edge is data edge 0 of the burst and its
+time is the burst reference *t_ref*. Data strobe edge *n* is expected at *t_ref* + *n* x ``UI``,
+accumulated edge by edge, and its TIE is its time less the expected time (0 for edge 0). The
+burst closes after ``EDGES`` data strobe edges, or earlier when a gap opens a new preamble.
+Strobe edges after the close and before the next gap are outside any burst.
+
+A DQ edge is an edge of any channel other than the strobe channel. Its skew is its time less
+the time of the nearer of the last two strobe edges seen, on either side. Before the first
+strobe edge since reset the skew is 0 and is never a violation.
+
+A DQ edge inside a burst violates when its absolute skew exceeds ``SKEW_LIMIT``. A data strobe
+edge violates when its absolute TIE exceeds ``TIE_LIMIT``. ``CTRL`` enables the trigger
+separately for the two kinds.
+
+Results, summaries and tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measurement gives a 32-bit result for every edge that leaves the merge, or only for the
+violating ones when ``CTRL`` selects the violations mode. A result holds the kind (skew of a DQ
+edge or TIE of a strobe edge), the channel, the burst state, the violation flag and the value
+in TU, signed and saturated to ±(2^24 - 1). The results of one merge pair are packed into one
+64-bit stream word, and a pair with no result gives no word. The word enters the 16-word
+result FIFO. When the FIFO is full the whole word is dropped and counted, and the merge is
+never stalled.
+
+At every burst close the measurement writes a 128-bit summary: *t_ref*, the number of data
+strobe edges, read or write, whether anything in the burst violated, the number of DQ edges
+measured, and the largest absolute skew and TIE. The summary goes to the filling one of the two
+burst tables, from entry 0 upward. Software reads the other table. The tables swap only on a
+command, which hands the filling table and its count to the reader and starts the other
+table empty. A summary completed in the cycle of the swap still goes to the old filling table
+and is counted there. A full table (256 entries) drops further summaries and counts them. The
+formats, the swap and the counters are given in *Vestry-TIE interface*.
+
+
+Sizes and margins
+-----------------
+
+Lane FIFO depth
+~~~~~~~~~~~~~~~
+
+The core reads a lane buffer at up to one word per core cycle (1.125 G words/s) against at
+most 0.5 G words/s written, so a buffer holds only the lane skew and the synchronizer latency.
+The fullest case is a held ALIGN while the deskew waits for the other lane. At depth 16 the
+write side sees at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Words
+   * - Held ALIGN word
+     - 1
+   * - Lane skew
+     - 8
+   * - Write pointer to the core side (3 core cycles, 2.67 ns), pop (1 core cycle, 0.89 ns),
+       read pointer back to the lane side (3 lane cycles, 6.0 ns): 9.56 ns at 2.0 ns per word
+     - 5
+   * - Total against 16 entries
+     - 14
+
+Two entries are spare at depth 16, and 18 at the default depth of 32. In ALIGNED the leading
+lane holds at most 13 words, since no ALIGN is held. After a reset released between the two
+ALIGN words of a slot, a held ALIGN can wait for 12 words of the other lane before it is
+dropped, and a buffer of depth 16 can then overflow. The lost words belong to a block that is
+discarded anyway, and the next ALIGN, at least 24 slots later, arrives after the buffer has
+drained.
+
+Merge rate
+~~~~~~~~~~
+
+Each channel offers at most one record (edge or marker) per slot, so four fully loaded
+channels offer 4 x 0.5 = 2.0 G records/s. The merge emits up to 2 records per core cycle,
+2.25 G records/s, which leaves 12.5% margin.
+
+Queue time and the spread of channel offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full load a channel delivers one record every 2 ns, so a queue of 128 records holds 256 ns
+of its channel's traffic. A record of channel *a* waits in its queue until every other
+channel's bound has reached its key. For a pair of enabled channels *a* and *b* the wait is
+
+   (offset_a + window_a) - (offset_b + window_b) + guard_b + lag_b + (latency_b - latency_a)
+
+where *window* is ``WINDOW`` for a DQ channel and 0 for the strobe channel, *guard_b* is channel
+*b*'s ``GUARD``, *lag_b* is the largest detection lag that *b*'s front end subtracts from its IDLE
+counts, and *latency* is the delay from a channel's front end to its queue. Up to 8 words of
+lane skew (16 ns), with 8 ns allowed for the synchronizers and pipelines, make the latencies
+differ by as much as 24 ns. Software must therefore keep, for every ordered pair of enabled
+channels, all terms converted to signal time:
+
+   (offset_a + window_a) - (offset_b + window_b) + guard_b + lag_b ≤ 232 ns
+
+With equal guards and lags, the offsets of the enabled channels, with ``WINDOW`` added to those
+of the DQ channels, must lie within 232 ns less the guard and lag of each other. Offsets are
+in TU and guards in samples, so the conversion uses the front end's sample period. The block
+does not check this rule. When it is broken, records are dropped at the full queue and
+counted in ``QUEUE_DROP``, and the output stays in order.
+
+Result stream
+~~~~~~~~~~~~~
+
+Each merge pair gives at most one stream word, so the result port carries at most one word
+per core cycle, 1.125 G words/s (72 Gbit/s). In the all-edges mode at full load, 2.0 G edges/s
+make between 0.89 and 1 word per cycle. A sink that takes one word every cycle loses nothing.
+The 16-word FIFO covers ``res_ready`` low for up to 16 cycles, provided the stream then has idle
+cycles to drain it. In the violations mode the rate follows the violation rate.
+
+Burst tables
+~~~~~~~~~~~~
+
+A table holds 256 summaries of 4 words, 1,024 words in all. The shortest full burst is the
+preamble edge and ``EDGES`` data strobe edges at one edge per 2 ns, which is 34 ns at the reset
+value of 16, plus the gap. A table therefore fills in no less than 256 x 34 ns = 8.7 us. Software
+reads one word per AXI4-Lite transaction. At four ``cfg_clk`` cycles per read (7.1 ns) a full
+table takes 7.3 us, and a processor behind an interconnect takes several times longer. You
+should read only the first ``READ_COUNT`` entries after each swap. Summaries are lost, and
+counted, only when bursts arrive on average faster than software reads four words.
+
+
+Port budgets of the partition
+-----------------------------
+
+The partition's port budgets split each clock period between the partition and the top. They
+count from the mean clock arrival at the port registers, as the top's budgets do, because the
+trees are balanced across both levels. The figures below are the delays outside the
+partition, which its constraints set as input and output delays. The side that holds the
+long wire gets the larger share. Of the 861.9 ps that ``core_clk`` leaves after its setup
+uncertainty, the record bus keeps 600 ps at the top for the wire from the partition's north
+edge to the queue input registers at the centre of the top and their setup. The partition then
+has 261.9 ps for its pin register and the route to the pin. The reset and configuration inputs
+give the top 500 ps from its registers, which leaves the partition 361.9 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Reason
+   * - ``lane<l>_data``, ``lane<l>_ctrl`` (input)
+     - ``lane<l>_clk``
+     - 930 ps
+     - 900 ps at the top's pin plus 30 ps for the short route to the partition pin above it
+   * - ``rec_valid``, ``rec_data``, ``stat_*`` (output)
+     - ``core_clk``
+     - 600 ps
+     - Long route to the queues at the centre of the top
+   * - ``rst_n``, ``cfg_enable``, ``cfg_offset``, ``cfg_guard``, ``cfg_max_step`` (input)
+     - ``core_clk``
+     - 500 ps
+     - Top register and route
+   * - ``lane<l>_rst_n`` (input)
+     - none
+     - 600 ps at most to the first synchronizer stage
+     - Asynchronous, goes only to reset synchronizers
+   * - ``scan_in``, ``scan_en`` (input), ``scan_out`` (output)
+     - ``scan_clk``
+     - shift mode only
+     - 10 ns period leaves ample room
+
+The block reset also enters each lane domain through a synchronizer, and that path is held to
+600 ps like the Gray pointer buses. The configuration inputs are launched on ``cfg_clk`` and
+budgeted against ``core_clk``, which is the stricter case because every ``cfg_clk`` edge is also
+a ``core_clk`` edge. Port drivers and loads are those of the top (``BUFx4_ASAP7_75t_R``, 5 fF).
+
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, twice as wide as it is tall. The four partitions sit in a row
+along the south edge, facing the PHY, with plain channels of at most 12 µm between them. The
+lane pins of each channel enter on the south edge below its partition. The result stream,
+trigger, AXI4-Lite, ``irq``, ``cfg_clk_out``, ``rst_n`` and scan pins are on the north edge, with
+``core_clk`` at its centre.
+
+::
+
+    north: core_clk, res_*, trigger, axi_*, irq, cfg_clk_out, rst_n, scan_*
+   +----------------------------------------------------------------------+
+   | [BT0]      regs   result port   measure   classifier          [BT1]  |
+   | (MY)       [Q0 MY]           merge             [Q2 R0]         (R0)  |
+   |            [Q1 MY]                             [Q3 R0]               |
+   | +--------------+ +--------------+ +--------------+ +--------------+  |
+   | | u_channel0   | | u_channel1   | | u_channel2   | | u_channel3   |  |
+   | +--------------+ +--------------+ +--------------+ +--------------+  |
+   +----------------------------------------------------------------------+
+    south: ch0..ch3 lane pins, each group below its partition
+
+The queues stand in two columns near the centre, Q0 over Q1 (MY) west of the merge and Q2 over
+Q3 (R0) east of it. Every queue has its 210 signal pins on one 33.6 µm edge (M4), which faces
+the merge. Leave 6 to 8 µm of rows in front of each pin edge. The macros' typical-only Liberty
+asks for 50 ps of hold at every corner, which costs about five buffers on each input, about
+4,300 buffers for the six macros, counted in the top's area. Mirrored copies are placed on
+track. The burst tables (16.72 x 84 µm) are placed R0 or MY only, because their pins and supply
+stripes are on M4, with their pin edges facing the central logic.
+
+Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power, and the top may
+route M6 and M7 over the partitions.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The target is 58% in the partition and 53% at the top. In the partition it is the
+standard-cell area, taps included, over the core. At the top it is the area of the top's
+standard cells, its SRAMs and the four partition outlines, over the top's core.
+
+The cell estimates give each partition an outline of about 4,200 µm² (22,000 cells at 58%).
+The top's own cells and SRAMs take about 5,830 µm², which is 11,000 µm² at 53%. The SRAMs alone
+are 4 x 8.36 x 33.6 + 2 x 16.72 x 84 = 3,933 µm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Placed area, 4 x 4,200 + 5,830
+     - 22,630 µm²
+   * - Top core at 53%
+     - 42,700 µm²
+   * - 2:1 outline
+     - 292 x 146 µm
+   * - Width of a square partition
+     - 64.8 µm (square root of 4,200)
+   * - Four partitions at least that wide, with 12 µm channels
+     - 4 x 64.8 + 3 x 12 = 295 µm, more than 292
+   * - Tallest partition with a table above it (146 - 86 with halos)
+     - 60.1 µm
+
+The geometry is tight, and two arrangements fit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Tables above the row
+     - Tables beside the row
+   * - Partition
+     - 70 x 60 µm
+     - 59 x 71 µm
+   * - Channels
+     - 4 µm
+     - 6 µm
+   * - Row width
+     - 4 x 70 + 3 x 4 = 292 µm
+     - 4 x 59 + 3 x 6 = 254 µm
+   * - Burst tables
+     - In the band above the row, 60 + 86 = 146 µm
+     - At the west and east ends, 19 µm each, aligned to the north edge
+   * - Band above the row for the queue columns (2 x 33.6 = 67.2 µm)
+     - 86 µm
+     - 75 µm
+
+A stricter reading of the top's utilization, its own cells and SRAMs over the area that the
+partitions leave, does not fit a 2:1 outline. It gives a core of 4 x 4,200 + 11,000 =
+27,800 µm², about 236 x 118 µm, and the partitions become about 96 µm tall. The 84 µm tables then
+fit neither above them nor beside them.
+
+The arrangement is chosen from the measured areas of the first synthesis, as recorded in
+"Floorplan computation" below. The outline that 53% gives is kept only if the tables fit with
+margin in one of the two arrangements. Otherwise the smallest 2:1 outline that fits is used, and the utilization miss
+is listed with its figure.
+
+Floorplan computation
+~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is chosen from the measured areas of the first synthesis. The partition's
+outline follows from its cell area, taps included, at 58%, with its aspect set by the
+arrangement. The top's share is its measured cell area plus the hold buffers at the SRAM pins,
+the SRAMs with their halos and the rows in front of the queue pin edges. The outline at 53%
+follows, and each arrangement is checked for the row width, the band above the row and the
+table positions, with the margin that remains in each direction.
+
+
+Power
+-----
+
+Static IR drop is at most 3% per rail in total, shared as 1.5% in each partition, measured
+from its own supply pins, and 1.5% at the top. The SRAMs are taken at 1.5 mW (128x64) and
+2.5 mW (256x128). The top has a mesh on M8 and M9 with its supply pins on M9, and straps on M5
+and M6 in its own area. A partition has rails on M1 and M2 and straps up to M5, with its supply
+pins on M5. The top joins them from M6.

@@ -1,0 +1,40 @@
+# Placement, scan stitching and placement-stage repair
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/scan.tcl
+read_db $build/3_pdn.odb
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+source $::env(PROJECT_ROOT)/flow/$level/chains.tcl
+
+# Stop on constraints that leave endpoints untimed
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    error "place: the constraints leave endpoints untimed or clocks undefined"
+}
+
+# Place for timing and routability
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Stitch the chains in placement order
+scan_stitch $scan_chains 5.4
+global_connect
+
+# Repair slew, load and fanout, then setup at the slow corner
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/4_place.odb
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_design_area

@@ -1,0 +1,9 @@
+# Parasitic estimates and repair settings
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Clock nets run on M5 and above, far below the platform's average clock wire resistance
+set_wire_rc -clock -layer M5
+
+# Repair buffers in LVT, SLVT only where a swap is needed for timing
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*]

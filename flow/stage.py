@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Stage runner
+
+Runs one flow stage of one level when the content of its inputs has changed
+since its last successful run, and skips it otherwise.
+"""
+
+import hashlib
+import re
+import os
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+THREADS = os.environ.get("FLOW_THREADS", "8")
+
+# Yosys and OpenROAD are pinned to a thread count so that runs repeat exactly
+DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL"
+
+UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*'.*' not found")
+
+RTL = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl").glob("*.sv"))
+
+COMMON_TCL = ["flow/load.tcl", "flow/settings.tcl"]
+
+STAGES = {
+    "synth": {
+        "inputs": RTL + ["flow/synth.tcl", "flow/cells/vtie_clock_mux.v", "flow/orfs/common.mk", "flow/orfs/{level}.mk",
+                         "constraints/{level}.func.sdc"],
+        "outputs": ["1_synth.v"],
+    },
+    "floorplan": {
+        "inputs": COMMON_TCL + ["{build}/1_synth.v", "flow/{level}/floorplan.tcl", "flow/scan.tcl",
+                                "constraints/{level}.func.sdc"],
+        "outputs": ["2_floorplan.odb"],
+    },
+    "pdn": {
+        "inputs": COMMON_TCL + ["{build}/2_floorplan.odb", "flow/{level}/pdn.tcl"],
+        "outputs": ["3_pdn.odb"],
+    },
+    "place": {
+        "inputs": COMMON_TCL + ["{build}/3_pdn.odb", "flow/place.tcl", "flow/scan.tcl",
+                                "constraints/{level}.func.sdc"],
+        "outputs": ["4_place.odb"],
+    },
+    "views": {
+        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/views.tcl",
+                                "constraints/{level}.views.sdc"],
+        "outputs": ["views/{level}.lef", "views/{level}_slow.lib", "views/{level}_fast.lib"],
+    },
+}
+
+# The top reads the partition's abstract and timing views
+TOP_EXTRA = ["build/vtie_channel/views/vtie_channel.lef",
+             "build/vtie_channel/views/vtie_channel_slow.lib",
+             "build/vtie_channel/views/vtie_channel_fast.lib"]
+
+
+def expand(items, level, build):
+    return [item.format(level=level, build=build) for item in items]
+
+
+def digest(paths, extra):
+    sha = hashlib.sha256()
+    for path in paths:
+        sha.update(path.encode())
+        full = ROOT / path
+        if not full.exists():
+            raise SystemExit(f"stage: missing input {path}")
+        sha.update(full.read_bytes())
+    sha.update(extra.encode())
+    return sha.hexdigest()
+
+
+def command(level, stage, build):
+    if stage == "synth":
+        work = ROOT / build / "orfs"
+        shutil.rmtree(work, ignore_errors=True)
+        return ["make", "-f", f"{FLOW_HOME}/Makefile",
+                f"DESIGN_CONFIG={ROOT}/flow/orfs/{level}.mk", f"PROJECT_ROOT={ROOT}",
+                f"DONT_USE_CELLS={DONT_USE}", f"NUM_CORES={THREADS}", "synth"]
+    script = f"flow/{stage}.tcl"
+    if not (ROOT / script).exists():
+        script = f"flow/{level}/{stage}.tcl"
+    return ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / script)]
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[2] not in STAGES:
+        raise SystemExit(f"usage: stage.py LEVEL {'|'.join(STAGES)}")
+    level, stage = sys.argv[1], sys.argv[2]
+    build = f"build/{level}"
+    spec = STAGES[stage]
+    inputs = expand(spec["inputs"], level, build)
+    if level == "vtie_top" and stage != "synth":
+        inputs += TOP_EXTRA
+    outputs = [ROOT / build / out for out in expand(spec["outputs"], level, build)]
+    cmd = command(level, stage, build)
+    stamp = ROOT / build / f"{stage}.sha256"
+    key = digest(inputs, " ".join(cmd[:1] + cmd[2:]) + DONT_USE)
+    if stamp.exists() and stamp.read_text().strip() == key and all(p.exists() for p in outputs):
+        print(f"stage: {level} {stage} is up to date")
+        return
+    (ROOT / build / "logs").mkdir(parents=True, exist_ok=True)
+    stamp.unlink(missing_ok=True)
+    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build),
+               PROJECT_ROOT=str(ROOT), CHANNEL_VIEWS=str(ROOT / "build/vtie_channel/views"),
+               FLOW_HOME=FLOW_HOME, TMPDIR="/tmp")
+    log = ROOT / build / "logs" / f"{stage}.log"
+    print(f"stage: {level} {stage} running, log in {log.relative_to(ROOT)}", flush=True)
+    start = time.time()
+    # Timing views are written one corner a session, so that no view takes another corner's delays
+    runs = [dict(env, VIEW_CORNER=corner) for corner in ("slow", "fast")] if stage == "views" else [env]
+    with open(log, "w") as handle:
+        for run_env in runs:
+            result = subprocess.run(cmd, cwd=ROOT, env=run_env, stdout=handle, stderr=subprocess.STDOUT)
+            if result.returncode != 0:
+                break
+    minutes = (time.time() - start) / 60
+    if result.returncode != 0:
+        tail = log.read_text().splitlines()[-30:]
+        print("\n".join(tail))
+        raise SystemExit(f"stage: {level} {stage} failed after {minutes:.1f} min")
+    if stage == "synth":
+        results = ROOT / build / "orfs/results/asap7" / level / "base"
+        shutil.copy(results / "1_2_yosys.v", ROOT / build / "1_synth.v")
+        reports = ROOT / build / "orfs/reports/asap7" / level / "base"
+        shutil.copy(reports / "synth_stat.txt", ROOT / build / "synth_stat.txt")
+    # A constraint that matches nothing is an error, not a warning, once the scan flops are in
+    lines = log.read_text().splitlines() if stage != "synth" else []
+    unmatched = [line for line in lines if UNMATCHED.search(line)]
+    if unmatched:
+        print("\n".join(unmatched[:20]))
+        raise SystemExit(f"stage: {level} {stage}: {len(unmatched)} constraints match nothing")
+    missing = [str(p) for p in outputs if not p.exists()]
+    if missing:
+        raise SystemExit(f"stage: {level} {stage} left no {' '.join(missing)}")
+    stamp.write_text(key + "\n")
+    print(f"stage: {level} {stage} done in {minutes:.1f} min")
+
+
+if __name__ == "__main__":
+    main()

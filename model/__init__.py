@@ -1,0 +1,1 @@
+"""Vestry-TIE reference model."""

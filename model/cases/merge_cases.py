@@ -1,0 +1,85 @@
+"""Merge order cases."""
+
+from ..channel import ChannelModel, Record
+from ..config import VtieConfig
+from ..lane import FrontEnd
+from ..top import TopModel
+from .support import expect
+
+SAMPLE = 4096
+WRAP = 1 << 56
+ALL = [True] * 4
+
+
+def edges(*times, polarity=1):
+    return [Record(False, polarity, time) for time in times]
+
+
+def case_merge_ties_and_window():
+    records = [
+        edges(1000),
+        [Record(False, 0, 900), Record(False, 1, 900)],
+        [Record(True, 0, 0)] + edges(950),
+        [Record(False, 0, 900), Record(True, 0, 1200)],
+    ]
+    top = TopModel(VtieConfig(window=100, strobe_channel=0, enable=ALL))
+    expect("strobe 0", top.merge(records), [(0, 1, 1000), (1, 0, 900), (1, 1, 900), (3, 0, 900), (2, 1, 950)])
+
+    top = TopModel(VtieConfig(window=100, strobe_channel=2, enable=ALL))
+    expect("strobe 2", top.merge(records), [(2, 1, 950), (1, 0, 900), (1, 1, 900), (3, 0, 900), (0, 1, 1000)])
+
+    top = TopModel(VtieConfig(window=100, strobe_channel=0, enable=[True, True, True, False]))
+    expect("channel 3 disabled", top.merge(records), [(0, 1, 1000), (1, 0, 900), (1, 1, 900), (2, 1, 950)])
+
+
+def case_merge_wrap():
+    top = TopModel(VtieConfig(enable=ALL))
+    merged = top.merge([edges(WRAP - 3 * SAMPLE, 2 * SAMPLE), edges(WRAP - SAMPLE)])
+    expect("across 2^56", merged, [(0, 1, WRAP - 3 * SAMPLE), (1, 1, WRAP - SAMPLE), (0, 1, 2 * SAMPLE)])
+
+    merged = top.merge([edges(3 * SAMPLE), edges(WRAP - 5 * SAMPLE)])
+    expect("wrapped head", merged, [(1, 1, WRAP - 5 * SAMPLE), (0, 1, 3 * SAMPLE)])
+
+    # window carries the key across the wrap
+    top = TopModel(VtieConfig(window=100, enable=ALL))
+    merged = top.merge([edges(40, 60), edges(WRAP - 50)])
+    expect("window across 2^56", merged, [(0, 1, 40), (1, 1, WRAP - 50), (0, 1, 60)])
+    expect("in order", top.unordered, [])
+
+
+def case_count_wrap_negative_offset():
+    last = (1 << 44) - 1
+    dq = ChannelModel(offset=-2 * SAMPLE)
+    dq_records = dq.receive(FrontEnd().encode([
+        ("align",),
+        ("idle", last - 1),
+        ("edge", last * SAMPLE + 5, 1),
+        ("edge", 1 * SAMPLE, 0),
+        ("idle", 2),
+    ]))
+    expect("DQ records", dq_records, [
+        Record(True, 0, WRAP - 4 * SAMPLE),
+        Record(False, 1, WRAP - 3 * SAMPLE + 5),
+        Record(False, 0, WRAP - SAMPLE),
+        Record(True, 0, 0),
+    ])
+
+    strobe = ChannelModel(offset=SAMPLE)
+    strobe_records = strobe.receive(FrontEnd().encode([
+        ("align",),
+        ("edge", (last - 2) * SAMPLE, 1),
+        ("edge", 0, 0),
+    ]))
+    expect("strobe records", strobe_records, [Record(False, 1, WRAP - 2 * SAMPLE), Record(False, 0, SAMPLE)])
+    expect("errors", (dq.time_errors, strobe.time_errors), (0, 0))
+
+    top = TopModel(VtieConfig(enable=ALL))
+    expect("merged", top.merge([strobe_records, dq_records]), [
+        (1, 1, WRAP - 3 * SAMPLE + 5),
+        (0, 1, WRAP - 2 * SAMPLE),
+        (1, 0, WRAP - SAMPLE),
+        (0, 0, SAMPLE),
+    ])
+
+
+CASES = [case_merge_ties_and_window, case_merge_wrap, case_count_wrap_negative_offset]
