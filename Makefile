@@ -5,7 +5,7 @@ export FLOW_THREADS ?= 8
 STAGE = python3 flow/stage.py
 STAGES = synth floorplan pdn place
 
-.PHONY: all place channel top model bench bench-depths check-floorplan early ci clean
+.PHONY: all place channel top model bench bench-depths check-floorplan early check clean
 
 all: place
 
@@ -45,16 +45,18 @@ bench-depths:
 	python3 tests/run_channel_bench.py
 
 # Floorplan and scan targets of the placed levels
-check-floorplan:
-	python3 scripts/check_floorplan.py vtie_channel build/vtie_channel/4_place.odb
+check-floorplan: place-channel place-top
+	openroad -python -no_splash -exit scripts/check_floorplan.py vtie_channel build/vtie_channel/4_place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/4_place.odb
 
 # Constraints and taps of every level before routing
 early: place-channel synth-top
 	signoff run signoff/vtie_channel.toml --early build/vtie_channel/4_place.odb
 	signoff run signoff/vtie_top.toml --early build/vtie_top/1_synth.v
 
-ci:
-	bash .ci/run
+# What every landing must pass
+check:
+	bash scripts/check.sh
 
 clean:
 	rm -rf build/vtie_channel build/vtie_top build/signoff

@@ -32,10 +32,10 @@ foreach lane {0 1} {
     set_input_delay {*}$outside -min 0 $ports
 }
 
-# Block reset and configuration from registers of the top, with 500 ps for the top's wiring
+# Block reset and configuration from registers of the top; both are registered at the pins, so the top keeps 700 ps
 set outside [at_mean_arrival core_clk]
 set ports [get_ports {rst_n cfg_*}]
-set_input_delay {*}$outside -max 500 $ports
+set_input_delay {*}$outside -max 700 $ports
 set_input_delay {*}$outside -min 0 $ports
 
 # Record bus and status into registers of the top, which keeps 600 ps for wiring and setup
@@ -61,8 +61,9 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports {lane0_rst_n lane1_rst_
 set_false_path -hold -from [get_ports {lane0_rst_n lane1_rst_n}]
 
 # The block reset crosses into each lane domain through a synchronizer: bound it, no hold
-set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {*block_reset_sync.u_sync.stage_q*}]
-set_false_path -hold -from [get_ports rst_n] -to [get_cells {*block_reset_sync.u_sync.stage_q*}]
+set block_sync [get_cells {*block_reset_sync.u_sync.stage_q*}]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $block_sync
+set_false_path -hold -from [get_clocks core_clk] -to $block_sync
 
 # Gray pointer buses between the lane and core domains: each bit synchronized, bounded to 600 ps, no hold
 foreach lane {0 1} {

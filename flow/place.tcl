@@ -25,11 +25,10 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 detailed_placement
 optimize_mirroring
+write_db $build/4_place.odb
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-write_db $build/4_place.odb
 
 # Report
 estimate_parasitics -placement

@@ -32,6 +32,34 @@ proc scan_replace_flops {} {
         incr replaced
     }
 
+    # Bypass clock gates whose enable synthesis reduced to a constant high, since OpenSTA passes no edge through them
+    set bypassed 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set enable [[$inst findITerm ENA] getNet]
+        set tied 0
+        foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        set gated [[$inst findITerm GCLK] getNet]
+        odb::dbInst_destroy $inst
+        foreach iterm [$gated getITerms] {
+            $iterm disconnect
+            $iterm connect $clock
+        }
+        odb::dbNet_destroy $gated
+        incr bypassed
+    }
+    puts "scan: $bypassed clock gates with a constant enable bypassed"
+
     # Let the test enable of every clock gate follow scan_en
     set gates 0
     foreach inst [$block getInsts] {

@@ -96,7 +96,7 @@ def main():
     build = f"build/{level}"
     spec = STAGES[stage]
     inputs = expand(spec["inputs"], level, build)
-    if level == "vtie_top" and stage != "synth":
+    if level == "vtie_top":
         inputs += TOP_EXTRA
     outputs = [ROOT / build / out for out in expand(spec["outputs"], level, build)]
     cmd = command(level, stage, build)

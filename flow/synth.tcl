@@ -4,9 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map adders to prefix logic, since ripple carries cannot make 56-bit compares in one cycle
+set adder_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
 # Flatten and run the generic passes
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+synth -flatten -run :fine {*}$::env(SYNTH_ARGS) {*}$adder_map
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) {*}$adder_map
 chformal -remove
 delete t:\$print
 opt -purge

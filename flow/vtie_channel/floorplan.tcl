@@ -6,7 +6,7 @@ read_verilog $build/1_synth.v
 link_design vtie_channel
 
 # Outline from the floorplan computation in the specification
-set core_width 70.0
+set core_width 78.0
 set core_height 60.0
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \

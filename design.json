@@ -1,0 +1,177 @@
+{
+  "top": "vtie_top",
+  "files": [
+    "rtl/vtie_sync.sv",
+    "rtl/vtie_reset_sync.sv",
+    "rtl/vtie_clock_mux.sv",
+    "rtl/vtie_lane_rx.sv",
+    "rtl/vtie_elastic_buffer.sv",
+    "rtl/vtie_deskew.sv",
+    "rtl/vtie_crc_check.sv",
+    "rtl/vtie_record_decode.sv",
+    "rtl/vtie_channel.sv",
+    "rtl/vtie_clock_reset.sv",
+    "rtl/vtie_sram_2p_128x64.sv",
+    "rtl/vtie_edge_queue.sv",
+    "rtl/vtie_merge.sv",
+    "rtl/vtie_burst_classifier.sv",
+    "rtl/vtie_measure.sv",
+    "rtl/vtie_sram_1p_256x128.sv",
+    "rtl/vtie_burst_table.sv",
+    "rtl/vtie_result_port.sv",
+    "rtl/vtie_axi_slave.sv",
+    "rtl/vtie_regs_core.sv",
+    "rtl/vtie_regs.sv",
+    "rtl/vtie_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ch0_lane0_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch0_lane1_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch1_lane0_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch1_lane1_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch2_lane0_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch2_lane1_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch3_lane0_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "ch3_lane1_clk",
+      "period_ns": 1.9994,
+      "target_ns": 1.9994
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ch0_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch0_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vtie_tb",
+    "files": [
+      "tb/vtie_tb_lane_driver.sv",
+      "tb/vtie_tb_axi_master.sv",
+      "tb/vtie_tb_result_monitor.sv",
+      "tb/vtie_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=merge",
+      "+test=trigger",
+      "+test=resets",
+      "+test=align",
+      "+test=counters",
+      "+test=order",
+      "+test=errors",
+      "+test=stopped",
+      "+test=stream"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vtie_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "vtie_channel"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/orfs/vtie_top.mk",
+    "sdc": [
+      "constraints/vtie_top.func.sdc",
+      "constraints/vtie_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_dropped",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,89 @@
+// Clocks and resets
+
+module vtie_clock_reset (
+    input  logic core_clk,
+    input  logic rst_n,
+    input  logic scan_clk,
+    input  logic scan_mode,
+    output logic core_clk_muxed,
+    output logic cfg_clk,
+    output logic core_rst_n,
+    output logic cfg_rst_n,
+    output logic cfg_phase
+);
+
+    logic       core_rst_n_q;
+    logic       divider_run;
+    logic       cfg_divider_q;
+    logic       cfg_phase_q;
+    logic [2:0] cfg_reset_count_q;
+    logic       cfg_rst_n_q;
+
+    // Select the core clock
+    vtie_clock_mux u_core_clock_mux (
+        .clk_func (core_clk),
+        .clk_scan (scan_clk),
+        .scan_mode(scan_mode),
+        .clk_out  (core_clk_muxed)
+    );
+
+    // Synchronize the block reset
+    vtie_reset_sync #(
+        .STAGES(2)
+    ) u_core_reset_sync (
+        .clk        (core_clk_muxed),
+        .rst_n_async(rst_n),
+        .rst_n_sync (core_rst_n)
+    );
+
+    always_ff @(posedge core_clk_muxed) begin
+        core_rst_n_q <= core_rst_n;
+    end
+
+    // Divide the core clock by two
+    // The divider keeps running through reset and is cleared once, in the first cycle of reset.
+    // Keep the if form: while the reset history is unknown, a four-state simulation takes the
+    // clear branch, so the divider resolves at power-up. The phase flop toggles on its own so
+    // that the divider output drives nothing but its own feedback and the clock mux.
+    assign divider_run = core_rst_n | ~core_rst_n_q;
+
+    always_ff @(posedge core_clk_muxed) begin
+        if (divider_run) begin
+            cfg_divider_q <= ~cfg_divider_q;
+            cfg_phase_q   <= ~cfg_phase_q;
+        end else begin
+            cfg_divider_q <= 1'b0;
+            cfg_phase_q   <= 1'b1;
+        end
+    end
+
+    assign cfg_phase = cfg_phase_q;
+
+    // Select the configuration clock
+    vtie_clock_mux u_cfg_clock_mux (
+        .clk_func (cfg_divider_q),
+        .clk_scan (scan_clk),
+        .scan_mode(scan_mode),
+        .clk_out  (cfg_clk)
+    );
+
+    // Hold the configuration reset for eight core cycles
+    // Change it only on core edges between cfg_clk edges. A cfg_clk edge then sees the same value
+    // in RTL simulation, where cfg_clk rises a delta after core_clk, as in the netlist.
+    always_ff @(posedge core_clk_muxed) begin
+        if (!core_rst_n) begin
+            cfg_reset_count_q <= 3'd0;
+        end else if (cfg_reset_count_q != 3'd7) begin
+            cfg_reset_count_q <= cfg_reset_count_q + 3'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk_muxed) begin
+        if (!cfg_phase_q) begin
+            cfg_rst_n_q <= core_rst_n & (cfg_reset_count_q == 3'd7);
+        end
+    end
+
+    assign cfg_rst_n = cfg_rst_n_q;
+
+endmodule

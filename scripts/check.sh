@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "check: $name"
+    if "$@"; then
+        echo "check: $name passed"
+        passed=$((passed + 1))
+    else
+        echo "check: $name FAILED"
+        failed=$((failed + 1))
+    fi
+}
+
+# Reference model on its own cases
+step model python3 -B -m model.selftest
+
+# Bench, design rules and mutants through the sign-off command
+step bench-channel signoff run signoff/vtie_channel.toml --only lock,design,bench --out build/signoff/ci-channel
+step bench-top signoff run signoff/vtie_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
+
+# Partition through placement; a stage stops on untimed endpoints, unmatched constraints and open supplies
+step place-channel make place-channel views-channel
+step floorplan-channel openroad -python -no_splash -exit scripts/check_floorplan.py vtie_channel build/vtie_channel/4_place.odb
+step early-channel signoff run signoff/vtie_channel.toml --early build/vtie_channel/4_place.odb
+
+# Top through its floorplan, with scan flops in place
+step floorplan-top make floorplan-top
+step floorplan-top-check openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/2_floorplan.odb --unstitched
+step early-top signoff run signoff/vtie_top.toml --early build/vtie_top/2_floorplan.odb
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

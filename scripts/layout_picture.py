@@ -1,0 +1,23 @@
+"""Layout picture
+
+Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd lefs=A.lef,B.lef -rd out=FILE.png [-rd width=900]
+"""
+
+import pya
+
+width = int(globals().get("width", 900))
+options = pya.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = lefs.split(",")
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE"
+
+view = pya.LayoutView()
+view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+print(f"layout_picture: writing {out}")
+view.save_image(out, width, int(width * view.box().height() / max(view.box().width(), 1)))

@@ -1,0 +1,59 @@
+include = "signoff/vtie_channel.limits.toml"
+design = "designs/vtie_channel.json"
+
+[files]
+synth = "build/vtie_channel/1_synth.v"
+odb = "build/vtie_channel/6_final.odb"
+gds = "build/vtie_channel/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtie_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtie_channel.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Lane resets and their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["lane0_rst_n", "lane1_rst_n"]
+modes = ["func"]
+reason = "the PHY's lane resets arrive without a fixed phase and each domain synchronizes them"
+
+# Gray pointers and the words they release
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0_buffer.*pointer_sync*", "u_lane1_buffer.*pointer_sync*"]
+reason = "each Gray pointer bit has its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0_buffer.storage*", "u_lane1_buffer.storage*"]
+reason = "a buffer word is read only after the synchronized write pointer shows it"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock domain to the next"
+
+# The floorplan check must see a lane pin moved to the wrong edge
+[[fault]]
+name = "lane_pin_on_north_edge"
+build = "openroad -no_splash -exit tests/faults/move_lane_pin.tcl"
+command = "openroad -python -no_splash -exit scripts/check_floorplan.py vtie_channel build/vtie_channel/4_place.odb"
+says = "FAIL  lane pins on the south edge"
