@@ -136,18 +136,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=merge",
       "+test=trigger",
-      "+test=resets",
       "+test=align",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=counters",
-      "+test=order",
+      "+test=frontend",
+      "+test=wrap",
       "+test=errors",
-      "+test=stopped",
-      "+test=stream"
+      "+test=lanestop",
+      "+test=table"
     ],
     "timescale": "1ns/1ps"
   },
@@ -162,8 +163,7 @@
   "flow": {
     "config": "flow/orfs/vtie_top.mk",
     "sdc": [
-      "constraints/vtie_top.func.sdc",
-      "constraints/vtie_top.shift.sdc"
+      "constraints/vtie_top.func.sdc"
     ]
   },
   "goal": {

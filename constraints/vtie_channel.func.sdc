@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks {lane0_clk lane1_clk}]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Functional mode: the clock muxes pass the functional clocks and every scan flop captures D
+# Functional mode passes the functional clock at every clock mux
 set_case_analysis 0 [get_ports scan_mode]
+# Functional mode makes every scan flop capture D
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads of the top; the timing views leave the driver out, because the top times its own
@@ -44,14 +45,21 @@ set_output_delay {*}$outside -max 600 $ports
 set_output_delay {*}$outside -min 0 $ports
 
 # Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
-set_input_delay {*}$outside 0 [get_ports scan_clk]
+set_input_delay {*}$outside -max 700 [get_ports scan_clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_clk]
 
-# A scan flop captures SI only while scan_en is high, and scan_en is held low in this mode
+# Each chain stays in one clock domain: chain 0 in lane 0, chain 1 in lane 1, chains 2 and 3 in the core
+foreach {chain clock} {0 lane0_clk 1 lane1_clk 2 core_clk 3 core_clk} {
+    set chain_clock [at_mean_arrival $clock]
+    set_input_delay {*}$chain_clock -max 700 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_clock -max 600 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# A scan flop captures SI only while scan_en is high, and scan_en is held low in this mode; chains never leave
+# their clock domain, and the equivalence proof with scan_en held low shows that SI reaches no output here
 set_false_path -to [get_pins -hierarchical */SI]
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Lane resets come from the PHY without a fixed phase: bound the wire into the first synchronizer stage
 set_input_delay 0 -clock lane0_clk [get_ports lane0_rst_n]

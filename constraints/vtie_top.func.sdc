@@ -20,8 +20,9 @@ set_clock_uncertainty -setup 55 [get_clocks {cfg_clk cfg_clk_out}]
 set_clock_uncertainty -setup 60 [get_clocks ch*_lane*_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Functional mode: the clock muxes pass the functional clocks and every scan flop captures D
+# Functional mode passes the functional clock at every clock mux
 set_case_analysis 0 [get_ports scan_mode]
+# Functional mode makes every scan flop capture D
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads of the neighbouring blocks
@@ -69,10 +70,13 @@ set_multicycle_path -1 -hold -to [get_ports cfg_clk_out]
 
 # Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside 0 [get_ports {scan_clk scan_in*}]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 700 [get_ports {scan_clk scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_clk scan_in*}]
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# A scan flop captures SI only while scan_en is high, and scan_en is held low in this mode
+# A scan flop captures SI only while scan_en is high, and scan_en is held low in this mode; chains never leave
+# their clock domain, and the equivalence proof with scan_en held low shows that SI reaches no output here
 set_false_path -to [get_pins -hierarchical */SI]
 
 # The block reset has no fixed phase: bound the wire into the first synchronizer stage, no hold

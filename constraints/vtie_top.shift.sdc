@@ -6,7 +6,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+# Shift mode selects scan_clk at every clock mux
 set_case_analysis 1 [get_ports scan_mode]
+# Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

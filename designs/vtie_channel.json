@@ -76,7 +76,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload"
@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/orfs/vtie_channel.mk",
     "sdc": [
-      "constraints/vtie_channel.func.sdc",
-      "constraints/vtie_channel.shift.sdc"
+      "constraints/vtie_channel.func.sdc"
     ]
   },
   "goal": {

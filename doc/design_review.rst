@@ -3,9 +3,11 @@ Vestry-TIE design review
 
 The architecture plan, which became *Vestry-TIE specification*, was reviewed before design
 work by engineers who had no part in it. They worked concrete cases through it in three
-groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the revised plan found six further cases
-(R). Every row below gives the failing case, its severity, the fix that went into the
-specification or the reason for none, and the test or run that covers it.
+groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A
+second review of the revised plan found six further cases (R1 to R6). R7 was added after the
+RTL and the reference model were written, and it is still open. Every row below gives the
+failing case, its severity, the fix that went into the specification or the reason for none,
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,7 @@ specification or the reason for none, and the test or run that covers it.
        domain never sees its reset and the AXI4-Lite outputs stay unknown.
      - high
      - Divider keeps running and is cleared by a one-cycle pulse. The ``cfg_clk`` reset comes from
-       a ``core_clk`` register held 8 core cycles.
+       a ``core_clk`` register that rises 8 or 9 core cycles after the core reset.
      - four-state Icarus run, bench run resets (AXI access in the first cycle after reset)
    * - L3
      - A channel that wraps first (head 3 x 4096 against 2^56 - 5 x 4096) leaves at once, and
@@ -161,3 +163,12 @@ specification or the reason for none, and the test or run that covers it.
      - Swap only on command with the count latched. A full table drops summaries and counts
        them.
      - bench run trigger
+   * - R7
+     - A burst closes at data strobe edge ``EDGES`` - 1. DQ edges that leave the merge after it,
+       lagging it or leading it by less than the window, are reported outside the burst, never
+       checked for violations and missing from the summary. In a read burst about half of the
+       last beat's DQ edges escape.
+     - medium
+     - Still open. Closing a burst only at the next strobe edge is under consideration and not
+       built. The weakness is listed in the specification, section "Bursts".
+     - None. The reference model has the same behaviour.

@@ -331,11 +331,13 @@ same slot, with up to 8 words of skew between them.
    * - 1
      - 0xBC
      - ALIGN
-     - ``[23:8]`` 0, ``[7:0]`` CRC-8 of this lane's data words since its previous ALIGN
+     - ``[23:8]`` sent 0 and ignored, ``[7:0]`` CRC-8 of this lane's data words since its
+       previous ALIGN
    * - 1
      - 0x1C
      - IDLE
-     - Lane 0: ``[23:0]`` = count[43:20]. Lane 1: ``[23:20]`` 0, ``[19:0]`` = count[19:0].
+     - Lane 0: ``[23:0]`` = count[43:20]. Lane 1: ``[23:20]`` sent 0 and ignored,
+       ``[19:0]`` = count[19:0].
    * - 1
      - other
      - error
@@ -409,9 +411,9 @@ Result stream
 
 A result word is offered on ``res_data`` while ``res_valid`` is high and is taken in a cycle in
 which ``res_ready`` is also high. ``res_data`` does not change while ``res_valid`` is high and
-``res_ready`` is low. Each word holds the results of one merge pair, the first result in
-``[31:0]`` and the second in ``[63:32]``. A half with no result is 0, and a word always holds its
-only result in ``[31:0]``. A pair with no result gives no word.
+``res_ready`` is low. Each word holds the results of one merge pair. The first result goes in
+``[31:0]``, whichever slot of the pair it came from, and the second in ``[63:32]``. A word with
+one result has ``[63:32]`` = 0, and a pair with no result gives no word.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +434,13 @@ only result in ``[31:0]``. A pair with no result gives no word.
    * - [25]
      - Violation
    * - [24:0]
-     - Value in TU, signed, saturated to ±(2^24 - 1). 0 for a strobe edge outside a burst.
+     - Value in TU, signed, saturated to ±(2^24 - 1). 0 for a strobe edge outside a burst and
+       for data strobe edge 0.
 
-With ``CTRL.result_mode`` = 0 every edge that leaves the merge gives a result. With
-``CTRL.result_mode`` = 1 only violating edges do. The port never stalls the merge. When the
-16-word result FIFO is full, the whole word is dropped and counted in ``RESULT_DROP``.
+With ``CTRL.result_mode`` = 0 every edge that leaves the merge gives a result, and with
+``CTRL.result_mode`` = 1 only violating edges do. The port never stalls the merge. A word that
+arrives when the result FIFO holds 16 words at the start of the cycle is dropped whole and
+counted in ``RESULT_DROP``.
 
 
 Burst summary
@@ -456,7 +460,7 @@ A 128-bit summary is written at every burst close.
      - *t_ref*, the time of data strobe edge 0
    * - [63:56]
      - 1
-     - Data strobe edges in the burst, saturating at 255
+     - Data strobe edges in the burst, edge 0 included, saturating at 255
    * - [64]
      - 2
      - Read burst
@@ -513,14 +517,15 @@ request path.
      - COMMAND
      - WO
      - 0
-     - yes
+     -
      - [0] swap tables, [1] clear counters. Reads 0.
    * - 0x00C
      - STATUS
      - RO
      - 0
      - yes
-     - [3:0] channel aligned, [8] index of the filling table, [24:16] fill count
+     - [3:0] channel aligned (``stat_aligned`` as registered at the top), [8] index of the
+       filling table, [24:16] fill count
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -574,7 +579,7 @@ request path.
      - RW
      - 16
      -
-     - [7:0] data strobe edges per burst
+     - [7:0] data strobe edges per burst, 0 for 256
    * - 0x034
      - READ_COUNT
      - RO
@@ -666,18 +671,19 @@ request path.
      - yes
      - Word *w* (0 to 3) of entry *e* (0 to 255) of the table that software reads
 
-Channel *c* runs from 0 to 3. ``CTRL[c]`` drives ``cfg_enable`` of ``u_channel<c>``, and
-``STATUS[c]`` is its ``stat_aligned`` as registered at the top. The table window returns the
-SRAM contents. Entries at or above ``READ_COUNT`` hold older summaries, or undefined data after
-power-up.
+Channel *c* runs from 0 to 3. ``CTRL[c]`` drives ``cfg_enable`` of ``u_channel<c>``. The table
+window returns the SRAM contents and ignores ``READ_COUNT``. Entries at or above it hold stale
+contents, older summaries or undefined data after power-up.
 
 Counters
 ~~~~~~~~
 
-Every counter is 16 bits wide and saturates at 0xFFFF. ``VIOLATIONS`` can count two edges in one
-cycle. ``COMMAND.clear`` resets every counter in the core cycle in which it acts, and the events
-of that cycle are counted after the clear, so a counter with an event in that cycle reads 1
-(or 2). A read returns the value held at the start of the core cycle in which the read acts.
+Every counter is 16 bits wide and saturates at 0xFFFF. ``VIOLATIONS`` counts violating edges,
+whatever the trigger enables and the result mode, so two violations in one merge pair add 2.
+``TRIGGERS`` counts ``trigger`` pulses. ``COMMAND.clear`` resets every counter in the core cycle
+in which it acts, and the events of that cycle are counted after the clear, so a counter with
+an event in that cycle reads 1 (or 2). A read returns the value before the events of the core
+cycle in which the read acts.
 
 Interrupt
 ~~~~~~~~~
@@ -696,7 +702,7 @@ Interrupt
      - A ``trigger`` pulse
    * - 1
      - table full
-     - The 256th entry written into the filling table
+     - The 256th entry written into the filling table (once per fill, not on later drops)
    * - 2
      - result dropped
      - A result word dropped at a full FIFO
@@ -708,8 +714,7 @@ Interrupt
      - A CRC mismatch or a dropped implausible time, on any channel
 
 Writing 1 to a bit clears it. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on
-``cfg_clk``. It rises at the first ``cfg_clk`` edge after a status bit is set, one or two core
-cycles later.
+``cfg_clk``. Its timing is given in "Latencies".
 
 
 AXI4-Lite behaviour
@@ -718,27 +723,30 @@ AXI4-Lite behaviour
 The slave runs on ``cfg_clk`` with 32-bit data and 16-bit byte addresses. Address bits [1:0] are
 ignored. There is no ``prot`` signal. The slave serves one transaction at a time:
 
-* A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high. ``axi_awready`` and
-  ``axi_wready`` are then high together for one cycle, and ``axi_bvalid`` follows.
-* A read is accepted with ``axi_arready`` and answered with ``axi_rvalid`` after a fixed latency.
-  Reads of ``core_clk`` registers and table words are served in ``core_clk`` in the ``cfg_phase``
-  cycle and take longer than reads of configuration registers. A testbench should rely on the
-  handshakes only.
-* Byte strobes are honoured. A byte whose ``axi_wstrb`` bit is 0 is left unchanged, and command
-  and clear bits in it do not act.
-* A mapped address answers OKAY (``2'b00``). A write to a read-only register is ignored.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are all high while the slave is idle and
+  out of reset. AW and W are accepted independently, in either order. Once one of them has
+  been taken, only the other is offered, and nothing else is accepted until the write
+  response has been taken. Nothing is accepted while a read is open.
+* A write acts at the ``cfg_clk`` edge after both its address and its data are held, and
+  ``axi_bvalid`` rises at that edge. A read is answered with ``axi_rvalid`` after the latency
+  given in "Latencies".
+* Byte strobes apply to every RW register. A byte whose ``axi_wstrb`` bit is 0 is left
+  unchanged. The ``COMMAND`` bits and the ``IRQ_STATUS`` clear bits act only when
+  ``axi_wstrb[0]`` is set.
+* A mapped address answers OKAY (``2'b00``). A write to a mapped read-only register is ignored.
 * An unmapped address answers SLVERR (``2'b10``). Read data are 0 and a write is ignored.
-* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the ``cfg_clk`` domain is in
-  reset, and a transfer offered in the first cycle after it is accepted.
 
-A write acts in ``core_clk`` in the ``cfg_phase`` cycle that follows its acceptance. A read
-issued after the write response has been received sees the effect of the write.
+A command or an ``IRQ_STATUS`` clear acts in ``core_clk`` one ``cfg_clk`` cycle after its write
+has acted, and ``COMMAND.swap`` lasts one core cycle. A read issued after the write response
+has been received sees the effect of the write.
 
 
 Latencies
 ---------
 
-Cycle 0 is the cycle in which the merge output register holds the pair.
+The merge output register holds a pair in cycle 0, and cycles are core cycles. AXI4-Lite
+latencies are counted in ``cfg_clk`` edges after the AR handshake, or after the B handshake of
+a write that the read waited for.
 
 .. list-table::
    :header-rows: 1
@@ -746,15 +754,23 @@ Cycle 0 is the cycle in which the merge output register holds the pair.
 
    * - From and to
      - Latency
+   * - Record on the partition's ``rec_*`` pins to the merge output register, queue empty
+     - 5 cycles, at least 2 more through the SRAM
    * - Merge output register to ``trigger`` high
      - exactly 6 cycles (``trigger`` high in cycle 6)
    * - Merge output register to the pair's word on ``res_valid`` and ``res_data``, with an empty
        FIFO and ``res_ready`` high
      - cycle 8
-   * - ``trigger`` to the same pair's result word, under the same conditions
-     - 2 cycles
    * - ``IRQ_STATUS`` bit set to ``irq`` high (bit enabled)
      - 1 or 2 cycles
+   * - Clearing write acts to ``irq`` low
+     - 2 ``cfg_clk`` edges
+   * - Read of ``STATUS``, ``IRQ_STATUS``, ``READ_COUNT`` or a counter to ``axi_rvalid``
+     - 2 ``cfg_clk`` edges
+   * - Read of the table window to ``axi_rvalid``
+     - 4 ``cfg_clk`` edges
+   * - Read of any other address, mapped or not, to ``axi_rvalid``
+     - 1 ``cfg_clk`` edge
 
 
 Requests that meet
@@ -766,8 +782,8 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - An AXI write and an AXI read offered in the same cycle
-     - The write is served first. The read is accepted after the write response.
+   * - An AXI read address accepted in the same cycle as the address or the data of a write
+     - The write is served first. The read starts after the write's B handshake.
    * - A software clear of an ``IRQ_STATUS`` bit and a hardware set of the same bit in one cycle
      - The hardware set wins and the bit stays 1.
    * - ``COMMAND.clear`` and a counted event in one cycle
@@ -779,27 +795,16 @@ Requests that meet
        and ``READ_COUNT`` includes it. If that table already held 256 entries the summary is
        dropped and counted.
    * - ``COMMAND.swap`` and a software read of the table window
-     - They never act in the same cycle, because the slave serves one transaction at a time.
-       Each word comes from the table that software reads when the read acts. A sequence of
-       reads that straddles a swap mixes the two tables, so swap first and then read
-       ``READ_COUNT`` entries.
-   * - A summary for a full filling table
-     - Dropped and counted in ``SUMMARY_DROP``. ``IRQ_STATUS.table_full`` was set when the 256th
-       entry was written.
-   * - A push and a pop of one queue in one cycle
-     - Both are served. A push that finds the queue full at the start of the cycle is dropped and
-       counted, even if a pop is served in that cycle.
-   * - Two records of one queue in one cycle
-     - Both may leave in the same merge pair.
-   * - Two heads with equal keys
-     - The lower channel leaves first.
-   * - A result word for a full FIFO
-     - The whole word is dropped and counted, and the merge goes on.
+     - A read that acts in the core cycle of the swap reads the table that the swap hands to
+       software. Each other word comes from the table that software reads when the read acts.
+       A sequence of reads that straddles a swap mixes the two tables, so swap first and then
+       read ``READ_COUNT`` entries.
    * - Configuration changes while running
      - ``OFFSET``, ``GUARD`` and ``MAX_STEP`` of channel *c* may change only while ``CTRL[c]`` is 0.
-       ``WINDOW``, ``UI``, ``GAP``, ``SPLIT``, ``EDGES`` and the strobe channel may change only while
-       ``CTRL[3:0]`` is 0. The block accepts such a write at any time but does not define the
-       results until the affected channels have been disabled and enabled again. Channel
+       ``UI``, ``GAP``, ``SPLIT`` and ``EDGES`` may change only while ``CTRL[3:0]`` is 0, and
+       ``WINDOW`` and the strobe channel only while ``CTRL[3:0]`` is 0 and the queues have
+       drained. The block accepts such a write at any time but does not define the results
+       until the affected channels have been disabled and enabled again. Channel
        enables, trigger enables, result mode and ``IRQ_ENABLE`` may change at any time, and a
        pair that is in flight during the write may see either setting. When you change channel
        enables while others run, write the strobe channel field unchanged.
@@ -808,8 +813,9 @@ Requests that meet
 Resets at the ports
 -------------------
 
-While ``rst_n`` is active and for 8 cycles after the top's synchronized reset rises, the AXI4-Lite
-ready outputs are low. ``res_valid``, ``trigger`` and ``irq`` are low during reset, every register
+The AXI4-Lite ready outputs are low while the block is in reset and rise one ``cfg_clk`` edge
+after the top's ``cfg_rst_n``, so the first handshake can happen 12 or 13 core cycles after
+``rst_n`` rises. ``res_valid``, ``trigger`` and ``irq`` are low during reset, every register
 takes its reset value, and the channels stay unaligned until software enables them. A lane
 reset discards the words of its lane and takes its channel unaligned. The channel's
 ``STATUS`` bit falls after the channel's last record has left. The minimum lengths and their

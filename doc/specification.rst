@@ -26,17 +26,23 @@ times in the top.
 
    * - Level
      - Instances
-     - Own cells (estimate)
+     - Own cells (first synthesis)
      - Contents
    * - ``vtie_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 22,000
+     - 14,521
      - Lane receivers, elastic buffers, deskew, CRC check, record decode
    * - ``vtie_top``
      - one
-     - 18,000, plus six SRAMs
+     - 38,825, plus six SRAMs
      - Clocks and resets, edge queues, merge, burst classifier, measurement, burst tables,
        result port, registers
+
+The plan estimated 22,000 cells for the partition and 18,000 for the top. The first synthesis
+gave the counts above, the partition at its default ``LANE_FIFO_DEPTH`` of 48. In the top the
+merge comparators, the head buffers of the four queues and the 16 x 64 result FIFO take most of
+the cells. The planned sizes are therefore about 14,500 cells for the partition and 39,000 for
+the top. Nothing was padded or cut to reach the estimates.
 
 
 Clocks and modes
@@ -110,9 +116,10 @@ two core cycles. The block therefore follows three rules:
 * A command from the ``cfg_clk`` domain (a COMMAND write, an IRQ_STATUS clear, a read request)
   is used in ``core_clk`` only in the cycle in which ``cfg_phase`` is high. That is the core
   cycle whose closing edge is a ``cfg_clk`` rising edge, so each command acts once.
-* Configuration registers are ``cfg_clk`` flops that drive the core logic directly. The rules
-  for changing them while the block runs are given in *Vestry-TIE interface*, section
-  "Requests that meet".
+* Configuration registers are ``cfg_clk`` flops that drive the core logic without a
+  synchronizer. The partitions and the queues register some of them once more in ``core_clk``.
+  The rules for changing them while the block runs are given in *Vestry-TIE interface*,
+  section "Requests that meet".
 
 
 Resets
@@ -120,11 +127,12 @@ Resets
 
 Every flop has a synchronous reset or none, because the kit's scan flops have no asynchronous
 reset. An asynchronous reset input is synchronized (``vtie_reset_sync``, two stages) into each
-domain that it clears. Inside the top, ``rst_n`` becomes ``core_rst_n`` in ``core_clk``, and
-``cfg_rst_n`` is a ``core_clk`` register that stays low for 8 core cycles (4 ``cfg_clk``
-cycles) after ``core_rst_n`` rises. The divider keeps running through reset. It is cleared by a
-one-cycle pulse in the first cycle of reset, so ``cfg_clk`` has edges while its domain is in
-reset.
+domain that it clears. Inside the top, ``rst_n`` becomes ``core_rst_n`` in ``core_clk``, which
+is low for as many core cycles as ``rst_n``. ``cfg_rst_n`` is a ``core_clk`` register that
+changes only between ``cfg_clk`` edges and rises 8 or 9 core cycles after ``core_rst_n``. The
+divider keeps running through reset. It is cleared in the first cycle of reset, so ``cfg_clk``
+has edges while its domain is in reset. Each partition registers its ``rst_n`` once at the
+boundary before use.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +148,10 @@ reset.
      - The whole block restarts with every channel disabled. The AXI4-Lite ports accept
        nothing until ``cfg_rst_n`` rises. ``res_valid``, ``trigger`` and ``irq`` are low.
      - 16 core cycles (14.2 ns), with ``core_clk`` and every lane clock running. Each lane write
-       side sees the reset through a lane-clock synchronizer up to three lane cycles
-       (6.75 core cycles) after it falls, and its cleared write pointer must then pass two
-       core-clock stages before the read side leaves reset. That needs about nine core
-       cycles, and 16 leave seven to spare.
+       side sees the partition's registered reset through a lane-clock synchronizer up to
+       three lane cycles (6.75 core cycles) after it falls, and its cleared write pointer must
+       then pass two core-clock stages before the read side leaves reset. That needs about
+       nine core cycles, and 16 leave seven to spare.
    * - ``ch<c>_lane<l>_rst_n``
      - That lane's port register and write side, and the read side of its buffer
      - Channel *c* loses alignment and stays unaligned while the reset is low. Its other lane
@@ -155,11 +163,13 @@ reset.
        cycles after the rise. The cleared write pointer must cross to the read side before
        then, which needs at least three lane cycles, and 8 give more than twice that.
 
-The ``cfg_clk`` and ``core_clk`` domains cannot be reset alone. A lane reset is the reset of
-one lane domain alone. No port accepts a transfer while the logic behind it is in reset. The
-AXI4-Lite ready outputs are low while ``cfg_rst_n`` is low, ``res_valid`` is low while
-``core_rst_n`` is low, and lane words that arrive while a write side is in reset are
-discarded. A transfer offered in the first cycle after a reset ends is served normally.
+A lane whose clock is stopped during the block reset keeps its write side out of reset, so
+the lane clocks must run. The ``cfg_clk`` and ``core_clk`` domains cannot be reset alone. A lane
+reset is the reset of one lane domain alone. No port accepts a transfer while the logic
+behind it is in reset. The AXI4-Lite ready outputs are low while ``cfg_rst_n`` is low,
+``res_valid`` is low while ``core_rst_n`` is low, and lane words that arrive while a write side
+is in reset are discarded. A transfer offered in the first cycle after a reset ends is served
+normally.
 
 
 Lane protocol
@@ -212,7 +222,8 @@ north edge.
        buffer
    * - ``vtie_elastic_buffer`` (x2)
      - lane write, core read
-     - Asynchronous FIFO of ``LANE_FIFO_DEPTH`` entries of 33 bits with Gray pointers
+     - Asynchronous FIFO of ``LANE_FIFO_DEPTH`` entries of 33 bits with Gray pointers and a
+       registered head word
    * - ``vtie_deskew``
      - core
      - Aligns the two lanes on ALIGN words and pairs words into records and markers
@@ -222,6 +233,10 @@ north edge.
    * - ``vtie_record_decode``
      - core
      - Splits the fields, checks every time, adds the probe-delay offset, drives ``rec_*``
+
+The block reset ``rst_n`` and the configuration inputs ``cfg_enable``, ``cfg_offset``,
+``cfg_guard`` and ``cfg_max_step`` are registered at the partition boundary before use, so a
+change reaches the logic one core cycle later.
 
 Lane receiver
 ~~~~~~~~~~~~~
@@ -233,14 +248,18 @@ lost, which breaks the lane's CRC and the next ALIGN pairing.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Each buffer holds ``LANE_FIFO_DEPTH`` entries of ``{ctrl, data}``. The default depth is 32, and
-every even value from 16 to 48 must work. The depth is set after the first synthesis so that
-the partition comes nearest 22,000 cells. The pointers count through 2 x ``LANE_FIFO_DEPTH``
-Gray codes, the middle ones of the 7-bit reflected Gray sequence (indices 64 - depth to
-63 + depth). Because the sequence is reflected, the codes at the two ends of that range differ
-in bit 6 only, so the pointer stays a Gray code when it wraps at any even depth. Each pointer
-bit crosses through ``vtie_sync`` (two stages). The storage is written in the lane domain and
-read through a mux in the core domain, qualified by the synchronized write pointer.
+Each buffer holds ``LANE_FIFO_DEPTH`` entries of ``{ctrl, data}``, and every even depth from 16
+to 48 must work. The default of 48 was chosen after the first synthesis (see "Levels"), in which
+the partition came to about 10,900 generic cells at depth 32 and 6,700 at depth 16. The pointers
+count through 2 x ``LANE_FIFO_DEPTH`` Gray codes, the middle ones of the 7-bit reflected Gray
+sequence (indices 64 - depth to 63 + depth). Because the sequence is reflected, the codes at the
+two ends of that range differ in bit 6 only, so the pointer stays a Gray code when it wraps at
+any even depth. Each pointer bit crosses through ``vtie_sync`` (two stages). The storage is
+written in the lane domain and read through a mux in the core domain into a registered head
+word, qualified by the synchronized write pointer. A word reaches the head at least two core
+cycles after it is written, and the path from the storage to the head is held to 600 ps like the
+pointer buses. The head register is loaded whenever it is empty or popped, and the entry that it
+came from is freed at once, so a buffer holds ``LANE_FIFO_DEPTH`` + 1 words.
 
 The write side is reset by the lane reset or the block reset, both synchronized to the lane
 clock. The read side is reset by the block reset or by the lane reset synchronized to
@@ -252,45 +271,57 @@ Deskew
 ``vtie_deskew`` has three states:
 
 HUNT
-   Every available word of both lanes is popped and discarded. When a lane's head word is
-   ALIGN, that lane stops (HOLD) and a counter starts at zero. If both heads are ALIGN at
-   once, the pair is accepted at once.
+   Every head word of both lanes that is not ALIGN is popped and discarded. When a lane's head
+   word is ALIGN, that lane stops (HOLD) and a counter starts at zero. In the same cycle the
+   other lane's head word is still popped and discarded, and it is not counted. If both heads
+   are ALIGN at once, the pair is accepted at once.
 HOLD
    The other lane keeps being popped, and every word popped there increments the counter. If
    its head becomes ALIGN while the counter is at most 12, the pair is accepted and both ALIGN
-   words are popped together. If the counter would exceed 12, the held ALIGN is popped and
-   dropped, and the deskew returns to HUNT.
+   words are popped together. HOLD thus allows 12 counted pops, 13 words of the other lane
+   with the one popped on entry. When the counter is at 12 and the other head is not ALIGN,
+   only the held ALIGN is popped and dropped, and the deskew returns to HUNT.
 ALIGNED
    One word is popped from each lane together, only when both buffers hold a word. Two data
    words form a record, two IDLE words a marker, and two ALIGN words end a CRC block. Any other
    pair (ALIGN or IDLE on one lane only, data with control, an unknown code) takes the channel
-   back to HUNT.
+   back to HUNT and is not popped, so that hunting can start on its ALIGN word.
 
-On acceptance both CRC accumulators restart, and the first ALIGN pair is not checked. In
-ALIGNED, a lane whose buffer stays empty for 16 consecutive core cycles (a stopped lane clock)
-takes the channel back to HUNT. A reset of either lane or ``cfg_enable`` = 0 takes it to HUNT and
-holds it there.
+On acceptance both CRC accumulators restart, and the first ALIGN pair is not checked. While
+``cfg_enable`` is 0 or either lane is in reset, the deskew is held in HUNT and every word of
+both lanes is discarded, ALIGN words included. A lane whose buffer stays empty for 16
+consecutive core cycles (a stopped lane clock) does the same in any state, and the deskew
+stays in HUNT, discarding both lanes, until that lane delivers a word again.
 
 With 8 words of skew a correct pair is accepted after at most 8 words, and the window of 12
 leaves 4 for the pointer crossings. ALIGN words of different slots are at least 24 - 8 = 16
-words apart, so they are never paired.
+words apart, more than the 13 words that HOLD can discard, so they are never paired.
+
+A lane clock that stops for less than about 16 core cycles plus the leading lane's backlog is
+not detected. This is a known weakness. The lockstep then pairs words of different slots, and
+a few wrong records leave before the next ALIGN pair shows the mismatch and the CRC error.
 
 CRC check
 ~~~~~~~~~
 
 ``vtie_crc_check`` keeps one CRC-8 accumulator per lane and takes one 32-bit word per cycle.
 At each ALIGN pair in ALIGNED it compares each lane's accumulator with the CRC in the ALIGN
-word, pulses ``stat_crc_error`` for a lane that differs, and restarts both accumulators.
+word, pulses ``stat_crc_error`` for a lane that differs, and restarts both accumulators. Outside
+SUSPEND a mismatch is only counted and pulsed.
 
 Record decode
 ~~~~~~~~~~~~~
 
 ``vtie_record_decode`` forms the time of each record and marker, applies the time checks
 below, adds the channel's offset, and drives ``rec_valid`` and ``rec_data`` from registers at the
-port. The 56-bit offset adder is split into two 28-bit halves over two stages. ``stat_aligned``
-is high while the deskew is in ALIGNED and the decode is not in SUSPEND. It passes through as
-many stages as the records, so it falls after the last record of an aligned period has left.
-While ``cfg_enable`` is 0 the channel stays in HUNT, delivers nothing, and ``stat_aligned`` is 0.
+port. The 56-bit offset adder is split into two 28-bit halves over two stages. ``rec_valid``
+rises 7 core cycles after the deskew pops the pair. The second record of a confirmation passes
+through a one-entry spare register and takes 8, and so does every record that follows it in
+consecutive cycles, until the pipeline has a free cycle.
+
+``stat_aligned`` is high while the deskew is in ALIGNED and the decode is not in SUSPEND. It is
+delayed to match the record pipeline, so it falls after the last record of an aligned period
+has left. While ``cfg_enable`` is 0 the channel delivers nothing and ``stat_aligned`` is 0.
 
 
 Time rules
@@ -328,10 +359,10 @@ CONFIRM
    Entered on every new alignment and every resume, with no reference. The first record is
    held as a candidate and not delivered. A following marker earlier than the candidate is
    ignored. A following record R that is not earlier than the candidate and whose sample
-   step is at most ``MAX_STEP`` confirms it. The candidate and then R are delivered, one per
-   cycle (the decode may stall the deskew for one cycle), R becomes the reference, and the
-   decode goes to DELIVER. Any other R drops the candidate, counts one time error, and
-   becomes the new candidate.
+   step is at most ``MAX_STEP`` confirms it. The candidate and then R are delivered one cycle
+   apart without stalling the deskew, R becomes the reference, and the decode goes to
+   DELIVER. Any other R drops the candidate, counts one time error, and becomes the new
+   candidate.
 DELIVER
    A marker earlier than the reference is ignored, without a count. An edge earlier than the
    reference, or any record whose step exceeds ``MAX_STEP``, is dropped, pulses
@@ -342,18 +373,18 @@ SUSPEND
    decode then goes to CONFIRM. The ALIGN that closes the corrupted block usually fails, so
    the channel normally resumes one block later.
 
-When the deskew leaves ALIGNED, the records already in the decode are still delivered, and
-the decode waits in CONFIRM for the next alignment. Markers earlier than the reference are
-legal, because a marker is only a lower bound. ``MAX_STEP`` (reset value 1024) must cover the
-largest legal step between consecutive records of a channel, which is two slots (an ALIGN
+When the deskew leaves ALIGNED, the records already in the decode are still delivered, and the
+decode waits in CONFIRM for the next alignment. A candidate held in CONFIRM when the channel
+aligns again or loses alignment is dropped without a count. Markers earlier than the reference
+are legal, because a marker is only a lower bound. ``MAX_STEP`` (reset value 1024) must cover
+the largest legal step between consecutive records of a channel, which is two slots (an ALIGN
 slot carries no record) plus the front end's largest lag.
 
 Offsets
 ~~~~~~~
 
 The channel's probe-delay offset ``OFFSET`` (56 bits, two's complement, in TU) is added to
-every delivered time, edges and markers alike, after the checks. Offsets, guards and
-``MAX_STEP`` may be changed only while the channel is disabled. The spread of the enabled
+every delivered time, edges and markers alike, after the checks. The spread of the enabled
 channels' offsets is limited by the queue size, as derived below.
 
 
@@ -369,8 +400,8 @@ Top
    * - ``vtie_clock_reset``
      - ``cfg_clk`` divider, scan clock muxes, reset synchronizers, ``cfg_phase``, ``cfg_clk_out``
    * - ``vtie_edge_queue`` (x4)
-     - Input register, late check, one ``vtie_sram_2p_128x64`` (kit macro ``fakeregfile_128x64``),
-       head buffer of keys, watermark
+     - Input register, late check, write buffer, one ``vtie_sram_2p_128x64`` (kit macro
+       ``fakeregfile_128x64``), head buffer of keys, watermark
    * - ``vtie_merge``
      - Emits the two earliest records of the four queues each core cycle
    * - ``vtie_burst_classifier``
@@ -393,16 +424,24 @@ Edge queue
 ~~~~~~~~~~
 
 Each queue takes its channel's records into an input register, applies the late check, and
-stores them in its SRAM. A head buffer of at least 4 entries holds the oldest records as
-keys. The key is the record's time for the strobe channel, and the time plus ``WINDOW`` for
-every other channel. The window is added before a head register is loaded, so the merge loop
-has no adder. The queue holds 128 records in the SRAM plus those in the head buffer. A record
-that arrives when the queue is full at the start of the cycle is dropped and counted in
-``QUEUE_DROP``. A push and a pop in the same cycle are both served.
+stores them in its SRAM through a write buffer. A head buffer of 4 entries holds the oldest
+records as keys. The key is the record's time for the strobe channel, and the time plus
+``WINDOW`` for every other channel. The window is added before a head register is loaded, so the
+merge loop has no adder. While the SRAM is empty and the head has room, a record passes straight
+from the write buffer to the head. Markers take the same path as edges and are subject to both
+drops below.
 
-The late check drops a record whose key is earlier than the merge's last emitted key and
-counts it in ``LATE_DROP``. This happens only to records that a rejoining channel delivers
-behind the merge.
+A queue holds exactly 132 records, 128 in the SRAM and 4 in the head. Its occupancy counts
+the write buffer, the SRAM, a pending SRAM read and the head. A record in the input register
+is dropped and counted in ``QUEUE_DROP`` when the occupancy at the start of that cycle is 132.
+A pop in the same cycle frees space from the next cycle on.
+
+In the same cycle the late check drops a record whose key is earlier than the merge's last
+emitted key and counts it in ``LATE_DROP``. The last emitted key is the key of the last record
+popped by the merge, edge or marker. It is invalid after reset and is cleared whenever no head
+is valid and no channel is in the rule. A record that is late and also finds the queue full is
+counted only as late. Late drops happen only to records that a rejoining channel delivers behind
+the merge.
 
 Merge ordering rule
 ~~~~~~~~~~~~~~~~~~~
@@ -411,16 +450,18 @@ Each channel imposes a bound on the merge:
 
 * If its head is valid, the bound is the head's key.
 * Otherwise, if the channel is in the rule, the channel blocks the merge while any record is
-  in its path (input register, SRAM, head refill) or while it has no watermark yet. With an
-  empty path the bound is its watermark, the key of the last record that entered its queue.
+  in its path (input register, write buffer, SRAM, head refill) or while it has no watermark
+  yet. With an empty path the bound is its watermark, the key of the last record that entered
+  its queue.
 * A channel that is not in the rule imposes no bound.
 
 A channel is in the rule while its path holds a record or its ``stat_aligned``, registered at
 the top, is high. Its watermark is cleared while it is out of the rule. A head may leave when
-its key is not later than every other channel's bound. Equal keys go to the lower channel
-number. Up to two records leave per cycle. The second is chosen after the first has been
-taken away, and both may come from the same queue. The select-and-pop loop closes on the head
-registers and never passes through an SRAM read. Markers are popped and not passed on.
+its key is not later than every other channel's bound. A tie, against another head or against a
+watermark, goes to the lower channel number, so equal keys leave in channel order. Up to two
+records leave per cycle. The second is chosen after the first has been taken away, and both may
+come from the same queue. The select-and-pop loop closes on the head registers and never passes
+through an SRAM read. Markers are popped and not passed on.
 
 The window makes a DQ edge leave after the strobe edge that follows it within ``WINDOW``, so
 the measurement sees the nearest strobe edge on either side as soon as the DQ edge arrives.
@@ -439,7 +480,8 @@ Trigger stage budget
 ~~~~~~~~~~~~~~~~~~~~
 
 The merge output register is cycle 0. It carries two slots, each with a valid bit, channel,
-polarity and time, and passes edges only. The stages are fixed:
+polarity and time, and passes edges only. A pair with one edge carries it in slot 0. The
+stages are fixed:
 
 .. list-table::
    :header-rows: 1
@@ -459,11 +501,12 @@ polarity and time, and passes edges only. The stages are fixed:
      - Skew, TIE, limit checks, result and summary assembly
    * - 6
      - trigger output register
-     - ``trigger`` pulse
+     - ``trigger`` pulse, and the trigger event for the counter and ``IRQ_STATUS``
 
 ``trigger`` is a one-cycle pulse in cycle 6 when any violation of the pair is enabled in
-``CTRL``. The classifier's burst state passes straight to the DQ edges of the same pair, and a
-state change made by slot 0 applies to slot 1.
+``CTRL``. The TIE enable applies to strobe edges and the skew enable to DQ edges. The
+classifier's burst state passes straight to the DQ edges of the same pair, and a state change
+made by slot 0 applies to slot 1.
 
 Bursts
 ~~~~~~
@@ -474,16 +517,34 @@ burst. The next strobe edge ends the preamble. If the preamble lasted at least `
 burst is a read burst, otherwise a write burst. That edge is data edge 0 of the burst and its
 time is the burst reference *t_ref*. Data strobe edge *n* is expected at *t_ref* + *n* x ``UI``,
 accumulated edge by edge, and its TIE is its time less the expected time (0 for edge 0). The
-burst closes after ``EDGES`` data strobe edges, or earlier when a gap opens a new preamble.
-Strobe edges after the close and before the next gap are outside any burst.
+burst closes after ``EDGES`` data strobe edges (256 when ``EDGES`` is 0), or earlier when a gap
+opens a new preamble. Strobe edges after the close and before the next gap are outside any
+burst.
+
+``GAP`` and ``SPLIT`` are compared with the unsigned 56-bit modular distance between the two
+strobe edges. A gap opens a preamble only when it is strictly greater than ``GAP``, and it does
+so even if a preamble is open, so a long gap never ends a preamble. A preamble of exactly
+``SPLIT`` makes a read burst. One merge pair can close two bursts only if ``EDGES`` was lowered
+while a burst was open.
+
+The burst state is cleared only by reset. It survives a channel disable, and a burst that sees
+no further strobe edge is never closed or written.
 
 A DQ edge is an edge of any channel other than the strobe channel. Its skew is its time less
-the time of the nearer of the last two strobe edges seen, on either side. Before the first
-strobe edge since reset the skew is 0 and is never a violation.
+the time of the nearer of the last two strobe edges seen, on either side. A DQ edge exactly
+midway between them is measured against the later one. Before the first strobe edge since
+reset the skew is 0. A DQ edge outside a burst still reports its skew, with the burst and
+violation flags at 0.
 
 A DQ edge inside a burst violates when its absolute skew exceeds ``SKEW_LIMIT``. A data strobe
-edge violates when its absolute TIE exceeds ``TIE_LIMIT``. ``CTRL`` enables the trigger
-separately for the two kinds.
+edge violates when its absolute TIE exceeds ``TIE_LIMIT``. Both compare the exact value, and
+only the reported value and the summary maxima saturate.
+
+A burst closes at data strobe edge ``EDGES`` - 1, which is a known weakness. DQ edges that leave
+the merge after that edge, because they lag it or lead it by less than ``WINDOW``, are reported
+outside the burst. They are never checked for violations and are missing from the summary. In
+a read burst about half of the DQ edges of the last beat escape in this way. Closing a burst
+only at the next strobe edge would fix this and is under consideration, but it is not built.
 
 Results, summaries and tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,19 +552,17 @@ Results, summaries and tables
 The measurement gives a 32-bit result for every edge that leaves the merge, or only for the
 violating ones when ``CTRL`` selects the violations mode. A result holds the kind (skew of a DQ
 edge or TIE of a strobe edge), the channel, the burst state, the violation flag and the value
-in TU, signed and saturated to ±(2^24 - 1). The results of one merge pair are packed into one
-64-bit stream word, and a pair with no result gives no word. The word enters the 16-word
-result FIFO. When the FIFO is full the whole word is dropped and counted, and the merge is
-never stalled.
+in TU, signed and saturated. The results of one merge pair are packed into one 64-bit stream
+word, which enters the 16-word result FIFO. When the FIFO is full the whole word is dropped and
+counted, and the merge is never stalled.
 
 At every burst close the measurement writes a 128-bit summary: *t_ref*, the number of data
 strobe edges, read or write, whether anything in the burst violated, the number of DQ edges
 measured, and the largest absolute skew and TIE. The summary goes to the filling one of the two
 burst tables, from entry 0 upward. Software reads the other table. The tables swap only on a
 command, which hands the filling table and its count to the reader and starts the other
-table empty. A summary completed in the cycle of the swap still goes to the old filling table
-and is counted there. A full table (256 entries) drops further summaries and counts them. The
-formats, the swap and the counters are given in *Vestry-TIE interface*.
+table empty. A full table (256 entries) drops further summaries and counts them. The formats,
+the packing, the swap and the counters are given in *Vestry-TIE interface*.
 
 
 Sizes and margins
@@ -514,8 +573,8 @@ Lane FIFO depth
 
 The core reads a lane buffer at up to one word per core cycle (1.125 G words/s) against at
 most 0.5 G words/s written, so a buffer holds only the lane skew and the synchronizer latency.
-The fullest case is a held ALIGN while the deskew waits for the other lane. At depth 16 the
-write side sees at most:
+The fullest case is a held ALIGN while the deskew waits for the other lane. The held ALIGN
+waits in the head register, so at depth 16 the entries hold at most:
 
 .. list-table::
    :header-rows: 1
@@ -523,22 +582,21 @@ write side sees at most:
 
    * - Contribution
      - Words
-   * - Held ALIGN word
-     - 1
    * - Lane skew
      - 8
-   * - Write pointer to the core side (3 core cycles, 2.67 ns), pop (1 core cycle, 0.89 ns),
-       read pointer back to the lane side (3 lane cycles, 6.0 ns): 9.56 ns at 2.0 ns per word
+   * - Write pointer to the core side and into the head (3 core cycles, 2.67 ns), pop
+       (1 core cycle, 0.89 ns), read pointer back to the lane side (3 lane cycles, 6.0 ns):
+       9.56 ns at 2.0 ns per word
      - 5
    * - Total against 16 entries
-     - 14
+     - 13
 
-Two entries are spare at depth 16, and 18 at the default depth of 32. In ALIGNED the leading
-lane holds at most 13 words, since no ALIGN is held. After a reset released between the two
-ALIGN words of a slot, a held ALIGN can wait for 12 words of the other lane before it is
-dropped, and a buffer of depth 16 can then overflow. The lost words belong to a block that is
-discarded anyway, and the next ALIGN, at least 24 slots later, arrives after the buffer has
-drained.
+Three entries are spare at depth 16, and 35 at the default depth of 48. In ALIGNED the head word
+of the leading lane waits for its partner in the same way, and the same bound holds. After a
+reset released between the two ALIGN words of a slot, a held ALIGN can wait for 13 words of the
+other lane before it is dropped, and a buffer of depth 16 can then overflow. The lost words
+belong to a block that is discarded anyway, and the next ALIGN, at least 24 slots later, arrives
+after the buffer has drained.
 
 Merge rate
 ~~~~~~~~~~
@@ -550,9 +608,10 @@ channels offer 4 x 0.5 = 2.0 G records/s. The merge emits up to 2 records per co
 Queue time and the spread of channel offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At full load a channel delivers one record every 2 ns, so a queue of 128 records holds 256 ns
-of its channel's traffic. A record of channel *a* waits in its queue until every other
-channel's bound has reached its key. For a pair of enabled channels *a* and *b* the wait is
+At full load a channel delivers one record every 2 ns, so the 128 records in a queue's SRAM hold
+256 ns of its channel's traffic. The 4 head entries are left as margin. A record of channel *a*
+waits in its queue until every other channel's bound has reached its key. For a pair of enabled
+channels *a* and *b* the wait is
 
    (offset_a + window_a) - (offset_b + window_b) + guard_b + lag_b + (latency_b - latency_a)
 
@@ -574,11 +633,12 @@ counted in ``QUEUE_DROP``, and the output stays in order.
 Result stream
 ~~~~~~~~~~~~~
 
-Each merge pair gives at most one stream word, so the result port carries at most one word
-per core cycle, 1.125 G words/s (72 Gbit/s). In the all-edges mode at full load, 2.0 G edges/s
-make between 0.89 and 1 word per cycle. A sink that takes one word every cycle loses nothing.
-The 16-word FIFO covers ``res_ready`` low for up to 16 cycles, provided the stream then has idle
-cycles to drain it. In the violations mode the rate follows the violation rate.
+Each merge pair gives at most one stream word, so the result port carries at most one word per
+core cycle, 1.125 G words/s (72 Gbit/s). In the all-edges mode at full load, 2.0 G edges/s make
+between 0.89 and 1 word per cycle. A sink that takes one word every cycle loses nothing. The
+16-word FIFO, with the skid and output registers behind it, covers ``res_ready`` low for at
+least 16 cycles, provided the stream then has idle cycles to drain it. In the violations mode
+the rate follows the violation rate.
 
 Burst tables
 ~~~~~~~~~~~~
@@ -586,10 +646,11 @@ Burst tables
 A table holds 256 summaries of 4 words, 1,024 words in all. The shortest full burst is the
 preamble edge and ``EDGES`` data strobe edges at one edge per 2 ns, which is 34 ns at the reset
 value of 16, plus the gap. A table therefore fills in no less than 256 x 34 ns = 8.7 us. Software
-reads one word per AXI4-Lite transaction. At four ``cfg_clk`` cycles per read (7.1 ns) a full
-table takes 7.3 us, and a processor behind an interconnect takes several times longer. You
-should read only the first ``READ_COUNT`` entries after each swap. Summaries are lost, and
-counted, only when bursts arrive on average faster than software reads four words.
+reads one word per AXI4-Lite transaction. A master that keeps ``axi_arvalid`` and ``axi_rready``
+high reads a table word every six ``cfg_clk`` cycles (10.7 ns), so a full table takes 10.9 us,
+and a processor behind an interconnect takes several times longer. You should read only the
+first ``READ_COUNT`` entries after each swap. Summaries are lost, and counted, only when
+bursts arrive on average faster than software reads four words.
 
 
 Port budgets of the partition
@@ -603,7 +664,8 @@ long wire gets the larger share. Of the 861.9 ps that ``core_clk`` leaves after 
 uncertainty, the record bus keeps 600 ps at the top for the wire from the partition's north
 edge to the queue input registers at the centre of the top and their setup. The partition then
 has 261.9 ps for its pin register and the route to the pin. The reset and configuration inputs
-give the top 500 ps from its registers, which leaves the partition 361.9 ps.
+are registered at the partition's pins, so the top keeps 700 ps for its registers and the
+route, and the partition has 161.9 ps from the pin to its boundary register.
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +685,8 @@ give the top 500 ps from its registers, which leaves the partition 361.9 ps.
      - Long route to the queues at the centre of the top
    * - ``rst_n``, ``cfg_enable``, ``cfg_offset``, ``cfg_guard``, ``cfg_max_step`` (input)
      - ``core_clk``
-     - 500 ps
-     - Top register and route
+     - 700 ps
+     - Top register and route, boundary register next to the pin
    * - ``lane<l>_rst_n`` (input)
      - none
      - 600 ps at most to the first synchronizer stage
@@ -680,9 +742,9 @@ The target is 58% in the partition and 53% at the top. In the partition it is th
 standard-cell area, taps included, over the core. At the top it is the area of the top's
 standard cells, its SRAMs and the four partition outlines, over the top's core.
 
-The cell estimates give each partition an outline of about 4,200 µm² (22,000 cells at 58%).
-The top's own cells and SRAMs take about 5,830 µm², which is 11,000 µm² at 53%. The SRAMs alone
-are 4 x 8.36 x 33.6 + 2 x 16.72 x 84 = 3,933 µm².
+The plan's cell estimates (see "Levels") gave each partition an outline of about 4,200 µm² at
+58%, and the top's own cells and SRAMs about 5,830 µm², which is 11,000 µm² at 53%. The SRAMs
+alone are 4 x 8.36 x 33.6 + 2 x 16.72 x 84 = 3,933 µm².
 
 .. list-table::
    :header-rows: 1
@@ -735,18 +797,45 @@ fit neither above them nor beside them.
 
 The arrangement is chosen from the measured areas of the first synthesis, as recorded in
 "Floorplan computation" below. The outline that 53% gives is kept only if the tables fit with
-margin in one of the two arrangements. Otherwise the smallest 2:1 outline that fits is used, and the utilization miss
-is listed with its figure.
+margin in one of the two arrangements. Otherwise the smallest 2:1 outline that fits is used,
+and the utilization miss is listed with its figure.
 
 Floorplan computation
 ~~~~~~~~~~~~~~~~~~~~~
 
-The arrangement is chosen from the measured areas of the first synthesis. The partition's
-outline follows from its cell area, taps included, at 58%, with its aspect set by the
-arrangement. The top's share is its measured cell area plus the hold buffers at the SRAM pins,
-the SRAMs with their halos and the rows in front of the queue pin edges. The outline at 53%
-follows, and each arrangement is checked for the row width, the band above the row and the
-table positions, with the margin that remains in each direction.
+The outlines below are those of the first placement runs recorded in ``runs/``. They use the
+first of the two arrangements, with the partitions wider than tall and the burst tables in
+the band above them.
+
+The partition's core is 78.0 x 60.0 µm, and its die 80.16 x 62.16 µm. In the first placement
+its standard cells, taps included, took 2,461 µm², which is 53% of the 4,680 µm² core. That
+leaves room below the 58% target for the clock tree and the hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Top quantity
+     - Value
+   * - Die
+     - 346.32 x 173.16 µm (2:1)
+   * - Core, with a 2.16 µm margin
+     - 342.0 x 168.84 µm
+   * - Partition row on the south edge
+     - 4 x 80.16 µm, leaving 21.4 µm for three plain channels of 7.1 µm. The placement
+       script rounds each channel down to the 0.216 µm grid, which gives 6.9 µm.
+   * - Band above the row
+     - 168.84 - 62.16 = 106.7 µm
+   * - Queue SRAMs
+     - Two columns 44 µm apart at the centre, the west column MY and the east column R0
+   * - Burst tables
+     - West (MY) and east (R0) ends of the north edge
+   * - Utilization in the first top placement (top cells, SRAMs and partition outlines over
+       the core)
+     - 52%, one point below the 53% target
+
+The 84 µm tables fit in the band above the row with 22.7 µm to spare, and the queue columns
+(2 x 33.6 µm) fit between them.
 
 
 Power

@@ -43,12 +43,16 @@ STAGES = {
         "outputs": ["3_pdn.odb"],
     },
     "place": {
-        "inputs": COMMON_TCL + ["{build}/3_pdn.odb", "flow/place.tcl", "flow/scan.tcl",
+        "inputs": COMMON_TCL + ["{build}/3_pdn.odb", "flow/place.tcl", "flow/scan.tcl", "flow/{level}/chains.tcl",
                                 "constraints/{level}.func.sdc"],
         "outputs": ["4_place.odb"],
     },
+    "cts": {
+        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/cts.tcl", "constraints/{level}.func.sdc"],
+        "outputs": ["5_cts.odb"],
+    },
     "views": {
-        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/views.tcl",
+        "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/views.tcl",
                                 "constraints/{level}.views.sdc"],
         "outputs": ["views/{level}.lef", "views/{level}_slow.lib", "views/{level}_fast.lib"],
     },

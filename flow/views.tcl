@@ -1,8 +1,10 @@
 # Abstract and timing views of the partition
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $build/4_place.odb
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.views.sdc
+set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 estimate_parasitics -placement
 

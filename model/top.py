@@ -160,21 +160,48 @@ class TopModel:
             return time & TIME_MASK
         return (time + self.config.window) & TIME_MASK
 
-    def merge(self, records_per_channel):
+    def merge(self, records_per_channel, arrivals=None):
         """Edges (channel, polarity, time) in merge output order; markers are dropped.
 
-        Records of a disabled channel are ignored. A record whose key is
-        earlier than its own channel's previous key is listed in
-        self.unordered, because the hardware order then depends on timing.
+        Records of a disabled channel are ignored. arrivals lists, for each
+        record, the step in which it enters its queue (never decreasing within
+        a channel). Without it every record is queued before the merge starts.
+        After the records of a step have entered, every head that may leave
+        does so, one at a time.
+
+        A head may leave when its key is not later than every other channel's
+        bound. A channel's bound is its head key while its queue holds a
+        record, where equal keys go to the lower channel. With an empty queue
+        and records still to come it is the watermark, the key of the
+        channel's last record, which an equal key passes whatever the channel
+        numbers. Before its first record and after its last a channel imposes
+        no bound.
+
+        A record whose key is earlier than its own channel's previous key is
+        listed in self.unordered, because the hardware order then depends on
+        timing.
         """
         if isinstance(records_per_channel, dict):
             records_per_channel = [records_per_channel.get(channel, []) for channel in range(CHANNELS)]
+        if isinstance(arrivals, dict):
+            arrivals = [arrivals.get(channel, []) for channel in range(CHANNELS)]
         queues = []
+        steps = []
         for channel in range(CHANNELS):
             records = list(records_per_channel[channel]) if channel < len(records_per_channel) else []
+            if arrivals is None:
+                entered = [0] * len(records)
+            else:
+                entered = list(arrivals[channel]) if channel < len(arrivals) else []
+                if len(entered) != len(records):
+                    raise ValueError(f"channel {channel} needs one arrival step per record")
+                if any(second < first for first, second in zip(entered, entered[1:])):
+                    raise ValueError(f"channel {channel} arrival steps go back")
             if not self.config.enable[channel]:
                 records = []
+                entered = []
             queues.append([(self.key(channel, record[2]), record) for record in records])
+            steps.append(entered)
 
         # flag channels whose keys step back
         self.unordered = []
@@ -183,23 +210,43 @@ class TopModel:
                 if earlier(queue[index][0], queue[index - 1][0]):
                     self.unordered.append((channel, index))
 
-        # take the earliest head, ties to the lower channel
+        # queue each step's records, then let every head go that may
+        arrived = [0] * CHANNELS
         heads = [0] * CHANNELS
         merged = []
-        while True:
-            chosen = None
+        for step in sorted({step for entered in steps for step in entered}):
             for channel in range(CHANNELS):
-                if heads[channel] < len(queues[channel]):
-                    key = queues[channel][heads[channel]][0]
-                    if chosen is None or earlier(key, chosen_key):
+                while arrived[channel] < len(steps[channel]) and steps[channel][arrived[channel]] == step:
+                    arrived[channel] += 1
+            while True:
+                chosen = None
+                for channel in range(CHANNELS):
+                    if heads[channel] < arrived[channel] and self._may_leave(channel, queues, arrived, heads):
                         chosen = channel
-                        chosen_key = key
-            if chosen is None:
-                return merged
-            marker, polarity, time = queues[chosen][heads[chosen]][1][:3]
-            heads[chosen] += 1
-            if not marker:
-                merged.append((chosen, polarity, time & TIME_MASK))
+                        break
+                if chosen is None:
+                    break
+                marker, polarity, time = queues[chosen][heads[chosen]][1][:3]
+                heads[chosen] += 1
+                if not marker:
+                    merged.append((chosen, polarity, time & TIME_MASK))
+        return merged
+
+    @staticmethod
+    def _may_leave(channel, queues, arrived, heads):
+        key = queues[channel][heads[channel]][0]
+        for other in range(CHANNELS):
+            if other == channel:
+                continue
+            if heads[other] < arrived[other]:
+                bound = queues[other][heads[other]][0]
+                if earlier(bound, key) or (bound == key and other < channel):
+                    return False
+            elif 0 < arrived[other] < len(queues[other]):
+                watermark = queues[other][arrived[other] - 1][0]
+                if earlier(watermark, key):
+                    return False
+        return True
 
     def measure(self, merged, pairing=None):
         """Results of merged edges (channel, polarity, time).

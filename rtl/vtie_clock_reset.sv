@@ -12,7 +12,7 @@ module vtie_clock_reset (
     output logic cfg_phase
 );
 
-    logic       core_rst_n_q;
+    logic [3:0] core_reset_history_q;
     logic       divider_run;
     logic       cfg_divider_q;
     logic       cfg_phase_q;
@@ -37,15 +37,18 @@ module vtie_clock_reset (
     );
 
     always_ff @(posedge core_clk_muxed) begin
-        core_rst_n_q <= core_rst_n;
+        core_reset_history_q <= {core_reset_history_q[2:0], core_rst_n};
     end
 
     // Divide the core clock by two
-    // The divider keeps running through reset and is cleared once, in the first cycle of reset.
+    // The divider keeps running through reset and is cleared once, in the fourth cycle of reset.
+    // A clear can stretch one cfg_clk cycle to three core cycles, so it waits until the cfg_clk
+    // domain has taken its reset. An earlier clear stretches a cycle that can still carry an
+    // AXI4-Lite response, which a master counting core cycles would see twice.
     // Keep the if form: while the reset history is unknown, a four-state simulation takes the
     // clear branch, so the divider resolves at power-up. The phase flop toggles on its own so
     // that the divider output drives nothing but its own feedback and the clock mux.
-    assign divider_run = core_rst_n | ~core_rst_n_q;
+    assign divider_run = core_reset_history_q[2] | ~core_reset_history_q[3];
 
     always_ff @(posedge core_clk_muxed) begin
         if (divider_run) begin

@@ -39,6 +39,10 @@ module vtie_deskew (
     logic [3:0] empty_count1;
     logic       accept;
     logic       lose;
+    logic       drop0;
+    logic       drop1;
+    logic       behind0;
+    logic       behind1;
     logic       take_edge;
     logic       take_marker;
     logic       take_align;
@@ -76,6 +80,8 @@ module vtie_deskew (
         pop1 = 1'b0;
         accept = 1'b0;
         lose = 1'b0;
+        drop0 = 1'b0;
+        drop1 = 1'b0;
         take_edge = 1'b0;
         take_marker = 1'b0;
         take_align = 1'b0;
@@ -115,10 +121,13 @@ module vtie_deskew (
                 end else if (head1_valid) begin
                     if (hold_count == HOLD_LIMIT) begin
                         pop0 = 1'b1;
+                        drop0 = 1'b1;
                         state_next = HUNT;
                     end else begin
                         pop1 = 1'b1;
-                        hold_count_next = hold_count + 4'd1;
+                        if (!behind1) begin
+                            hold_count_next = hold_count + 4'd1;
+                        end
                     end
                 end
             end
@@ -136,10 +145,13 @@ module vtie_deskew (
                 end else if (head0_valid) begin
                     if (hold_count == HOLD_LIMIT) begin
                         pop1 = 1'b1;
+                        drop1 = 1'b1;
                         state_next = HUNT;
                     end else begin
                         pop0 = 1'b1;
-                        hold_count_next = hold_count + 4'd1;
+                        if (!behind0) begin
+                            hold_count_next = hold_count + 4'd1;
+                        end
                     end
                 end
             end
@@ -182,6 +194,19 @@ module vtie_deskew (
     // Count words popped while holding, cleared on entry
     always_ff @(posedge clk) begin
         hold_count <= hold_count_next;
+    end
+
+    // A dropped ALIGN leaves its lane about 12 words behind the other. Pop those words
+    // uncounted in the next hold, so that the backlog cannot push the next ALIGN pair
+    // out of the window and start another unmatched hold.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            behind0 <= 1'b0;
+            behind1 <= 1'b0;
+        end else begin
+            behind0 <= drop0 | (behind0 & head0_valid & ~accept);
+            behind1 <= drop1 | (behind1 & head1_valid & ~accept);
+        end
     end
 
     // Count empty cycles of each lane, saturating

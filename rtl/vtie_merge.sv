@@ -49,10 +49,12 @@ module vtie_merge (
 
     logic [CHANNELS-1:0] bound_open;
     logic [CHANNELS-1:0] bound_key;
+    logic [CHANNELS-1:0] bound_watermark;
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_bound
-        assign bound_open[c] = ~head_valid[c][0] & ~rule_member[c];
-        assign bound_key[c]  = head_valid[c][0] | rule_watermark[c];
+        assign bound_open[c]      = ~head_valid[c][0] & ~rule_member[c];
+        assign bound_key[c]       = head_valid[c][0] | rule_watermark[c];
+        assign bound_watermark[c] = ~head_valid[c][0] & rule_watermark[c];
     end
 
     // Compare heads
@@ -63,9 +65,16 @@ module vtie_merge (
     // entry 0 and 12 for entry 1 against entry 0. This is the start of the select-and-pop
     // loop, which runs through head_pop back to the head registers in the queues within one
     // cycle, so nothing but these compares and the selection belongs in it.
+    //
+    // A key equal to a watermark passes it whatever the channel numbers. The before
+    // relations already give that to the lower channel, and first_same and second_same give
+    // it to the upper one (6 equality compares each). An equality compare settles well ahead
+    // of the subtraction sign, so the loop gains no level.
 
     logic [CHANNELS-1:0][CHANNELS-1:0] first_before;
     logic [CHANNELS-1:0][CHANNELS-1:0] second_before;
+    logic [CHANNELS-1:0][CHANNELS-1:0] first_same;
+    logic [CHANNELS-1:0][CHANNELS-1:0] second_same;
 
     for (genvar i = 0; i < CHANNELS; i++) begin : g_order_row
         for (genvar c = 0; c < CHANNELS; c++) begin : g_order
@@ -75,12 +84,18 @@ module vtie_merge (
                 assign upper_first         = earlier(head_key0[c], head_key0[i]);
                 assign first_before[c][i]  = upper_first;
                 assign first_before[i][c]  = ~upper_first;
+                assign first_same[i][c]    = 1'b0;
                 assign second_before[i][c] = ~earlier(head_key0[c], head_key1[i]);
+                assign second_same[i][c]   = 1'b0;
             end else if (i > c) begin : g_upper
+                assign first_same[i][c]    = head_key0[i] == head_key0[c];
                 assign second_before[i][c] = earlier(head_key1[i], head_key0[c]);
+                assign second_same[i][c]   = head_key1[i] == head_key0[c];
             end else begin : g_self
                 assign first_before[i][c]  = 1'b0;
                 assign second_before[i][c] = 1'b0;
+                assign first_same[i][c]    = 1'b0;
+                assign second_same[i][c]   = 1'b0;
             end
         end
     end
@@ -88,9 +103,12 @@ module vtie_merge (
     // Check each head against every other bound
     //
     // after_clear[j][w] is channel j's check against the bound that w shows once its head
-    // entry 0 has gone. Without a second head entry that bound is open only when w leaves the
-    // rule; otherwise w blocks, or its watermark equals the key just taken.
+    // entry 0 has gone. Without a second head entry that bound is open when w is out of the
+    // rule, and with a valid watermark it is the key just taken. Only a higher channel j
+    // with an equal key passes it, because that record went ahead of j's head.
 
+    logic [CHANNELS-1:0][CHANNELS-1:0] first_tie;
+    logic [CHANNELS-1:0][CHANNELS-1:0] second_tie;
     logic [CHANNELS-1:0][CHANNELS-1:0] first_clear;
     logic [CHANNELS-1:0][CHANNELS-1:0] second_clear;
     logic [CHANNELS-1:0][CHANNELS-1:0] after_clear;
@@ -98,13 +116,18 @@ module vtie_merge (
     for (genvar i = 0; i < CHANNELS; i++) begin : g_clear_row
         for (genvar c = 0; c < CHANNELS; c++) begin : g_clear
             if (i == c) begin : g_self
+                assign first_tie[i][c]    = 1'b0;
+                assign second_tie[i][c]   = 1'b0;
                 assign first_clear[i][c]  = 1'b1;
                 assign second_clear[i][c] = 1'b1;
                 assign after_clear[i][c]  = 1'b1;
             end else begin : g_other
-                assign first_clear[i][c]  = bound_open[c] | (bound_key[c] & first_before[i][c]);
-                assign second_clear[i][c] = bound_open[c] | (bound_key[c] & second_before[i][c]);
-                assign after_clear[i][c]  = head_valid[c][1] ? ~second_before[c][i] : ~rule_member[c];
+                assign first_tie[i][c]    = bound_open[c] | (bound_watermark[c] & first_same[i][c]);
+                assign second_tie[i][c]   = bound_open[c] | (bound_watermark[c] & second_same[i][c]);
+                assign first_clear[i][c]  = first_tie[i][c] | (bound_key[c] & first_before[i][c]);
+                assign second_clear[i][c] = second_tie[i][c] | (bound_key[c] & second_before[i][c]);
+                assign after_clear[i][c]  = head_valid[c][1] ? ~second_before[c][i]
+                                          : ~rule_member[c] | (rule_watermark[c] & first_same[i][c]);
             end
         end
     end

@@ -13,11 +13,13 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 
 view = pya.LayoutView()
-view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
+view.load_layout(globals()["def"], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 print(f"layout_picture: writing {out}")
-view.save_image(out, width, int(width * view.box().height() / max(view.box().width(), 1)))
+box = view.active_cellview().cell.bbox()
+view.zoom_box(pya.DBox(box) * view.active_cellview().layout().dbu)
+view.save_image(out, width, int(width * box.height() / max(box.width(), 1)))

@@ -57,3 +57,30 @@ name = "lane_pin_on_north_edge"
 build = "openroad -no_splash -exit tests/faults/move_lane_pin.tcl"
 command = "openroad -python -no_splash -exit scripts/check_floorplan.py vtie_channel build/vtie_channel/4_place.odb"
 says = "FAIL  lane pins on the south edge"
+
+# Port budgets of the partition, derived from the top's budgets and the floorplan in the specification
+[[timing.port]]
+name = ["lane*_data*", "lane*_ctrl"]
+modes = ["func"]
+input_ns = [0.0, 0.93]
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "scan_clk", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["rec_*", "stat_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -32,6 +32,17 @@ lef = "build/vtie_channel/views/vtie_channel.lef"
 gds = "build/vtie_channel/6_final.gds"
 lib = { slow = "build/vtie_channel/views/vtie_channel_slow.lib", fast = "build/vtie_channel/views/vtie_channel_fast.lib" }
 
+# Scan ports in functional mode, where they carry nothing
+[[timing.port]]
+name = ["scan_clk", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -1,6 +1,6 @@
 # Top level scan chains
 
-# Eight chains of the top's own flops, split by x; cfg_clk flops ride behind a lock-up latch on the last two
+# Seven chains of core_clk flops and one of cfg_clk flops, so that no chain crosses clocks
 set scan_chains {
     {scan_in[0] scan_out[0] core_clk}
     {scan_in[1] scan_out[1] core_clk}
@@ -8,7 +8,7 @@ set scan_chains {
     {scan_in[3] scan_out[3] core_clk}
     {scan_in[4] scan_out[4] core_clk}
     {scan_in[5] scan_out[5] core_clk}
-    {scan_in[6] scan_out[6] core_clk cfg_clk}
-    {scan_in[7] scan_out[7] core_clk cfg_clk}
+    {scan_in[6] scan_out[6] core_clk}
+    {scan_in[7] scan_out[7] cfg_clk}
 }
 set place_density 0.60

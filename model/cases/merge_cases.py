@@ -47,6 +47,29 @@ def case_merge_wrap():
     expect("in order", top.unordered, [])
 
 
+def case_merge_ties_with_watermarks():
+    top = TopModel(VtieConfig(enable=ALL))
+    marker = Record(True, 0, 100)
+    edge = Record(False, 1, 100)
+
+    # channel 0 stands on its watermark, so channel 1 goes ahead of its next record
+    merged = top.merge([[marker, edge], [edge]], arrivals=[[0, 2], [1]])
+    expect("lower watermark", merged, [(1, 1, 100), (0, 1, 100)])
+
+    # a watermark one TU earlier holds channel 1 until the heads tie
+    merged = top.merge([[Record(True, 0, 99), edge], [edge]], arrivals=[[0, 2], [1]])
+    expect("earlier watermark", merged, [(0, 1, 100), (1, 1, 100)])
+
+    # an equal watermark of a higher channel is passed as well
+    merged = top.merge([[edge], [marker, edge]], arrivals=[[1], [0, 2]])
+    expect("higher watermark", merged, [(0, 1, 100), (1, 1, 100)])
+
+    # queued together, the heads tie and the lower channel goes first
+    merged = top.merge([[marker, edge], [edge]], arrivals=[[0, 1], [1]])
+    expect("heads tie", merged, [(0, 1, 100), (1, 1, 100)])
+    expect("all queued at once", top.merge([[marker, edge], [edge]]), [(0, 1, 100), (1, 1, 100)])
+
+
 def case_count_wrap_negative_offset():
     last = (1 << 44) - 1
     dq = ChannelModel(offset=-2 * SAMPLE)
@@ -82,4 +105,5 @@ def case_count_wrap_negative_offset():
     ])
 
 
-CASES = [case_merge_ties_and_window, case_merge_wrap, case_count_wrap_negative_offset]
+CASES = [case_merge_ties_and_window, case_merge_wrap, case_merge_ties_with_watermarks,
+         case_count_wrap_negative_offset]

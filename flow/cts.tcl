@@ -1,0 +1,35 @@
+# Clock trees and post-tree repair
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_db $build/4_place.odb
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+# Build every functional tree from LVT buffers, clustered at the sinks
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Read the constraints again so that the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast corner, then legalize
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+write_db $build/5_cts.odb
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_design_area

@@ -1,0 +1,27 @@
+Run records
+===========
+
+Each row is one flow run that decided something. Slack figures are at the slow corner (SS, 0.63 V,
+100 C, 5% derates) for setup and at the fast corner for hold, from the stage's own report with
+estimated parasitics and ideal clocks unless the stage says otherwise. Hold before the clock tree is
+not meaningful and is listed only for completeness. Area is the placed standard-cell area as
+``report_design_area`` gives it.
+
+.. csv-table::
+   :header: Run, Level, Stage reached, WNS (ps), TNS (ps), Hold WNS (ps), Overflow, DRC, Area (um2), Record
+
+   channel-place-1, vtie_channel, placement, -510.4, -2399.5, -11.8, n/a, n/a, 2247, `channel-place-1.rst`_
+   channel-place-2, vtie_channel, placement, +26.2, 0, -11.8, n/a, n/a, 2460, `channel-place-2.rst`_
+   channel-place-3, vtie_channel, placement, +84.9, 0, -11.8, n/a, n/a, 2473, `channel-place-3.rst`_
+   top-place-1, vtie_top, placement (failed check), -435.1, n/a, n/a, n/a, n/a, n/a, `top-place-1.rst`_
+   top-place-2, vtie_top, placement, -171.7, -89246.3, -701.9, n/a, n/a, 29829, `top-place-2.rst`_
+   top-place-3, vtie_top, placement, -151.0, -53517.5, -701.6, n/a, n/a, 29978, `top-place-3.rst`_
+
+Overflow and DRC counts come from global and detailed routing, which no run has reached yet.
+
+.. _channel-place-1.rst: channel-place-1.rst
+.. _channel-place-2.rst: channel-place-2.rst
+.. _channel-place-3.rst: channel-place-3.rst
+.. _top-place-1.rst: top-place-1.rst
+.. _top-place-2.rst: top-place-2.rst
+.. _top-place-3.rst: top-place-3.rst

@@ -1,0 +1,3 @@
+# DEF of a database, for the layout picture
+read_db $::env(DATABASE)
+write_def $::env(DEF)
