@@ -288,21 +288,38 @@ module vtie_edge_queue #(
     assign head_polarity = {head_second.polarity, head_first.polarity};
 
     // Rule membership and watermark
+    //
+    // The watermark is the key of the last record that left the head, which entry 0 of an
+    // empty head keeps. Records of one aligned period never step back, so this key bounds
+    // every record of the period still in the path. It becomes valid once a record of the
+    // current period has entered and the path is empty, since from then on the last record
+    // to leave belongs to this period, and it stays valid until stat_aligned falls.
+    // Blocking on every record in the path instead would hold the merge for two of every
+    // 2.25 cycles at full load.
 
     logic path_busy;
-    logic watermark_valid_q;
+    logic watermark_entered_q;
+    logic watermark_held_q;
 
     assign path_busy      = in_valid_q | write_buffer_valid_q | ~sram_empty | read_pending_q;
     assign rule_member    = path_busy | in_aligned_q;
-    assign rule_watermark = in_aligned_q & ~path_busy & watermark_valid_q;
+    assign rule_watermark = in_aligned_q & (watermark_held_q | (~path_busy & watermark_entered_q));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            watermark_valid_q <= 1'b0;
+            watermark_entered_q <= 1'b0;
+        end else if (!in_aligned_q) begin
+            watermark_entered_q <= 1'b0;
         end else if (accept) begin
-            watermark_valid_q <= 1'b1;
-        end else if (!rule_member) begin
-            watermark_valid_q <= 1'b0;
+            watermark_entered_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            watermark_held_q <= 1'b0;
+        end else begin
+            watermark_held_q <= rule_watermark;
         end
     end
 

@@ -780,8 +780,11 @@ module vtie_tb;
         u_monitor.set_strict(params[PARAM_STRICT] != 0);
 
         // traffic
-        wait (!g_lanes[0].u_driver.any_reset() && !g_lanes[1].u_driver.any_reset()
-              && !g_lanes[2].u_driver.any_reset() && !g_lanes[3].u_driver.any_reset());
+        // Poll the lane resets, since a wait on function calls miscompiles in Verilator with split output
+        while (g_lanes[0].u_driver.any_reset() || g_lanes[1].u_driver.any_reset()
+               || g_lanes[2].u_driver.any_reset() || g_lanes[3].u_driver.any_reset()) begin
+            @(negedge core_clk);
+        end
         @(negedge core_clk);
         g_lanes[0].u_driver.start();
         g_lanes[1].u_driver.start();
