@@ -5,9 +5,11 @@ The architecture plan, which became *Vestry-TIE specification*, was reviewed bef
 work by engineers who had no part in it. They worked concrete cases through it in three
 groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A
 second review of the revised plan found six further cases (R1 to R6). R7 was added after the
-RTL and the reference model were written, and it is still open. Every row below gives the
-failing case, its severity, the fix that went into the specification or the reason for none,
-and the test or run that covers it.
+RTL and the reference model were written, and R8 and R9 after unit simulations of the merge and
+the deskew. These three are still open. Every row below gives the failing case, its severity,
+the fix that went into the specification or the reason for none, and the test or run that
+covers it. Where the testbench found a fault in a fix, the row names the run that failed
+before the correction and passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -60,16 +62,22 @@ and the test or run that covers it.
        skew) pairs ALIGN words of different slots, and records are spliced from two slots.
      - high
      - ALIGN pair accepted only within 12 words, held ALIGN dropped on timeout, words discarded
-       while unaligned, any single-lane event takes the channel unaligned.
+       while unaligned, any single-lane event takes the channel unaligned. A lane whose held
+       ALIGN was dropped is marked behind, and its backlog is not counted in the next hold.
      - bench run resets (release at every slot from 12 before to 12 after an ALIGN, ±8 words
-       of skew, depths 16 and 48), partition bench
+       of skew, depths 16 and 48), partition bench. Before the backlog rule, bench run align
+       and the partition bench at depths 16 and 48 realigned 2 or 3 ALIGN periods late after a
+       lane reset (gaps of up to 93 slots). Both pass with it, with a longest gap of 45 slots.
    * - L2
      - A synchronously reset divider stops ``cfg_clk`` for the whole reset, so the ``cfg_clk``
        domain never sees its reset and the AXI4-Lite outputs stay unknown.
      - high
-     - Divider keeps running and is cleared by a one-cycle pulse. The ``cfg_clk`` reset comes from
-       a ``core_clk`` register that rises 8 or 9 core cycles after the core reset.
-     - four-state Icarus run, bench run resets (AXI access in the first cycle after reset)
+     - Divider keeps running and is cleared once, in the fourth core cycle of reset, after the
+       ``cfg_clk`` domain has taken its reset. The ``cfg_clk`` reset comes from a ``core_clk``
+       register that rises 8 or 9 core cycles after the core reset.
+     - four-state Icarus run, bench run resets (AXI access in the first cycle after reset).
+       With the clear in the first cycle of reset, run resets saw two read responses for one
+       read. It passes with the clear in the fourth.
    * - L3
      - A channel that wraps first (head 3 x 4096 against 2^56 - 5 x 4096) leaves at once, and
        the other queues drop every record for a full period.
@@ -154,9 +162,13 @@ and the test or run that covers it.
    * - R5
      - Records queued when their channel becomes unaligned were lost or misordered.
      - high
-     - Queued records stay in the comparison and only the watermark is ignored. The channel
-       leaves the rule once its path is empty.
-     - bench run align
+     - Queued records stay in the comparison and the watermark becomes invalid. The channel
+       leaves the rule once its path is empty. The watermark is the key of the last record that
+       left the head and stays valid while later records of the same aligned period pass
+       through the path. A key equal to a watermark passes it.
+     - bench run align, bench run frontend (all channels on one key for 180 slots). Before the
+       watermark was kept through the path, run frontend overflowed all four queues (43, 85,
+       109 and 158 drops). It passes with none.
    * - R6
      - The burst tables had no swap or full rule.
      - medium
@@ -172,3 +184,20 @@ and the test or run that covers it.
      - Still open. Closing a burst only at the next strobe edge is under consideration and not
        built. The weakness is listed in the specification, section "Bursts".
      - None. The reference model has the same behaviour.
+   * - R8
+     - A channel rejoins while its queue still holds records of its previous aligned period,
+       and its new records are earlier than those but not earlier than the merge's last
+       output. The late check passes them, and they leave out of order. This needs the
+       channel's time to step back across a realignment.
+     - medium
+     - Still open. The weakness is listed in the specification, section "Merge ordering
+       rule".
+     - Seen in a unit test of the merge, not in the bench.
+   * - R9
+     - A data word corrupted into ALIGN on one lane within 12 slots before a real ALIGN is
+       paired with the other lane's real ALIGN. Up to two spliced records reach the decode
+       before the channel drops out.
+     - medium
+     - Still open. The decode's time checks and the CRC catch the error afterwards. The
+       weakness is listed in the specification, section "Deskew".
+     - Seen in a unit simulation of the deskew, not in the bench.

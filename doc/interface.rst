@@ -820,3 +820,20 @@ takes its reset value, and the channels stay unaligned until software enables th
 reset discards the words of its lane and takes its channel unaligned. The channel's
 ``STATUS`` bit falls after the channel's last record has left. The minimum lengths and their
 reasons are given in *Vestry-TIE specification*, section "Resets".
+
+``cfg_clk_out`` keeps running through a block reset. The divider clear can stretch one of its
+cycles, as described in *Vestry-TIE specification*, section "Resets". That cycle always lies
+inside the reset, while the AXI4-Lite outputs are low, and outside it ``cfg_clk_out`` is exactly
+``core_clk`` divided by two.
+
+A transfer accepted before the ``cfg_clk`` domain enters reset gets at most one response. The
+reset acts at the second or third ``cfg_clk_out`` rising edge after ``rst_n`` falls, which is
+the fourth or fifth ``core_clk`` edge after the fall:
+
+* A response whose handshake completes at or before that edge is given exactly once.
+* Any other transfer is removed by the reset and gets no response.
+* A transfer accepted between the fall of the top's ``core_rst_n`` and that edge is always
+  removed.
+
+Your master must therefore drop every transfer whose response handshake has not completed by
+that edge.

@@ -85,7 +85,9 @@ Clocks and modes
 
 Timing is signed off at SS 0.63 V 100 °C with 5% OCV, and hold also at FF. Insertion delay is
 counted from the block's clock port to every flop clock pin, through the partition pins. Skew
-is at most 100 ps within each domain, across both levels.
+is at most 100 ps within each domain, across both levels. The partition's clock trees are built
+in its own flow before its abstract and timing views are written, so the Liberty models that
+the top reads include the partition's insertion delays.
 
 The block has two modes. In ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) it runs on its
 functional clocks. In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) a clock mux at the root of
@@ -130,9 +132,13 @@ reset. An asynchronous reset input is synchronized (``vtie_reset_sync``, two sta
 domain that it clears. Inside the top, ``rst_n`` becomes ``core_rst_n`` in ``core_clk``, which
 is low for as many core cycles as ``rst_n``. ``cfg_rst_n`` is a ``core_clk`` register that
 changes only between ``cfg_clk`` edges and rises 8 or 9 core cycles after ``core_rst_n``. The
-divider keeps running through reset. It is cleared in the first cycle of reset, so ``cfg_clk``
-has edges while its domain is in reset. Each partition registers its ``rst_n`` once at the
-boundary before use.
+divider keeps running through reset, so ``cfg_clk`` has edges while its domain is in reset. It is
+cleared once, in the fourth core cycle of reset, after the ``cfg_clk`` domain has taken its
+reset. In half of all resets the clear stretches one ``cfg_clk`` cycle to three core cycles, and
+``cfg_phase`` stays high for two of them. A clear in the first cycle of reset could stretch a
+cycle that still carried an AXI4-Lite response, and a master clocked from ``cfg_clk_out`` would
+then take that response twice. What the ports see is given in *Vestry-TIE interface*, section
+"Resets at the ports". Each partition registers its ``rst_n`` once at the boundary before use.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +162,9 @@ boundary before use.
      - That lane's port register and write side, and the read side of its buffer
      - Channel *c* loses alignment and stays unaligned while the reset is low. Its other lane
        is read and discarded. Records already in the decode are delivered, and the other
-       channels are not affected. After release the channel realigns on the next ALIGN pair
-       and takes a new time base.
+       channels are not affected. After release the channel realigns on the first ALIGN pair
+       whose partner word was not already discarded, otherwise one ALIGN period later, and
+       never later than that. It then takes a new time base.
      - 8 lane cycles (16 ns), with the lane clock running. The write side is cleared up to
        three lane cycles after the fall, and the read side leaves reset two to three core
        cycles after the rise. The cleared write pointer must cross to the read side before
@@ -280,7 +287,8 @@ HOLD
    its head becomes ALIGN while the counter is at most 12, the pair is accepted and both ALIGN
    words are popped together. HOLD thus allows 12 counted pops, 13 words of the other lane
    with the one popped on entry. When the counter is at 12 and the other head is not ALIGN,
-   only the held ALIGN is popped and dropped, and the deskew returns to HUNT.
+   only the held ALIGN is popped and dropped, and the deskew returns to HUNT. The held lane
+   is then marked behind (see below).
 ALIGNED
    One word is popped from each lane together, only when both buffers hold a word. Two data
    words form a record, two IDLE words a marker, and two ALIGN words end a CRC block. Any other
@@ -291,7 +299,15 @@ On acceptance both CRC accumulators restart, and the first ALIGN pair is not che
 ``cfg_enable`` is 0 or either lane is in reset, the deskew is held in HUNT and every word of
 both lanes is discarded, ALIGN words included. A lane whose buffer stays empty for 16
 consecutive core cycles (a stopped lane clock) does the same in any state, and the deskew
-stays in HUNT, discarding both lanes, until that lane delivers a word again.
+stays in HUNT, discarding both lanes, until that lane delivers a word again. A lane in reset
+counts as empty, so after its release the deskew stays in HUNT until the lane's first word
+arrives.
+
+A hold that gives up leaves the held lane about 12 words behind the other. Without a
+correction the next hold of the other lane would count that backlog against its window of 12,
+drop the correct pair and start the same loss again, one ALIGN period after another. The held
+lane is therefore marked behind when its ALIGN is dropped. Until its buffer next runs empty,
+its pops are not counted in a hold of the other lane. Accepting a pair clears the mark.
 
 With 8 words of skew a correct pair is accepted after at most 8 words, and the window of 12
 leaves 4 for the pointer crossings. ALIGN words of different slots are at least 24 - 8 = 16
@@ -300,6 +316,12 @@ words apart, more than the 13 words that HOLD can discard, so they are never pai
 A lane clock that stops for less than about 16 core cycles plus the leading lane's backlog is
 not detected. This is a known weakness. The lockstep then pairs words of different slots, and
 a few wrong records leave before the next ALIGN pair shows the mismatch and the CRC error.
+
+A data word corrupted into ALIGN on one lane, up to 12 slots before a real ALIGN, is a second
+known weakness. The deskew leaves ALIGNED at the false ALIGN, holds it and pairs it with the
+other lane's real ALIGN. Up to two records spliced from different slots then reach the decode
+before the channel drops out again. The decode's time checks and the CRC of the block catch
+the error afterwards.
 
 CRC check
 ~~~~~~~~~
@@ -446,35 +468,47 @@ the merge.
 Merge ordering rule
 ~~~~~~~~~~~~~~~~~~~
 
+In this section ``stat_aligned`` means the channel's ``stat_aligned`` as registered at the top.
 Each channel imposes a bound on the merge:
 
 * If its head is valid, the bound is the head's key.
-* Otherwise, if the channel is in the rule, the channel blocks the merge while any record is
-  in its path (input register, write buffer, SRAM, head refill) or while it has no watermark
-  yet. With an empty path the bound is its watermark, the key of the last record that entered
-  its queue.
+* Otherwise, if the channel is in the rule and its watermark is valid, the bound is the
+  watermark, the key of the last record that left its head.
+* Otherwise, if the channel is in the rule, it blocks the merge.
 * A channel that is not in the rule imposes no bound.
 
-A channel is in the rule while its path holds a record or its ``stat_aligned``, registered at
-the top, is high. Its watermark is cleared while it is out of the rule. A head may leave when
-its key is not later than every other channel's bound. A tie, against another head or against a
-watermark, goes to the lower channel number, so equal keys leave in channel order. Up to two
-records leave per cycle. The second is chosen after the first has been taken away, and both may
-come from the same queue. The select-and-pop loop closes on the head registers and never passes
-through an SRAM read. Markers are popped and not passed on.
+A channel is in the rule while its path (input register, write buffer, SRAM, head refill)
+holds a record or its ``stat_aligned`` is high. Its watermark becomes valid in the first cycle
+in which ``stat_aligned`` is high, a record delivered since ``stat_aligned`` last rose has entered
+the queue, and the path is empty. It then stays valid while later records pass through the
+path, until ``stat_aligned`` falls. This is safe because the records of one aligned period never
+step back in time, so no record still in the path is earlier than the watermark.
+
+A head may leave when its key is not later than every other channel's bound. Between two
+heads, equal keys go to the lower channel number. A key equal to a watermark passes it,
+whatever the channel numbers. Up to two records leave per cycle. The second is chosen by the
+same rule after the first has been taken away, and both may come from the same queue. The
+select-and-pop loop closes on the head registers and never passes through an SRAM read.
+Markers are popped and not passed on.
 
 The window makes a DQ edge leave after the strobe edge that follows it within ``WINDOW``, so
 the measurement sees the nearest strobe edge on either side as soon as the DQ edge arrives.
 ``WINDOW`` is normally half a unit interval. The merge output carries the time without the
 window.
 
-When a channel loses alignment, its ``stat_aligned`` falls after its last record of that period.
-The records already queued or in flight keep their place in the comparison, and a record
-still in the path blocks the merge until it reaches the head. The watermark is not used
-again. Once the path is empty the channel leaves the rule, so the other channels run on
-without it. When the channel aligns again it rejoins the rule with no watermark and blocks
-the merge until its first record enters its queue. Records that it delivers behind the
-merge's last output are dropped by the late check.
+When a channel loses alignment, its ``stat_aligned`` falls after its last record of that period,
+and its watermark becomes invalid. The records already queued or in flight keep their place
+in the comparison, and a record still in the path blocks the merge until it reaches the head.
+Once the path is empty the channel leaves the rule, so the other channels run on without it.
+When the channel aligns again it rejoins without a valid watermark, and it blocks the merge
+until its first record has entered its queue and its path is empty. Records that it delivers
+behind the merge's last output are dropped by the late check.
+
+A channel that rejoins while its queue still holds records of its previous aligned period can
+leave records out of order. This is a known weakness. It needs the channel's time to step back
+across the realignment, so that its new records are earlier than the queued ones but not
+earlier than the merge's last output. The late check then passes them, and they leave after
+the queued records although their times are earlier.
 
 Trigger stage budget
 ~~~~~~~~~~~~~~~~~~~~
