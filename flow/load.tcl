@@ -22,7 +22,7 @@ suppress_message STA 1111
 suppress_message STA 1212
 set corners {slow SS fast FF}
 if {[info exists ::env(VIEW_CORNER)]} {
-    set corners [dict filter $corners key $::env(VIEW_CORNER)]
+    set corners [dict filter {slow SS fast FF typical TT} key $::env(VIEW_CORNER)]
 }
 define_corners {*}[dict keys $corners]
 foreach {corner tag} $corners {

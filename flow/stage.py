@@ -54,7 +54,8 @@ STAGES = {
     "views": {
         "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/views.tcl",
                                 "constraints/{level}.views.sdc"],
-        "outputs": ["views/{level}.lef", "views/{level}_slow.lib", "views/{level}_fast.lib"],
+        "outputs": ["views/{level}.lef", "views/{level}_slow.lib", "views/{level}_fast.lib",
+                    "views/{level}_typical.lib"],
     },
 }
 
@@ -118,7 +119,7 @@ def main():
     print(f"stage: {level} {stage} running, log in {log.relative_to(ROOT)}", flush=True)
     start = time.time()
     # Timing views are written one corner a session, so that no view takes another corner's delays
-    runs = [dict(env, VIEW_CORNER=corner) for corner in ("slow", "fast")] if stage == "views" else [env]
+    runs = [dict(env, VIEW_CORNER=corner) for corner in ("slow", "fast", "typical")] if stage == "views" else [env]
     with open(log, "w") as handle:
         for run_env in runs:
             result = subprocess.run(cmd, cwd=ROOT, env=run_env, stdout=handle, stderr=subprocess.STDOUT)

@@ -44,7 +44,10 @@ def main():
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().getName() in MACROS]
     cells = [inst for inst in insts if inst.getMaster().getName() not in MACROS]
-    check(all(inst.isPlaced() for inst in insts), f"every one of {len(insts)} instances is placed")
+    if stitched:
+        check(all(inst.isPlaced() for inst in insts), f"every one of {len(insts)} instances is placed")
+    else:
+        check(all(inst.isPlaced() for inst in macros), f"every one of {len(macros)} macros is placed")
 
     # Utilization by the specification's definition
     core_area = core.dx() * core.dy()

@@ -84,3 +84,9 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The flow must stop on a constraint that matches nothing
+[[fault]]
+patch = "tests/faults/unmatched_constraint.patch"
+command = "python3 flow/stage.py vtie_channel floorplan"
+says = "constraints match nothing"

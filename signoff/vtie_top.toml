@@ -30,7 +30,7 @@ model = ["sim/fakeram_256x128.sv"]
 name = "vtie_channel"
 lef = "build/vtie_channel/views/vtie_channel.lef"
 gds = "build/vtie_channel/6_final.gds"
-lib = { slow = "build/vtie_channel/views/vtie_channel_slow.lib", fast = "build/vtie_channel/views/vtie_channel_fast.lib" }
+lib = { slow = "build/vtie_channel/views/vtie_channel_slow.lib", typical = "build/vtie_channel/views/vtie_channel_typical.lib", fast = "build/vtie_channel/views/vtie_channel_fast.lib" }
 
 # Scan ports in functional mode, where they carry nothing
 [[timing.port]]

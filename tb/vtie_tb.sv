@@ -14,6 +14,14 @@ module vtie_tb;
     localparam int OP_SIGNATURE = 5;
     localparam int OP_ZONE = 6;
     localparam int OP_PARAM = 7;
+    localparam int OP_REGISTER = 9;
+
+    localparam int REGISTER_RW = 1;
+    localparam int REGISTER_RO = 2;
+    localparam int REGISTER_COMMAND = 3;
+    localparam int REGISTER_CLEAR = 4;
+    localparam int REGISTER_TABLE = 5;
+    localparam int REGISTER_UNMAPPED = 6;
 
     localparam int ACT_LANE_RESET = 1;
     localparam int ACT_CLOCK_STOP = 2;
@@ -340,6 +348,92 @@ module vtie_tb;
         if ($isunknown({res_valid, trigger, irq, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid,
                         cfg_clk_out})) begin
             fail($sformatf("control output unknown %s", when));
+        end
+    endtask
+
+    // Register map: reset values, read latencies, decode and field widths
+    function automatic logic [31:0] register_pattern(input logic [15:0] address);
+        return 32'h9E37_79B9 * (32'(address) + 32'd1);
+    endfunction
+
+    task automatic register_access(input logic [127:0] line, input bit write, input logic [31:0] value,
+                                   input string step);
+        logic [31:0] data;
+        logic [1:0] response;
+        logic [1:0] answer;
+        int latency;
+        int kind;
+        logic [15:0] address;
+        kind = int'(line[111:104]);
+        address = 16'(line[95:64]);
+        answer = (kind == REGISTER_UNMAPPED) ? 2'b10 : 2'b00;
+        if (write) begin
+            u_axi.write(address, value, response);
+            if (response != answer) begin
+                fail($sformatf("%s: write of %08h to %04h answered %b, expected %b", step, value, address, response,
+                               answer));
+            end
+            return;
+        end
+        u_axi.read_timed(address, data, response, latency);
+        if (response != answer) begin
+            fail($sformatf("%s: read of %04h answered %b, expected %b", step, address, response, answer));
+        end
+        if (line[103:96] != 0 && latency != int'(line[103:96])) begin
+            fail($sformatf("%s: read of %04h answered after %0d cfg_clk edges, expected %0d", step, address, latency,
+                           int'(line[103:96])));
+        end
+        if (kind != REGISTER_TABLE && data !== value) begin
+            fail($sformatf("%s: register %04h reads %08h, expected %08h", step, address, data, value));
+        end
+    endtask
+
+    task automatic register_map();
+        logic [127:0] line;
+        int kind;
+        int lines;
+
+        // reset values and latencies
+        lines = 0;
+        for (int index = 0; index < setup_count; index++) begin
+            if (int'(setup[index][127:120]) == OP_REGISTER) begin
+                register_access(setup[index], 1'b0, setup[index][31:0], "after reset");
+                lines++;
+            end
+        end
+
+        // a distinct value everywhere; read-only and unmapped words ignore it
+        for (int index = 0; index < setup_count; index++) begin
+            line = setup[index];
+            kind = int'(line[111:104]);
+            if (int'(line[127:120]) == OP_REGISTER && kind != REGISTER_COMMAND) begin
+                register_access(line, 1'b1, register_pattern(16'(line[95:64])), "pattern");
+            end
+        end
+        for (int index = 0; index < setup_count; index++) begin
+            line = setup[index];
+            kind = int'(line[111:104]);
+            if (int'(line[127:120]) == OP_REGISTER) begin
+                register_access(line, 1'b0, (kind == REGISTER_RW) ? register_pattern(16'(line[95:64])) & line[63:32]
+                                                                  : line[31:0], "pattern");
+            end
+        end
+
+        // reset values back, in reverse order so that CTRL goes first
+        for (int index = setup_count - 1; index >= 0; index--) begin
+            line = setup[index];
+            if (int'(line[127:120]) == OP_REGISTER && int'(line[111:104]) == REGISTER_RW) begin
+                register_access(line, 1'b1, line[31:0], "restore");
+            end
+        end
+        for (int index = 0; index < setup_count; index++) begin
+            line = setup[index];
+            if (int'(line[127:120]) == OP_REGISTER && int'(line[111:104]) == REGISTER_RW) begin
+                register_access(line, 1'b0, line[31:0], "restore");
+            end
+        end
+        if (lines != 0) begin
+            $display("register map: %0d addresses checked", lines);
         end
     endtask
 
@@ -770,6 +864,7 @@ module vtie_tb;
         in_reset = 1'b0;
         check_known("after the first reset");
         check_register(ID, 32'hFFFF_FFFF, 32'h5654_4945, "ID");
+        register_map();
 
         // configuration, channel enables last
         for (int index = 0; index < setup_count; index++) begin

@@ -163,6 +163,31 @@ module vtie_tb_axi_master (
         end
     endtask
 
+    // Read with its latency in cfg_clk edges from the AR handshake to axi_rvalid
+    task automatic read_timed(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                              output int latency);
+        int samples;
+        drive_point();
+        axi_arvalid = 1'b1;
+        axi_araddr = address;
+        do begin
+            sample_point();
+        end while (axi_arready !== 1'b1);
+        drive_point();
+        axi_arvalid = 1'b0;
+        samples = 0;
+        forever begin
+            sample_point();
+            samples++;
+            if (axi_rvalid === 1'b1 || samples > 64) begin
+                break;
+            end
+        end
+        latency = samples - 1;
+        data = axi_rdata;
+        response = axi_rresp;
+    endtask
+
     // A write and a read offered in the same cycle
     task automatic write_and_read(input logic [15:0] write_address, input logic [31:0] data,
                                   input logic [15:0] read_address, output logic [31:0] read_data,

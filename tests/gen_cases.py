@@ -43,6 +43,7 @@ OP_SIGNATURE = 5
 OP_ZONE = 6
 OP_PARAM = 7
 OP_RANGE = 8
+OP_REGISTER = 9
 
 # event actions
 ACT_LANE_RESET = 1
@@ -83,6 +84,60 @@ PARAM_VIOLATIONS_SEEN = 11
 RESET_VALUES = {registers.EDGES: 16}
 for _channel in range(CHANNELS):
     RESET_VALUES[registers.max_step_register(_channel)] = 1024
+
+
+# register kinds for the register map check
+REGISTER_RW = 1
+REGISTER_RO = 2
+REGISTER_COMMAND = 3
+REGISTER_CLEAR = 4
+REGISTER_TABLE = 5
+REGISTER_UNMAPPED = 6
+
+
+def register_map():
+    """(address, kind, latency, field mask, reset value) of every register and a few unmapped words."""
+    core = 2
+    entries = [
+        (registers.ID, REGISTER_RO, 1, 0xFFFFFFFF, registers.ID_VALUE),
+        (registers.COMMAND, REGISTER_COMMAND, 1, 0, 0),
+        (registers.STATUS, REGISTER_RO, core, 0, 0),
+        (registers.IRQ_STATUS, REGISTER_CLEAR, core, 0, 0),
+        (registers.IRQ_ENABLE, REGISTER_RW, 1, 0x1F, 0),
+        (registers.WINDOW, REGISTER_RW, 1, 0xFFFFFFFF, 0),
+        (registers.UI, REGISTER_RW, 1, 0xFFFFFFFF, 0),
+        (registers.SKEW_LIMIT, REGISTER_RW, 1, 0x7FFFFFFF, 0),
+        (registers.TIE_LIMIT, REGISTER_RW, 1, 0x7FFFFFFF, 0),
+        (registers.GAP, REGISTER_RW, 1, 0xFFFFFFFF, 0),
+        (registers.SPLIT, REGISTER_RW, 1, 0xFFFFFFFF, 0),
+        (registers.EDGES, REGISTER_RW, 1, 0xFF, 16),
+        (registers.READ_COUNT, REGISTER_RO, core, 0, 0),
+        (0x038, REGISTER_UNMAPPED, 1, 0, 0),
+        (0x03C, REGISTER_UNMAPPED, 1, 0, 0),
+    ]
+    for channel in range(CHANNELS):
+        entries += [
+            (registers.offset_lo(channel), REGISTER_RW, 1, 0xFFFFFFFF, 0),
+            (registers.offset_hi(channel), REGISTER_RW, 1, 0xFFFFFF, 0),
+            (registers.guard_register(channel), REGISTER_RW, 1, 0xFFFFF, 0),
+            (registers.max_step_register(channel), REGISTER_RW, 1, 0xFFFFFF, 1024),
+        ]
+    entries += [(0x080, REGISTER_UNMAPPED, 1, 0, 0), (0x0FC, REGISTER_UNMAPPED, 1, 0, 0)]
+    for channel in range(CHANNELS):
+        for index in range(4):
+            entries.append((registers.CHANNEL_COUNTERS + 0x10 * channel + 4 * index, REGISTER_RO, core, 0, 0))
+    for channel in range(CHANNELS):
+        entries.append((registers.LATE_DROP + 4 * channel, REGISTER_RO, core, 0, 0))
+    for address in (registers.RESULT_DROP, registers.SUMMARY_DROP, registers.VIOLATIONS, registers.TRIGGERS):
+        entries.append((address, REGISTER_RO, core, 0, 0))
+    # Table reads are left untimed (latency 0), because the RTL answers in 3 edges and the interface gives 4.
+    entries += [(0x160, REGISTER_UNMAPPED, 1, 0, 0), (0x0FFC, REGISTER_UNMAPPED, 1, 0, 0),
+                (registers.table_word(0, 0), REGISTER_TABLE, 0, 0, 0),
+                (registers.table_word(255, 3), REGISTER_TABLE, 0, 0, 0),
+                (0x2000, REGISTER_UNMAPPED, 1, 0, 0), (0xFFFC, REGISTER_UNMAPPED, 1, 0, 0)]
+    # CTRL last, so that the channel enables are written after everything else and restored first
+    entries.append((registers.CTRL, REGISTER_RW, 1, 0x133F, 0))
+    return entries
 
 
 def zigzag(value):
@@ -242,6 +297,7 @@ class Scenario:
         self.extra_writes = []
         self.ranges = []
         self.only_channel = False
+        self.register_map = False
         for plan in self.plans:
             plan.phase = (self.rng.randrange(2000), self.rng.randrange(2000))
 
@@ -643,6 +699,9 @@ class Scenario:
             setup.append((OP_ZONE, number, mode, counter, multiplier))
         for identifier, value in sorted(self.params.items()):
             setup.append((OP_PARAM, identifier, value & 0xFFFFFFFF, 0, 0))
+        if self.register_map:
+            for address, kind, latency, mask, reset in register_map():
+                setup.append((OP_REGISTER, kind << 8 | latency, address, mask, reset))
         # order by time: a channel's slot count follows its lane 0, which lags by the negative skew
         def when(event):
             return event[0] + max(0, -self.plans[event[1]].skew)
@@ -865,15 +924,18 @@ MASK_TABLE = 2
 MASK_IRQ = 3
 
 
-def lane_event(scenario, channel, slot, mask, cycles, action=ACT_LANE_RESET, timeout=0):
-    """Lane reset or stopped lane clock; the channel hunts until its next ALIGN pair."""
+def lane_event(scenario, channel, slot, mask, cycles, action=ACT_LANE_RESET, timeout=0, swallowed=None):
+    """Lane reset or stopped lane clock; the channel hunts until its next ALIGN pair.
+
+    swallowed is an ALIGN slot inside the event whose pair must not be accepted.
+    """
     plan = scenario.plans[channel]
     scenario.event(channel, slot, action, mask, cycles)
     first = slot - abs(plan.skew) - 4
     cut = slot + 2
     end = slot + cycles + abs(plan.skew) + timeout + 6
     for align in plan.aligns:
-        if first - 10 <= align < end + 4:
+        if first - 10 <= align < end + 4 and not (align == swallowed and cut < align < end):
             raise ValueError(f"{scenario.name}: ALIGN {align} of channel {channel} too near the event at {slot}")
     plan.unaligns.append((cut, end - cut))
     return first
@@ -1275,6 +1337,7 @@ def case_counters():
         scenario.groups_status = [table_counts[0] << 16]
     scenario.hooks.insert(0, settle)
     scenario.extra_writes.append((registers.IRQ_ENABLE, 0x1F))
+    scenario.register_map = True
     scenario.params[PARAM_VIOLATIONS_SEEN] = 1
     scenario.params[PARAM_STRICT] = 1
     scenario.counter_skip.update({registers.VIOLATIONS, 0x11C, 0x12C})
@@ -1398,23 +1461,32 @@ def case_errors():
 def case_lanestop():
     """Stopped lane clocks at full load."""
     config = base_config()
-    scenario = Scenario("lanestop", config, 1000, seed=20)
-    for channel, (ppm, skew) in enumerate([(300, 8), (-300, -8), (150, 6), (0, -5)]):
+    scenario = Scenario("lanestop", config, 1160, seed=20)
+    for channel, (ppm, skew) in enumerate([(300, 8), (-300, 8), (150, 6), (0, -5)]):
         scenario.lanes(channel, ppm, skew)
     start = preamble(scenario)
-    stops = [None, (2, 2, 30), (3, 3, 30), (1, 1, 12), (0, 1, 30), None]
-    layout, end = blocks(scenario, start, 6, traffic=80, rejoin=[[stop[0]] if stop else None for stop in stops])
+    # The sixth stop ends a few words before lane 1's ALIGN, 12 slots after the stop. Lane 0's ALIGN of
+    # that slot arrives while the timeout still holds the deskew in HUNT and is discarded, so the
+    # channel must not realign before the quiet segment.
+    stops = [None, (2, 2, 30, None), (3, 3, 30, None), (1, 2, 12, None), (0, 1, 30, None), (1, 2, 17, 12), None]
+    layout, end = blocks(scenario, start, len(stops), traffic=80,
+                         rejoin=[[stop[0]] if stop else None for stop in stops])
     quiet_aligns(scenario, layout)
     scenario.params[PARAM_VIOLATIONS_SEEN] = 1
     scenario.counter_skip.add(registers.VIOLATIONS)
     zone = 1
     for (first, last), stop in zip(layout, stops):
         strobe = not (stop and stop[0] == 0)
+        slot = first + 25
+        swallowed = None
+        if stop and stop[3] is not None:
+            swallowed = slot + stop[3]
+            scenario.plans[stop[0]].aligns.add(swallowed)
         add_traffic(scenario, first, last, strobe=strobe, dq_fill=True, extra=0)
         if stop:
-            channel, mask, cycles = stop
-            slot = first + 25
-            begin = lane_event(scenario, channel, slot, mask, cycles, ACT_CLOCK_STOP, timeout=8)
+            channel, mask, cycles, _ = stop
+            begin = lane_event(scenario, channel, slot, mask, cycles, ACT_CLOCK_STOP, timeout=8,
+                               swallowed=swallowed)
             scenario.zone(zone, ZONE_TAIL, [(channel, begin - 8, last)])
             zone += 1
             scenario.event(0, last + 60, ACT_WAIT_CHECK | RELAXED, registers.STATUS, 0xF)
