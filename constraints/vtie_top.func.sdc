@@ -61,12 +61,10 @@ set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 710 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
-# The forwarded clock must leave within 30 ps of the mean cfg_clk arrival at the AXI registers
+# The forwarded clock must leave within 30 ps of the mean cfg_clk arrival at the AXI registers; the timer
+# sees no data path to it, so the project's clock script measures that offset
 set_output_delay {*}$outside -max -30 [get_ports cfg_clk_out]
 set_output_delay {*}$outside -min 30 [get_ports cfg_clk_out]
-# Compare the forwarded edge with the same register edge, not the next one
-set_multicycle_path 0 -setup -to [get_ports cfg_clk_out]
-set_multicycle_path -1 -hold -to [get_ports cfg_clk_out]
 
 # Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
 set outside [at_mean_arrival core_clk]

@@ -11,6 +11,13 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]
 
+# Each partition selects scan_clk behind its own clock pins, which its timing view cannot show: carry the
+# shift clock onto those pins as a clock generated from scan_clk
+create_generated_clock -name scan_clk_channels -source [get_ports scan_clk] -divide_by 1 \
+    [get_pins {u_channel*/core_clk u_channel*/lane0_clk u_channel*/lane1_clk}]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk_channels]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk_channels]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -16,6 +16,8 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-place-1, vtie_top, placement (failed check), -435.1, n/a, n/a, n/a, n/a, n/a, `top-place-1.rst`_
    top-place-2, vtie_top, placement, -171.7, -89246.3, -701.9, n/a, n/a, 29829, `top-place-2.rst`_
    top-place-3, vtie_top, placement, -151.0, -53517.5, -701.6, n/a, n/a, 29978, `top-place-3.rst`_
+   channel-cts-1, vtie_channel, clock tree, +0.1, 0, +3.8, n/a, n/a, 2710, `channel-cts-1.rst`_
+   top-place-4, vtie_top, placement, -18.4, -969.2, -18.2, n/a, n/a, 29911, `top-place-4.rst`_
 
 Overflow and DRC counts come from global and detailed routing, which no run has reached yet.
 
@@ -25,3 +27,5 @@ Overflow and DRC counts come from global and detailed routing, which no run has 
 .. _top-place-1.rst: top-place-1.rst
 .. _top-place-2.rst: top-place-2.rst
 .. _top-place-3.rst: top-place-3.rst
+.. _channel-cts-1.rst: channel-cts-1.rst
+.. _top-place-4.rst: top-place-4.rst
