@@ -48,46 +48,73 @@ module vtie_burst_classifier (
     } burst_state_t;
 
     typedef struct packed {
-        logic         in_burst;
-        logic         start;
-        logic         read;
-        logic         close_before;
-        logic         close_after;
+        logic in_burst;
+        logic start;
+        logic read;
+        logic close_before;
+        logic close_after;
+    } slot_flags_t;
+
+    typedef struct packed {
+        slot_flags_t  flags;
         burst_state_t state;
     } slot_outcome_t;
 
-    // Compare the modular distance from earlier to later with gap and split as
-    // unsigned numbers. The 56-bit difference is never formed: the low 32 bits
-    // are compared through one carry chain each and the high 24 bits are
-    // checked for zero by equality, so the slowest path is a 34-bit chain.
+    // Test the modular distance from earlier to later against gap and split
+    //
+    // The 56-bit difference is never formed. Each low test reduces its three operands to two
+    // with one carry-save layer, so it costs one 34-bit carry chain, and the high 24 bits are
+    // checked for a difference of 0 or 1 without carries. Returns {distance > gap,
+    // distance >= split}.
     function automatic logic [1:0] spacing(
         input logic [55:0] later,
         input logic [55:0] earlier,
         input logic [31:0] gap,
         input logic [31:0] split
     );
+        logic [31:0] later_low;
+        logic [31:0] earlier_low;
+        logic [23:0] later_high;
+        logic [23:0] earlier_high;
         logic        borrow;
         logic        high_equal;
         logic        high_next;
         logic        high_zero;
+        logic [31:0] gap_sum;
+        logic [32:0] gap_carry;
         logic [1:0]  gap_top;
+        logic [31:0] split_sum;
+        logic [32:0] split_carry;
         logic [1:0]  split_top;
-        logic        within_gap;
+        logic        beyond_gap;
         logic        below_split;
 
-        borrow = later[31:0] < earlier[31:0];
-        high_equal = later[55:32] == earlier[55:32];
-        high_next = later[55:32] == earlier[55:32] + 24'd1;
+        later_low = later[31:0];
+        earlier_low = earlier[31:0];
+        later_high = later[55:32];
+        earlier_high = earlier[55:32];
+
+        borrow = later_low < earlier_low;
+
+        // Check later_high - earlier_high for 0 and for 1
+        high_equal = later_high == earlier_high;
+        high_next = (later_high[0] != earlier_high[0])
+                  & ((later_high[23:1] ^ ~earlier_high[23:1]) == (later_high[22:0] | ~earlier_high[22:0]));
         high_zero = borrow ? high_next : high_equal;
 
-        // Keep the top two bits of the low difference less gap less one (and
-        // less split), offset by 2^33
-        gap_top = 2'(({2'b00, later[31:0]} + {2'b00, ~earlier[31:0]} + {2'b00, ~gap} + 34'd1) >> 32);
-        split_top = 2'(({2'b00, later[31:0]} + {2'b00, ~earlier[31:0]} + {2'b00, ~split} + 34'd2) >> 32);
+        // Form later - earlier - gap - 1 + 2^33, the 1 entering through the free carry bit
+        gap_sum = later_low ^ ~earlier_low ^ ~gap;
+        gap_carry = {(later_low & ~earlier_low) | (later_low & ~gap) | (~earlier_low & ~gap), 1'b1};
+        gap_top = 2'(({2'b00, gap_sum} + {1'b0, gap_carry}) >> 32);
 
-        within_gap = high_zero & ~gap_top[1] & ~(borrow & gap_top[0]);
-        below_split = high_zero & ~split_top[1] & ~(borrow & split_top[0]);
-        return {~within_gap, ~below_split};
+        // Form split + earlier - later - 1 + 2^32
+        split_sum = split ^ earlier_low ^ ~later_low;
+        split_carry = {(split & earlier_low) | (split & ~later_low) | (earlier_low & ~later_low), 1'b0};
+        split_top = 2'(({2'b00, split_sum} + {1'b0, split_carry}) >> 32);
+
+        beyond_gap = ~high_zero | gap_top[1] | (borrow & gap_top[0]);
+        below_split = high_zero & (borrow ? split_top[1] : split_top[0]);
+        return {beyond_gap, ~below_split};
     endfunction
 
     // Advance the burst state by one edge
@@ -106,28 +133,28 @@ module vtie_burst_classifier (
         outcome.state = state;
 
         if (valid & ~strobe) begin
-            outcome.in_burst = state.phase == PHASE_BURST;
-            outcome.read = state.phase == PHASE_BURST & state.read;
+            outcome.flags.in_burst = state.phase == PHASE_BURST;
+            outcome.flags.read = state.phase == PHASE_BURST & state.read;
         end
 
         if (valid & strobe) begin
             if (opens) begin
-                outcome.close_before = state.phase == PHASE_BURST;
+                outcome.flags.close_before = state.phase == PHASE_BURST;
                 outcome.state.phase = PHASE_PREAMBLE;
             end else if (state.phase == PHASE_PREAMBLE) begin
-                outcome.in_burst = 1'b1;
-                outcome.start = 1'b1;
-                outcome.read = long_preamble;
-                outcome.close_after = single_edge;
+                outcome.flags.in_burst = 1'b1;
+                outcome.flags.start = 1'b1;
+                outcome.flags.read = long_preamble;
+                outcome.flags.close_after = single_edge;
                 outcome.state.phase = PHASE_BURST;
                 if (single_edge) begin
                     outcome.state.phase = PHASE_OUTSIDE;
                 end
                 outcome.state.read = long_preamble;
             end else if (state.phase == PHASE_BURST) begin
-                outcome.in_burst = 1'b1;
-                outcome.read = state.read;
-                outcome.close_after = final_edge;
+                outcome.flags.in_burst = 1'b1;
+                outcome.flags.read = state.read;
+                outcome.flags.close_after = final_edge;
                 if (final_edge) begin
                     outcome.state.phase = PHASE_OUTSIDE;
                 end
@@ -152,11 +179,13 @@ module vtie_burst_classifier (
     logic [1:0]    spacing1;
     logic [1:0]    opens;
     logic          single_edge;
-    logic          final_edge1;
-    logic [1:0]    continued;
     logic [7:0]    remaining_next;
-    slot_outcome_t outcome0;
+    slot_flags_t   flags0;
     slot_outcome_t outcome1;
+
+    slot_outcome_t outcome0_option [2];
+    slot_outcome_t outcome1_option [2][2];
+    logic [7:0]    remaining_option [2][2];
 
     assign burst_state = {phase, read_burst};
     assign single_edge = cfg_edges == 8'd1;
@@ -175,38 +204,57 @@ module vtie_burst_classifier (
     assign opens[0] = seen == 2'd0 | spacing0[1];
     assign opens[1] = (seen == 2'd0 & ~strobe[0]) | spacing1[1];
 
-    // Classify slot 0, then slot 1 from the state that slot 0 leaves
-    assign outcome0 = classify(mrg_valid[0], strobe[0], opens[0], spacing0[0], burst_state, single_edge,
-                               remaining == 8'd1);
-    assign outcome1 = classify(mrg_valid[1], strobe[1], opens[1], spacing1[0], outcome0.state, single_edge,
-                               final_edge1);
-
-    // Count the data edges still to come. Every candidate comes from registers,
-    // so the late decisions of the two slots only select.
-    assign continued[0] = outcome0.in_burst & strobe[0] & ~outcome0.start;
-    assign continued[1] = outcome1.in_burst & strobe[1] & ~outcome1.start;
-
+    // Classify the pair for each outcome of the two gap tests
+    //
+    // The gap tests come last, so the state, counts and flags are prepared for all four
+    // outcomes from registers and the tests only select. The split tests reach the read
+    // flags alone.
     always_comb begin
-        final_edge1 = remaining == 8'd1;
-        if (outcome0.start) begin
-            final_edge1 = cfg_edges == 8'd2;
-        end else if (continued[0]) begin
-            final_edge1 = remaining == 8'd2;
+        for (int open0 = 0; open0 < 2; open0++) begin
+            slot_outcome_t first;
+            logic          continued0;
+
+            first = classify(mrg_valid[0], strobe[0], open0 == 1, spacing0[0], burst_state, single_edge,
+                             remaining == 8'd1);
+            continued0 = first.flags.in_burst & strobe[0] & ~first.flags.start;
+            outcome0_option[open0] = first;
+
+            for (int open1 = 0; open1 < 2; open1++) begin
+                slot_outcome_t second;
+                logic          final_edge1;
+                logic          continued1;
+
+                // Find the last data edge of slot 1
+                final_edge1 = remaining == 8'd1;
+                if (first.flags.start) begin
+                    final_edge1 = cfg_edges == 8'd2;
+                end else if (continued0) begin
+                    final_edge1 = remaining == 8'd2;
+                end
+
+                second = classify(mrg_valid[1], strobe[1], open1 == 1, spacing1[0], first.state, single_edge,
+                                  final_edge1);
+                continued1 = second.flags.in_burst & strobe[1] & ~second.flags.start;
+                outcome1_option[open0][open1] = second;
+
+                // Count the data edges still to come
+                remaining_option[open0][open1] = remaining;
+                if (second.flags.start) begin
+                    remaining_option[open0][open1] = cfg_edges - 8'd1;
+                end else if (first.flags.start) begin
+                    remaining_option[open0][open1] = continued1 ? cfg_edges - 8'd2 : cfg_edges - 8'd1;
+                end else if (continued0 & continued1) begin
+                    remaining_option[open0][open1] = remaining - 8'd2;
+                end else if (continued0 | continued1) begin
+                    remaining_option[open0][open1] = remaining - 8'd1;
+                end
+            end
         end
     end
 
-    always_comb begin
-        remaining_next = remaining;
-        if (outcome1.start) begin
-            remaining_next = cfg_edges - 8'd1;
-        end else if (outcome0.start) begin
-            remaining_next = continued[1] ? cfg_edges - 8'd2 : cfg_edges - 8'd1;
-        end else if (continued[0] & continued[1]) begin
-            remaining_next = remaining - 8'd2;
-        end else if (continued[0] | continued[1]) begin
-            remaining_next = remaining - 8'd1;
-        end
-    end
+    assign flags0 = outcome0_option[opens[0]].flags;
+    assign outcome1 = outcome1_option[opens[0]][opens[1]];
+    assign remaining_next = remaining_option[opens[0]][opens[1]];
 
     // Update burst state and strobe history
     always_ff @(posedge clk) begin
@@ -250,11 +298,11 @@ module vtie_burst_classifier (
         edge_time0 <= mrg_time0;
         edge_time1 <= mrg_time1;
         edge_strobe <= strobe;
-        edge_in_burst <= {outcome1.in_burst, outcome0.in_burst};
-        edge_start <= {outcome1.start, outcome0.start};
-        edge_read <= {outcome1.read, outcome0.read};
-        edge_close_before <= {outcome1.close_before, outcome0.close_before};
-        edge_close_after <= {outcome1.close_after, outcome0.close_after};
+        edge_in_burst <= {outcome1.flags.in_burst, flags0.in_burst};
+        edge_start <= {outcome1.flags.start, flags0.start};
+        edge_read <= {outcome1.flags.read, flags0.read};
+        edge_close_before <= {outcome1.flags.close_before, flags0.close_before};
+        edge_close_after <= {outcome1.flags.close_after, flags0.close_after};
         strobe_last_time <= last_time;
         strobe_previous_time <= previous_time;
         strobe_seen <= seen;

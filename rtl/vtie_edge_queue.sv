@@ -82,11 +82,20 @@ module vtie_edge_queue #(
     // Key and late check
 
     logic [55:0] key;
+    logic [55:0] late_sum;
+    logic [55:0] late_carry;
     logic        late;
 
-    // Take the sign straight from the three-operand sum, beside the key adder
-    assign key  = in_time_q + {24'd0, window_q};
-    assign late = last_key_valid & 1'((in_time_q + {24'd0, window_q} - last_key) >> 55);
+    assign key             = in_time_q + {24'd0, window_q};
+
+    // Reduce time + window - last key to two operands first, so that the sign comes out of one
+    // carry chain beside the key adder instead of two in series. The +1 of the negation fills
+    // the free low bit of the carry word.
+    assign late_sum        = in_time_q ^ {24'd0, window_q} ^ ~last_key;
+    assign late_carry      = {(in_time_q[54:0] & {23'd0, window_q})
+                              | (in_time_q[54:0] & ~last_key[54:0])
+                              | ({23'd0, window_q} & ~last_key[54:0]), 1'b1};
+    assign late            = last_key_valid & 1'((late_sum + late_carry) >> 55);
 
     // Occupancy at the start of the cycle
     //

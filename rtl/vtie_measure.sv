@@ -127,6 +127,25 @@ module vtie_measure (
         return value[55] ? negated : value[23:0];
     endfunction
 
+    // Tell whether the last strobe edge is at least as near as the previous one, as the sign
+    // of (t - last) + (t - previous). The three operands 2t + 1, ~last and ~previous are
+    // reduced to two first, the second +1 filling the free low bit of the carry word.
+    function automatic logic nearer_last(
+        input logic [54:0] time_value,
+        input logic [55:0] last,
+        input logic [55:0] previous
+    );
+        logic [55:0] doubled;
+        logic [55:0] sum;
+        logic [55:0] carry;
+
+        doubled = {time_value, 1'b1};
+        sum = doubled ^ ~last ^ ~previous;
+        carry = {(doubled[54:0] & ~last[54:0]) | (doubled[54:0] & ~previous[54:0])
+                 | (~last[54:0] & ~previous[54:0]), 1'b1};
+        return ~1'((sum + carry) >> 55);
+    endfunction
+
     // Cycle 1: differences against the strobe edges and the expected time
 
     logic [55:0] expected_time;
@@ -188,7 +207,7 @@ module vtie_measure (
     logic [1:0]  stage2_close_before;
     logic [1:0]  stage2_close_after;
     logic [1:0]  stage2_zero;
-    logic [1:0]  stage2_two_strobes;
+    logic [1:0]  stage2_use_previous;
     logic        stage2_step1;
     logic [55:0] stage2_primary0;
     logic [55:0] stage2_primary1;
@@ -217,8 +236,9 @@ module vtie_measure (
         stage2_close_after <= edge_close_after;
         stage2_zero[0] <= edge_strobe[0] ? ~tie_edge[0] : strobe_seen == 2'd0;
         stage2_zero[1] <= edge_strobe[1] ? ~tie_edge[1] : seen1 == 2'd0;
-        stage2_two_strobes[0] <= dq[0] & strobe_seen == 2'd2;
-        stage2_two_strobes[1] <= dq[1] & seen1 == 2'd2;
+        stage2_use_previous[0] <= dq[0] & strobe_seen == 2'd2
+                                  & ~nearer_last(edge_time0[54:0], strobe_last_time, strobe_previous_time);
+        stage2_use_previous[1] <= dq[1] & seen1 == 2'd2 & ~nearer_last(edge_time1[54:0], last1, previous1);
         stage2_step1 <= edge_strobe[1] & data_edge[0];
         stage2_primary0 <= edge_time0 - reference0;
         stage2_primary1 <= edge_time1 - reference1;
@@ -228,15 +248,29 @@ module vtie_measure (
         stage2_start_read <= edge_start[1] ? edge_read[1] : edge_read[0];
     end
 
-    // Cycle 2: pick the nearer strobe edge, finish the slot 1 TIE
+    // Cycle 2: finish the slot 1 TIE and select the values
 
-    logic [1:0]  near_last;
     logic [55:0] tie1;
+    logic [55:0] selected0;
+    logic [55:0] selected1;
 
-    // Take the later strobe edge when t - last + t - previous is not negative
-    assign near_last[0] = ~1'((stage2_primary0 + stage2_secondary0) >> 55);
-    assign near_last[1] = ~1'((stage2_primary1 + stage2_secondary1) >> 55);
     assign tie1 = stage2_primary1 - {24'd0, stage2_step1 ? cfg_ui : 32'd0};
+
+    always_comb begin
+        selected0 = stage2_primary0;
+        if (stage2_zero[0]) begin
+            selected0 = 56'd0;
+        end else if (stage2_use_previous[0]) begin
+            selected0 = stage2_secondary0;
+        end
+
+        selected1 = stage2_strobe[1] ? tie1 : stage2_primary1;
+        if (stage2_zero[1]) begin
+            selected1 = 56'd0;
+        end else if (stage2_use_previous[1]) begin
+            selected1 = stage2_secondary1;
+        end
+    end
 
     logic [1:0]  stage3_valid;
     logic [1:0]  stage3_channel0;
@@ -247,12 +281,8 @@ module vtie_measure (
     logic [1:0]  stage3_read;
     logic [1:0]  stage3_close_before;
     logic [1:0]  stage3_close_after;
-    logic [1:0]  stage3_zero;
-    logic [1:0]  stage3_use_previous;
-    logic [55:0] stage3_primary0;
-    logic [55:0] stage3_primary1;
-    logic [55:0] stage3_secondary0;
-    logic [55:0] stage3_secondary1;
+    logic [55:0] stage3_value0;
+    logic [55:0] stage3_value1;
     logic [55:0] stage3_start_time;
     logic        stage3_start_read;
 
@@ -273,20 +303,14 @@ module vtie_measure (
         stage3_read <= stage2_read;
         stage3_close_before <= stage2_close_before;
         stage3_close_after <= stage2_close_after;
-        stage3_zero <= stage2_zero;
-        stage3_use_previous <= stage2_two_strobes & ~near_last;
-        stage3_primary0 <= stage2_primary0;
-        stage3_primary1 <= stage2_strobe[1] ? tie1 : stage2_primary1;
-        stage3_secondary0 <= stage2_secondary0;
-        stage3_secondary1 <= stage2_secondary1;
+        stage3_value0 <= selected0;
+        stage3_value1 <= selected1;
         stage3_start_time <= stage2_start_time;
         stage3_start_read <= stage2_start_read;
     end
 
-    // Cycle 3: select the value, check the limit, saturate, result words
+    // Cycle 3: check the limit, saturate, result words
 
-    logic [55:0] value0;
-    logic [55:0] value1;
     logic [1:0]  violation;
     logic [24:0] saturated0;
     logic [24:0] saturated1;
@@ -294,32 +318,16 @@ module vtie_measure (
     logic [30:0] word1;
     logic [1:0]  keep;
 
-    always_comb begin
-        value0 = stage3_primary0;
-        if (stage3_zero[0]) begin
-            value0 = 56'd0;
-        end else if (stage3_use_previous[0]) begin
-            value0 = stage3_secondary0;
-        end
-
-        value1 = stage3_primary1;
-        if (stage3_zero[1]) begin
-            value1 = 56'd0;
-        end else if (stage3_use_previous[1]) begin
-            value1 = stage3_secondary1;
-        end
-    end
-
     logic [30:0] limit0;
     logic [30:0] limit1;
 
     // Check TIE on strobe edges and skew on DQ edges, inside bursts only
     assign limit0 = stage3_strobe[0] ? cfg_tie_limit : cfg_skew_limit;
     assign limit1 = stage3_strobe[1] ? cfg_tie_limit : cfg_skew_limit;
-    assign violation[0] = stage3_in_burst[0] & beyond(value0, limit0);
-    assign violation[1] = stage3_in_burst[1] & beyond(value1, limit1);
-    assign saturated0 = saturate(value0);
-    assign saturated1 = saturate(value1);
+    assign violation[0] = stage3_in_burst[0] & beyond(stage3_value0, limit0);
+    assign violation[1] = stage3_in_burst[1] & beyond(stage3_value1, limit1);
+    assign saturated0 = saturate(stage3_value0);
+    assign saturated1 = saturate(stage3_value1);
 
     // Result fields below the valid bit
     assign word0 = {stage3_strobe[0], stage3_channel0, stage3_in_burst[0], stage3_read[0], violation[0],
@@ -368,8 +376,8 @@ module vtie_measure (
     always_ff @(posedge clk) begin
         stage4_word0 <= word0;
         stage4_word1 <= word1;
-        stage4_magnitude0 <= magnitude(value0);
-        stage4_magnitude1 <= magnitude(value1);
+        stage4_magnitude0 <= magnitude(stage3_value0);
+        stage4_magnitude1 <= magnitude(stage3_value1);
         stage4_strobe <= stage3_strobe;
         stage4_start_time <= stage3_start_time;
         stage4_start_read <= stage3_start_read;
