@@ -40,7 +40,7 @@ before the correction and passes after it.
      - medium
      - Counters in ``core_clk``, read through the request path. Commands qualified by the
        divider phase.
-     - bench runs merge and align (counters against the model), bench run trigger (swap once)
+     - bench run counters (drops and CRC errors on consecutive core cycles counted exactly, swap acts once)
    * - O4
      - Marker taken as the current sample count. With 8 samples of detection lag, a marker at
        1,000,080 releases another channel's edge at 1,000,078 before this channel's edge at
@@ -48,7 +48,7 @@ before the correction and passes after it.
      - medium
      - A marker is a lower bound. The front end sends its count less its lag, and the decode
        subtracts a programmed guard.
-     - bench run merge
+     - bench run frontend (per-edge detection lag, guard, the 1,000,075 and 1,000,078 case)
    * - O5
      - Lanes at independent ppm. Lane 0 at +300 ppm and lane 1 at -300 ppm overflow a 32-entry
        buffer in about 67 us.
@@ -64,8 +64,8 @@ before the correction and passes after it.
      - ALIGN pair accepted only within 12 words, held ALIGN dropped on timeout, words discarded
        while unaligned, any single-lane event takes the channel unaligned. A lane whose held
        ALIGN was dropped is marked behind, and its backlog is not counted in the next hold.
-     - bench run resets (release at every slot from 12 before to 12 after an ALIGN, ±8 words
-       of skew, depths 16 and 48), partition bench. Before the backlog rule, bench run align
+     - bench run align (release at every slot from 12 before to 12 after an ALIGN, ±8 words
+       of skew, default depth), partition bench at depths 16 and 48. Before the backlog rule, bench run align
        and the partition bench at depths 16 and 48 realigned 2 or 3 ALIGN periods late after a
        lane reset (gaps of up to 93 slots). Both pass with it, with a longest gap of 45 slots.
    * - L2
@@ -75,7 +75,7 @@ before the correction and passes after it.
      - Divider keeps running and is cleared once, in the fourth core cycle of reset, after the
        ``cfg_clk`` domain has taken its reset. The ``cfg_clk`` reset comes from a ``core_clk``
        register that rises 8 or 9 core cycles after the core reset.
-     - four-state Icarus run, bench run resets (AXI access in the first cycle after reset).
+     - bench run resets (AXI access in the first cycle after reset).
        With the clear in the first cycle of reset, run resets saw two read responses for one
        read. It passes with the clear in the fourth.
    * - L3
@@ -83,20 +83,20 @@ before the correction and passes after it.
        the other queues drop every record for a full period.
      - high
      - Every comparison by the sign of the 56-bit modular difference. Offsets bounded.
-     - bench run merge (across the 44-bit wrap with negative and positive offsets)
+     - bench run wrap (across the 44-bit count and 2^56, offsets from -11 to +7 samples)
    * - L4
      - Sample count bit 30 flipped before the CRC is known holds the queue head for about
        0.1 s and drops about 50 million records.
      - medium
      - The decode checks every time against the previous one, drops and counts an implausible
        one, and suspends the channel until an ALIGN with good CRCs.
-     - bench run align (single-bit errors in records and markers), partition bench
+     - bench run errors (single-bit errors in records and markers), partition bench
    * - L5
      - A stopped lane clock leaves its channel neither disabled nor unaligned, and the other
        queues fill in 256 ns.
      - medium
      - A lane with no word for 16 core cycles takes its channel unaligned.
-     - bench run align (lane clock stopped at full load)
+     - bench run lanestop (one lane, both lanes and the strobe lane stopped at full load)
    * - B1
      - At 53% the core is about 292 x 146 µm. Four partitions at least 64.8 µm wide with 12 µm
        channels need 295 µm, and the 84 µm tables fit above a partition only if it is at most
@@ -113,52 +113,51 @@ before the correction and passes after it.
      - medium
      - None. The ceiling is twice the estimate because synthesis settings alone move the count
        by half. Every depth from 16 to 48 must meet the skew bound.
-     - first-synthesis cell counts in the run table, bench runs at depths 16 and 48
+     - first-synthesis cell counts in the run table, partition bench at depths 16 and 48
    * - B3
      - ``cfg_clk_out`` had no clock entry, and the AXI4-Lite budgets count from the mean
        ``cfg_clk`` arrival while the master is clocked from the pin.
      - medium
      - ``cfg_clk_out`` defined as a generated clock and balanced within 30 ps of the mean
        ``cfg_clk`` arrival at the AXI registers.
-     - sign-off constraint check in ``func``, clock script at both corners
+     - early sign-off check of the constraints in ``func`` (passes); the clock script that measures the offset is not written yet
    * - B4
      - Two queues faced the back of another queue, so 210 nets each crossed a macro with
        about five hold buffers per input and no rows at the pins.
      - medium
      - Queues in two columns with their pin edges facing the merge and 6 to 8 µm of rows in
        front. Hold buffers counted in the top's area.
-     - placement run records in runs/ (floorplan picture, congestion map, hold buffer count),
-       floorplan check script
+     - placement run records and layout picture in runs/; the congestion map and the hold buffer count at the SRAM pins come with routing and are not reported yet
    * - B5
      - The sign-off limits have no goals for utilization, clock skew and clock latency.
      - low
      - None. The command measures one level's bounding box and registers, while the targets
        apply through both levels. The project's own scripts measure them.
-     - utilization, insertion-delay and skew scripts in ``make signoff``
+     - own utilization check in the floorplan check script; the insertion-delay and skew scripts are not written yet
    * - R1
      - The time check rejected legal IDLE markers earlier than the previous edge and then kept
        the channel from rejoining.
      - high
      - Earlier markers are ignored. Every realignment or resume takes a new base confirmed by
        two consistent times.
-     - bench run align
+     - bench run frontend (markers earlier than the previous edge, lag and guard)
    * - R2
      - A probe-delay offset of 2^20 samples is far more than a 128-record queue absorbs.
      - high
      - The spread of the enabled channels' offsets and guards is limited to what a queue holds
        at full load (256 ns, of which 232 ns are left to software).
-     - bench run merge
+     - specification rule only; bench runs wrap and workload stay inside the limit, and no run goes beyond it
    * - R3
      - The result stream could not carry one result per DQ edge, and a full FIFO had no rule.
      - high
      - 32-bit results packed two per word from one merge pair. The port never stalls the merge,
        and a full FIFO drops whole words and counts them.
-     - bench run workload
+     - bench run merge (res_ready held low until the FIFO is full: whole words dropped and counted, the merge never stalls)
    * - R4
      - Closely spaced ALIGN words let the deskew pair different slots.
      - high
      - ALIGN words at least 24 slots apart.
-     - bench run resets
+     - bench run align (ALIGN words 24 slots apart, 8 words of skew, resets released between the two lanes' ALIGN words)
    * - R5
      - Records queued when their channel becomes unaligned were lost or misordered.
      - high
@@ -166,7 +165,7 @@ before the correction and passes after it.
        leaves the rule once its path is empty. The watermark is the key of the last record that
        left the head and stays valid while later records of the same aligned period pass
        through the path. A key equal to a watermark passes it.
-     - bench run align, bench run frontend (all channels on one key for 180 slots). Before the
+     - bench run errors (a channel unaligned with records queued behind a hold), bench run frontend (all channels on one key for 180 slots). Before the
        watermark was kept through the path, run frontend overflowed all four queues (43, 85,
        109 and 158 drops). It passes with none.
    * - R6
@@ -174,7 +173,7 @@ before the correction and passes after it.
      - medium
      - Swap only on command with the count latched. A full table drops summaries and counts
        them.
-     - bench run trigger
+     - bench run table (fill during a software read and a swap, count latched, full table drops and counts)
    * - R7
      - A burst closes at data strobe edge ``EDGES`` - 1. DQ edges that leave the merge after it,
        lagging it or leading it by less than the window, are reported outside the burst, never

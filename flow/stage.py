@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Stage runner
-
-Runs one flow stage of one level when the content of its inputs has changed
-since its last successful run, and skips it otherwise.
-"""
+"""Stage runner"""
 
 import hashlib
 import re
@@ -94,6 +90,7 @@ def command(level, stage, build):
     return ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / script)]
 
 
+# Run a stage only when the content of its inputs changed since its last successful run
 def main():
     if len(sys.argv) != 3 or sys.argv[2] not in STAGES:
         raise SystemExit(f"usage: stage.py LEVEL {'|'.join(STAGES)}")
