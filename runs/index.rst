@@ -18,6 +18,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-place-3, vtie_top, placement, -151.0, -53517.5, -701.6, n/a, n/a, 29978, `top-place-3.rst`_
    channel-cts-1, vtie_channel, clock tree, +0.1, 0, +3.8, n/a, n/a, 2710, `channel-cts-1.rst`_
    top-place-4, vtie_top, placement, -18.4, -969.2, -18.2, n/a, n/a, 29911, `top-place-4.rst`_
+   top-place-5, vtie_top, placement, -18.0, -187.3, -17.4, n/a, n/a, 29902, `top-place-5.rst`_
 
 Overflow and DRC counts come from global and detailed routing, which no run has reached yet.
 
@@ -29,3 +30,4 @@ Overflow and DRC counts come from global and detailed routing, which no run has 
 .. _top-place-3.rst: top-place-3.rst
 .. _channel-cts-1.rst: channel-cts-1.rst
 .. _top-place-4.rst: top-place-4.rst
+.. _top-place-5.rst: top-place-5.rst

@@ -32,4 +32,3 @@ Of the top's own logic, 265 endpoints are worse than -44 ps. The worst are the c
 counter (-100.7 ps), the queues' drop pulse (-92.0 ps) and the measure unit's violation and keep
 flags (-92.0 ps), and after them the merge's head keys. These are RTL work for the next run.
 
-The picture of this placement is ``vtie_top_place.png``, drawn by ``scripts/layout_picture.py``.

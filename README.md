@@ -9,27 +9,30 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 ![Placed top level](runs/vtie_top_place.png)
 
-The block is **not signed off**. Both levels are synthesized and placed; clock trees, routing, GDS and
-the whole sign-off run have not been done yet.
+The block is **not signed off**. Both levels are synthesized and placed, and the partition has its clock
+tree. The top's clock trees, routing, GDS and the whole sign-off run have not been done yet.
 
 ## Targets and results
 
-Figures are from the runs named, at commit of this README unless stated; "not run" means no run has
-measured the figure yet.
+Each figure names the run that made it; the runs are recorded in [runs/index.rst](runs/index.rst).
+Bench figures come from `signoff run --only bench` on the RTL. Slack at placement is at the slow
+corner (SS, 0.63 V, 100 C, 5% derates) with estimated wires and ideal clocks.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| core_clk | 888.9 ps at SS | partition +84.9 ps WNS, top see run table (placement, ideal clocks) | channel-place-3, top-place-3 |
-| Partition cells (estimate) | 22,000 | 14,638 at `LANE_FIFO_DEPTH` = 48 | channel-place-3 |
-| Top cells (estimate) | 18,000 | 38,984 of its own | top-place-3 |
-| Partition utilization | 58% | 53% (placement) | channel-place-3 |
-| Top utilization | 53% | 51.7% (placement, earlier database) | top-place-2 |
-| Channels between partitions | at most 12 um | 6.91 um | top-place-2 |
-| Merge throughput | 2,000 records per 1,000 cycles | 2,000 (bench run merge, RTL) | bench |
-| Trigger latency | at most 6 core cycles | 6 (bench run trigger, RTL) | bench |
-| Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 (bench run workload, RTL) | bench |
-| Insertion delay, skew, Gray buses, SLVT share, IR drop | see specification | not run | |
-| Setup and hold in every mode and corner, DRC, LVS | sign-off | not run | |
+| Partition timing, core_clk 888.9 ps | met | +67.1 ps WNS placed, +0.1 ps after its clock tree | channel-place-3, channel-cts-1 |
+| Top timing, core_clk 888.9 ps | met | -18.0 ps WNS placed, no clock tree yet | top-place-5 |
+| Partition cells (estimate) | 22,000 | 14,625 at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-cts-1 |
+| Top cells (estimate) | 18,000 | 39,137 of its own | top-place-5 |
+| Partition utilization | 58% | 58% after its clock tree and hold repair | channel-cts-1 |
+| Top utilization | 53% | 51.8% placed (cells, SRAMs and partition outlines over the core) | top-place-5 |
+| Channels between partitions | at most 12 um | 6.91 um | top-place-5 |
+| Skew in each domain | 100 ps | 122 ps (core_clk) and 135 ps (lane clocks) inside the partition; missed | channel-cts-1 |
+| Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
+| Trigger latency | at most 6 core cycles | 6 | bench run trigger |
+| Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutation check |
+| Insertion delay, Gray buses, SLVT share, IR drop, hold, DRC, LVS | see specification | not run | |
 
 The run table and a record of each run are in [runs/index.rst](runs/index.rst). Open items, each with
 its figure, are listed in `signoff/pending`.
