@@ -13,6 +13,7 @@ TOP_UTILIZATION = 0.53
 CHANNEL_LIMIT_UM = 12.0
 QUEUE_ROWS_UM = (6.0, 8.0)
 SUPPLY_LAYER = {"vtie_channel": "M5", "vtie_top": "M9"}
+TOP_SIGNAL_LAYER = {"vtie_channel": 5, "vtie_top": 7}
 CHAINS = {"vtie_channel": 4, "vtie_top": 8}
 MACROS = {"fakeregfile_128x64", "fakeram_256x128", "vtie_channel"}
 
@@ -63,11 +64,15 @@ def main():
         check(abs(ratio - 2.0) < 0.01, f"die aspect {ratio:.3f} (2:1)")
         check_top_macros(block, macros, cells, dbu)
 
-    # Supply pins on the level's top supply layer, signal pins on the planned edges
+    # Supply pins on the level's top supply layer, signal pins within its routing layers and on the planned edges
+    high = []
     for bterm in block.getBTerms():
         layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
         if bterm.getSigType() in ("POWER", "GROUND"):
             check(layers == {SUPPLY_LAYER[level]}, f"supply pin {bterm.getName()} on {sorted(layers)}")
+        elif any(int(layer[1:]) > TOP_SIGNAL_LAYER[level] for layer in layers):
+            high.append(bterm.getName())
+    check(not high, f"signal pins on M{TOP_SIGNAL_LAYER[level]} or below{': ' + ' '.join(high[:5]) if high else ''}")
     check_pin_sides(level, block, macros, die, dbu)
     if stitched:
         check_chains(level, block)
