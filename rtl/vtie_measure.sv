@@ -158,8 +158,14 @@ module vtie_measure (
     logic [55:0] previous1;
     logic [55:0] reference0;
     logic [55:0] reference1;
-    logic [55:0] expected_base;
-    logic [32:0] expected_step;
+    logic [55:0] expected_start1;
+    logic [55:0] expected_start0_one;
+    logic [55:0] expected_start0_two;
+    logic [55:0] expected_one;
+    logic [55:0] expected_two;
+    logic [55:0] expected_next;
+    logic        nearer_shifted;
+    logic        nearer_held;
 
     assign dq = edge_valid & ~edge_strobe;
     assign data_edge = edge_valid & edge_strobe & edge_in_burst;
@@ -177,25 +183,35 @@ module vtie_measure (
     assign reference1 = edge_strobe[1] ? (edge_start[0] ? edge_time0 : expected_time) : last1;
 
     // Advance the expected time by one UI per data edge
+    // Every candidate sum is formed from registers and the edge flags only pick one, so that the
+    // flags stay out of the 56-bit carry chains.
+    assign expected_start1 = edge_time1 + {24'd0, cfg_ui};
+    assign expected_start0_one = edge_time0 + {24'd0, cfg_ui};
+    assign expected_start0_two = edge_time0 + {23'd0, cfg_ui, 1'b0};
+    assign expected_one = expected_time + {24'd0, cfg_ui};
+    assign expected_two = expected_time + {23'd0, cfg_ui, 1'b0};
+
     always_comb begin
-        expected_base = expected_time;
-        expected_step = 33'd0;
+        expected_next = expected_time;
         if (edge_start[1]) begin
-            expected_base = edge_time1;
-            expected_step = {1'b0, cfg_ui};
+            expected_next = expected_start1;
         end else if (edge_start[0]) begin
-            expected_base = edge_time0;
-            expected_step = data_edge[1] ? {cfg_ui, 1'b0} : {1'b0, cfg_ui};
+            expected_next = data_edge[1] ? expected_start0_two : expected_start0_one;
         end else if (data_edge[0] & data_edge[1]) begin
-            expected_step = {cfg_ui, 1'b0};
+            expected_next = expected_two;
         end else if (data_edge[0] | data_edge[1]) begin
-            expected_step = {1'b0, cfg_ui};
+            expected_next = expected_one;
         end
     end
 
     always_ff @(posedge clk) begin
-        expected_time <= expected_base + {23'd0, expected_step};
+        expected_time <= expected_next;
     end
+
+    // Compare slot 1 with both strobe histories and pick afterwards, so that slot 0's strobe flag
+    // stays out of the comparison's carry chain
+    assign nearer_shifted = nearer_last(edge_time1[54:0], edge_time0, strobe_last_time);
+    assign nearer_held = nearer_last(edge_time1[54:0], strobe_last_time, strobe_previous_time);
 
     logic [1:0]  stage2_valid;
     logic [1:0]  stage2_channel0;
@@ -238,7 +254,7 @@ module vtie_measure (
         stage2_zero[1] <= edge_strobe[1] ? ~tie_edge[1] : seen1 == 2'd0;
         stage2_use_previous[0] <= dq[0] & strobe_seen == 2'd2
                                   & ~nearer_last(edge_time0[54:0], strobe_last_time, strobe_previous_time);
-        stage2_use_previous[1] <= dq[1] & seen1 == 2'd2 & ~nearer_last(edge_time1[54:0], last1, previous1);
+        stage2_use_previous[1] <= dq[1] & seen1 == 2'd2 & ~(slot0_strobe ? nearer_shifted : nearer_held);
         stage2_step1 <= edge_strobe[1] & data_edge[0];
         stage2_primary0 <= edge_time0 - reference0;
         stage2_primary1 <= edge_time1 - reference1;
