@@ -148,7 +148,8 @@
       "+test=wrap",
       "+test=errors",
       "+test=lanestop",
-      "+test=table"
+      "+test=table",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

@@ -79,7 +79,18 @@
     "seconds": 5,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge",
+      "+test=trigger",
+      "+test=align",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=counters",
+      "+test=frontend",
+      "+test=wrap",
+      "+test=errors",
+      "+test=lanestop",
+      "+test=table",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

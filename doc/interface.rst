@@ -768,7 +768,7 @@ a write that the read waited for.
    * - Read of ``STATUS``, ``IRQ_STATUS``, ``READ_COUNT`` or a counter to ``axi_rvalid``
      - 2 ``cfg_clk`` edges
    * - Read of the table window to ``axi_rvalid``
-     - 4 ``cfg_clk`` edges
+     - 3 ``cfg_clk`` edges
    * - Read of any other address, mapped or not, to ``axi_rvalid``
      - 1 ``cfg_clk`` edge
 

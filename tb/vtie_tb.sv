@@ -49,6 +49,7 @@ module vtie_tb;
     localparam int PARAM_DROP_FIGURE = 8;
     localparam int PARAM_TABLE_SAMPLE = 10;
     localparam int PARAM_VIOLATIONS_SEEN = 11;
+    localparam int PARAM_SCAN = 12;
 
     localparam logic [15:0] ID = 16'h000;
     localparam logic [15:0] CTRL = 16'h004;
@@ -534,6 +535,7 @@ module vtie_tb;
                     1: mask = 32'h0000_000F;
                     2: mask = 32'h01FF_0100;
                     3: mask = 32'h0000_001F;
+                    4: mask = 32'h0000_0001;
                     default: mask = 32'hFFFF_FFFF;
                 endcase
                 check_register(16'(argument[15:0]), mask, value, $sformatf("slot %0d check", slot));
@@ -831,6 +833,50 @@ module vtie_tb;
         end
     endtask
 
+    // Scan mode takes the functional clocks away from cfg_clk_out and gives them back
+    task automatic scan_clock_check();
+        int rises;
+        logic previous;
+
+        // Switch only while core_clk and cfg_clk_out are low, so that no domain sees an extra edge, and
+        // only with no AXI response up, because the bench master would take a frozen one again each cycle.
+        wait_cycles(8);
+        do begin
+            @(negedge core_clk);
+        end while (cfg_clk_out !== 1'b0 || axi_rvalid !== 1'b0 || axi_bvalid !== 1'b0);
+        scan_mode = 1'b1;
+        $display("scan mode on at core cycle %0d", core_cycle);
+        repeat (16) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+            if (cfg_clk_out !== scan_clk) begin
+                fail($sformatf("cfg_clk_out is %b in scan mode with scan_clk at %b", cfg_clk_out, scan_clk));
+            end
+        end
+        @(negedge core_clk);
+        if (cfg_clk_out !== 1'b0) begin
+            fail("cfg_clk_out left low before scan mode ends");
+        end
+        scan_mode = 1'b0;
+
+        // the divider runs on from where it stopped
+        rises = 0;
+        previous = cfg_clk_out;
+        repeat (32) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+            if (cfg_clk_out === 1'b1 && previous === 1'b0) begin
+                rises++;
+            end
+            previous = cfg_clk_out;
+        end
+        if (rises != 16) begin
+            fail($sformatf("cfg_clk_out rose %0d times in 32 core cycles after scan mode, expected 16", rises));
+        end
+        check_register(ID, 32'hFFFF_FFFF, 32'h5654_4945, "ID after scan mode");
+        $display("scan mode off, cfg_clk_out rose %0d times in 32 core cycles", rises);
+    endtask
+
     // Main sequence
     initial begin
         real limit_ns;
@@ -902,6 +948,9 @@ module vtie_tb;
             dump_counters();
         end
         final_checks();
+        if (params[PARAM_SCAN] != 0) begin
+            scan_clock_check();
+        end
 
         errors = bench_errors + axi_errors + monitor_errors;
         $display("FIGURE cycles %0d", core_cycle);

@@ -80,6 +80,7 @@ PARAM_STRICT = 7
 PARAM_DROP_FIGURE = 8
 PARAM_TABLE_SAMPLE = 10
 PARAM_VIOLATIONS_SEEN = 11
+PARAM_SCAN = 12
 
 RESET_VALUES = {registers.EDGES: 16}
 for _channel in range(CHANNELS):
@@ -130,10 +131,10 @@ def register_map():
         entries.append((registers.LATE_DROP + 4 * channel, REGISTER_RO, core, 0, 0))
     for address in (registers.RESULT_DROP, registers.SUMMARY_DROP, registers.VIOLATIONS, registers.TRIGGERS):
         entries.append((address, REGISTER_RO, core, 0, 0))
-    # Table reads are left untimed (latency 0), because the RTL answers in 3 edges and the interface gives 4.
+    table = 3
     entries += [(0x160, REGISTER_UNMAPPED, 1, 0, 0), (0x0FFC, REGISTER_UNMAPPED, 1, 0, 0),
-                (registers.table_word(0, 0), REGISTER_TABLE, 0, 0, 0),
-                (registers.table_word(255, 3), REGISTER_TABLE, 0, 0, 0),
+                (registers.table_word(0, 0), REGISTER_TABLE, table, 0, 0),
+                (registers.table_word(255, 3), REGISTER_TABLE, table, 0, 0),
                 (0x2000, REGISTER_UNMAPPED, 1, 0, 0), (0xFFFC, REGISTER_UNMAPPED, 1, 0, 0)]
     # CTRL last, so that the channel enables are written after everything else and restored first
     entries.append((registers.CTRL, REGISTER_RW, 1, 0x133F, 0))
@@ -619,6 +620,7 @@ class Scenario:
         config = self.config_at(phase)
         top.config.result_mode = config.result_mode
         top.config.trigger_enable = config.trigger_enable
+        top.config.edges = config.edges
         before = top.table.fill_count
         outcome = top.measure([(channel, polarity, time) for channel, polarity, time, _ in group])
         self.summaries.extend(top.table.memory[top.table.fill_index][before:top.table.fill_count])
@@ -922,6 +924,7 @@ def quiet_aligns(scenario, layout, offset=4, avoid=None):
 MASK_ALIGNED = 1
 MASK_TABLE = 2
 MASK_IRQ = 3
+MASK_CHANNEL0 = 4
 
 
 def lane_event(scenario, channel, slot, mask, cycles, action=ACT_LANE_RESET, timeout=0, swallowed=None):
@@ -1548,6 +1551,134 @@ def case_table():
     return scenario
 
 
+def case_corners():
+    """Deskew and decode corners at alignment, strobe edges leaving the merge in pairs, a full-length burst,
+    and EDGES lowered while a burst is open."""
+    config = base_config(edges=0)
+    scenario = Scenario("corners", config, 920, seed=22)
+    for channel, (ppm, skew) in enumerate([(100, 8), (-200, 0), (250, 6), (-150, -6)]):
+        scenario.lanes(channel, ppm, skew)
+    plans = scenario.plans
+    rng = scenario.rng
+
+    # channel 1 has both lanes in phase, so its two ALIGN words reach the heads together
+    plans[1].phase = (plans[1].phase[0], plans[1].phase[0])
+
+    # One lane of channels 2 and 3 stops while the other lane's ALIGN is held. Channel 0 loses alignment
+    # to a stopped lane 1 before the others align, so it rejoins last and needs the largest lead by then.
+    start = 160
+    scenario.add_rejoin(0, start, list(range(CHANNELS)))
+    plans[0].bias = [(0, LEAD), (30, 5 * LEAD), (start - 5 * LEAD // SAMPLES_PER_SLOT - 4, 0)]
+    scenario.event(2, 22, ACT_CLOCK_STOP, 2, 16)
+    plans[2].unaligns.append((20, 12))
+    scenario.event(3, 29, ACT_CLOCK_STOP, 1, 16)
+    plans[3].unaligns.append((28, 12))
+
+    # slot plan
+    paired = (300, 384)
+    long_first = paired[1] + 6
+    open_first = long_first + 276
+    quiet = open_first + 14
+    rejoin = quiet + 50
+    lowered = quiet + 160
+    scenario.length = lowered + 80
+
+    # ALIGN slots stay out of the held segments and the disabled channels
+    avoid = [(paired[0] - 4, paired[1]), (quiet - 10, rejoin), (lowered, lowered + 40)]
+    for channel in range(CHANNELS):
+        required = [STAGGER * channel, paired[0] - 6 + channel, paired[1] + 2 + channel, rejoin + STAGGER * channel]
+        required += {0: [39, 70], 2: [48], 3: [60]}.get(channel, [])
+        scenario.place_aligns(channel, required, avoid=avoid)
+
+    # Lane 1 of channel 0 stops until a few words before its ALIGN word of slot 39. Lane 0's ALIGN of that
+    # slot arrives while the stopped lane still holds the deskew in HUNT and is discarded, so the channel
+    # must stay unaligned until the next ALIGN pair.
+    lane_event(scenario, 0, 26, 2, 17, ACT_CLOCK_STOP, timeout=8, swallowed=39)
+    scenario.read_event(60, registers.STATUS, 0, MASK_CHANNEL0)
+
+    # ordinary traffic with bursts that only a gap closes
+    add_traffic(scenario, start, paired[0] - 16, edges=6)
+
+    # write bursts sent while the DQ channels stand on the preamble edge's key
+    holds = []
+    slot = paired[0] + 4
+    for length in (5, 6, 7):
+        preamble_time = scenario.linear_time(slot)
+        for number in range(length + 1):
+            plans[0].edges.append(((preamble_time + number * UI) & TIME_MASK, number & 1, LAG))
+        holds.append((slot - 1, slot + length + 3, preamble_time))
+        slot += length + 16
+    if slot > paired[1]:
+        raise ValueError("corners: the paired bursts overrun their slots")
+
+    # one burst of 256 data strobe edges, so that its edge count saturates
+    preamble_time = scenario.linear_time(long_first)
+    times = [preamble_time] + [preamble_time + (number + 1) * UI + rng.randint(-100, 100) for number in range(256)]
+    for number, time in enumerate(times):
+        plans[0].edges.append((time & TIME_MASK, number & 1, LAG))
+        if number:
+            for channel in (1, 2, 3):
+                if rng.random() < 0.4:
+                    plans[channel].edges.append(((time + rng.randint(-300, 300)) & TIME_MASK, number & 1, LAG))
+
+    # a burst left open while every channel is disabled and EDGES drops to 1
+    preamble_time = scenario.linear_time(open_first)
+    for number in range(4):
+        plans[0].edges.append(((preamble_time + number * UI) & TIME_MASK, number & 1, LAG))
+    ranks = scenario.add_rejoin(quiet, lowered, list(range(CHANNELS)))
+    if any(ranks[channel] != channel for channel in range(CHANNELS)):
+        raise ValueError("corners: channels rejoin out of order")
+    disabled = config.ctrl() & ~0xF
+    scenario.write_event(quiet + 20, registers.CTRL, disabled, relaxed=True)
+    scenario.write_event(quiet + 21, registers.EDGES, 1, relaxed=True)
+    scenario.write_event(quiet + 22, registers.CTRL, config.ctrl(), relaxed=True)
+    scenario.phases.append((quiet + 21, {"edges": 1}, False))
+    for channel in range(CHANNELS):
+        plans[channel].unaligns.append((quiet + 19, rejoin - quiet - 19))
+    scenario.event(0, lowered - 10, ACT_WAIT_CHECK | RELAXED, registers.STATUS, 0xF)
+
+    # The held gap edge closes the open burst and the next edge a one-edge burst, in one merge pair. Two
+    # more one-edge bursts follow in the next pairs, with the strobe markers between them sent stale so
+    # that the decode ignores them and the queue holds the six edges back to back.
+    slot = lowered + 6
+    first_time = scenario.linear_time(slot)
+    holds.append((slot - 2, slot + 11, first_time - 4 * SAMPLE))
+    for burst in range(3):
+        preamble_slot = slot + 4 * burst
+        preamble_time = scenario.linear_time(preamble_slot)
+        for number in range(2):
+            plans[0].edges.append(((preamble_time + number * UI) & TIME_MASK, number & 1, LAG))
+        if burst < 2:
+            for stale_slot in (preamble_slot + 2, preamble_slot + 3):
+                plans[0].overrides[stale_slot] = ("idle", ((first_time >> 12) - 1) & COUNT_MASK)
+    finish(scenario, lowered + 40)
+
+    # stand markers
+    for hold_first, hold_end, key in holds:
+        for channel in (1, 2, 3):
+            for hold_slot in range(hold_first, hold_end):
+                if hold_slot not in plans[channel].aligns:
+                    plans[channel].overrides[hold_slot] = ("idle", scenario.quiet_count(channel, key))
+
+    # channel 0 after its first ALIGN: a candidate marker, an edge before it, a marker before that edge
+    slots = scenario.schedule()
+    candidate = slots[0][1]
+    confirming = slots[0][4]
+    if candidate[0] != "idle" or confirming[0] != "idle":
+        raise ValueError("corners: channel 0 does not open on markers")
+    early = ((candidate[1] - 20) & COUNT_MASK) << 12
+    plans[0].overrides[2] = ("edge", early, 1)
+    plans[0].overrides[3] = ("idle", (candidate[1] - 30) & COUNT_MASK)
+
+    scenario.params[PARAM_STRICT] = 1
+    scenario.params[PARAM_SCAN] = 1
+    final_table(scenario)
+    scenario.check(registers.STATUS, lambda: scenario.status())
+    scenario.check(registers.EDGES, 1)
+    scenario.check(registers.IRQ_STATUS, lambda: irq_value(scenario) | 0x10, 0x1F)
+    return scenario
+
+
 def channel_case(name, skew, seed):
     """Partition case: one channel, a lane reset released at every slot from 12 before to 12 after
     an ALIGN word of the reset lane, every word unique to its slot."""
@@ -1616,7 +1747,7 @@ def case_channel_minus():
 
 
 SCENARIOS = [case_workload, case_merge, case_trigger, case_align, case_resets, case_counters, case_frontend,
-             case_wrap, case_errors, case_lanestop, case_table, case_channel_plus, case_channel_minus]
+             case_wrap, case_errors, case_lanestop, case_table, case_corners, case_channel_plus, case_channel_minus]
 
 
 def main():
