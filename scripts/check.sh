@@ -23,8 +23,11 @@ step() {
 step model python3 -B -m model.selftest
 
 # Bench, design rules and mutants through the sign-off command
-step bench-channel signoff run signoff/vtie_channel.toml --only lock,design,bench --out build/signoff/ci-channel
-step bench-top signoff run signoff/vtie_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
+step bench-channel signoff run signoff/vtie_channel.toml --only lock,design,bench,coverage --out build/signoff/ci-channel
+step bench-top signoff run signoff/vtie_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
+
+# Control outputs known after every reset, in four-state simulation
+step four-state python3 scripts/four_state.py
 
 # Partition through placement; a stage stops on untimed endpoints, unmatched constraints and open supplies
 step place-channel make place-channel views-channel
@@ -34,7 +37,7 @@ step early-channel signoff run signoff/vtie_channel.toml --early build/vtie_chan
 # Top through its floorplan, with scan flops in place
 step floorplan-top make floorplan-top
 step floorplan-top-check openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/2_floorplan.odb --unstitched
-step early-top signoff run signoff/vtie_top.toml --early build/vtie_top/2_floorplan.odb
+step early-top signoff run signoff/vtie_top.toml --early build/vtie_top/2_floorplan.odb -D views=views
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
