@@ -5,7 +5,7 @@ export FLOW_THREADS ?= 8
 STAGE = python3 flow/stage.py
 STAGES = synth floorplan pdn place
 
-.PHONY: all place channel top model bench bench-depths check-floorplan early check clean
+.PHONY: all place layout channel top model bench bench-depths check-floorplan early signoff own-checks check clean
 
 all: place
 
@@ -22,6 +22,14 @@ cts-channel: place-channel
 	$(STAGE) vtie_channel cts
 views-channel: cts-channel
 	$(STAGE) vtie_channel views
+route-channel: cts-channel
+	$(STAGE) vtie_channel route
+final-channel: route-channel
+	$(STAGE) vtie_channel final
+gds-channel: final-channel
+	$(STAGE) vtie_channel gds
+handoff-channel: final-channel
+	$(STAGE) vtie_channel handoff
 
 synth-top:
 	$(STAGE) vtie_top synth
@@ -31,10 +39,19 @@ pdn-top: floorplan-top
 	$(STAGE) vtie_top pdn
 place-top: pdn-top
 	$(STAGE) vtie_top place
+cts-top: place-top
+	$(STAGE) vtie_top cts
+route-top: cts-top
+	$(STAGE) vtie_top route
+final-top: route-top
+	$(STAGE) vtie_top final
+gds-top: final-top gds-channel
+	$(STAGE) vtie_top gds
 
 channel: place-channel
 top: place-top
 place: place-channel place-top
+layout: gds-channel handoff-channel gds-top
 
 # Reference model on its own cases
 model:
@@ -54,7 +71,7 @@ check-floorplan: place-channel place-top
 # Constraints and taps of every level before routing
 early: place-channel synth-top
 	signoff run signoff/vtie_channel.toml --early build/vtie_channel/4_place.odb
-	signoff run signoff/vtie_top.toml --early build/vtie_top/1_synth.v
+	signoff run signoff/vtie_top.toml --early build/vtie_top/1_synth.v -D views=views
 
 # Layout picture of the placed top for the README, drawn by KLayout from the DEF
 LEFS = $(FLOW_HOME)/platforms/asap7/lef
@@ -62,6 +79,23 @@ runs/vtie_top_place.png: build/vtie_top/4_place.odb
 	DATABASE=$< DEF=build/vtie_top/4_place.def openroad -no_splash -exit scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=build/vtie_top/4_place.def -rd out=$@ -rd width=900 \
 	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEFS)/fakeregfile_128x64.lef,$(LEFS)/fakeram_256x128.lef,build/vtie_channel/views/vtie_channel.lef
+
+# Whole sign-off of both levels, partition first, then the project's own checks across the levels
+signoff: layout
+	status=0; \
+	signoff run signoff/vtie_channel.toml || status=1; \
+	signoff run signoff/vtie_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Flat timing, clocks and Gray buses across levels, cell shares, scan shift and the four-state reset run
+own-checks:
+	status=0; \
+	python3 scripts/flat_timing.py || status=1; \
+	openroad -python -no_splash -exit scripts/cell_report.py || status=1; \
+	python3 scripts/scan_flush.py build/signoff/vtie_channel/layout/final.v build/signoff/vtie_top/layout/final.v || status=1; \
+	python3 scripts/four_state.py || status=1; \
+	exit $$status
 
 # What every landing must pass
 check:

@@ -6,7 +6,14 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 888.9 [get_ports core_clk]
 set cfg_root [get_pins u_clock_reset.u_cfg_clock_mux.u_clock_mux/Y]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $cfg_root
-create_generated_clock -name cfg_clk_out -source $cfg_root -divide_by 1 [get_ports cfg_clk_out]
+
+# The forwarded clock shares the cfg_clk net, and the tree builder refuses a second clock there (CTS-0114),
+# so it is created only once the tree is built
+set forwarded [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$forwarded} {
+    create_generated_clock -name cfg_clk_out -source $cfg_root -divide_by 1 [get_ports cfg_clk_out]
+    set_clock_uncertainty -setup 55 [get_clocks cfg_clk_out]
+}
 
 # Eight recovered lane clocks
 foreach channel {0 1 2 3} {
@@ -16,7 +23,7 @@ foreach channel {0 1 2 3} {
 }
 
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
-set_clock_uncertainty -setup 55 [get_clocks {cfg_clk cfg_clk_out}]
+set_clock_uncertainty -setup 55 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks ch*_lane*_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 

@@ -107,6 +107,26 @@ differ in phase. Different channels may differ by up to 600 ppm. Lane data reach
 only through the elastic buffers, whose Gray pointer buses are held to 600 ps of delay and
 120 ps of bit-to-bit skew.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own trees for ``core_clk`` and both lane clocks behind its clock muxes,
+and records the mean arrival at its registers with its timing views. At the top the trees are
+arranged so that both levels meet at one mean arrival:
+
+* The two clock muxes, the divider flop and its output inverter are fixed in the top row under the
+  ``core_clk`` pin, so that both trees start at the clock entry.
+* The ``core_clk`` tree is built over the top's registers. The divider is then moved to the tree's
+  root, because every picosecond ahead of it counts into the ``cfg_clk`` insertion cap.
+* The SRAM clock pins are hung on the leaf of the ungated ``core_clk`` tree nearest each SRAM,
+  and not on a separate macro tree, so that an SRAM is clocked with the registers around it.
+* The partitions' ``core_clk`` and ``scan_clk`` pins are fed from their ports through one strong
+  buffer at the port, with a buffer chain to each pin where the partition's registers would
+  otherwise lead the top's mean arrival. Lane clock pins are fed straight from their ports,
+  which lie above the partition that uses them.
+* ``cfg_clk_out`` is driven through a buffer chain from the ``cfg_clk`` root, sized until the port
+  leaves within 8 ps of the mean ``cfg_clk`` arrival at the registers at the slow corner.
+
 Commands between ``cfg_clk`` and ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

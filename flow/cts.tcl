@@ -5,11 +5,26 @@ read_db $build/4_place.odb
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
+# Free the SRAM clock pins at the top
+if {$level eq "vtie_top"} {
+    source $::env(PROJECT_ROOT)/flow/vtie_top/clocks.tcl
+    release_sram_clocks
+    release_block_clocks
+}
+
 # Build every functional tree from LVT buffers, clustered at the sinks
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Clock the SRAMs from the register tree and balance the forwarded clock at the top
+if {$level eq "vtie_top"} {
+    attach_divider
+    attach_sram_clocks
+    balance_partition_clocks
+    balance_cfg_clk_out
+}
 
 # Read the constraints again so that the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1

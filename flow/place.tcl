@@ -19,9 +19,12 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 scan_stitch $scan_chains 5.4
 global_connect
 
-# Repair slew, load and fanout, then setup at the slow corner
+# Repair slew, load and fanout, then setup at the slow corner. Both modes hold scan_en constant, and repair
+# skips a constant net, so the scan enable is freed for this step to get its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 detailed_placement
 optimize_mirroring

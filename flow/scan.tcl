@@ -77,6 +77,27 @@ proc scan_replace_flops {} {
     }
 }
 
+# Remove a net that drives nothing, with its drivers and their own unloaded inputs
+proc scan_remove_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    # Edit through the timer, which keeps its own view of the netlist
+    set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+    foreach inst $drivers {
+        set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? [[$pin getNet] getName] : [continue]}}]
+        delete_instance [get_cells [$inst getName]]
+        foreach input $inputs {
+            scan_remove_unloaded [[ord::get_db_block] findNet $input]
+        }
+    }
+}
+
 # Domain of a scan flop: the clock port whose tree reaches its clock pin
 proc scan_domain {inst} {
     set pin [get_pins [$inst getName]/CLK]
@@ -118,7 +139,9 @@ proc scan_stitch {chains band_height} {
     set shares {}
     foreach chain $chains {
         foreach domain [lrange $chain 2 end] {
-            dict incr shares $domain
+            if {![string match *:* $domain]} {
+                dict incr shares $domain
+            }
         }
     }
     set pieces {}
@@ -148,21 +171,45 @@ proc scan_stitch {chains band_height} {
         set previous_domain ""
         set length 0
         foreach domain [lrange $chain 2 end] {
-            set part [lindex [dict get $pieces $domain] 0]
-            dict set pieces $domain [lrange [dict get $pieces $domain] 1 end]
-
             # Hold the last bit of the previous domain for half a cycle where domains meet
             if {$previous_domain ne ""} {
                 set latch [odb::dbInst_create $block $latch_master scan_lockup_${number}_$latches]
                 [$latch findITerm D] connect $source
-                [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+                [$latch findITerm CLK] connect $latch_clock
                 set source [odb::dbNet_create $block scan_lockup_${number}_${latches}_q]
                 [$latch findITerm Q] connect $source
-                lassign [$last getLocation] x y
-                $latch setLocation $x $y
+                $latch setLocation {*}$latch_place
                 $latch setPlacementStatus PLACED
                 incr latches
             }
+
+            # Pass through one chain of a partition, named INSTANCE:CHAIN
+            if {[regexp {^(.+):(\d+)$} $domain -> instance index]} {
+                set partition [$block findInst $instance]
+                set pin [$partition findITerm "scan_in\[$index\]"]
+                set constant [$pin getNet]
+                $pin disconnect
+                scan_remove_unloaded $constant
+                $pin connect $source
+                set pin [$partition findITerm "scan_out\[$index\]"]
+                set source [$pin getNet]
+                if {$source eq "NULL"} {
+                    set source [odb::dbNet_create $block ${instance}_scan_out_$index]
+                    $pin connect $source
+                }
+
+                # A partition's flops are out of reach here, so its lock-up latch opens on the raw scan clock,
+                # which leads every tree behind it
+                set latch_clock [[$block findBTerm scan_clk] getNet]
+                lassign [$pin getAvgXY] -> x y
+                set latch_place [list $x $y]
+                set previous_domain $domain
+                puts "scan: chain [lindex $chain 0] passes $instance scan_in\[$index\]"
+                continue
+            }
+
+            set part [lindex [dict get $pieces $domain] 0]
+            dict set pieces $domain [lrange [dict get $pieces $domain] 1 end]
             foreach inst [scan_order $part [expr {$band_height * [[ord::get_db_tech] getDbUnitsPerMicron]}]] {
                 set pin [$inst findITerm SI]
                 $pin disconnect
@@ -171,17 +218,33 @@ proc scan_stitch {chains band_height} {
                 set last $inst
                 incr length
             }
+            set latch_clock [[$last findITerm CLK] getNet]
+            set latch_place [$last getLocation]
             set previous_domain $domain
         }
 
-        # Drive the chain output from its last flop; the RTL's constant on the port is left without load
-        $scan_out disconnect
+        # Drive the chain output from its last flop through a buffer, in place of the RTL's constant
+        set port_net [$scan_out getNet]
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set constant [$iterm getInst]
+                set inputs [lmap pin [$constant getITerms] {expr {[$pin isInputSignal] ? [[$pin getNet] getName] : [continue]}}]
+                delete_instance [get_cells [$constant getName]]
+                foreach input $inputs {
+                    scan_remove_unloaded [$block findNet $input]
+                }
+            }
+        }
         set out_net [[$last findITerm QN] getNet]
         if {$out_net eq "NULL"} {
             set out_net [odb::dbNet_create $block [lindex $chain 1]_chain]
             [$last findITerm QN] connect $out_net
         }
-        $scan_out connect $out_net
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$number]
+        [$buffer findITerm A] connect $out_net
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
         puts "scan: chain [lindex $chain 0] -> [lindex $chain 1]: $length flops"
         incr number
     }

@@ -2,6 +2,7 @@
 """Stage runner"""
 
 import hashlib
+import json
 import re
 import os
 import shutil
@@ -19,13 +20,14 @@ DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL"
 
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*'.*' not found")
 
-RTL = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl").glob("*.sv"))
+# Each level's RTL is the file list of its design description
+DESIGNS = {"vtie_channel": "designs/vtie_channel.json", "vtie_top": "design.json"}
 
 COMMON_TCL = ["flow/load.tcl", "flow/settings.tcl"]
 
 STAGES = {
     "synth": {
-        "inputs": RTL + ["flow/synth.tcl", "flow/cells/vtie_clock_mux.v", "flow/orfs/common.mk", "flow/orfs/{level}.mk",
+        "inputs": ["{rtl}", "flow/synth.tcl", "flow/cells/vtie_clock_mux.v", "flow/orfs/common.mk", "flow/orfs/{level}.mk",
                          "constraints/{level}.func.sdc"],
         "outputs": ["1_synth.v"],
     },
@@ -53,16 +55,42 @@ STAGES = {
         "outputs": ["views/{level}.lef", "views/{level}_slow.lib", "views/{level}_fast.lib",
                     "views/{level}_typical.lib"],
     },
+    "route": {
+        "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/route.tcl", "constraints/{level}.func.sdc"],
+        "outputs": ["5_route.odb"],
+    },
+    "final": {
+        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/final.tcl", "constraints/{level}.func.sdc"],
+        "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
+    },
+    "gds": {
+        "inputs": ["{build}/6_final.def", "flow/gds.sh"],
+        "outputs": ["6_final.gds"],
+    },
+    "handoff": {
+        "inputs": COMMON_TCL + ["{build}/6_final.odb", "{build}/6_final.spef", "flow/views.tcl",
+                                "constraints/{level}.views.sdc"],
+        "outputs": ["handoff/{level}.lef", "handoff/{level}_slow.lib", "handoff/{level}_fast.lib",
+                    "handoff/{level}_typical.lib", "handoff/{level}_latency_slow.tcl"],
+    },
 }
 
-# The top reads the partition's abstract and timing views
-TOP_EXTRA = ["build/vtie_channel/views/vtie_channel.lef",
-             "build/vtie_channel/views/vtie_channel_slow.lib",
-             "build/vtie_channel/views/vtie_channel_fast.lib"]
+# The top is built to its final database on the partition's early views, so that it can start while the
+# partition is routed; its GDS takes in the partition's layout, and its sign-off reads the hand-off views
+LATE = {"gds", "handoff"}
+
+
+
+def channel_views(stage):
+    return "build/vtie_channel/" + ("handoff" if stage in LATE else "views")
 
 
 def expand(items, level, build):
-    return [item.format(level=level, build=build) for item in items]
+    rtl = json.loads((ROOT / DESIGNS[level]).read_text())["files"]
+    expanded = []
+    for item in items:
+        expanded += rtl if item == "{rtl}" else [item.format(level=level, build=build)]
+    return expanded
 
 
 def digest(paths, extra):
@@ -84,6 +112,8 @@ def command(level, stage, build):
         return ["make", "-f", f"{FLOW_HOME}/Makefile",
                 f"DESIGN_CONFIG={ROOT}/flow/orfs/{level}.mk", f"PROJECT_ROOT={ROOT}",
                 f"DONT_USE_CELLS={DONT_USE}", f"NUM_CORES={THREADS}", "synth"]
+    if stage == "gds":
+        return ["bash", str(ROOT / "flow/gds.sh")]
     script = f"flow/{stage}.tcl"
     if not (ROOT / script).exists():
         script = f"flow/{level}/{stage}.tcl"
@@ -98,8 +128,13 @@ def main():
     build = f"build/{level}"
     spec = STAGES[stage]
     inputs = expand(spec["inputs"], level, build)
-    if level == "vtie_top":
-        inputs += TOP_EXTRA
+    views = channel_views(stage)
+    if level == "vtie_top" and stage != "synth":
+        inputs += [f"{views}/vtie_channel.lef", f"{views}/vtie_channel_slow.lib", f"{views}/vtie_channel_fast.lib"]
+        if stage == "gds":
+            inputs += ["build/vtie_channel/6_final.gds"]
+        if stage == "cts":
+            inputs += ["flow/vtie_top/clocks.tcl", f"{views}/vtie_channel_latency_slow.tcl"]
     outputs = [ROOT / build / out for out in expand(spec["outputs"], level, build)]
     cmd = command(level, stage, build)
     stamp = ROOT / build / f"{stage}.sha256"
@@ -110,13 +145,14 @@ def main():
     (ROOT / build / "logs").mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
     env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build),
-               PROJECT_ROOT=str(ROOT), CHANNEL_VIEWS=str(ROOT / "build/vtie_channel/views"),
+               PROJECT_ROOT=str(ROOT), CHANNEL_VIEWS=str(ROOT / views),
                FLOW_HOME=FLOW_HOME, TMPDIR="/tmp")
     log = ROOT / build / "logs" / f"{stage}.log"
     print(f"stage: {level} {stage} running, log in {log.relative_to(ROOT)}", flush=True)
     start = time.time()
     # Timing views are written one corner a session, so that no view takes another corner's delays
-    runs = [dict(env, VIEW_CORNER=corner) for corner in ("slow", "fast", "typical")] if stage == "views" else [env]
+    runs = [dict(env, VIEW_CORNER=corner) for corner in ("slow", "fast", "typical")] \
+        if stage in ("views", "handoff") else [env]
     with open(log, "w") as handle:
         for run_env in runs:
             result = subprocess.run(cmd, cwd=ROOT, env=run_env, stdout=handle, stderr=subprocess.STDOUT)

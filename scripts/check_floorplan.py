@@ -169,6 +169,8 @@ def driver_of(net):
         master = inst.getMaster().getName()
         if master.startswith("SDFH"):
             return inst
+        if master == "vtie_channel":
+            return inst, outputs[0].getMTerm().getName()
         if not master.startswith(("BUF", "INV", "HB", "DLL")):
             return None
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() != "CLK"]
@@ -179,17 +181,25 @@ def driver_of(net):
 def check_chains(level, block):
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     seen = set()
+    segments = []
     for index in range(CHAINS[level]):
         end = block.findBTerm(f"scan_out[{index}]")
         if end is None or block.findBTerm(f"scan_in[{index}]") is None:
             check(False, f"scan ports of chain {index}")
             continue
 
-        # Walk back from the output to the input
+        # Walk back from the output to the input, through partition chains on the way
         length = 0
         last = None
+        passed = []
         source = driver_of(end.getNet())
         while source is not None and not isinstance(source, str) and length <= len(scan_flops):
+            if isinstance(source, tuple):
+                partition, pin = source
+                passed.append(f"{partition.getName()}:{pin}")
+                segments.append(passed[-1])
+                source = driver_of(partition.findITerm(pin.replace("scan_out", "scan_in")).getNet())
+                continue
             if last is None:
                 last = source
             seen.add(source.getName())
@@ -197,8 +207,14 @@ def check_chains(level, block):
             source = driver_of(source.findITerm("SI").getNet())
         ended = source == f"scan_in[{index}]" and length > 0
         closing = last is not None and re.search(r"sync.*stage_q\[0\]", last.getName())
-        check(ended and not closing, f"chain {index}: {length} flops from scan_in[{index}] to scan_out[{index}]")
+        through = f", through {' '.join(reversed(passed))}" if passed else ""
+        check(ended and not closing, f"chain {index}: {length} flops from scan_in[{index}] to scan_out[{index}]{through}")
     check(len(seen) == len(scan_flops), f"{len(seen)} of {len(scan_flops)} scan flops are on a chain")
+
+    # Every partition chain is joined into exactly one chain of the top
+    partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() == "vtie_channel"]
+    expected = sorted(f"{inst.getName()}:scan_out[{bit}]" for inst in partitions for bit in range(CHAINS["vtie_channel"]))
+    check(sorted(segments) == expected, f"{len(segments)} of {len(expected)} partition chains joined into the top's chains")
 
 
 if __name__ == "__main__":

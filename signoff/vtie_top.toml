@@ -26,11 +26,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The routed partition's hand-off views; the early views of its clock-tree database serve an early run
+[vars]
+views = "handoff"
+
 [[macro]]
 name = "vtie_channel"
-lef = "build/vtie_channel/views/vtie_channel.lef"
+lef = "build/vtie_channel/$views/vtie_channel.lef"
 gds = "build/vtie_channel/6_final.gds"
-lib = { slow = "build/vtie_channel/views/vtie_channel_slow.lib", typical = "build/vtie_channel/views/vtie_channel_typical.lib", fast = "build/vtie_channel/views/vtie_channel_fast.lib" }
+lib = { slow = "build/vtie_channel/$views/vtie_channel_slow.lib", typical = "build/vtie_channel/$views/vtie_channel_typical.lib", fast = "build/vtie_channel/$views/vtie_channel_fast.lib" }
 
 # Scan ports in functional mode, where they carry nothing
 [[timing.port]]
@@ -66,3 +70,9 @@ name = "queue_turned_away"
 build = "openroad -no_splash -exit tests/faults/turn_queue.tcl"
 command = "openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/4_place.odb"
 says = "FAIL  queue orientations"
+
+# The four-state run must see the cfg_clk divider held through the whole reset
+[[fault]]
+patch = "tests/faults/divider_reset.patch"
+command = "python3 scripts/four_state.py"
+says = "FAIL  axi_awready"

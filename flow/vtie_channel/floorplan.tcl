@@ -28,14 +28,14 @@ foreach lane {0 1} {
     set high [expr {($lane + 1) * $half - 1.0}]
     set_io_pin_constraint -region bottom:$low-$high -group -order \
         -pin_names [concat [lmap port [get_ports lane${lane}_data*] {get_full_name $port}] lane${lane}_ctrl lane${lane}_rst_n]
-    place_pin -pin_name lane${lane}_clk -layer M5 -location [list [expr {($low + $high) / 2}] 0] -force_to_die_boundary
+    place_pin -pin_name lane${lane}_clk -layer M3 -location [list [expr {($low + $high) / 2}] 0] -force_to_die_boundary
 }
 
 # Record bus, configuration, status, clock, reset and scan on the north edge, core_clk at the centre
-place_pin -pin_name core_clk -layer M5 -location [list $half [expr {$core_height + 2 * $margin}]] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M3 -location [list $half [expr {$core_height + 2 * $margin}]] -force_to_die_boundary
 set north [lmap port [get_ports {rec_* stat_* cfg_* rst_n scan_*}] {get_full_name $port}]
 set_io_pin_constraint -region top:1.0-[expr {$die_width - 1.0}] -pin_names $north
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 0.144
 
 # Well taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

@@ -105,5 +105,29 @@ cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 2.0 -halo_width_y 2.0 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2.0 -halo_width_y 2.0
 
+# Fix the clock muxes and the cfg_clk divider in the top rows under the core_clk pin, so that both trees start
+# at the clock entry. The placer weighs no clock net, and left them 190 um from the pin.
+set clock_cells {
+    u_clock_reset.u_core_clock_mux.u_select_inv u_clock_reset.u_core_clock_mux.u_clock_mux
+    u_clock_reset.cfg_divider_q_reg u_clock_reset.u_cfg_clock_mux.u_select_inv u_clock_reset.u_cfg_clock_mux.u_clock_mux
+}
+set cfg_mux_input [[[$block findInst u_clock_reset.u_cfg_clock_mux.u_clock_mux] findITerm A1] getNet]
+set divider_inverter [[$cfg_mux_input getFirstOutput] getInst]
+$divider_inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+lappend clock_cells [$divider_inverter getName]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
+set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set row [lindex $rows 0 1]
+set x [expr {[micron $centre] - 8 * [micron 0.216]}]
+set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $site_width * $site_width}]
+foreach name $clock_cells {
+    set inst [$block findInst $name]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    puts "floorplan: $name at [expr {$x / double($dbu)}] [expr {[[$row getBBox] yMin] / double($dbu)}]"
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+}
+
 write_db $build/2_floorplan.odb
 report_design_area

@@ -1,0 +1,32 @@
+# Final database, netlist and parasitics
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+# Write the database and the DEF before extraction, which drops the router's patches
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [lmap master [get_lib_cells {FILLER* DECAP* TAPCELL*}] {get_name $master}] $build/6_final.v
+
+# Extract with the kit's rules and time on the result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+# Report
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+report_design_area

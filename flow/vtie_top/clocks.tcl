@@ -1,0 +1,207 @@
+# Top level clock sinks outside the tree builder
+
+# Take the SRAM clock pins off their nets, so that the tree builder puts them on no separate macro tree
+proc release_sram_clocks {} {
+    global sram_clock_pins
+    set block [ord::get_db_block]
+    set sram_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {![string match fake* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+                lappend sram_clock_pins $iterm
+                $iterm disconnect
+            }
+        }
+    }
+}
+
+# Hang each SRAM clock pin on the leaf net of the nearest ungated core_clk register, so that the SRAM is clocked
+# with the registers around it. Leaves of the ungated tree carry the root net's name.
+proc attach_sram_clocks {} {
+    global sram_clock_pins
+    set leaves {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![string match *core_clk_muxed* [$net getName]]} {
+            continue
+        }
+        if {[string match BUF* [[[$output getInst] getMaster] getName]]} {
+            lappend leaves [[sta::sta_to_db_pin $pin] getInst] $net
+        }
+    }
+    foreach iterm $sram_clock_pins {
+        lassign [$iterm getAvgXY] -> x y
+        set best ""
+        foreach {inst net} $leaves {
+            lassign [$inst getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $net
+            }
+        }
+        $iterm connect $nearest
+        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+    }
+}
+
+# Delay the forwarded cfg_clk_out to the mean cfg_clk arrival at the registers, which the AXI4-Lite budgets count
+# from. Both share the cfg clock mux, so the slow corner's difference holds at every corner to within a few ps.
+proc balance_cfg_clk_out {} {
+    set block [ord::get_db_block]
+    set port [get_ports cfg_clk_out]
+    set bterm [$block findBTerm cfg_clk_out]
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$bterm getFirstPinLocation] -> port_x port_y
+    set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+    set registers [lsearch -all -inline -exact -index 1 [lmap pin $registers {list $pin [get_name [get_property $pin clocks]]}] cfg_clk]
+    for {set added 0} {$added < 24} {incr added} {
+        estimate_parasitics -placement
+        set total 0.0
+        foreach item $registers {
+            set total [expr {$total + [get_property [lindex $item 0] arrival_max_rise]}]
+        }
+        set mean [expr {$total / [llength $registers]}]
+        set driver [[[$bterm getNet] getFirstOutput] getInst]
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        puts [format "cts: cfg_clk_out at %.1f ps, register mean %.1f ps over %d registers" $arrival $mean [llength $registers]]
+        if {$mean - $arrival < 8.0} {
+            break
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $port -location [list [expr {$port_x / $micron}] [expr {$port_y / $micron - 4.0}]] \
+            -buffer_name cfg_clk_out_delay_$added -net_name cfg_clk_out_delay_net_$added
+    }
+}
+
+# Take the partitions' core and scan clock pins off their nets before the tree is built
+proc release_block_clocks {} {
+    global released_clocks
+    set block [ord::get_db_block]
+    set released_clocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "vtie_channel"} {
+            continue
+        }
+        foreach name {core_clk scan_clk} {
+            set pin [$inst findITerm $name]
+            lappend released_clocks partition $pin [[$pin getNet] getName]
+            $pin disconnect
+        }
+    }
+}
+
+# Move the divider to the root of the core_clk tree, since every ps before it counts into the cfg_clk
+# insertion. The divider stays a sink while the tree is built, so that the tree builder traces cfg_clk back to
+# core_clk.
+proc attach_divider {} {
+    set block [ord::get_db_block]
+    set root [[[$block findInst u_clock_reset.u_core_clock_mux.u_clock_mux] findITerm Y] getNet]
+    set divider [[$block findInst u_clock_reset.cfg_divider_q_reg] findITerm CLK]
+    $divider disconnect
+    $divider connect $root
+    puts "cts: divider on [$root getName]"
+}
+
+# Mean arrival of a clock at the top's registers, in ps at the slow corner
+proc top_core_mean {{clock core_clk}} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        if {[get_name [get_property $pin clocks]] eq $clock} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Bring the partitions' registers and the top's registers to one mean core_clk arrival, at or after the
+# cfg_clk registers' mean. Each partition clock pin is fed from its port by its own chain of strong repeaters;
+# the top's tree is then delayed at its root behind the divider, and a leading chain is lengthened, until the
+# means meet. The partition's own mean
+# comes from its views.
+proc balance_partition_clocks {} {
+    global released_clocks channel_latency
+    source $::env(CHANNEL_VIEWS)/vtie_channel_latency_slow.tcl
+    set block [ord::get_db_block]
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set spacing [expr {60.0 * $micron}]
+
+    # Lay a repeater chain from the port to each pin, the first repeater at the port
+    set pins {}
+    foreach {kind pin net} $released_clocks {
+        set inst [$pin getInst]
+        set name [[$pin getMTerm] getName]
+        set port [$block findBTerm $name]
+        lassign [$port getFirstPinLocation] -> port_x port_y
+        set port_y [expr {$port_y - 3.0 * $micron}]
+        lassign [$pin getAvgXY] -> pin_x pin_y
+        $pin connect [$port getNet]
+        set sta_pin [get_pins [$inst getName]/$name]
+        dict set pins [$inst getName] $name $sta_pin
+        set length [expr {max(1, int(ceil((abs($pin_x - $port_x) + abs($pin_y - $port_y)) / $spacing)))}]
+        for {set index 0} {$index < $length} {incr index} {
+            set fraction [expr {double($index) / $length}]
+            set x [expr {($port_x + $fraction * ($pin_x - $port_x)) / $micron}]
+            set y [expr {($port_y + $fraction * ($pin_y - $port_y)) / $micron}]
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sta_pin -location [list $x $y] \
+                -buffer_name [$inst getName]_${name}_repeater_$index -net_name [$inst getName]_${name}_repeater_net_$index
+        }
+        puts "cts: [$inst getName]/$name fed through $length repeaters"
+    }
+
+    # Mean arrival at the partitions' registers
+    estimate_parasitics -placement
+    set total 0.0
+    dict for {inst names} $pins {
+        set total [expr {$total + [get_property [dict get $names core_clk] arrival_max_rise]}]
+    }
+    set partitions [expr {$total / [dict size $pins] + $channel_latency(core_clk)}]
+
+    # Delay the top's tree behind the divider while it leads the partitions or the cfg_clk registers, which
+    # the divider puts later than the core_clk registers; core_clk and cfg_clk are timed together
+    set cfg [top_core_mean cfg_clk]
+    set goal [expr {max($partitions, $cfg)}]
+    set root [[$block findInst u_clock_reset.u_core_clock_mux.u_clock_mux] findITerm Y]
+    lassign [$root getAvgXY] -> root_x root_y
+    set divider [[$block findInst u_clock_reset.cfg_divider_q_reg] findITerm CLK]
+    for {set added 0} {$added < 30} {incr added} {
+        set top [top_core_mean]
+        puts [format "cts: core_clk registers at %.1f ps, partition registers at %.1f ps, cfg_clk registers at %.1f ps" \
+            $top $partitions $cfg]
+        if {$top > $goal - 8.0} {
+            break
+        }
+        set loads {}
+        foreach iterm [[$root getNet] getITerms] {
+            if {[$iterm isInputSignal] && $iterm ne $divider} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+            -location [list [expr {$root_x / $micron}] [expr {$root_y / $micron - 2.0}]] \
+            -buffer_name core_clk_root_delay_$added -net_name core_clk_root_delay_net_$added
+        estimate_parasitics -placement
+    }
+
+    # Lengthen the chain of a partition that still leads, the scan clock chain by the same count
+    dict for {inst names} $pins {
+        set sta_pin [dict get $names core_clk]
+        for {set added 0} {$added < 30} {incr added} {
+            estimate_parasitics -placement
+            set arrival [expr {[get_property $sta_pin arrival_max_rise] + $channel_latency(core_clk)}]
+            if {$arrival > $top - 8.0} {
+                break
+            }
+            foreach name {core_clk scan_clk} {
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict get $names $name] \
+                    -buffer_name ${inst}_${name}_delay_$added -net_name ${inst}_${name}_delay_net_$added
+            }
+        }
+        puts [format "cts: $inst registers at %.1f ps after %d delay buffers" $arrival $added]
+    }
+}
