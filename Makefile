@@ -97,6 +97,11 @@ own-checks:
 	python3 scripts/four_state.py || status=1; \
 	exit $$status
 
+# Layout picture of the routed partition
+runs/vtie_channel_final.png: build/vtie_channel/6_final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd out=$@ -rd width=600 \
+	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
+
 # What every landing must pass
 check:
 	bash scripts/check.sh

@@ -11,7 +11,15 @@ source $::env(PROJECT_ROOT)/flow/settings.tcl
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [lmap master [get_lib_cells {FILLER* DECAP* TAPCELL*}] {get_name $master}] $build/6_final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
 
 # Extract with the kit's rules and time on the result
 define_process_corner -ext_model_index 0 X

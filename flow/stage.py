@@ -114,7 +114,7 @@ def command(level, stage, build):
                 f"DONT_USE_CELLS={DONT_USE}", f"NUM_CORES={THREADS}", "synth"]
     if stage == "gds":
         return ["bash", str(ROOT / "flow/gds.sh")]
-    script = f"flow/{stage}.tcl"
+    script = "flow/views.tcl" if stage == "handoff" else f"flow/{stage}.tcl"
     if not (ROOT / script).exists():
         script = f"flow/{level}/{stage}.tcl"
     return ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / script)]

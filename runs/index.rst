@@ -19,8 +19,13 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-cts-1, vtie_channel, clock tree, +0.1, 0, +3.8, n/a, n/a, 2710, `channel-cts-1.rst`_
    top-place-4, vtie_top, placement, -18.4, -969.2, -18.2, n/a, n/a, 29911, `top-place-4.rst`_
    top-place-5, vtie_top, placement, -18.0, -187.3, -17.4, n/a, n/a, 29902, `top-place-5.rst`_
+   channel-route-1, vtie_channel, detailed routing (stopped), +0.2 (global route), 0, +4.6, 0, 25, n/a, `channel-route-1.rst`_
+   channel-route-2, vtie_channel, detailed routing (failed at fill), +1.7 (global route), 0, +4.2, 0, 3 (last read), n/a, `channel-route-2.rst`_
+   top-place-6, vtie_top, placement, -2.6, -5.7, -19.2, n/a, n/a, 30178, `top-place-6.rst`_
+   channel-signoff-1, vtie_channel, "GDS and sign-off (failed gatesim, shift hold and port buffers)", +5.2, 0, -52.6 (shift), 0, 0, 2768, `channel-signoff-1.rst`_
+   top-cts-1, vtie_top, clock tree (stopped in repair), -132.6 (before repair), -33422.6, n/a, n/a, n/a, n/a, `top-cts-1.rst`_
 
-Overflow and DRC counts come from global and detailed routing, which no run has reached yet.
+Overflow and DRC counts come from global and detailed routing.
 
 .. _channel-place-1.rst: channel-place-1.rst
 .. _channel-place-2.rst: channel-place-2.rst
@@ -31,3 +36,8 @@ Overflow and DRC counts come from global and detailed routing, which no run has 
 .. _channel-cts-1.rst: channel-cts-1.rst
 .. _top-place-4.rst: top-place-4.rst
 .. _top-place-5.rst: top-place-5.rst
+.. _channel-route-1.rst: channel-route-1.rst
+.. _channel-route-2.rst: channel-route-2.rst
+.. _top-place-6.rst: top-place-6.rst
+.. _top-cts-1.rst: top-cts-1.rst
+.. _channel-signoff-1.rst: channel-signoff-1.rst

@@ -29,6 +29,13 @@ from = ["lane0_rst_n", "lane1_rst_n"]
 modes = ["func"]
 reason = "the PHY's lane resets arrive without a fixed phase and each domain synchronizes them"
 
+# The block reset into each lane domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["block_rst_n_reg"]
+modes = ["func"]
+reason = "the registered block reset clears each lane domain through that domain's own synchronizer"
+
 # Gray pointers and the words they release
 [[crossing]]
 scheme = "synchroniser"
@@ -47,9 +54,9 @@ stage = "layout"
 reason = "scan flops, chains and lock-up latches are added after placement"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan chain passes from one clock domain to the next"
+what = "constant_output"
+names = ["rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]"]
+reason = "reserved bits of the record bus, driven 0 as the interface specifies"
 
 # The floorplan check must see a lane pin moved to the wrong edge
 [[fault]]

@@ -7,35 +7,42 @@ preamble, measures DQ-to-DQS skew and burst-relative TIE, raises a trigger and k
 for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel partition
 `vtie_channel`, placed four times, and the top `vtie_top` with six SRAMs.
 
-![Placed top level](runs/vtie_top_place.png)
+![Routed partition](runs/vtie_channel_final.png)
 
-The block is **not signed off**. Both levels are synthesized and placed, and the partition has its clock
-tree. The top's clock trees, routing, GDS and the whole sign-off run have not been done yet.
+The block is **not signed off**. The partition `vtie_channel` is routed to GDS and has had its first
+whole sign-off run, which fails three checks (listed below). The top is placed with its scan chains
+joined through the partitions, and its clock-tree stage was stopped in timing repair, so the top has no
+routing, GDS or sign-off run yet.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in [runs/index.rst](runs/index.rst).
-Bench figures come from `signoff run --only bench` on the RTL. Slack at placement is at the slow
-corner (SS, 0.63 V, 100 C, 5% derates) with estimated wires and ideal clocks.
+Bench figures come from `signoff run --only bench` on the RTL. Slack is at the slow corner (SS, 0.63 V,
+100 C, 5% derates) for setup and at the worst corner and mode for hold.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | +67.1 ps WNS placed, +0.1 ps after its clock tree | channel-place-3, channel-cts-1 |
-| Top timing, core_clk 888.9 ps | met | -18.0 ps WNS placed, no clock tree yet | top-place-5 |
-| Partition cells (estimate) | 22,000 | 14,625 at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-cts-1 |
-| Top cells (estimate) | 18,000 | 39,137 of its own | top-place-5 |
-| Partition utilization | 58% | 58% after its clock tree and hold repair | channel-cts-1 |
-| Top utilization | 53% | 51.8% placed (cells, SRAMs and partition outlines over the core) | top-place-5 |
-| Channels between partitions | at most 12 um | 6.91 um | top-place-5 |
-| Skew in each domain | 100 ps | 122 ps (core_clk) and 135 ps (lane clocks) inside the partition; missed | channel-cts-1 |
+| Partition timing, core_clk 888.9 ps | met | +5.2 ps setup; hold -52.6 ps in shift mode at its inputs, met in func | channel-signoff-1 |
+| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-1 |
+| Partition static IR drop | 1.5% | 0.098% | channel-signoff-1 |
+| Top timing, core_clk 888.9 ps | met | -2.6 ps WNS placed (ideal clocks); -132.6 ps after its tree, before repair | top-place-6, top-cts-1 |
+| Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
+| Top cells (estimate) | 18,000 | 45,858 of its own after placement | top-place-6 |
+| Partition utilization | 58% | 59.7%, missed | channel-signoff-1 |
+| Top utilization | 53% | 52.3% placed (cells, SRAMs and partition outlines over the core) | top-place-6 |
+| Channels between partitions | at most 12 um | 6.91 um | top-place-6 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | means of 514 ps and 458 to 517 ps after the top's tree, estimated wires | top-cts-1 |
+| Skew in each domain | 100 ps | 25 ps (core_clk) and 22 ps (lane clocks) inside the partition; across levels not measured | channel-route-1 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | +7 ps after the top's tree, estimated wires | top-cts-1 |
+| SLVT share | 28% | 0.6% in the partition, 2.8% over the block with the placed top | channel-signoff-1 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutation check |
-| Insertion delay, Gray buses, SLVT share, IR drop, hold, DRC, LVS | see specification | not run | |
+| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutation check |
+| Gray buses, flat timing, top IR drop, top DRC and LVS | see specification | not run | |
 
-The run table and a record of each run are in [runs/index.rst](runs/index.rst). Open items, each with
-its figure, are listed in `signoff/pending`.
+Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -46,8 +53,8 @@ its figure, are listed in `signoff/pending`.
 | `model/` | Python reference model and its own cases |
 | `tb/`, `tests/` | self-checking testbench, its case generator and generated cases, fault scripts |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the Tcl stages: floorplan, power grid, placement with scan stitching, timing views |
-| `scripts/` | own checks (floorplan and scan) and the landing checks |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the Tcl stages: floorplan, power grid, placement with scan stitching, clock trees, routing, final database, GDS, timing views |
+| `scripts/` | own checks (floorplan and scan, flat timing with clocks and Gray buses, cell shares, scan shift, four-state reset run) and the landing checks |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
@@ -65,11 +72,22 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
+make layout       # both levels to GDS, with the partition's hand-off views
+make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
 make check        # what every landing must pass (the test command of CI, run by .ci/run)
 ```
 
-`make check` runs the reference model, the bench and mutants through `signoff run --only`, the
+The sign-off command checks each level alone; the top reads the partition through its Liberty views.
+The project's own scripts cover what it does not: `scripts/flat_timing.py` times the top with the four
+partitions flat and reports insertion delay and skew per domain across levels, the `cfg_clk_out` offset
+and every Gray pointer bus; `scripts/cell_report.py` gives the SLVT share and utilization by the
+plan's definition; `scripts/scan_flush.py` shifts a pattern through every chain of the gate-level
+netlists; `scripts/four_state.py` checks in Icarus that no control output is unknown after a reset.
+Each was seen to fail on a bad input. The four-state run's fault entry is in the top's configuration;
+the entries of the scripts that read layout files wait for the top's first whole run.
+
+`make check` runs the reference model, the bench, coverage and mutants through `signoff run --only`, the four-state reset run, the
 partition flow through placement, the floorplan and scan check on both levels and `signoff run
 --early` on both levels, and ends with a line `N passed, N failed`.
