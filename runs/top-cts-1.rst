@@ -61,3 +61,12 @@ progress in 15 minutes and the run was stopped, so no database of the top after 
 The next run must bring the gates' enable paths in, for example by clustering each gate with its
 registers below the same tree level, before timing repair. Hold, routing and the top's GDS were not
 reached.
+
+A second run in a scratch folder stopped before repair, so that the tree could be read. Its database
+gave -134.6 ps setup, -22,968.6 ps TNS and -126.6 ps hold at the slow and fast corners with estimated
+wires. The ``cfg_clk`` path now runs from the ``core_clk`` pin through the mux (25.5 ps), the divider
+(69.5 ps), its INVx4 (10.0 ps) and the ``cfg_clk`` mux (55.6 ps) into a tree that reaches its registers
+about 385 ps after the clock edge. The ``core_clk`` registers sit behind seven root delay buffers of
+26 to 42 ps each, which the balance against ``cfg_clk`` and the partitions asked for. The cells on the
+worst paths were still the unsized gates of synthesis (an INVx1 with a fanout of 13 at 147 ps, an
+AND4x1 at 178 ps), which repair would resize.
