@@ -36,7 +36,9 @@ Power (workload)            4.37 mW
 Static IR drop              0.098% (limit 1.5%)
 ==========================  ==================
 
-The three misses stand in ``signoff/pending``. The shift-mode hold misses sit at the inputs, whose
+The three misses stand in ``signoff/pending``, and a third whole run on the same database then ended
+``SIGNOFF OPEN vtie_channel (not signed off): 25 passed; open: gatesim, slack, electrical``, the record
+check comparing its figures with ``runs/signoff.csv``. The shift-mode hold misses sit at the inputs, whose
 2 ns budget starts at 0 ps, and the flow repairs hold only in ``func``. The port-buffer miss needs input
 buffers on the lane resets and scan inputs. The gate-level runs start from random register values: from
 such a start the counters run reads the table window one ``cfg_clk`` edge later than from zeros, and

@@ -9,8 +9,8 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 ![Routed partition](runs/vtie_channel_final.png)
 
-The block is **not signed off**. The partition `vtie_channel` is routed to GDS and has had its first
-whole sign-off run, which fails three checks (listed below). The top is placed with its scan chains
+The block is **not signed off**. The partition `vtie_channel` is routed to GDS, and its whole sign-off run
+ends SIGNOFF OPEN: 25 checks pass and three fail, each listed in `signoff/pending`. The top is placed with its scan chains
 joined through the partitions, and its clock-tree stage was stopped in timing repair, so the top has no
 routing, GDS or sign-off run yet.
 
