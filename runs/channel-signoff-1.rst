@@ -42,8 +42,9 @@ check comparing its figures with ``runs/signoff.csv``. The shift-mode hold misse
 2 ns budget starts at 0 ps, and the flow repairs hold only in ``func``. The port-buffer miss needs input
 buffers on the lane resets and scan inputs. The gate-level runs start from random register values: from
 such a start the counters run reads the table window one ``cfg_clk`` edge later than from zeros, and
-the merge run sees another drop gap, which points to a register on the table read or result path whose
-power-up value matters. The RTL runs start from zeros and pass.
+the merge run sees another drop gap. The RTL bench fails in the same way under Verilator's random
+initialization, which randomizes the bench as well, so the fault lies in the RTL or the bench and is
+not yet found. The divider's phase flop was ruled out by a trial change that left the failure as it was.
 
 The scan shift script passed on this netlist with the top's placed netlist (12 chains, 1,655, 1,655,
 490 and 490 flops in the partition and 2,873 to 2,884 at the top, 476 s). The cell script gave 0.6% SLVT
