@@ -70,3 +70,11 @@ about 385 ps after the clock edge. The ``core_clk`` registers sit behind seven r
 26 to 42 ps each, which the balance against ``cfg_clk`` and the partitions asked for. The cells on the
 worst paths were still the unsized gates of synthesis (an INVx1 with a fanout of 13 at 147 ps, an
 AND4x1 at 178 ps), which repair would resize.
+
+A trial global route of that unrepaired database, on M2 to M7, stopped at pin access::
+
+   [ERROR DRT-0073] No access point for u_channel1/cfg_enable (vtie_channel).
+   [ERROR DRT-0073] No access point for u_channel2/cfg_enable (vtie_channel).
+
+The pin is an M3 shape of 0.018 by 0.037 um on the partition's north edge (x 24.732 um), like its
+neighbours, which found access. Why these two copies' pins have none was not found in this run.
