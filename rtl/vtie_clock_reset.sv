@@ -46,14 +46,16 @@ module vtie_clock_reset (
     // domain has taken its reset. An earlier clear stretches a cycle that can still carry an
     // AXI4-Lite response, which a master counting core cycles would see twice.
     // Keep the if form: while the reset history is unknown, a four-state simulation takes the
-    // clear branch, so the divider resolves at power-up. The phase flop toggles on its own so
-    // that the divider output drives nothing but its own feedback and the clock mux.
+    // clear branch, so the divider resolves at power-up.
+    // The phase flop copies the divider rather than toggling on its own. A reset that is low from
+    // power-up can leave no falling edge in the history, so the clear never comes, and two free
+    // toggles would keep whatever relation their start values gave them.
     assign divider_run = core_reset_history_q[2] | ~core_reset_history_q[3];
 
     always_ff @(posedge core_clk_muxed) begin
         if (divider_run) begin
             cfg_divider_q <= ~cfg_divider_q;
-            cfg_phase_q   <= ~cfg_phase_q;
+            cfg_phase_q   <= cfg_divider_q;
         end else begin
             cfg_divider_q <= 1'b0;
             cfg_phase_q   <= 1'b1;

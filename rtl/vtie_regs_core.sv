@@ -58,7 +58,6 @@ module vtie_regs_core (
 
     logic        read_accept;
     logic        register_request_q;
-    logic        tbl_read_request_q;
     logic [31:0] register_data;
     logic [31:0] reply_data_q;
     logic        reply_ready_next;
@@ -178,12 +177,14 @@ module vtie_regs_core (
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             register_request_q <= 1'b0;
-            tbl_read_request_q <= 1'b0;
         end else begin
             register_request_q <= read_accept & ~read_table;
-            tbl_read_request_q <= read_accept & read_table;
         end
     end
+
+    // Pass a table request on in the cycle it is taken
+    // The table registers it, and one more stage here would miss the 3 cfg_clk edges of a window read.
+    assign tbl_read_request = read_accept & read_table;
 
     always_comb begin
         reply_ready_next = reply_ready_q;
@@ -214,7 +215,6 @@ module vtie_regs_core (
         end
     end
 
-    assign tbl_read_request = tbl_read_request_q;
     assign tbl_read_address = read_address[11:2];
     assign reply_data = reply_data_q;
     assign reply_done = reply_done_q;

@@ -46,6 +46,7 @@ module vtie_tb_result_monitor (
     logic [1:0] trigger_enable = 2'b00;
     bit  history [16];
     bit  matching = 1;
+    logic [31:0] partner;
     bit  armed = 0;
     bit  trace = 0;
     longint trace_first = 0;
@@ -120,6 +121,29 @@ module vtie_tb_result_monitor (
         return actual == entry[31:0];
     endfunction
 
+    // Resume a gap only where the second result of the word follows as well
+    // A lone value such as the TIE of a given strobe edge recurs in every burst, so its first
+    // equal entry can still lie inside the gap. Entries of other optional zones may come between.
+    function automatic bit partner_follows(input int entry, input int zone);
+        int next_zone;
+        if (partner == 32'h0) begin
+            return 1;
+        end
+        for (int index = entry + 1; index < expected_count; index++) begin
+            if (expected[index] == BARRIER) begin
+                return 0;
+            end
+            if (same(expected[index], partner)) begin
+                return 1;
+            end
+            next_zone = int'(expected[index][38:32]);
+            if (next_zone == 0 || next_zone == zone) begin
+                return 0;
+            end
+        end
+        return 0;
+    endfunction
+
     // Match one result against the expected sequence, skipping optional entries
     function automatic void match(input logic [31:0] actual);
         int zone;
@@ -159,7 +183,8 @@ module vtie_tb_result_monitor (
                 continue;
             end
             if (same(expected[position], actual)
-                && !(zone_mode[zone] == ZONE_GAP && zone_state[zone] == STATE_SKIPPING && zone_resume[zone] && !resume)) begin
+                && !(zone_mode[zone] == ZONE_GAP && zone_state[zone] == STATE_SKIPPING && zone_resume[zone] && !resume)
+                && !(zone_mode[zone] == ZONE_GAP && zone_state[zone] == STATE_SKIPPING && !partner_follows(position, zone))) begin
                 if (zone_state[zone] == STATE_SKIPPING) begin
                     zone_state[zone] = STATE_RESUMED;
                 end
@@ -297,6 +322,7 @@ module vtie_tb_result_monitor (
                         if (word[32 * half + 25]) begin
                             violations_seen++;
                         end
+                        partner = (half == 0) ? word[63:32] : 32'h0;
                         match(word[32 * half +: 32]);
                     end
                 end
