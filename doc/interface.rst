@@ -41,7 +41,7 @@ In the names below, *c* is the channel (0 to 3) and *l* the lane (0 or 1).
      - in
      - 1
      -
-     - Lane clock recovered by the PHY, 500 MHz ±300 ppm
+     - Lane clock recovered by the PHY, 500 MHz ±300 ppm, high for 45 to 55% of each period
    * - ``ch<c>_lane<l>_rst_n``
      - in
      - 1

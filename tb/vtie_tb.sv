@@ -50,6 +50,7 @@ module vtie_tb;
     localparam int PARAM_TABLE_SAMPLE = 10;
     localparam int PARAM_VIOLATIONS_SEEN = 11;
     localparam int PARAM_SCAN = 12;
+    localparam int PARAM_LATE_WORDS = 13;
 
     localparam logic [15:0] ID = 16'h000;
     localparam logic [15:0] CTRL = 16'h004;
@@ -438,17 +439,54 @@ module vtie_tb;
         end
     endtask
 
+    // Divider phase and first handshake around a block reset
+    // The divider clear in the fourth core cycle of the reset fixes the phase of cfg_clk_out to the fall
+    // of rst_n, whatever it was before. Counting the first core_clk edge after the fall as edge 1,
+    // cfg_clk_out is low after edge 6 and rises on every odd edge from edge 7 on.
+    bit     reset_watch_done = 1'b0;
+    longint reset_handshake = -1;
+    int     block_resets = 0;
+    int     stretched_resets = 0;
+
+    task automatic watch_reset(input longint fall, input int cycles);
+        logic level;
+        bit   reported;
+        reset_handshake = -1;
+        reported = 0;
+        for (int edge_number = 1; edge_number <= cycles + 24; edge_number++) begin
+            @(negedge core_clk);
+            level = 1'(edge_number % 2);
+            if (edge_number == 4 && cfg_clk_out === 1'b1) begin
+                stretched_resets++;
+            end
+            if (edge_number >= 6 && cfg_clk_out !== level && !reported) begin
+                fail($sformatf("cfg_clk_out is %b after core_clk edge %0d of the block reset from core cycle %0d, expected %b",
+                               cfg_clk_out, edge_number, fall, level));
+                reported = 1;
+            end
+            if (edge_number > cycles && reset_handshake < 0 && cfg_clk_out === 1'b0 && axi_arvalid
+                && axi_arready === 1'b1) begin
+                reset_handshake = longint'(edge_number + 1);
+            end
+        end
+        reset_watch_done = 1'b1;
+    endtask
+
     // Block reset at its minimum length, with an access offered in the first cycle after it
     task automatic block_reset(input int cycles, input bit offer_read);
         logic [31:0] data;
         longint accepted;
         longint released;
+        longint fall;
         @(negedge core_clk);
         rst_n = 1'b0;
+        fall = core_cycle;
+        block_resets++;
         if (u_monitor.trace) begin
             $display("rst_n low at core cycle %0d (%0t) for %0d cycles", core_cycle, $time, cycles);
         end
         u_monitor.set_strict(0);
+        reset_watch_done = 1'b0;
         // ports may still answer until the synchronized reset has reached a cfg_clk edge
         fork
             begin
@@ -456,6 +494,7 @@ module vtie_tb;
                 in_reset = 1'b1;
                 u_monitor.barrier();
             end
+            watch_reset(fall, cycles);
         join_none
         wait_cycles(cycles);
         rst_n = 1'b1;
@@ -475,6 +514,17 @@ module vtie_tb;
                 fail($sformatf("first access after reset taken %0d cfg cycles after rst_n rose", accepted - released));
             end
         end
+        wait (reset_watch_done);
+
+        // the read was offered before ready rose, so it is taken at the earliest edge
+        if (offer_read && reset_handshake < 0) begin
+            fail("no handshake within 23 core cycles after rst_n rose");
+        end else if (offer_read && !(reset_handshake - cycles - 1 inside {12, 13})) begin
+            fail($sformatf("first handshake %0d core cycles after rst_n rose, expected 12 or 13",
+                           reset_handshake - cycles - 1));
+        end
+        $display("block reset %0d: %0d cycles from core cycle %0d, first handshake %0d cycles after release",
+                 block_resets, cycles, fall, reset_handshake - cycles - 1);
         u_monitor.set_strict(params[PARAM_STRICT] != 0);
     endtask
 
@@ -660,6 +710,15 @@ module vtie_tb;
                 OP_PARAM: params[channel] = int'(setup[index][95:64]);
                 default: ;
             endcase
+        end
+
+        // lane words valid from the end of the 930 ps input budget, clock high for 900 ps
+        if (params[PARAM_LATE_WORDS] != 0) begin
+            g_lanes[0].u_driver.late_words(0.93, 0.9);
+            g_lanes[1].u_driver.late_words(0.93, 0.9);
+            g_lanes[2].u_driver.late_words(0.93, 0.9);
+            g_lanes[3].u_driver.late_words(0.93, 0.9);
+            $display("lane words valid from 930 ps after the rising edge, lane clocks high for 900 ps");
         end
         $display("case %s: %0d setup lines, %0d expected results, %0d summaries, %0d slots", test_name, setup_count,
                  u_monitor.expected_count, summary_count, stream_length());
@@ -953,6 +1012,10 @@ module vtie_tb;
         end
 
         errors = bench_errors + axi_errors + monitor_errors;
+        if (block_resets != 0) begin
+            $display("%0d block resets, %0d of them in the cfg_clk_out phase that the divider clear stretches",
+                     block_resets, stretched_resets);
+        end
         $display("FIGURE cycles %0d", core_cycle);
         $display("%s: %0d results, %0d trigger pulses, %0d errors", test_name, u_monitor.results,
                  u_monitor.trigger_pulses, errors);

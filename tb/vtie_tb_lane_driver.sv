@@ -37,6 +37,8 @@ module vtie_tb_lane_driver (
     bit  in_reset [2] = '{1, 1};
     bit  stopped [2] = '{0, 0};
     bit  running = 0;
+    real valid_ns = 0.0;
+    real high_ns = 1.0;
 
     // CRC-8 of one word, bit 31 first
     function automatic logic [7:0] crc8(input logic [7:0] crc, input logic [31:0] word);
@@ -149,6 +151,12 @@ module vtie_tb_lane_driver (
         running = 1;
     endtask
 
+    // Words valid only from valid_after_ns after the rising edge, with the clock high for high_phase_ns
+    task automatic late_words(input real valid_after_ns, input real high_phase_ns);
+        valid_ns = valid_after_ns;
+        high_ns = high_phase_ns;
+    endtask
+
     task automatic start();
         started = 1;
     endtask
@@ -224,10 +232,13 @@ module vtie_tb_lane_driver (
         longint stop_until;
         bit     have_base;
         logic   reset_n;
+        logic   level;
         logic [32:0] word;
 
         reset_n = 1'b0;
-        drive(lane, 1'b0, reset_n, 33'h0);
+        level = 1'b0;
+        word = 33'h0;
+        drive(lane, level, reset_n, word);
         wait (running);
         cycle = 1;
         have_base = 0;
@@ -236,7 +247,20 @@ module vtie_tb_lane_driver (
         stop_until = 0;
         forever begin
             edge_ns = phase_ns[lane] + real'(cycle) * period_ns;
-            #(edge_ns - period_ns / 2.0 - $realtime);
+
+            // Late words turn invalid just after the rising edge and settle at the end of the input
+            // budget, and the clock falls in between. A capture on the falling edge then takes an
+            // inverted word.
+            if (valid_ns > 0.0) begin
+                #(edge_ns - period_ns + 0.05 - $realtime);
+                drive(lane, level, reset_n, ~word);
+                #(edge_ns - period_ns + high_ns - $realtime);
+                level = 1'b0;
+                drive(lane, level, reset_n, ~word);
+                #(edge_ns - period_ns + valid_ns - $realtime);
+            end else begin
+                #(edge_ns - period_ns / 2.0 - $realtime);
+            end
 
             // requests from the sequencer
             if (reset_request[lane] > 0) begin
@@ -261,10 +285,12 @@ module vtie_tb_lane_driver (
             if (lane == 0) begin
                 slot = index[0];
             end
-            drive(lane, 1'b0, reset_n, word);
+            level = 1'b0;
+            drive(lane, level, reset_n, word);
 
             #(edge_ns - $realtime);
-            drive(lane, stopped[lane] ? 1'b0 : 1'b1, reset_n, word);
+            level = stopped[lane] ? 1'b0 : 1'b1;
+            drive(lane, level, reset_n, word);
             cycle++;
         end
     endtask

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 from model import config as registers  # noqa: E402
 from model.channel import ChannelModel  # noqa: E402
 from model.config import CHANNELS, VtieConfig  # noqa: E402
-from model.lane import ALIGN_CODE, FrontEnd, align_word, crc8_update, flip_bit, idle_words  # noqa: E402
+from model.lane import ALIGN_CODE, FrontEnd, align_word, crc8_update, flip_bit, idle_words, word_kind  # noqa: E402
 from model.timebase import COUNT_MASK, TIME_MASK, earlier, saturate_counter  # noqa: E402
 from model.top import TopModel  # noqa: E402
 
@@ -81,6 +81,7 @@ PARAM_DROP_FIGURE = 8
 PARAM_TABLE_SAMPLE = 10
 PARAM_VIOLATIONS_SEEN = 11
 PARAM_SCAN = 12
+PARAM_LATE_WORDS = 13
 
 RESET_VALUES = {registers.EDGES: 16}
 for _channel in range(CHANNELS):
@@ -1214,6 +1215,27 @@ def case_resets():
     scenario.write_event(transfer + 620, registers.CTRL, config.ctrl())
     for channel in range(CHANNELS):
         scenario.enable_slot[(len(scenario.epochs) - 1, channel)] = transfer + 626
+
+    # Channel 3 rejoins past two lone ALIGN words, each 14 slots before an ALIGN pair. The hold on the
+    # first one gives up and marks lane 1 behind, and the pair that follows must clear that mark.
+    # The hold on the second one must then count every lane 1 word and give up as well, or the
+    # channel pairs it with the next lane 1 ALIGN and stays unaligned into the final traffic.
+    plan = scenario.plans[3]
+    accepted = min(slot for slot in plan.aligns if slot > transfer + 632)
+    realigned = accepted + 24
+    plan.aligns = {slot for slot in plan.aligns if slot <= accepted} | {realigned, realigned + 100}
+    lone = [(accepted - 14, 1), (realigned - 14, 0)]
+    for slot, lane in lone:
+        plan.flips += [(slot, lane, 31), (slot, lane, 29)]
+
+    def check_lone():
+        for slot, lane in lone:
+            high, high_ctrl, low, low_ctrl = scenario.wire[3][slot]
+            kinds = (word_kind(high, high_ctrl), word_kind(low, low_ctrl))
+            if kinds[lane] != "align" or kinds[1 - lane] != "idle":
+                raise ValueError(f"resets: slot {slot} of channel 3 sends {kinds}, not one lone ALIGN")
+    scenario.hooks.append(check_lone)
+
     add_traffic(scenario, final, final + 150, dq_probability=0.5, extra=0)
     finish(scenario, final + 150)
     scenario.params[PARAM_STRICT] = 1
@@ -1384,6 +1406,7 @@ def case_frontend():
         forced = [650 + channel, 770 + channel]
         kept = [slot for slot in plan.aligns if not 600 <= slot < 800 and all(abs(slot - other) > 30 for other in forced)]
         scenario.place_aligns(channel, kept + forced, avoid=[(600, 800)])
+    scenario.params[PARAM_LATE_WORDS] = 1
     scenario.params[PARAM_STRICT] = 1
     scenario.check(registers.STATUS, lambda: scenario.status())
     return scenario
