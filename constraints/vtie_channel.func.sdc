@@ -25,18 +25,20 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Lane words, valid 900 ps after the lane clock at the top's pins, plus 30 ps of top wiring
+# Lane words, valid 900 ps after the lane clock at the top's pins, plus 30 ps of top wiring. The lane clock
+# reaches the top's pins without a tree, and a word can change right after its edge, so both budgets count
+# from the clock at the pin; hold into the lane trees is then repaired here, not at the top.
 foreach lane {0 1} {
-    set outside [at_mean_arrival lane${lane}_clk]
     set ports [get_ports [list lane${lane}_data* lane${lane}_ctrl]]
-    set_input_delay {*}$outside -max 930 $ports
-    set_input_delay {*}$outside -min 0 $ports
+    set_input_delay -clock lane${lane}_clk -max 930 $ports
+    set_input_delay -clock lane${lane}_clk -min 0 $ports
 }
 
-# Block reset and configuration from registers of the top; both are registered at the pins, so the top keeps 700 ps
+# Block reset and configuration from registers of the top; both are registered at the pins, so the top keeps 650 ps
+# and the partition has room for the hold buffers that the window between its setup and hold needs
 set outside [at_mean_arrival core_clk]
 set ports [get_ports {rst_n cfg_*}]
-set_input_delay {*}$outside -max 700 $ports
+set_input_delay {*}$outside -max 650 $ports
 set_input_delay {*}$outside -min 0 $ports
 
 # Record bus and status into registers of the top, which keeps 600 ps for wiring and setup
@@ -45,13 +47,13 @@ set_output_delay {*}$outside -max 600 $ports
 set_output_delay {*}$outside -min 0 $ports
 
 # Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
-set_input_delay {*}$outside -max 700 [get_ports scan_clk]
+set_input_delay {*}$outside -max 650 [get_ports scan_clk]
 set_input_delay {*}$outside -min 0 [get_ports scan_clk]
 
 # Each chain stays in one clock domain: chain 0 in lane 0, chain 1 in lane 1, chains 2 and 3 in the core
 foreach {chain clock} {0 lane0_clk 1 lane1_clk 2 core_clk 3 core_clk} {
     set chain_clock [at_mean_arrival $clock]
-    set_input_delay {*}$chain_clock -max 700 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -max 650 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_clock -max 600 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]

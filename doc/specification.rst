@@ -118,6 +118,10 @@ arranged so that both levels meet at one mean arrival:
   ``core_clk`` pin, so that both trees start at the clock entry.
 * The ``core_clk`` tree is built over the top's registers. The divider is then moved to the tree's
   root, because every picosecond ahead of it counts into the ``cfg_clk`` insertion cap.
+* Every clock gate drives at most 12 registers. Gates with more are copied before the tree is
+  built, each copy placed among its own registers, so that a gate sits at the leaf level and its
+  enable path keeps nearly the whole cycle. A gate whose registers still lead the ungated
+  registers of its clock is delayed at its clock pin.
 * The SRAM clock pins are hung on the leaf of the ungated ``core_clk`` tree nearest each SRAM,
   and not on a separate macro tree, so that an SRAM is clocked with the registers around it.
 * The partitions' ``core_clk`` and ``scan_clk`` pins are fed from their ports through one strong
@@ -153,8 +157,9 @@ domain that it clears. Inside the top, ``rst_n`` becomes ``core_rst_n`` in ``cor
 is low for as many core cycles as ``rst_n``. ``cfg_rst_n`` is a ``core_clk`` register that
 changes only between ``cfg_clk`` edges and rises 8 or 9 core cycles after ``core_rst_n``. The
 divider keeps running through reset, so ``cfg_clk`` has edges while its domain is in reset. It is
-cleared once, in the fourth core cycle of reset, after the ``cfg_clk`` domain has taken its
-reset. In half of all resets the clear stretches one ``cfg_clk`` cycle to three core cycles, and
+cleared once, in the fourth core cycle of a reset that follows a rising edge of ``rst_n``, after
+the ``cfg_clk`` domain has taken its reset. A reset that is low from power-up may give no clear,
+and ``cfg_clk`` then keeps the phase that power-up left. In half of all resets the clear stretches one ``cfg_clk`` cycle to three core cycles, and
 ``cfg_phase`` stays high for two of them. A clear in the first cycle of reset could stretch a
 cycle that still carried an AXI4-Lite response, and a master clocked from ``cfg_clk_out`` would
 then take that response twice. What the ports see is given in *Vestry-TIE interface*, section
@@ -337,7 +342,7 @@ A lane clock that stops for less than about 16 core cycles plus the leading lane
 not detected. This is a known weakness. The lockstep then pairs words of different slots, and
 a few wrong records leave before the next ALIGN pair shows the mismatch and the CRC error.
 
-A data word corrupted into ALIGN on one lane, up to 12 slots before a real ALIGN, is a second
+A data word corrupted into ALIGN on one lane, up to 13 slots before a real ALIGN, is a second
 known weakness. The deskew leaves ALIGNED at the false ALIGN, holds it and pairs it with the
 other lane's real ALIGN. Up to two records spliced from different slots then reach the decode
 before the channel drops out again. The decode's time checks and the CRC of the block catch
@@ -712,14 +717,21 @@ Port budgets of the partition
 
 The partition's port budgets split each clock period between the partition and the top. They
 count from the mean clock arrival at the port registers, as the top's budgets do, because the
-trees are balanced across both levels. The figures below are the delays outside the
+trees are balanced across both levels. The lane words are the exception. Their clock reaches the
+partition's pins without a tree at the top, and a word can change just after its clock edge, so
+their budgets count from the clock at the pin. The partition then holds each lane word long
+enough for its own lane tree (about 120 ps at the fast corner), and the top needs no hold
+buffers on the 264 lane wires. The figures below are the delays outside the
 partition, which its constraints set as input and output delays. The side that holds the
 long wire gets the larger share. Of the 861.9 ps that ``core_clk`` leaves after its setup
 uncertainty, the record bus keeps 600 ps at the top for the wire from the partition's north
 edge to the queue input registers at the centre of the top and their setup. The partition then
 has 261.9 ps for its pin register and the route to the pin. The reset and configuration inputs
-are registered at the partition's pins, so the top keeps 700 ps for its registers and the
-route, and the partition has 161.9 ps from the pin to its boundary register.
+are registered at the partition's pins, so the top keeps 650 ps for its registers and the
+route, and the partition has 211.9 ps from the pin to its boundary register. A wire that short
+is faster than hold needs at the fast corner, so the partition's share must also hold the
+buffers that delay it. With 161.9 ps the window between setup and hold was about 40 ps wide, and
+the hold buffers that the flow placed in it missed one side or the other by up to 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -731,7 +743,7 @@ route, and the partition has 161.9 ps from the pin to its boundary register.
      - Reason
    * - ``lane<l>_data``, ``lane<l>_ctrl`` (input)
      - ``lane<l>_clk``
-     - 930 ps
+     - 930 ps, from the clock at the pin
      - 900 ps at the top's pin plus 30 ps for the short route to the partition pin above it
    * - ``rec_valid``, ``rec_data``, ``stat_*`` (output)
      - ``core_clk``
@@ -739,7 +751,7 @@ route, and the partition has 161.9 ps from the pin to its boundary register.
      - Long route to the queues at the centre of the top
    * - ``rst_n``, ``cfg_enable``, ``cfg_offset``, ``cfg_guard``, ``cfg_max_step`` (input)
      - ``core_clk``
-     - 700 ps
+     - 650 ps
      - Top register and route, boundary register next to the pin
    * - ``lane<l>_rst_n`` (input)
      - none
@@ -877,7 +889,9 @@ leaves room below the 58% target for the clock tree and the hold buffers.
      - 342.0 x 168.84 µm
    * - Partition row on the south edge
      - 4 x 80.16 µm, leaving 21.4 µm for three plain channels of 7.1 µm. The placement
-       script rounds each channel down to the 0.216 µm grid, which gives 6.9 µm.
+       script steps the partitions by 86.832 µm, a whole number of 0.432 µm (the M3, M4 and
+       site pitches all divide it), which gives channels of 6.672 µm. The partitions' M3 pins
+       then lie on the top's tracks, which they did not at the 80.16 µm outline alone.
    * - Band above the row
      - 168.84 - 62.16 = 106.7 µm
    * - Queue SRAMs

@@ -1,4 +1,4 @@
-# Clock trees and post-tree repair
+# Clock trees and post-tree setup repair
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 read_db $build/4_place.odb
@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 if {$level eq "vtie_top"} {
     attach_divider
     attach_sram_clocks
+    balance_gated_clocks
     balance_partition_clocks
     balance_cfg_clk_out
 }
@@ -31,9 +32,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 estimate_parasitics -placement
 
-# Repair setup at the slow corner and hold at the fast corner, then legalize
+# Repair setup, then legalize. The stage runs this session with the slow corner alone: with both corners
+# loaded, the divided cfg_clk takes the fast corner's latency up to its divider into slow-corner checks, which
+# put about 110 ps of false setup misses on paths into cfg_clk registers at the top.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 write_db $build/5_cts.odb

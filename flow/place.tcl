@@ -19,6 +19,10 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 scan_stitch $scan_chains 5.4
 global_connect
 
+# Buffer every data input at its pin. Inputs held by case analysis are left out here and get their tree from
+# repair_design below.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Repair slew, load and fanout, then setup at the slow corner. Both modes hold scan_en constant, and repair
 # skips a constant net, so the scan enable is freed for this step to get its buffer tree.
 estimate_parasitics -placement

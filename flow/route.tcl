@@ -25,7 +25,9 @@ global_route -end_incremental -congestion_report_file $build/logs/congestion_rep
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_timing.rpt

@@ -7,3 +7,6 @@ set_wire_rc -clock -layer M5
 
 # Repair buffers in LVT, SLVT only where a swap is needed for timing
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*]
+
+# Hold buffers (35 to 80 ps each), freed only while hold is repaired, so that a long hold fix takes a few cells
+set hold_cells [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]

@@ -46,7 +46,8 @@ STAGES = {
         "outputs": ["4_place.odb"],
     },
     "cts": {
-        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/cts.tcl", "constraints/{level}.func.sdc"],
+        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/cts.tcl", "flow/hold.tcl", "flow/shift_hold.tcl",
+                                "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
         "outputs": ["5_cts.odb"],
     },
     "views": {
@@ -105,6 +106,15 @@ def digest(paths, extra):
     return sha.hexdigest()
 
 
+# Stages that run more scripts on the first one's database, and corners that a script loads alone
+FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"]}
+ALONE = {"cts": "slow"}
+
+
+def openroad(script):
+    return ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / script)]
+
+
 def command(level, stage, build):
     if stage == "synth":
         work = ROOT / build / "orfs"
@@ -117,7 +127,7 @@ def command(level, stage, build):
     script = "flow/views.tcl" if stage == "handoff" else f"flow/{stage}.tcl"
     if not (ROOT / script).exists():
         script = f"flow/{level}/{stage}.tcl"
-    return ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / script)]
+    return openroad(script)
 
 
 # Run a stage only when the content of its inputs changed since its last successful run
@@ -138,7 +148,7 @@ def main():
     outputs = [ROOT / build / out for out in expand(spec["outputs"], level, build)]
     cmd = command(level, stage, build)
     stamp = ROOT / build / f"{stage}.sha256"
-    key = digest(inputs, " ".join(cmd[:1] + cmd[2:]) + DONT_USE)
+    key = digest(inputs, " ".join(cmd[:1] + cmd[2:]) + DONT_USE + (f" {ALONE[stage]} alone" if stage in ALONE else ""))
     if stamp.exists() and stamp.read_text().strip() == key and all(p.exists() for p in outputs):
         print(f"stage: {level} {stage} is up to date")
         return
@@ -151,11 +161,12 @@ def main():
     print(f"stage: {level} {stage} running, log in {log.relative_to(ROOT)}", flush=True)
     start = time.time()
     # Timing views are written one corner a session, so that no view takes another corner's delays
-    runs = [dict(env, VIEW_CORNER=corner) for corner in ("slow", "fast", "typical")] \
-        if stage in ("views", "handoff") else [env]
+    runs = [(cmd, dict(env, VIEW_CORNER=corner)) for corner in ("slow", "fast", "typical")] \
+        if stage in ("views", "handoff") else [(cmd, dict(env, VIEW_CORNER=ALONE[stage]) if stage in ALONE else env)]
+    runs += [(openroad(script), env) for script in FOLLOWED.get(stage, [])]
     with open(log, "w") as handle:
-        for run_env in runs:
-            result = subprocess.run(cmd, cwd=ROOT, env=run_env, stdout=handle, stderr=subprocess.STDOUT)
+        for run_cmd, run_env in runs:
+            result = subprocess.run(run_cmd, cwd=ROOT, env=run_env, stdout=handle, stderr=subprocess.STDOUT)
             if result.returncode != 0:
                 break
     minutes = (time.time() - start) / 60

@@ -17,7 +17,12 @@ opt -purge
 # Name every register after the signal it drives, for equivalence and constraints
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Gate the clock of each register group that shares an enable; the test enable is joined to scan_en after placement
+# Gate the clock of each register group that shares an enable; the test enable is joined to scan_en after placement.
+# The merge's head keys at the top load on nearly every cycle, and their load decision is the merge's critical
+# path, so they stay ungated: a gate there saves little power, and its enable check lost 175 ps to the gated tree.
+if {$::env(DESIGN_NAME) eq "vtie_top"} {
+    dffunmap -ce-only c:head_key0* c:head_key1*
+}
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
 # Map latches and flops

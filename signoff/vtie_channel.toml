@@ -66,15 +66,17 @@ command = "openroad -python -no_splash -exit scripts/check_floorplan.py vtie_cha
 says = "FAIL  lane pins on the south edge"
 
 # Port budgets of the partition, derived from the top's budgets and the floorplan in the specification
+# The lane words count from the lane clock at the pin, which the top feeds without a tree
 [[timing.port]]
 name = ["lane*_data*", "lane*_ctrl"]
 modes = ["func"]
 input_ns = [0.0, 0.93]
+against = "pin"
 
 [[timing.port]]
 name = ["rst_n", "cfg_*", "scan_clk", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["rec_*", "stat_*", "scan_out*"]

@@ -131,6 +131,13 @@ proc balance_partition_clocks {} {
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     set spacing [expr {60.0 * $micron}]
 
+    # Join the pins to their ports, and estimate again, since the resizer refuses to buffer a net that was
+    # edited in the database after its last estimate (EST-0104)
+    foreach {kind pin net} $released_clocks {
+        $pin connect [[$block findBTerm [[$pin getMTerm] getName]] getNet]
+    }
+    estimate_parasitics -placement
+
     # Lay a repeater chain from the port to each pin, the first repeater at the port
     set pins {}
     foreach {kind pin net} $released_clocks {
@@ -140,7 +147,6 @@ proc balance_partition_clocks {} {
         lassign [$port getFirstPinLocation] -> port_x port_y
         set port_y [expr {$port_y - 3.0 * $micron}]
         lassign [$pin getAvgXY] -> pin_x pin_y
-        $pin connect [$port getNet]
         set sta_pin [get_pins [$inst getName]/$name]
         dict set pins [$inst getName] $name $sta_pin
         set length [expr {max(1, int(ceil((abs($pin_x - $port_x) + abs($pin_y - $port_y)) / $spacing)))}]
@@ -164,12 +170,14 @@ proc balance_partition_clocks {} {
 
     # Delay the top's tree behind the divider while it leads the partitions or the cfg_clk registers, which
     # the divider puts later than the core_clk registers; core_clk and cfg_clk are timed together
-    set cfg [top_core_mean cfg_clk]
-    set goal [expr {max($partitions, $cfg)}]
     set root [[$block findInst u_clock_reset.u_core_clock_mux.u_clock_mux] findITerm Y]
     lassign [$root getAvgXY] -> root_x root_y
     set divider [[$block findInst u_clock_reset.cfg_divider_q_reg] findITerm CLK]
     for {set added 0} {$added < 30} {incr added} {
+        # Measure cfg_clk on every step: the first delay buffer unloads the root net, which clocks the
+        # divider about 60 ps earlier
+        set cfg [top_core_mean cfg_clk]
+        set goal [expr {max($partitions, $cfg)}]
         set top [top_core_mean]
         puts [format "cts: core_clk registers at %.1f ps, partition registers at %.1f ps, cfg_clk registers at %.1f ps" \
             $top $partitions $cfg]
@@ -203,5 +211,98 @@ proc balance_partition_clocks {} {
             }
         }
         puts [format "cts: $inst registers at %.1f ps after %d delay buffers" $arrival $added]
+    }
+}
+
+# Register clock pins behind a clock gate, through the gate's own tree
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend registers [get_pins [$inst getName]/CLK]
+            } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Delay each clock gate whose registers lead the mean of its clock's ungated registers. The tree builder
+# balances a gated branch only coarsely: on the first tree, gated groups sat from 11 ps early to 14 ps late.
+proc balance_gated_clocks {} {
+    set block [ord::get_db_block]
+    set gates {}
+    set gated {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set registers [gated_registers $inst]
+            lappend gates $inst $registers
+            foreach pin $registers {
+                dict set gated [get_full_name $pin] 1
+            }
+        }
+    }
+    estimate_parasitics -placement
+    set ungated {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        if {![dict exists $gated [get_full_name $pin]]} {
+            dict lappend ungated [get_name [get_property $pin clocks]] $pin
+        }
+    }
+    dict for {clock pins} $ungated {
+        dict set goal $clock [mean_arrival $pins]
+        puts [format "cts: ungated $clock registers at %.1f ps" [dict get $goal $clock]]
+    }
+
+    # Add about one BUFx4 for every 25 ps short, then measure again
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set added 0
+        foreach {gate registers} $gates {
+            if {![llength $registers]} {
+                continue
+            }
+            set clock [get_name [get_property [lindex $registers 0] clocks]]
+            set short [expr {[dict get $goal $clock] - [mean_arrival $registers]}]
+            set count [expr {int(round($short / 25.0))}]
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [$gate getLocation] x y
+                set name [$gate getName]_clock_delay_${pass}_$index
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+                incr added
+            }
+        }
+        puts "cts: pass $pass, $added delay buffers at clock gates"
+        if {!$added} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    foreach {gate registers} $gates {
+        if {[llength $registers]} {
+            set clock [get_name [get_property [lindex $registers 0] clocks]]
+            puts [format "cts: [$gate getName] %d registers at %.1f ps, $clock goal %.1f ps" [llength $registers] \
+                [mean_arrival $registers] [dict get $goal $clock]]
+        }
     }
 }

@@ -54,10 +54,15 @@ set gap [expr {floor(($core_width - 4 * $partition_width) / 3.0 / 0.216) * 0.216
 if {$gap < 2.0 || $gap > 12.0} {
     error "floorplan: channels of $gap um between partitions"
 }
+
+# Step the partitions on a 0.432 um grid, a whole number of M3, M4 and site pitches, so that every copy's M3
+# pins stay on the top's tracks. The 80.16 um outline is no whole number of M3 pitches, and copies placed 6.912 um
+# apart left the pins of two copies between tracks (DRT-0073, no access point).
+set step [expr {floor(($partition_width + $gap) / 0.432) * 0.432}]
 set x $margin
 foreach inst $channels {
     place_block $inst $x $margin R0
-    set x [expr {$x + $partition_width + $gap}]
+    set x [expr {$x + $step}]
 }
 set row_top [expr {$margin + $partition_height}]
 
@@ -93,7 +98,7 @@ foreach inst $channels {
     set low [expr {$x + 1.0}]
     set high [expr {$x + $partition_width - 1.0}]
     set_io_pin_constraint -region bottom:$low-$high -pin_names [lmap port [get_ports ch${channel}_lane*] {get_full_name $port}]
-    set x [expr {$x + $partition_width + $gap}]
+    set x [expr {$x + $step}]
 }
 place_pin -pin_name core_clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
 set north [lmap port [get_ports {res_* trigger axi_* irq cfg_clk_out rst_n scan_*}] {get_full_name $port}]

@@ -1,0 +1,27 @@
+# Hold repair in functional mode
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+# Repair hold at the fast corner while the slow corner guards setup
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+write_db $build/5_cts.odb
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
