@@ -272,6 +272,15 @@ module vtie_tb;
         endcase
     endtask
 
+    task automatic lane_reset_through(input int channel, input int mask, input int last_discarded);
+        case (channel)
+            0: g_lanes[0].u_driver.lane_reset_through(mask, last_discarded);
+            1: g_lanes[1].u_driver.lane_reset_through(mask, last_discarded);
+            2: g_lanes[2].u_driver.lane_reset_through(mask, last_discarded);
+            default: g_lanes[3].u_driver.lane_reset_through(mask, last_discarded);
+        endcase
+    endtask
+
     task automatic clock_stop(input int channel, input int mask, input int cycles);
         case (channel)
             0: g_lanes[0].u_driver.clock_stop(mask, cycles);
@@ -556,7 +565,9 @@ module vtie_tb;
         end
         case (action)
             ACT_LANE_RESET: begin
-                if (argument[15:8] != 0) begin
+                if (argument[16]) begin
+                    lane_reset_through(channel, argument[1:0], int'(value));
+                end else if (argument[15:8] != 0) begin
                     lane_reset(argument[15:8] - 1, argument[1:0], int'(value));
                 end else begin
                     lane_reset(channel, argument[1:0], int'(value));

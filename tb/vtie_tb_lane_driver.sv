@@ -33,6 +33,7 @@ module vtie_tb_lane_driver (
     bit  started = 0;
     int  index [2] = '{-1, -1};
     int  reset_request [2] = '{0, 0};
+    int  release_request [2] = '{-1, -1};
     int  stop_request [2] = '{0, 0};
     bit  in_reset [2] = '{1, 1};
     bit  stopped [2] = '{0, 0};
@@ -186,6 +187,15 @@ module vtie_tb_lane_driver (
         end
     endtask
 
+    // Reset held until the write side has discarded the word at a given stream position
+    task automatic lane_reset_through(input int mask, input int last_discarded);
+        for (int lane = 0; lane < 2; lane++) begin
+            if (mask[lane]) begin
+                release_request[lane] = last_discarded;
+            end
+        end
+    endtask
+
     function automatic bit any_reset();
         return in_reset[0] || in_reset[1];
     endfunction
@@ -266,6 +276,17 @@ module vtie_tb_lane_driver (
             if (reset_request[lane] > 0) begin
                 reset_until = cycle + longint'(reset_request[lane]);
                 reset_request[lane] = 0;
+            end
+
+            // The write side sees lane_rst_n rise two lane edges late and skips the word sampled at the
+            // second edge, so the reset is released one cycle ahead of the last word to drop.
+            if (release_request[lane] >= 0) begin
+                reset_until = base + longint'(release_request[lane]) - 1;
+                if (!have_base || reset_until - cycle < 8) begin
+                    $error("lane driver: lane %0d reset through word %0d is low for less than 8 cycles", lane,
+                           release_request[lane]);
+                end
+                release_request[lane] = -1;
             end
             if (stop_request[lane] > 0) begin
                 stop_until = cycle + longint'(stop_request[lane]);

@@ -13,7 +13,8 @@ sys.path.insert(0, str(ROOT))
 from model import config as registers  # noqa: E402
 from model.channel import ChannelModel  # noqa: E402
 from model.config import CHANNELS, VtieConfig  # noqa: E402
-from model.lane import ALIGN_CODE, FrontEnd, align_word, crc8_update, flip_bit, idle_words, word_kind  # noqa: E402
+from model.lane import (ALIGN_CODE, FrontEnd, align_word, crc8_update, edge_words, flip_bit,  # noqa: E402
+                        idle_words, word_kind)
 from model.timebase import COUNT_MASK, TIME_MASK, earlier, saturate_counter  # noqa: E402
 from model.top import TopModel  # noqa: E402
 
@@ -1087,9 +1088,11 @@ def case_align():
     config = base_config(gap=0xFFFFFFFF, skew_limit=0x7FFFFFFF, tie_limit=0x7FFFFFFF, trigger_enable=0)
     for channel in range(CHANNELS):
         config.max_step[channel] = 0x400000
-    trials = {1: [(8, offset) for offset in range(-12, 1)],
-              2: [(-8, offset) for offset in range(-12, 13)],
-              3: [(8, offset) for offset in range(1, 13)]}
+    # (offset of the last discarded word from the ALIGN word, lane); channels 1 and 2 reset their
+    # leading lane with offset 0, where the ALIGN word itself is the last word that the write side drops
+    trials = {1: [(offset, offset & 1) for offset in range(-12, 1)],
+              2: [(offset, (offset + 1) & 1) for offset in range(-12, 13)],
+              3: [(offset, (offset + 1) & 1) for offset in range(1, 13)]}
     period = 72
     length = 40 + period * max(len(value) for value in trials.values()) + 80
     scenario = Scenario("align", config, length, seed=14)
@@ -1102,6 +1105,13 @@ def case_align():
     key0 = first_edge - 2 * step
     key0 -= key0 % SAMPLE
 
+    def edge(channel, slot):
+        index = slot - 32 - (lead if channel == 0 else 0)
+        time = first_edge + index * step
+        if channel:
+            time += 16 * (index % 200) + channel
+        return ("edge", time & TIME_MASK, index & 1)
+
     # strobe channel runs lead slots behind, so a returning channel is never late
     for channel in range(CHANNELS):
         plan = scenario.plans[channel]
@@ -1111,7 +1121,6 @@ def case_align():
         while align < length - 40:
             plan.aligns.add(align)
             align += 24
-        last_edge = first_edge
         for slot in range(length):
             if slot in plan.aligns:
                 continue
@@ -1123,41 +1132,62 @@ def case_align():
                 count = ((first_edge + index * step) >> 12) + SAMPLES_PER_SLOT * max(0, slot - length + 4)
                 plan.overrides[slot] = ("idle", count & COUNT_MASK)
                 continue
-            index = slot - delay
-            time = first_edge + index * step
-            last_edge = time
-            if channel:
-                time += 16 * (index % 200) + channel
-            plan.overrides[slot] = ("edge", time & TIME_MASK, index & 1)
+            plan.overrides[slot] = edge(channel, slot)
 
-    # each trial releases one lane offset slots from that lane's own ALIGN word
+    # each trial holds one lane in reset until its write side has dropped the word offset slots from
+    # that lane's own ALIGN word
     zone = 1
+    done = {}
     for channel, settings in trials.items():
         plan = scenario.plans[channel]
         aligns = sorted(slot for slot in plan.aligns if slot >= 40)
-        done = aligns[1 + 3 * len(settings)] + 8
-        for slot in range(done, length - 40):
+        done[channel] = aligns[1 + 3 * len(settings)] + 8
+        for slot in range(done[channel], length - 40):
             if slot not in plan.aligns:
                 plan.overrides[slot] = ("idle", ((first_edge + (slot - 32) * step) >> 12) & COUNT_MASK)
     for channel, settings in trials.items():
         plan = scenario.plans[channel]
         aligns = sorted(slot for slot in plan.aligns if slot >= 40)
         bounds = []
-        for number, (skew, offset) in enumerate(settings):
+        for number, (offset, lane) in enumerate(settings):
             align = aligns[1 + 3 * number]
-            lane = number & 1
-            release = align + offset + (skew if lane == 1 else 0)
-            bounds.append((align, release - 9, lane))
-        for number, (align, assert_slot, lane) in enumerate(bounds):
-            scenario.event(channel, assert_slot, ACT_LANE_RESET, 1 << lane, 9)
+            last = align + offset
+            assert_slot = last - 12 + (skews[channel] if lane == 1 else 0)
+            bounds.append((align, last, assert_slot, lane))
+        for number, (align, last, assert_slot, lane) in enumerate(bounds):
+            scenario.event(channel, assert_slot, ACT_LANE_RESET, 1 << 16 | 1 << lane, last)
             first = assert_slot - 14
             end = align + 40
             if number + 1 < len(bounds):
-                end = min(end, bounds[number + 1][1] - 14)
+                end = min(end, bounds[number + 1][2] - 14)
             scenario.zone(zone, ZONE_GAP, [(channel, first, end)])
-            for candidate in (align, align + 24, align + 48):
+
+            # The channel realigns on the first ALIGN pair after the dropped words, or one period
+            # later where the other lane's word of that pair was discarded while the reset lane was empty.
+            following = sorted(slot for slot in plan.aligns if slot > last)[:2]
+            for candidate in following:
                 plan.resume.add(candidate + 1)
             zone += 1
+
+    # A data word on the leading lane of channel 1 turns into ALIGN 14 slots ahead of an ALIGN pair, one
+    # slot beyond the hold window. The hold gives up, the pair is accepted with both buffers full, and
+    # the decode confirms the first records of the new alignment back to back.
+    plan = scenario.plans[1]
+    accepted = min(slot for slot in plan.aligns if slot >= done[1] + 40)
+    lone = accepted - 14
+    for slot in range(lone - 24, accepted + 40):
+        if slot not in plan.aligns:
+            plan.overrides[slot] = edge(1, slot)
+    _, time, polarity = edge(1, lone)
+    plan.raw[lone] = (align_word(0x5A), 1, edge_words(time, polarity)[1], 0)
+
+    def check_lone():
+        delivered = {source for _, source in scenario.records[0][1] if source is not None}
+        lost = [slot for slot in range(lone - 24, accepted + 40)
+                if slot not in plan.aligns and slot not in delivered]
+        if lost != list(range(lone, accepted)):
+            raise ValueError(f"align: channel 1 loses slots {lost}, not {lone} to {accepted - 1}")
+    scenario.hooks.append(check_lone)
     scenario.check(registers.STATUS, 0xF, 0xF)
     return scenario
 
