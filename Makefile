@@ -24,7 +24,9 @@ views-channel: cts-channel
 	$(STAGE) vtie_channel views
 route-channel: cts-channel
 	$(STAGE) vtie_channel route
-final-channel: route-channel
+eco-channel: route-channel
+	$(STAGE) vtie_channel eco
+final-channel: eco-channel
 	$(STAGE) vtie_channel final
 gds-channel: final-channel
 	$(STAGE) vtie_channel gds
@@ -43,7 +45,9 @@ cts-top: place-top
 	$(STAGE) vtie_top cts
 route-top: cts-top
 	$(STAGE) vtie_top route
-final-top: route-top
+eco-top: route-top
+	$(STAGE) vtie_top eco
+final-top: eco-top
 	$(STAGE) vtie_top final
 gds-top: final-top gds-channel
 	$(STAGE) vtie_top gds

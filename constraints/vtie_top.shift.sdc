@@ -12,11 +12,27 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Each partition selects scan_clk behind its own clock pins, which its timing view cannot show: carry the
-# shift clock onto those pins as a clock generated from scan_clk
-create_generated_clock -name scan_clk_channels -source [get_ports scan_clk] -divide_by 1 \
-    [get_pins {u_channel*/core_clk u_channel*/lane0_clk u_channel*/lane1_clk}]
-set_clock_uncertainty -setup 100 [get_clocks scan_clk_channels]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk_channels]
+# shift clock onto those pins as a clock of its own. No path leads there from scan_clk, so the layout flow
+# (FLOW_SHIFT_LATENCY) gives each, once the tree is built, the shift clock's arrival at that partition's
+# scan_clk pin as source latency. Sign-off measures latency itself and refuses one given here.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built && [info exists ::env(FLOW_SHIFT_LATENCY)]}]
+if {$tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+    # Build the timing graph, which the arrival query needs
+    sta::worst_slack_cmd max
+}
+foreach channel {0 1 2 3} {
+    create_generated_clock -name scan_clk_channel$channel -source [get_ports scan_clk] -divide_by 1 \
+        [get_pins [list u_channel$channel/core_clk u_channel$channel/lane0_clk u_channel$channel/lane1_clk]]
+    if {$tree_built} {
+        foreach side {min max} {
+            set arrival [get_property [get_pins u_channel$channel/scan_clk] arrival_${side}_rise]
+            set_clock_latency -source -$side $arrival [get_clocks scan_clk_channel$channel]
+        }
+    }
+}
+set_clock_uncertainty -setup 100 [get_clocks scan_clk_channel*]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk_channel*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

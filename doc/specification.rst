@@ -118,15 +118,20 @@ arranged so that both levels meet at one mean arrival:
   ``core_clk`` pin, so that both trees start at the clock entry.
 * The ``core_clk`` tree is built over the top's registers. The divider is then moved to the tree's
   root, because every picosecond ahead of it counts into the ``cfg_clk`` insertion cap.
-* Every clock gate drives at most 12 registers. Gates with more are copied before the tree is
-  built, each copy placed among its own registers, so that a gate sits at the leaf level and its
-  enable path keeps nearly the whole cycle. A gate whose registers still lead the ungated
-  registers of its clock is delayed at its clock pin.
+* A clock gate whose registers lead the ungated registers of its clock is delayed at its clock
+  pin. The tree builder puts a gate well above the leaf level, about 180 ps ahead of its
+  registers, so the merge's head keys, which load on nearly every cycle and whose enable is the
+  merge's critical path, are left ungated.
+* The phase register takes its next state from the divider's, which the root clocks ahead of
+  every other register, so its input carries hold buffers.
 * The SRAM clock pins are hung on the leaf of the ungated ``core_clk`` tree nearest each SRAM,
   and not on a separate macro tree, so that an SRAM is clocked with the registers around it.
 * The partitions' ``core_clk`` and ``scan_clk`` pins are fed from their ports through one strong
   buffer at the port, with a buffer chain to each pin where the partition's registers would
-  otherwise lead the top's mean arrival. Lane clock pins are fed straight from their ports,
+  otherwise lead the top's mean arrival. The ``scan_clk`` chains, and the ``scan_clk`` input of
+  the ``cfg_clk`` mux, are then delayed until ``scan_clk`` reaches them as far behind the core
+  clock mux as ``core_clk`` and the divider do in functional mode, so that shift mode keeps the
+  functional balance. Lane clock pins are fed straight from their ports,
   which lie above the partition that uses them.
 * ``cfg_clk_out`` is driven through a buffer chain from the ``cfg_clk`` root, sized until the port
   leaves within 8 ps of the mean ``cfg_clk`` arrival at the registers at the slow corner.

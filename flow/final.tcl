@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
@@ -21,7 +21,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/6_final.v
 
-# Extract with the kit's rules and time on the result
+# Extract with the kit's rules and via resistances (setRC.tcl), which the technology LEF leaves out, and time on
+# the result
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/6_final.spef

@@ -60,8 +60,13 @@ STAGES = {
         "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/route.tcl", "constraints/{level}.func.sdc"],
         "outputs": ["5_route.odb"],
     },
+    "eco": {
+        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/extract.tcl", "flow/eco.tcl", "constraints/{level}.func.sdc",
+                                "constraints/{level}.shift.sdc"],
+        "outputs": ["5_eco.odb"],
+    },
     "final": {
-        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/final.tcl", "constraints/{level}.func.sdc"],
+        "inputs": COMMON_TCL + ["{build}/5_eco.odb", "flow/final.tcl", "constraints/{level}.func.sdc"],
         "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
     },
     "gds": {
@@ -106,9 +111,23 @@ def digest(paths, extra):
     return sha.hexdigest()
 
 
-# Stages that run more scripts on the first one's database, and corners that a script loads alone
-FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"]}
-ALONE = {"cts": "slow"}
+# Stages that run more scripts on the first one's database
+FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"], "eco": ["flow/eco.tcl", "flow/extract.tcl", "flow/eco.tcl"]}
+
+# The routed database is extracted and mended in shift mode, then extracted again and mended in functional mode
+ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_MODE": "shift", "ECO_INPUT": "5_route.odb"},
+                {"ECO_INPUT": "5_eco.odb"}, {"ECO_MODE": "func", "ECO_INPUT": "5_eco.odb"}]
+
+
+# The corner that a session loads alone: setup repair after the tree at the slow corner, since two corners put
+# false cfg_clk misses into the top, and shift-mode hold at the top and after routing at the fast corner, since
+# the shift clock's latency at the partitions is taken from the corner loaded
+def alone(level, stage, index):
+    if stage == "cts" and index == 0:
+        return "slow"
+    if (stage == "cts" and index == 2 and level == "vtie_top") or (stage == "eco" and index == 1):
+        return "fast"
+    return None
 
 
 def openroad(script):
@@ -124,7 +143,7 @@ def command(level, stage, build):
                 f"DONT_USE_CELLS={DONT_USE}", f"NUM_CORES={THREADS}", "synth"]
     if stage == "gds":
         return ["bash", str(ROOT / "flow/gds.sh")]
-    script = "flow/views.tcl" if stage == "handoff" else f"flow/{stage}.tcl"
+    script = {"handoff": "flow/views.tcl", "eco": "flow/extract.tcl"}.get(stage, f"flow/{stage}.tcl")
     if not (ROOT / script).exists():
         script = f"flow/{level}/{stage}.tcl"
     return openroad(script)
@@ -148,22 +167,28 @@ def main():
     outputs = [ROOT / build / out for out in expand(spec["outputs"], level, build)]
     cmd = command(level, stage, build)
     stamp = ROOT / build / f"{stage}.sha256"
-    key = digest(inputs, " ".join(cmd[:1] + cmd[2:]) + DONT_USE + (f" {ALONE[stage]} alone" if stage in ALONE else ""))
+    scripts = [cmd[-1].replace(f"{ROOT}/", "")] + FOLLOWED.get(stage, [])
+    corners = [alone(level, stage, index) for index in range(len(scripts))]
+    key = digest(inputs, " ".join(cmd[:1] + cmd[2:]) + DONT_USE + "".join(f" {corner} alone" for corner in corners if corner))
     if stamp.exists() and stamp.read_text().strip() == key and all(p.exists() for p in outputs):
         print(f"stage: {level} {stage} is up to date")
         return
     (ROOT / build / "logs").mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
-    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build),
+    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build), FLOW_SHIFT_LATENCY="1",
                PROJECT_ROOT=str(ROOT), CHANNEL_VIEWS=str(ROOT / views),
                FLOW_HOME=FLOW_HOME, TMPDIR="/tmp")
     log = ROOT / build / "logs" / f"{stage}.log"
     print(f"stage: {level} {stage} running, log in {log.relative_to(ROOT)}", flush=True)
     start = time.time()
     # Timing views are written one corner a session, so that no view takes another corner's delays
+    def session(index):
+        extra = ECO_SESSIONS[index] if stage == "eco" else {}
+        corner = alone(level, stage, index)
+        return dict(env, **extra, **({"VIEW_CORNER": corner} if corner else {}))
     runs = [(cmd, dict(env, VIEW_CORNER=corner)) for corner in ("slow", "fast", "typical")] \
-        if stage in ("views", "handoff") else [(cmd, dict(env, VIEW_CORNER=ALONE[stage]) if stage in ALONE else env)]
-    runs += [(openroad(script), env) for script in FOLLOWED.get(stage, [])]
+        if stage in ("views", "handoff") else [(cmd, session(0))]
+    runs += [(openroad(script), session(index + 1)) for index, script in enumerate(FOLLOWED.get(stage, []))]
     with open(log, "w") as handle:
         for run_cmd, run_env in runs:
             result = subprocess.run(run_cmd, cwd=ROOT, env=run_env, stdout=handle, stderr=subprocess.STDOUT)

@@ -104,6 +104,21 @@ proc attach_divider {} {
     $divider disconnect
     $divider connect $root
     puts "cts: divider on [$root getName]"
+
+    # The phase register takes its next state from the divider's, which the root clocks about 440 ps ahead of
+    # the registers at the slow corner: pad that input with hold buffers until it holds at this corner
+    set phase [get_pins cfg_phase_reg/D]
+    unset_dont_use $::hold_cells
+    for {set added 0} {$added < 12} {incr added} {
+        estimate_parasitics -placement
+        if {[get_property $phase slack_min] > 20.0} {
+            break
+        }
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $phase \
+            -buffer_name cfg_phase_hold_$added -net_name cfg_phase_hold_net_$added
+    }
+    set_dont_use $::hold_cells
+    puts [format "cts: cfg_phase_reg/D holds by %.1f ps after %d hold buffers" [get_property $phase slack_min] $added]
 }
 
 # Mean arrival of a clock at the top's registers, in ps at the slow corner
@@ -196,7 +211,7 @@ proc balance_partition_clocks {} {
         estimate_parasitics -placement
     }
 
-    # Lengthen the chain of a partition that still leads, the scan clock chain by the same count
+    # Lengthen the chain of a partition that still leads
     dict for {inst names} $pins {
         set sta_pin [dict get $names core_clk]
         for {set added 0} {$added < 30} {incr added} {
@@ -205,12 +220,40 @@ proc balance_partition_clocks {} {
             if {$arrival > $top - 8.0} {
                 break
             }
-            foreach name {core_clk scan_clk} {
-                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict get $names $name] \
-                    -buffer_name ${inst}_${name}_delay_$added -net_name ${inst}_${name}_delay_net_$added
-            }
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pin \
+                -buffer_name ${inst}_core_clk_delay_$added -net_name ${inst}_core_clk_delay_net_$added
         }
         puts [format "cts: $inst registers at %.1f ps after %d delay buffers" $arrival $added]
+    }
+    balance_shift_clocks $pins
+}
+
+# Give scan_clk, on its way to each partition and to the cfg clock mux, the lead over its way to the core clock
+# mux that core_clk and the divider have in functional mode, so that shift mode keeps the functional balance.
+# scan_clk is data here, timed from its port, so only differences between its arrivals count.
+proc balance_shift_clocks {pins} {
+    set core_mux u_clock_reset.u_core_clock_mux.u_clock_mux
+    set cfg_mux u_clock_reset.u_cfg_clock_mux.u_clock_mux
+    set targets [list $cfg_mux/B1 $cfg_mux/A1]
+    dict for {inst names} $pins {
+        lappend targets $inst/scan_clk $inst/core_clk
+    }
+    foreach {scan_pin functional_pin} $targets {
+        set name [string map {/ _ . _} $scan_pin]
+        for {set added 0} {$added < 30} {incr added} {
+            estimate_parasitics -placement
+            set functional [expr {[get_property [get_pins $functional_pin] arrival_max_rise] \
+                - [get_property [get_pins $core_mux/A1] arrival_max_rise]}]
+            set shift [expr {[get_property [get_pins $scan_pin] arrival_max_rise] \
+                - [get_property [get_pins $core_mux/B1] arrival_max_rise]}]
+            if {$shift > $functional - 8.0} {
+                break
+            }
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $scan_pin] \
+                -buffer_name ${name}_delay_$added -net_name ${name}_delay_net_$added
+        }
+        puts [format "cts: $scan_pin %.1f ps behind the core mux in shift mode, %.1f ps in functional mode, after %d delay buffers" \
+            $shift $functional $added]
     }
 }
 
