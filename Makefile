@@ -26,7 +26,7 @@ route-channel: cts-channel
 	$(STAGE) vtie_channel route
 eco-channel: route-channel
 	$(STAGE) vtie_channel eco
-final-channel: eco-channel
+final-channel: route-channel
 	$(STAGE) vtie_channel final
 gds-channel: final-channel
 	$(STAGE) vtie_channel gds
@@ -47,7 +47,7 @@ route-top: cts-top
 	$(STAGE) vtie_top route
 eco-top: route-top
 	$(STAGE) vtie_top eco
-final-top: eco-top
+final-top: route-top
 	$(STAGE) vtie_top final
 gds-top: final-top gds-channel
 	$(STAGE) vtie_top gds

@@ -91,9 +91,11 @@ for {set attempt 0} {$attempt < 5} {incr attempt} {
     set text [read $handle]
     close $handle
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set pin [string map {\\ {}} $pin]
-        set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-        set net [$iterm getNet]
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+        }
+        set net [[$inst findITerm [file tail $pin]] getNet]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             puts "eco: routing [$net getName] again for $pin"

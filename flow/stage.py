@@ -66,7 +66,7 @@ STAGES = {
         "outputs": ["5_eco.odb"],
     },
     "final": {
-        "inputs": COMMON_TCL + ["{build}/5_eco.odb", "flow/final.tcl", "constraints/{level}.func.sdc"],
+        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/final.tcl", "constraints/{level}.func.sdc"],
         "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
     },
     "gds": {

@@ -24,6 +24,10 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-place-6, vtie_top, placement, -2.6, -5.7, -19.2, n/a, n/a, 30178, `top-place-6.rst`_
    channel-signoff-1, vtie_channel, "GDS and sign-off (failed gatesim, shift hold and port buffers)", +5.2, 0, -52.6 (shift), 0, 0, 2768, `channel-signoff-1.rst`_
    top-cts-1, vtie_top, clock tree (stopped in repair), -132.6 (before repair), -33422.6, n/a, n/a, n/a, n/a, `top-cts-1.rst`_
+   channel-signoff-2, vtie_channel, "GDS and sign-off (failed sdc, hold)", +27.1, 0, -10.3 (shift), 0, 0, 2784, `channel-signoff-2.rst`_
+   top-cts-2, vtie_top, clock tree, -4.2, -91.9, -11.8, n/a, n/a, 30397, `top-cts-2.rst`_
+   channel-signoff-3, vtie_channel, "GDS and sign-off (open: shift hold)", "met", 0, -10.9 (shift), 0, 0, 2842, `channel-signoff-3.rst`_
+   top-route-1, vtie_top, detailed routing (failed DRT-0255), -19.6 (global route), -147.9, -16.5, 0, n/a, n/a, `top-route-1.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 
@@ -41,3 +45,7 @@ Overflow and DRC counts come from global and detailed routing.
 .. _top-place-6.rst: top-place-6.rst
 .. _top-cts-1.rst: top-cts-1.rst
 .. _channel-signoff-1.rst: channel-signoff-1.rst
+.. _channel-signoff-2.rst: channel-signoff-2.rst
+.. _top-cts-2.rst: top-cts-2.rst
+.. _channel-signoff-3.rst: channel-signoff-3.rst
+.. _top-route-1.rst: top-route-1.rst

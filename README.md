@@ -9,10 +9,11 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 ![Routed partition](runs/vtie_channel_final.png)
 
-The block is **not signed off**. The partition `vtie_channel` is routed to GDS, and its whole sign-off run
-ends SIGNOFF OPEN: 25 checks pass and three fail, each listed in `signoff/pending`. The top is placed with its scan chains
-joined through the partitions, and its clock-tree stage was stopped in timing repair, so the top has no
-routing, GDS or sign-off run yet.
+The block is **not signed off**. The partition `vtie_channel` is routed to GDS, and its latest whole
+sign-off run (channel-signoff-3) passes every check but shift-mode hold (-10.9 ps at the fast corner,
+listed in `signoff/pending`) and the record of figures. The top has its clock trees with timing repair
+(top-cts-2) and a global route without overflow, but its detailed routing stopped at the west burst
+table's pins (top-route-1), so the top has no GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -22,24 +23,24 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | +5.2 ps setup; hold -52.6 ps in shift mode at its inputs, met in func | channel-signoff-1 |
-| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-1 |
-| Partition static IR drop | 1.5% | 0.098% | channel-signoff-1 |
-| Top timing, core_clk 888.9 ps | met | -2.6 ps WNS placed (ideal clocks); -132.6 ps after its tree, before repair | top-place-6, top-cts-1 |
+| Partition timing, core_clk 888.9 ps | met | setup and functional hold met; shift-mode hold -10.9 ps (134 scan hops at FF) | channel-signoff-3 |
+| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-3 |
+| Partition static IR drop | 1.5% | passed | channel-signoff-3 |
+| Top timing, core_clk 888.9 ps | met | -4.2 ps after its tree and repair; -19.6 ps setup and -16.5 ps hold on global-route parasitics | top-cts-2, top-route-1 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 45,858 of its own after placement | top-place-6 |
-| Partition utilization | 58% | 59.7%, missed | channel-signoff-1 |
+| Partition utilization | 58% | 61% after routing, missed | channel-signoff-3 |
 | Top utilization | 53% | 52.3% placed (cells, SRAMs and partition outlines over the core) | top-place-6 |
-| Channels between partitions | at most 12 um | 6.91 um | top-place-6 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | means of 514 ps and 458 to 517 ps after the top's tree, estimated wires | top-cts-1 |
+| Channels between partitions | at most 12 um | 6.67 um | top-cts-2 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | means of 478 ps (top), 488 to 491 ps (partitions) and 462 ps (cfg_clk), estimated wires | top-cts-2 |
 | Skew in each domain | 100 ps | 25 ps (core_clk) and 22 ps (lane clocks) inside the partition; across levels not measured | channel-route-1 |
-| cfg_clk_out against the AXI registers' mean | 30 ps | +7 ps after the top's tree, estimated wires | top-cts-1 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | +2 ps after the top's tree, estimated wires | top-cts-2 |
 | SLVT share | 28% | 0.6% in the partition, 2.8% over the block with the placed top | channel-signoff-1 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
 | Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutation check |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; partition 30 of 30 and 16 of 20 | mutation check |
 | Gray buses, flat timing, top IR drop, top DRC and LVS | see specification | not run | |
 
 Open items, each with its figure, are listed in `signoff/pending`.
@@ -73,6 +74,7 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
+make eco-channel  # hold ECO on the routed partition (stops at DRT-1231 today, not yet in the chain)
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
