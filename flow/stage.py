@@ -57,7 +57,8 @@ STAGES = {
                     "views/{level}_typical.lib"],
     },
     "route": {
-        "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/route.tcl", "constraints/{level}.func.sdc"],
+        "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/route.tcl", "flow/hold.tcl", "flow/shift_hold.tcl",
+                                "flow/detail.tcl", "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
         "outputs": ["5_route.odb"],
     },
     "eco": {
@@ -112,20 +113,21 @@ def digest(paths, extra):
 
 
 # Stages that run more scripts on the first one's database
-FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"], "eco": ["flow/eco.tcl", "flow/extract.tcl", "flow/eco.tcl"]}
+FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"], "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/detail.tcl"],
+            "eco": ["flow/eco.tcl", "flow/extract.tcl", "flow/eco.tcl"]}
 
 # The routed database is extracted and mended in shift mode, then extracted again and mended in functional mode
 ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_MODE": "shift", "ECO_INPUT": "5_route.odb"},
                 {"ECO_INPUT": "5_eco.odb"}, {"ECO_MODE": "func", "ECO_INPUT": "5_eco.odb"}]
 
 
-# The corner that a session loads alone: setup repair after the tree at the slow corner, since two corners put
-# false cfg_clk misses into the top, and shift-mode hold at the top and after routing at the fast corner, since
-# the shift clock's latency at the partitions is taken from the corner loaded
+# The corner that a session loads alone: setup repair after the tree and after global routing at the slow
+# corner, since two corners put false cfg_clk misses into the top, and shift-mode hold at the top and after
+# routing at the fast corner, since the shift clock's latency at the partitions is taken from the corner loaded
 def alone(level, stage, index):
-    if stage == "cts" and index == 0:
+    if stage in ("cts", "route") and index == 0:
         return "slow"
-    if (stage == "cts" and index == 2 and level == "vtie_top") or (stage == "eco" and index == 1):
+    if (stage in ("cts", "route") and index == 2 and level == "vtie_top") or (stage == "eco" and index == 1):
         return "fast"
     return None
 

@@ -34,6 +34,35 @@ proc place_block {inst x y orientation} {
     puts "floorplan: [$inst getName] at $x $y $orientation"
 }
 
+# Move an SRAM by less than a track pitch, so that the centres of its M4 pins lie on M4 tracks and on an M3
+# track. The west burst table stood 30 nm off the M4 tracks, and the router found no path into 11 of its pins
+# (DRT-0255). It moves down, never up, because the tables touch the north edge of the core.
+proc snap_to_tracks {inst} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set pin [lsearch -inline -not [lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set iterm
+    }] {}]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [lrange [[$block findTrackGrid [$tech findLayer M3]] getGridX] 0 1] x0 x1
+    lassign [lrange [[$block findTrackGrid [$tech findLayer M4]] getGridY] 0 1] y0 y1
+    set dx [expr {round(double($pin_x - $x0) / ($x1 - $x0)) * ($x1 - $x0) + $x0 - $pin_x}]
+    set dy [expr {($pin_y - $y0) / ($y1 - $y0) * ($y1 - $y0) + $y0 - $pin_y}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus FIRM
+    set core [$block getCoreArea]
+    set placed [$inst getBBox]
+    if {[$placed xMin] < [$core xMin] || [$placed xMax] > [$core xMax] || [$placed yMin] < [$core yMin] || [$placed yMax] > [$core yMax]} {
+        error "floorplan: [$inst getName] leaves the core after moving onto the tracks"
+    }
+    puts "floorplan: [$inst getName] moved by $dx $dy nm onto the M3 and M4 tracks"
+}
+
 # Instances of one master, in name order
 proc instances_of {master} {
     set found [lmap inst [[ord::get_db_block] getInsts] {
@@ -80,6 +109,7 @@ foreach inst [instances_of fakeregfile_128x64] {column level} {west 1 west 0 eas
     } else {
         place_block $inst [expr {$centre + $merge_half}] $y R0
     }
+    snap_to_tracks $inst
 }
 
 # Burst tables at the west and east ends of the north edge, pin edges facing the centre
@@ -90,6 +120,8 @@ set table_y [expr {[$core_box yMax] / double($dbu) - $table_height}]
 lassign [instances_of fakeram_256x128] west_table east_table
 place_block $west_table $margin $table_y MY
 place_block $east_table [expr {$margin + $core_width - $table_width}] $table_y R0
+snap_to_tracks $west_table
+snap_to_tracks $east_table
 
 # Lane pins on the south edge above their partition, everything else on the north edge, core_clk at the centre
 set x $margin
