@@ -151,7 +151,9 @@ def check_top_macros(block, macros, cells, dbu):
     # Burst tables at the ends of the north edge, pin edges facing the centre
     west, east = sorted(tables, key=lambda inst: inst.getBBox().xMin())
     check(orient[west.getName()] == "MY" and orient[east.getName()] == "R0", f"burst table orientations {orient[west.getName()]} and {orient[east.getName()]}")
-    check(west.getBBox().yMax() == core.yMax() and east.getBBox().yMax() == core.yMax(), "burst tables aligned to the north edge")
+    # The floorplan lowers each table by less than one M4 pitch (0.048 um) to put its pins on track
+    drops = [(core.yMax() - table.getBBox().yMax()) / dbu for table in (west, east)]
+    check(all(0 <= drop < 0.048 for drop in drops), f"burst tables within one M4 pitch of the north edge ({drops[0]:.3f} and {drops[1]:.3f} um below)")
 
 
 def driver_of(net):
