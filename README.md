@@ -9,11 +9,11 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 ![Routed partition](runs/vtie_channel_final.png)
 
-The block is **not signed off**. The partition `vtie_channel` is routed to GDS, and its latest whole
-sign-off run (channel-signoff-3) passes every check but shift-mode hold (-10.9 ps at the fast corner,
-listed in `signoff/pending`) and the record of figures. The top has its clock trees with timing repair
-(top-cts-2) and a global route without overflow, but its detailed routing stopped at the west burst
-table's pins (top-route-1), so the top has no GDS or sign-off run yet.
+The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
+PASS in a whole sign-off run (channel-signoff-4); its utilization (62% against 58%) is listed in
+`signoff/pending`. The top has its clock trees with timing repair and is being routed again, after its
+first detailed routing stopped at the west burst table's pins (top-route-1); it has no GDS or sign-off
+run yet.
 
 ## Targets and results
 
@@ -23,13 +23,13 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | setup and functional hold met; shift-mode hold -10.9 ps (134 scan hops at FF) | channel-signoff-3 |
-| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-3 |
-| Partition static IR drop | 1.5% | passed | channel-signoff-3 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.4 ps (SS), hold +8.1 ps (func, FF) and +0.3 ps (shift, FF) | channel-signoff-4 |
+| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-4 |
+| Partition static IR drop | 1.5% | passed | channel-signoff-4 |
 | Top timing, core_clk 888.9 ps | met | -4.2 ps after its tree and repair; -19.6 ps setup and -16.5 ps hold on global-route parasitics | top-cts-2, top-route-1 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 45,858 of its own after placement | top-place-6 |
-| Partition utilization | 58% | 61% after routing, missed | channel-signoff-3 |
+| Partition utilization | 58% | 62% after routing, missed | channel-signoff-4 |
 | Top utilization | 53% | 52.3% placed (cells, SRAMs and partition outlines over the core) | top-place-6 |
 | Channels between partitions | at most 12 um | 6.67 um | top-cts-2 |
 | Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | means of 478 ps (top), 488 to 491 ps (partitions) and 462 ps (cfg_clk), estimated wires | top-cts-2 |
@@ -74,7 +74,7 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
-make eco-channel  # hold ECO on the routed partition (stops at DRT-1231 today, not yet in the chain)
+make eco-channel  # hold ECO on the routed partition (outside the chain: it stopped at DRT-1231, and the partition now meets hold without it)
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
