@@ -150,7 +150,7 @@ if {$mode eq "func"} {
 # Drop the shift clock that the top's SDC carries onto the partition pins for the timing view.
 # Flat, scan_clk reaches each partition's own clock muxes through its scan_clk pin.
 if {$mode eq "shift"} {
-    delete_generated_clock [get_clocks scan_clk_channels]
+    delete_generated_clock [get_clocks scan_clk_channel*]
 }
 
 # Propagate every clock through both levels
