@@ -11,6 +11,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]
 
+# A scan flop captures D only while scan_en is low, and scan_en is held high here, so no D pin of a scan
+# flop captures in this mode. The scan shift simulation shows every chain shifting exactly with scan_en
+# high. Hold repair on these paths padded the block reset's way into its synchronizer by 208 ps, which
+# broke that input's functional bound.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
 # Each partition selects scan_clk behind its own clock pins, which its timing view cannot show: carry the
 # shift clock onto those pins as a clock of its own. No path leads there from scan_clk, so the layout flow
 # (FLOW_SHIFT_LATENCY) gives each, once the tree is built, the shift clock's arrival at that partition's

@@ -29,6 +29,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-signoff-3, vtie_channel, "GDS and sign-off (open: shift hold)", "met", 0, -10.9 (shift), 0, 0, 2842, `channel-signoff-3.rst`_
    top-route-1, vtie_top, detailed routing (failed DRT-0255), -19.6 (global route), -147.9, -16.5, 0, n/a, n/a, `top-route-1.rst`_
    channel-signoff-4, vtie_channel, "GDS and sign-off (SIGNOFF PASS after the pending row was removed)", +2.4, 0, +0.3 (shift), 0, 0, 2895, `channel-signoff-4.rst`_
+   top-route-2, vtie_top, global routing and repair (stopped in shift-mode hold), -8.8 (global route), -39.3, -12.7, 0, n/a, n/a, `top-route-2.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 
@@ -51,3 +52,4 @@ Overflow and DRC counts come from global and detailed routing.
 .. _channel-signoff-3.rst: channel-signoff-3.rst
 .. _top-route-1.rst: top-route-1.rst
 .. _channel-signoff-4.rst: channel-signoff-4.rst
+.. _top-route-2.rst: top-route-2.rst

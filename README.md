@@ -11,9 +11,9 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
 PASS in a whole sign-off run (channel-signoff-4); its utilization (62% against 58%) is listed in
-`signoff/pending`. The top has its clock trees with timing repair and is being routed again, after its
-first detailed routing stopped at the west burst table's pins (top-route-1); it has no GDS or sign-off
-run yet.
+`signoff/pending`. The top has its clock trees with timing repair and a global route without overflow
+(top-route-2), after its first detailed routing stopped at the west burst table's pins (top-route-1),
+whose cause is mended. It has no detailed routing, GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.4 ps (SS), hold +8.1 ps (func, FF) and +0.3 ps (shift, FF) | channel-signoff-4 |
 | Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-4 |
 | Partition static IR drop | 1.5% | passed | channel-signoff-4 |
-| Top timing, core_clk 888.9 ps | met | -4.2 ps after its tree and repair; -19.6 ps setup and -16.5 ps hold on global-route parasitics | top-cts-2, top-route-1 |
+| Top timing, core_clk 888.9 ps | met | -8.8 ps setup (slow corner alone) and -12.7 ps functional hold on global-route parasitics | top-route-2 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 45,858 of its own after placement | top-place-6 |
 | Partition utilization | 58% | 62% after routing, missed | channel-signoff-4 |
