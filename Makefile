@@ -106,6 +106,12 @@ runs/vtie_channel_final.png: build/vtie_channel/6_final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd out=$@ -rd width=600 \
 	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# Layout picture of the routed top, M3 to M7, with the partitions as their hand-off abstracts (KLayout reads
+# a relative LEF path from the DEF's folder)
+runs/vtie_top_final.png: build/vtie_top/6_final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd out=$@ -rd width=900 -rd layers=M3,M4,M5,M6,M7 \
+	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEFS)/fakeregfile_128x64.lef,$(LEFS)/fakeram_256x128.lef,$(CURDIR)/build/vtie_channel/handoff/vtie_channel.lef
+
 # What every landing must pass
 check:
 	bash scripts/check.sh

@@ -30,8 +30,14 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-route-1, vtie_top, detailed routing (failed DRT-0255), -19.6 (global route), -147.9, -16.5, 0, n/a, n/a, `top-route-1.rst`_
    channel-signoff-4, vtie_channel, "GDS and sign-off (SIGNOFF PASS after the pending row was removed)", +2.4, 0, +0.3 (shift), 0, 0, 2895, `channel-signoff-4.rst`_
    top-route-2, vtie_top, global routing and repair (stopped in shift-mode hold), -8.8 (global route), -39.3, -12.7, 0, n/a, n/a, `top-route-2.rst`_
+   top-route-3, vtie_top, GDS, -72.5 (extracted; -12.2 at global route), -2108.4, -20.3, 0, 0, 30703, `top-route-3.rst`_
+   top-signoff-1, vtie_top, "sign-off (failed structure, crossings, equiv, rtl, faults, record, and as top-signoff-2)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
+   top-signoff-2, vtie_top, "sign-off (failed slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
+
+RTL freeze: commit 72947c2, declared after top-signoff-2, the first run in which both levels had been through
+every stage; later RTL changes name the report, review or failing test that calls for them.
 
 .. _channel-place-1.rst: channel-place-1.rst
 .. _channel-place-2.rst: channel-place-2.rst
@@ -53,3 +59,5 @@ Overflow and DRC counts come from global and detailed routing.
 .. _top-route-1.rst: top-route-1.rst
 .. _channel-signoff-4.rst: channel-signoff-4.rst
 .. _top-route-2.rst: top-route-2.rst
+.. _top-route-3.rst: top-route-3.rst
+.. _top-signoff-1.rst: top-signoff-1.rst

@@ -16,3 +16,20 @@ vtie_channel,setup_slack_ns,0.00243
 vtie_channel,synth_cells,14625
 vtie_channel,timed_endpoints,13202
 vtie_channel,wire_length_um,76511.6
+vtie_top,bench_cycles,4261
+vtie_top,bench_merge_records_per_kcycle,2000
+vtie_top,bench_records_dropped,0
+vtie_top,bench_trigger_latency_cycles,6
+vtie_top,cell_area_um2,6727.18
+vtie_top,core_area_um2,57709.5
+vtie_top,die_area_um2,59968.8
+vtie_top,excepted_endpoints,11798
+vtie_top,exceptions,10
+vtie_top,hold_slack_ns,-0.092995
+vtie_top,max_delays_ns,0.6
+vtie_top,period_ns,0.8889
+vtie_top,power_mw,80.4352
+vtie_top,setup_slack_ns,-0.072481
+vtie_top,synth_cells,40815
+vtie_top,timed_endpoints,14593
+vtie_top,wire_length_um,457978

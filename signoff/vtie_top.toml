@@ -54,10 +54,31 @@ modes = ["func"]
 reason = "the block reset arrives without a fixed phase and is synchronized to core_clk"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_channel*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lock-up latches are added after placement"
+reason = "scan flops, chains and lock-up latches are added after placement, and the partitions' scan inputs, tied low in the RTL, are joined into the top's chains, which carry nothing while scan_en is low"
+
+[[crossing]]
+scheme = "other"
+from = ["ch*_lane*_rst_n"]
+to = ["u_channel*.lane*_rst_n"]
+modes = ["func"]
+reason = "each PHY lane reset passes straight to its partition, whose lane and core domains synchronize it; the partition's own sign-off run checks those synchronizers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is 0, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, and the interface specifies that address bits 1 and 0 are ignored"
+
+[[retimed]]
+registers = ["u_result_port.storage*[31]"]
+reason = "bit 31 of every result word is written as 1, so synthesis replaces that bit of the result FIFO's entries by a constant; the register-by-register proof cannot see that an entry is read only after it is written"
 
 [[allow]]
 what = "latch"

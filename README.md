@@ -11,9 +11,14 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
 PASS in a whole sign-off run (channel-signoff-4); its utilization (62% against 58%) is listed in
-`signoff/pending`. The top has its clock trees with timing repair and a global route without overflow
-(top-route-2), after its first detailed routing stopped at the west burst table's pins (top-route-1),
-whose cause is mended. It has no detailed routing, GDS or sign-off run yet.
+`signoff/pending`. The top `vtie_top` is routed to GDS with no router, DRC or LVS violation
+(top-route-3), and its whole sign-off run fails (top-signoff-2): setup at SS (-72.5 ps), slew on
+constant nets, clock slew at TT, static IR drop (2.04%), hold at the partition pins in shift mode,
+which the sign-off command cannot time with one view of the partition for both modes, and the
+functional-mode clocking of the scan lock-up latches. Each miss is listed in `signoff/pending` with
+its figure and cause.
+
+![Routed top, M3 to M7; the four partitions along the south edge](runs/vtie_top_final.png)
 
 ## Targets and results
 
@@ -26,24 +31,38 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.4 ps (SS), hold +8.1 ps (func, FF) and +0.3 ps (shift, FF) | channel-signoff-4 |
 | Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-4 |
 | Partition static IR drop | 1.5% | passed | channel-signoff-4 |
-| Top timing, core_clk 888.9 ps | met | -8.8 ps setup (slow corner alone) and -12.7 ps functional hold on global-route parasitics | top-route-2 |
+| Top timing, core_clk 888.9 ps | met | setup -72.5 ps (SS); hold -8.9 ps (func, FF), -93.0 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-2 |
+| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-2 |
+| Top static IR drop | 1.5% | 2.04% (VDD), 1.87% (VSS), missed | top-signoff-2 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
-| Top cells (estimate) | 18,000 | 45,858 of its own after placement | top-place-6 |
+| Top cells (estimate) | 18,000 | 40,815 synthesized, 50,309 of its own after routing | top-signoff-2 |
 | Partition utilization | 58% | 62% after routing, missed | channel-signoff-4 |
-| Top utilization | 53% | 52.3% placed (cells, SRAMs and partition outlines over the core) | top-place-6 |
+| Top utilization | 53% | 53.2% after routing (cells, SRAMs and partition outlines over the core) | cell report on top-signoff-1 |
 | Channels between partitions | at most 12 um | 6.67 um | top-cts-2 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | means of 478 ps (top), 488 to 491 ps (partitions) and 462 ps (cfg_clk), estimated wires | top-cts-2 |
-| Skew in each domain | 100 ps | 25 ps (core_clk) and 22 ps (lane clocks) inside the partition; across levels not measured | channel-route-1 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat, SS: core_clk mean 482 ps, latest 528 ps; cfg_clk mean 447 ps, latest 485 ps; lane clocks at most 248 ps | flat timing on top-signoff-1 |
+| Skew in each domain | 100 ps | flat, SS: lane clocks 12 to 14 ps, cfg_clk 49 ps; core_clk 485 ps with the cfg_clk divider counted (the script does not yet leave it out); scan_clk 586 ps, missed | flat timing on top-signoff-1 |
 | cfg_clk_out against the AXI registers' mean | 30 ps | +2 ps after the top's tree, estimated wires | top-cts-2 |
-| SLVT share | 28% | 0.6% in the partition, 2.8% over the block with the placed top | channel-signoff-1 |
+| SLVT share | 28% | 1.2% in the partition, 7.8% of the top's own cells, 4.0% over the block | cell report on top-signoff-1 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
 | Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; partition 30 of 30 and 16 of 20 | mutation check |
-| Gray buses, flat timing, top IR drop, top DRC and LVS | see specification | not run | |
+| Gray pointer buses | 600 ps, 120 ps of skew | at most 253.0 ps and 56.2 ps over all 16 buses at SS and FF | flat timing on top-signoff-1 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
+
+## RTL freeze and proposed die area
+
+The RTL is frozen at commit 72947c2, its last change ("Fix the cfg_phase relation and the table read
+latency found by the random-start runs"). Both levels have since been through every stage of the flow to
+GDS and a whole sign-off run (channel-signoff-4, top-signoff-2), whose equivalence and RTL proofs pass at
+both levels, and coverage is met. A later change to `rtl/` needs a reason from a report, a review or a
+failing test, named in its commit message.
+
+The proposed die of the block is the top's outline, 346.32 x 173.16 um (59,969 um2), derived from the
+53% utilization in the specification ("Floorplan computation"); after routing the top uses 53.2% of its
+core by that definition (cell report on top-signoff-1).
 
 ## Layout of the repository
 
@@ -88,7 +107,9 @@ and every Gray pointer bus; `scripts/cell_report.py` gives the SLVT share and ut
 plan's definition; `scripts/scan_flush.py` shifts a pattern through every chain of the gate-level
 netlists; `scripts/four_state.py` checks in Icarus that no control output is unknown after a reset.
 Each was seen to fail on a bad input. The four-state run's fault entry is in the top's configuration;
-the entries of the scripts that read layout files wait for the top's first whole run.
+the entries of the scripts that read layout files are not written yet. The flat timing of both levels
+in shift mode stands in for the sign-off command where it cannot time the partition pins in that mode
+(see `signoff/pending`).
 
 `make check` runs the reference model, the bench, coverage and mutants through `signoff run --only`, the four-state reset run, the
 partition flow through placement, the floorplan and scan check on both levels and `signoff run
