@@ -73,8 +73,10 @@ and over the top's own flops in sign-off; the worst inside the top is -18.5 ps
 (``u_regs.reply_data[14]`` to ``u_classifier.previous_time[3]``), on the clock net that also misses the
 clock slew limit. Clock insertion at SS: core_clk mean 482 ps (latest 528 ps), cfg_clk mean 447 ps
 (latest 485 ps), lane clocks at most 248 ps, all under their caps. Skew: lane clocks 12 to 14 ps, cfg_clk
-49 ps; core_clk 485 ps, because the script counts the cfg_clk divider, which sits at the clock root at
-43 ps and which sign-off leaves out as a divider; scan_clk 586 ps. ``cfg_clk_out`` leaves 5.6 ps after
+49 ps; scan_clk 586 ps. The first run gave core_clk 485 ps, because the clock script counted the cfg_clk
+divider, which sits at the clock root at 43 ps; the script now leaves out a register whose output
+reaches a clock's source within three gates, as sign-off leaves out dividers, and core_clk reads 77.1 ps
+at SS and 51.2 ps at FF (functional runs repeated with the clock checks alone). ``cfg_clk_out`` leaves 5.6 ps after
 the AXI registers' mean at SS and 5.8 ps before it at FF (limit 30 ps). All 16 Gray pointer buses pass
 at SS and FF: at most 253.0 ps of delay (limit 600) and 56.2 ps of skew (limit 120).
 

@@ -29,12 +29,27 @@ proc clock_arrivals {pin} {
     return $found
 }
 
-# Collect the arrivals at every flop of both levels, leaving out the SRAMs
+# A divider's register, whose output reaches a clock's source within a few gates, is no sink of the tree
+proc drives_clock {pin} {
+    set cell [get_cells -of_objects $pin]
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach reached [get_fanout -from $output -flat -levels 3] {
+            if {[sta::is_clock_src $reached]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Collect the arrivals at every flop of both levels, leaving out the SRAMs and dividers
 puts "flat: clock arrivals at every flop"
 set latencies {}
 set flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[drives_clock $pin]} {
+        puts "flat: [get_full_name $pin] drives a clock and is left out as a divider"
+        continue
+    }
     incr flops
     dict for {clock latency} [clock_arrivals $pin] { dict lappend latencies $clock $latency }
 }
