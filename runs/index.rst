@@ -33,6 +33,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-route-3, vtie_top, GDS, -72.5 (extracted; -12.2 at global route), -2108.4, -20.3, 0, 0, 30703, `top-route-3.rst`_
    top-signoff-1, vtie_top, "sign-off (failed structure, crossings, equiv, rtl, faults, record, and as top-signoff-2)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
    top-signoff-2, vtie_top, "sign-off (failed slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
+   top-signoff-3, vtie_top, "sign-off (open: slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 

@@ -1,5 +1,5 @@
-top-signoff-1 and top-signoff-2: the top's first whole sign-off runs
-=====================================================================
+top-signoff-1 to 3: the top's first whole sign-off runs
+=======================================================
 
 Both runs read the layout of top-route-3 and the partition's hand-off views of channel-signoff-4.
 top-signoff-1 ran the configuration of the commit that built the layout; top-signoff-2 ran it again
@@ -55,6 +55,13 @@ limit with one partition view for both modes (``signoff/pending``); the others n
 tie cells near their loads and slew repair on scan_mode and after setup repair, the forwarded clock as a
 generated clock in shift mode, scan_clk held in functional mode, the clock tree's slew, more setup margin
 at global routing, and a denser grid over the queue SRAMs.
+
+top-signoff-3
+-------------
+
+The same layout and configuration, run from the commit that lists every miss of top-signoff-2 in
+``signoff/pending``: SIGNOFF OPEN, with 25 checks passed, the recorded figures within 2%, and crossings,
+ir, slack, clocks, electrical and constrained open under their pending rows. Not signed off.
 
 Own scripts on the final netlist and parasitics of top-signoff-1
 ----------------------------------------------------------------

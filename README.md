@@ -12,7 +12,7 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
 PASS in a whole sign-off run (channel-signoff-4); its utilization (62% against 58%) is listed in
 `signoff/pending`. The top `vtie_top` is routed to GDS with no router, DRC or LVS violation
-(top-route-3), and its whole sign-off run fails (top-signoff-2): setup at SS (-72.5 ps), slew on
+(top-route-3), and its whole sign-off run is open (top-signoff-3), with these misses: setup at SS (-72.5 ps), slew on
 constant nets, clock slew at TT, static IR drop (2.04%), hold at the partition pins in shift mode,
 which the sign-off command cannot time with one view of the partition for both modes, and the
 functional-mode clocking of the scan lock-up latches. Each miss is listed in `signoff/pending` with
