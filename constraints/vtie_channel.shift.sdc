@@ -11,6 +11,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]
 
+# A scan flop captures D only while scan_en is low, and scan_en is held high here, so no D pin of a scan
+# flop captures in this mode. The scan shift simulation of the partition's final netlist shows its four chains
+# shifting exactly with scan_en high. Shift-mode hold repair had put 890 buffers into the partition, on these
+# paths and on the chains (channel-signoff-4), which took its utilization past the plan's.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

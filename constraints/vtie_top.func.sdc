@@ -31,6 +31,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode makes every scan flop capture D
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low in functional mode. The lock-up latches where the partitions' chains join the top's
+# chains take it from its port, and would otherwise have clock pins that switch without a clock here. The
+# clock-tree stage frees it while it measures scan_clk's arrivals as data (its input delay below).
+set_case_analysis 0 [get_ports scan_clk]
 
 # Drivers and loads of the neighbouring blocks
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -73,7 +77,7 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 set_output_delay {*}$outside -max -30 [get_ports cfg_clk_out]
 set_output_delay {*}$outside -min 30 [get_ports cfg_clk_out]
 
-# Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
+# Scan ports shift only in shift mode; here scan_clk is held low and blocked at every clock mux
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 700 [get_ports {scan_clk scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_clk scan_in*}]

@@ -11,6 +11,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]
 
+# The forwarded clock carries scan_clk in this mode, as it carries cfg_clk in functional mode: a clock on its
+# port, so that it is not timed as data against the mean scan_clk arrival
+create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
+    [get_ports cfg_clk_out]
+
 # A scan flop captures D only while scan_en is low, and scan_en is held high here, so no D pin of a scan
 # flop captures in this mode. The scan shift simulation shows every chain shifting exactly with scan_en
 # high. Hold repair on these paths padded the block reset's way into its synchronizer by 208 ps, which

@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 if {$level eq "vtie_top"} {
     attach_divider
     attach_sram_clocks
+    buffer_lockup_clocks
     balance_gated_clocks
     balance_partition_clocks
     balance_cfg_clk_out

@@ -7,6 +7,9 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $::env(PROJECT_ROOT)/flow/$level/chains.tcl
 
+# Ports that the functional constraints hold at 0
+set held_ports [dict get {vtie_channel {scan_en scan_mode} vtie_top {scan_en scan_mode scan_clk}} $level]
+
 # Stop on constraints that leave endpoints untimed
 if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
     error "place: the constraints leave endpoints untimed or clocks undefined"
@@ -19,16 +22,85 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 scan_stitch $scan_chains 5.4
 global_connect
 
+# Synthesis leaves one tie cell for each constant, which drives every constant input: at the top, the queue
+# SRAMs' unused data and mask bits put 256 loads on one TIEHI and 38 on one TIELO, and repair skips constant
+# nets, so their slew stays. Give each group of at most 16 neighbouring loads a tie cell of its own at the
+# group's centre: loads sorted by x into strips of four groups, each strip by y. The resizer's
+# repair_tie_fanout would put 294 tie cells, one for each load, along the SRAM edges.
+proc split_tie_nets {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^TIE(HI|LO)} [$master getName]]} {
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] -> x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set groups {}
+        set strip [expr {4 * $limit}]
+        set sorted [lsort -integer -index 1 $loads]
+        for {set first 0} {$first < [llength $sorted]} {incr first $strip} {
+            set column [lsort -integer -index 2 [lrange $sorted $first [expr {$first + $strip - 1}]]]
+            for {set start 0} {$start < [llength $column]} {incr start $limit} {
+                lappend groups [lrange $column $start [expr {$start + $limit - 1}]]
+            }
+        }
+        set index 0
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            if {$index == 0} {
+                set tie $inst
+                set group_net $net
+            } else {
+                set name [$inst getName]_split_$index
+                set tie [odb::dbInst_create $block $master $name]
+                set group_net [odb::dbNet_create $block ${name}_net]
+                [$tie findITerm [[$output getMTerm] getName]] connect $group_net
+                foreach load $group {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+            }
+            $tie setLocation {*}$centre
+            $tie setPlacementStatus PLACED
+            incr index
+        }
+        puts "place: [$inst getName] [$master getName] split into [llength $groups] tie cells for [llength $loads] loads"
+        incr split
+    }
+    puts "place: $split tie nets split"
+}
+split_tie_nets 16
+
 # Buffer every data input at its pin. Inputs held by case analysis are left out here and get their tree from
 # repair_design below.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Repair slew, load and fanout, then setup at the slow corner. Both modes hold scan_en constant, and repair
-# skips a constant net, so the scan enable is freed for this step to get its buffer tree.
+# Repair slew, load and fanout, then setup at the slow corner. Both modes hold scan_en and scan_mode constant,
+# the top's functional mode holds scan_clk low, and repair skips a constant net, so these are freed for this
+# step to get their buffer trees.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $held_ports]
 repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $held_ports]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 detailed_placement
 optimize_mirroring

@@ -12,17 +12,30 @@ route_globally $build/logs/congestion.rpt
 
 # Repair slew and setup on global-route parasitics. This session loads the slow corner alone, since with two
 # corners the divided clock's latency mixes them and the repair chases cfg_clk misses that sign-off never sees.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_design.rpt
+# The functional constraints hold scan_en and scan_mode at 0, and scan_clk at the top, and repair skips
+# constant nets: free them
+set held_ports [dict get {vtie_channel {scan_en scan_mode} vtie_top {scan_en scan_mode scan_clk}} $level]
+proc repair_slew {report} {
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports $::held_ports]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports $::held_ports]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+}
+repair_slew $build/logs/congestion_repair_design.rpt
 
+# Setup at the top keeps a margin: on the first routed top, paths that met on global-route parasitics lost up
+# to 60 ps on the extracted wires (top-route-3). The partition met with no margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin [dict get {vtie_channel 0 vtie_top 20} $level] -repair_tns 100 -max_passes 10000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_timing.rpt
+
+# Setup repair moves and removes buffers on long nets after the slew repair above: repair slew again
+repair_slew $build/logs/congestion_repair_design_2.rpt
 check_placement -verbose
 write_db $build/5_grt.odb
 

@@ -224,28 +224,50 @@ def expand(module, tokens):
 
 # Cell library
 
-def read_kit():
-    """Pin directions of every kit cell, by name without the Vt suffix, and the L and SL wrappers."""
+# Flops and latches of the kit, whose outputs the wrappers delay
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+CLOCK_TO_OUTPUT_NS = 0.1
+KIT_SUFFIX = re.compile(r"\b(\w+)_ASAP7_75t_R\b")
+
+
+def read_kit(build):
+    """Pin directions of every kit cell, by name without the Vt suffix, copies of the kit's RVT models renamed
+    *_model in the build folder, and wrappers for the R, L and SL flavours around them.
+
+    The kit's models carry no delays that Icarus simulates, and a clock tree is a chain of zero-delay buffers:
+    a flop whose clock passes more buffers than its neighbour's then takes its neighbour's new output on the
+    same edge, and a chain looks one flop short. The wrappers give every flop and latch output 0.1 ns after
+    its clock, so that every clock edge settles before any data moves. Clock gates stay without delay, as
+    their output is a clock."""
     files = sorted(KIT.glob("asap7sc7p5t_*_RVT_*.v")) + [KIT / "empty.v"]
     if len(files) < 2 or not all(path.exists() for path in files):
         raise NetlistError(f"no ASAP7 cell models in {KIT}")
+    kit = build / "kit"
+    kit.mkdir(parents=True, exist_ok=True)
+    copies = []
     cells = {}
-    wrappers = []
+    wrappers = ["`timescale 1ns / 1ps"]
     header = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", re.S | re.M)
     for path in files:
-        for name, ports, body in header.findall(path.read_text()):
+        text = path.read_text()
+        copy = kit / path.name
+        copy.write_text(KIT_SUFFIX.sub(r"\1_ASAP7_75t_R_model", text))
+        copies.append(copy)
+        for name, ports, body in header.findall(text):
             ports = [port.strip() for port in ports.split(",")] if ports.strip() else []
             declarations = re.findall(r"^\s*(input|output)\s+([^;]+);", body, re.M)
             cells[name] = {port.strip(): direction for direction, names in declarations for port in names.split(",")}
-
-            # Map the L and SL flavours onto the RVT model, whose function is the same
-            connections = ", ".join(f".{port}({port})" for port in ports)
-            for vt in ("L", "SL"):
+            delayed = [port for port, direction in cells[name].items()
+                       if direction == "output" and SEQUENTIAL.match(name)]
+            connections = ", ".join(f".{port}({port}_model)" if port in delayed else f".{port}({port})" for port in ports)
+            for vt in ("R", "L", "SL"):
                 lines = [f"module {name}_ASAP7_75t_{vt} ({', '.join(ports)});"]
                 lines += [f"    {direction} {names.strip()};" for direction, names in declarations]
-                lines += [f"    {name}_ASAP7_75t_R base ({connections});", "endmodule"]
+                lines += [f"    wire {port}_model;" for port in delayed]
+                lines += [f"    assign #{CLOCK_TO_OUTPUT_NS} {port} = {port}_model;" for port in delayed]
+                lines += [f"    {name}_ASAP7_75t_R_model base ({connections});", "endmodule"]
                 wrappers.append("\n".join(lines))
-    return files, cells, "\n".join(wrappers) + "\n"
+    return copies, cells, "\n".join(wrappers) + "\n"
 
 
 def read_macro_ports():
@@ -535,7 +557,7 @@ def compile_level(folder, sources):
         if line not in notes:
             print(f"  {line}")
     if notes:
-        print(f"  {len(notes)} Icarus notes on the kit's specify blocks and time scales (no delays are simulated)")
+        print(f"  {len(notes)} Icarus notes on the kit's specify blocks and time scales (the kit's delays are not simulated)")
     if result.returncode != 0 or not image.exists():
         raise NetlistError(f"iverilog exited with {result.returncode}")
     return image
@@ -580,11 +602,12 @@ def main():
         for tool in ("iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise NetlistError(f"{tool} not found")
-        kit_files, cells, wrappers = read_kit()
         build = ROOT / arguments.build
         build.mkdir(parents=True, exist_ok=True)
+        kit_files, cells, wrappers = read_kit(build)
         (build / "cells_vt.v").write_text(wrappers)
-        print(f"cell models: {len(cells)} RVT cells in {KIT}, L and SL mapped onto them in {build / 'cells_vt.v'}")
+        print(f"cell models: {len(cells)} RVT cells in {KIT}, renamed in {build / 'kit'}; R, L and SL mapped onto "
+              f"them in {build / 'cells_vt.v'}, flop and latch outputs {CLOCK_TO_OUTPUT_NS} ns after the clock")
 
         # Read both netlists
         modules = {}

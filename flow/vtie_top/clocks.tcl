@@ -238,6 +238,8 @@ proc balance_shift_clocks {pins} {
     dict for {inst names} $pins {
         lappend targets $inst/scan_clk $inst/core_clk
     }
+    # The functional constraints hold scan_clk low; free it here, where its arrivals are measured as data
+    unset_case_analysis [get_ports scan_clk]
     foreach {scan_pin functional_pin} $targets {
         set name [string map {/ _ . _} $scan_pin]
         for {set added 0} {$added < 30} {incr added} {
@@ -255,6 +257,7 @@ proc balance_shift_clocks {pins} {
         puts [format "cts: $scan_pin %.1f ps behind the core mux in shift mode, %.1f ps in functional mode, after %d delay buffers" \
             $shift $functional $added]
     }
+    set_case_analysis 0 [get_ports scan_clk]
 }
 
 # Register clock pins behind a clock gate, through the gate's own tree
@@ -348,4 +351,30 @@ proc balance_gated_clocks {} {
                 [mean_arrival $registers] [dict get $goal $clock]]
         }
     }
+}
+
+# Give each lock-up latch behind a partition its own clock buffer beside it. These latches take the raw scan
+# clock from its port, whose net crosses the die and is buffered only as data; on the first routed top their
+# clock slew at TT reached 126.6 ps in shift mode (top-signoff-2).
+proc buffer_lockup_clocks {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        # Only the latches behind a partition's chain; the others hang on the tree of the flop before them
+        set driver [[[$inst findITerm D] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "vtie_channel"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        # The resizer refuses to buffer a net edited since the last estimate (EST-0104)
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock_net
+        incr added
+    }
+    puts "cts: $added lock-up latches buffered"
 }

@@ -1,4 +1,5 @@
-# Deliberate test bug: detour one pin of a netlist through a buffer chain, or rename one instance
+# Deliberate test bug: detour one pin of a netlist through a buffer chain, rename one instance, or tie one pin
+# to a constant
 
 import argparse
 import re
@@ -39,6 +40,16 @@ def rename(text, instance, name):
     return text[:start] + text[start:end].replace("\\" + instance + " ", "\\" + name + " ", 1) + text[end:]
 
 
+def tie(text, instance, pin, value):
+    start, end = statement_of(text, instance)
+    statement = text[start:end]
+    connection = re.search(r"\." + re.escape(pin) + r"\(([^()]*)\)", statement)
+    if connection is None:
+        sys.exit(f"sta_edit_netlist: {instance} has no pin {pin}")
+    statement = statement[:connection.start(1)] + f"1'b{value}" + statement[connection.end(1):]
+    return text[:start] + statement + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -50,6 +61,10 @@ def main():
     renamed = actions.add_parser("rename")
     renamed.add_argument("instance")
     renamed.add_argument("name")
+    tied = actions.add_parser("tie")
+    tied.add_argument("instance")
+    tied.add_argument("pin")
+    tied.add_argument("value", choices=["0", "1"])
     options = parser.parse_args()
 
     with open(options.netlist) as handle:
@@ -57,6 +72,9 @@ def main():
     if options.action == "detour":
         text = detour(text, options.instance, options.pin, options.count)
         print(f"sta_edit_netlist: {options.instance}/{options.pin} now behind {options.count} x {BUFFER}")
+    elif options.action == "tie":
+        text = tie(text, options.instance, options.pin, options.value)
+        print(f"sta_edit_netlist: {options.instance}/{options.pin} tied to {options.value}")
     else:
         text = rename(text, options.instance, options.name)
         print(f"sta_edit_netlist: {options.instance} renamed {options.name}")
