@@ -7,6 +7,20 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
+# Make the threshold-voltage swaps of the hold ECO (flow/hold_swap.tcl), one instance and its new master a line
+set handle [open $build/hold_swaps.txt]
+foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name twin
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+        error "final: cannot make $name a $twin"
+    }
+}
+close $handle
+
 # Write the database and the DEF before extraction, which drops the router's patches
 global_connect
 write_db $build/6_final.odb

@@ -67,7 +67,8 @@ STAGES = {
         "outputs": ["5_eco.odb"],
     },
     "final": {
-        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/final.tcl", "constraints/{level}.func.sdc"],
+        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/hold_swap.tcl", "flow/final.tcl",
+                                "constraints/{level}.func.sdc"],
         "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
     },
     "gds": {
@@ -114,6 +115,7 @@ def digest(paths, extra):
 
 # Stages that run more scripts on the first one's database
 FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"], "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/detail.tcl"],
+            "final": ["flow/final.tcl"],
             "eco": ["flow/eco.tcl", "flow/extract.tcl", "flow/eco.tcl"]}
 
 # The routed database is extracted and mended in shift mode, then extracted again and mended in functional mode
@@ -145,7 +147,7 @@ def command(level, stage, build):
                 f"DONT_USE_CELLS={DONT_USE}", f"NUM_CORES={THREADS}", "synth"]
     if stage == "gds":
         return ["bash", str(ROOT / "flow/gds.sh")]
-    script = {"handoff": "flow/views.tcl", "eco": "flow/extract.tcl"}.get(stage, f"flow/{stage}.tcl")
+    script = {"handoff": "flow/views.tcl", "eco": "flow/extract.tcl", "final": "flow/hold_swap.tcl"}.get(stage, f"flow/{stage}.tcl")
     if not (ROOT / script).exists():
         script = f"flow/{level}/{stage}.tcl"
     return openroad(script)

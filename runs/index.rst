@@ -34,6 +34,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-signoff-1, vtie_top, "sign-off (failed structure, crossings, equiv, rtl, faults, record, and as top-signoff-2)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
    top-signoff-2, vtie_top, "sign-off (failed slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
    top-signoff-3, vtie_top, "sign-off (open: slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
+   channel-signoff-5, vtie_channel, "rebuilt from placement, GDS and sign-off (SIGNOFF PASS)", +3.5, 0, +0.5 (func), 0, 0, 2870, `channel-signoff-5.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 
@@ -62,3 +63,4 @@ every stage; later RTL changes name the report, review or failing test that call
 .. _top-route-2.rst: top-route-2.rst
 .. _top-route-3.rst: top-route-3.rst
 .. _top-signoff-1.rst: top-signoff-1.rst
+.. _channel-signoff-5.rst: channel-signoff-5.rst

@@ -1,0 +1,86 @@
+# Hold ECO on the routed database by threshold-voltage swaps
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/settings.tcl
+
+# Time on the extracted layout, with the kit's rules and via resistances, as the final stage does. The extractor
+# drops the router's patches, so this session writes no database: it writes the swaps that the final stage
+# makes.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/hold_swap.spef
+read_spef $build/hold_swap.spef
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# The last functional hold misses after routing, a few ps each, are mended without moving a cell or a wire:
+# a logic cell on the missing path, nearest its endpoint first, takes its twin of the next higher threshold
+# voltage (SLVT to LVT, LVT to RVT), which has the same footprint and pins and is a few ps slower. A swap stays
+# only if the endpoint gains and every setup path through the cell keeps 10 ps of slack. Registers and clock
+# gates are left alone, and so is the clock tree, which no data path point belongs to.
+proc slower_twin {master} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+set swaps {}
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        break
+    }
+    set changed 0
+    foreach end $ends {
+        set endpoint [get_property $end endpoint]
+        foreach point [lreverse [get_property $end points]] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
+                break
+            }
+            set twin [slower_twin $master]
+            if {$twin eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            set before [get_property $endpoint slack_min]
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+            if {[get_property $endpoint slack_min] <= $before || [get_property $pin slack_max] < 10.0} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            lappend swaps [$inst getName] $twin
+            incr changed
+            break
+        }
+    }
+    puts "hold_swap: round $round, [llength $ends] hold misses, $changed swaps"
+    if {!$changed} {
+        break
+    }
+}
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+
+set handle [open $build/hold_swaps.txt w]
+foreach {inst twin} $swaps {
+    puts $handle [list $inst $twin]
+}
+close $handle
+puts "hold_swap: [expr {[llength $swaps] / 2}] cells swapped"

@@ -10,7 +10,7 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Routed partition](runs/vtie_channel_final.png)
 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
-PASS in a whole sign-off run (channel-signoff-4); its utilization (62% against 58%) is listed in
+PASS in a whole sign-off run (channel-signoff-5); its utilization (61.4% against 58%) is listed in
 `signoff/pending`. The top `vtie_top` is routed to GDS with no router, DRC or LVS violation
 (top-route-3), and its whole sign-off run is open (top-signoff-3), with these misses: setup at SS (-72.5 ps), slew on
 constant nets, clock slew at TT, static IR drop (2.04%), hold at the partition pins in shift mode,
@@ -28,15 +28,15 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.4 ps (SS), hold +8.1 ps (func, FF) and +0.3 ps (shift, FF) | channel-signoff-4 |
-| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-4 |
-| Partition static IR drop | 1.5% | passed | channel-signoff-4 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +3.5 ps (SS), hold +0.5 ps (func, FF) and +0.6 ps (shift, FF) | channel-signoff-5 |
+| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-5 |
+| Partition static IR drop | 1.5% | 0.095% (VDD), 0.093% (VSS) | channel-signoff-5 |
 | Top timing, core_clk 888.9 ps | met | setup -72.5 ps (SS); hold -8.9 ps (func, FF), -93.0 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-2 |
 | Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-2 |
 | Top static IR drop | 1.5% | 2.04% (VDD), 1.87% (VSS), missed | top-signoff-2 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 40,815 synthesized, 50,309 of its own after routing | top-signoff-2 |
-| Partition utilization | 58% | 62% after routing, missed | channel-signoff-4 |
+| Partition utilization | 58% | 61.4% after routing, missed | channel-signoff-5 |
 | Top utilization | 53% | 53.2% after routing (cells, SRAMs and partition outlines over the core) | cell report on top-signoff-1 |
 | Channels between partitions | at most 12 um | 6.67 um | top-cts-2 |
 | Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat, SS: core_clk mean 482 ps, latest 528 ps; cfg_clk mean 447 ps, latest 485 ps; lane clocks at most 248 ps | flat timing on top-signoff-1 |
@@ -73,7 +73,7 @@ core by that definition (cell report on top-signoff-1).
 | `model/` | Python reference model and its own cases |
 | `tb/`, `tests/` | self-checking testbench, its case generator and generated cases, fault scripts |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the Tcl stages: floorplan, power grid, placement with scan stitching, clock trees, routing, final database, GDS, timing views |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the Tcl stages: floorplan, power grid, placement with scan stitching, clock trees, routing, hold ECO by threshold-voltage swaps, final database, GDS, timing views |
 | `scripts/` | own checks (floorplan and scan, flat timing with clocks and Gray buses, cell shares, scan shift, four-state reset run) and the landing checks |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
@@ -93,7 +93,7 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
-make eco-channel  # hold ECO on the routed partition (outside the chain: it stopped at DRT-1231, and the partition now meets hold without it)
+make eco-channel  # hold ECO by buffers on the routed partition (outside the chain: its detailed routing stalled at 801 violations in channel-signoff-5; the final stage's threshold-voltage swaps serve instead)
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
