@@ -35,6 +35,9 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-signoff-2, vtie_top, "sign-off (failed slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
    top-signoff-3, vtie_top, "sign-off (open: slack, electrical, clocks, ir, crossings, constrained)", -72.5, -1838, -93.0 (shift), 0, 0, 30703, `top-signoff-1.rst`_
    channel-signoff-5, vtie_channel, "rebuilt from placement, GDS and sign-off (SIGNOFF PASS)", +3.5, 0, +0.5 (func), 0, 0, 2870, `channel-signoff-5.rst`_
+   top-place-7, vtie_top, placement, -3.7, -23.0, -18.6, n/a, n/a, 30117, `top-cts-3.rst`_
+   top-cts-3, vtie_top, clock tree, -7.4, -153.4, -15.2, n/a, n/a, 30399, `top-cts-3.rst`_
+   top-cts-4, vtie_top, "clock tree (trial: SRAM clock buffers)", -8.8, -108.0, -18.6, n/a, n/a, 30402, `top-cts-3.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 
@@ -64,3 +67,4 @@ every stage; later RTL changes name the report, review or failing test that call
 .. _top-route-3.rst: top-route-3.rst
 .. _top-signoff-1.rst: top-signoff-1.rst
 .. _channel-signoff-5.rst: channel-signoff-5.rst
+.. _top-cts-3.rst: top-cts-3.rst

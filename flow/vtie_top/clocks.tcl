@@ -18,10 +18,14 @@ proc release_sram_clocks {} {
     }
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated core_clk register, so that the SRAM is clocked
-# with the registers around it. Leaves of the ungated tree carry the root net's name.
+# Give each SRAM a clock buffer of its own beside its clock pins, fed from the net that feeds the leaf buffer of
+# the nearest ungated core_clk register, so that the SRAM is clocked with the registers around it: its buffer
+# stands beside that leaf buffer. Leaves of the ungated tree carry the root net's name. An SRAM clock pin loads
+# 25 fF; hung on a register leaf, the queue SRAMs' pair of pins put 28 register clock pins over the 60 ps
+# clock slew limit at TT on the placement estimate (top-cts-3).
 proc attach_sram_clocks {} {
     global sram_clock_pins
+    set block [ord::get_db_block]
     set leaves {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
         set net [[sta::sta_to_db_pin $pin] getNet]
@@ -33,8 +37,13 @@ proc attach_sram_clocks {} {
             lappend leaves [[sta::sta_to_db_pin $pin] getInst] $net
         }
     }
+    set memories {}
     foreach iterm $sram_clock_pins {
-        lassign [$iterm getAvgXY] -> x y
+        dict lappend memories [[$iterm getInst] getName] $iterm
+    }
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    dict for {name iterms} $memories {
+        lassign [[lindex $iterms 0] getAvgXY] -> x y
         set best ""
         foreach {inst net} $leaves {
             lassign [$inst getLocation] fx fy
@@ -44,8 +53,18 @@ proc attach_sram_clocks {} {
                 set nearest $net
             }
         }
-        $iterm connect $nearest
-        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+        set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $master ${name}_clock]
+        set net [odb::dbNet_create $block ${name}_clock_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "cts: $name clocked by its own buffer on [$parent getName], beside [$nearest getName]"
     }
 }
 
