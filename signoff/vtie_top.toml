@@ -103,7 +103,7 @@ says = "FAIL  axi_awready"
 name = "late_partition_flop_clock"
 build = "python3 tests/faults/sta_edit_netlist.py build/signoff/vtie_channel/layout/final.v detour u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.q_reg CLK 12"
 command = "python3 scripts/flat_timing.py --runs slow-func --checks clocks --top-netlist build/vtie_top/6_final.v --top-spef build/vtie_top/6_final.spef --out build/flat_fault"
-says = "FAIL  clock core_clk at slow-func"
+says = "FAIL  clock ch0_lane0_clk at slow-func"
 needs = ["build/signoff/vtie_channel/layout/final.v", "build/signoff/vtie_channel/parasitics/SS.spef", "build/vtie_top/6_final.v", "build/vtie_top/6_final.spef"]
 
 # The flat Gray bus report must see one pointer bit detoured on its way into its synchronizer

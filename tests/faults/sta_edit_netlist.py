@@ -27,12 +27,14 @@ def detour(text, instance, pin, count):
 
     # Chain the buffers from the old net to a new one on the pin
     nets = [source] + [f"fault_detour_net_{index}" for index in range(count)]
-    lines = [f" wire {net};" for net in nets[1:]]
-    for index in range(count):
-        lines.append(f" {BUFFER} fault_detour_{index} (.A({nets[index]} ),\n    .Y({nets[index + 1]} ));")
+    # Declare the new wires right after the module's header, before any use, as Icarus needs
+    wires = "".join(f"\n wire {net};" for net in nets[1:])
+    lines = [f" {BUFFER} fault_detour_{index} (.A({nets[index]} ),\n    .Y({nets[index + 1]} ));" for index in range(count)]
     statement = statement[:connection.start(1)] + nets[-1] + " " + statement[connection.end(1):]
     closing = text.index("endmodule", end)
-    return text[:start] + statement + text[end:closing] + "\n".join(lines) + "\n" + text[closing:]
+    header = text.index(";", [match.start() for match in re.finditer(r"^module\s", text[:start], re.M)][-1]) + 1
+    return (text[:header] + wires + text[header:start] + statement + text[end:closing] + "\n".join(lines) + "\n"
+            + text[closing:])
 
 
 def rename(text, instance, name):
