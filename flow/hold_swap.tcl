@@ -40,15 +40,18 @@ for {set round 0} {$round < 10} {incr round} {
     if {![llength $ends]} {
         break
     }
-    set changed 0
+    # Read every path before the first swap, since a swap rebuilds the timing graph under the paths found
+    set misses {}
     foreach end $ends {
-        set endpoint [get_property $end endpoint]
-        foreach point [lreverse [get_property $end points]] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        lappend misses [get_property $end endpoint] [lmap point [lreverse [get_property $end points]] {get_property $point pin}]
+    }
+    set changed 0
+    foreach {endpoint pins} $misses {
+        foreach pin $pins {
+            # Ports have no cell
+            if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
                 continue
             }
-            set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
             if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
                 break

@@ -38,6 +38,8 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-place-7, vtie_top, placement, -3.7, -23.0, -18.6, n/a, n/a, 30117, `top-cts-3.rst`_
    top-cts-3, vtie_top, clock tree, -7.4, -153.4, -15.2, n/a, n/a, 30399, `top-cts-3.rst`_
    top-cts-4, vtie_top, "clock tree (trial: SRAM clock buffers)", -8.8, -108.0, -18.6, n/a, n/a, 30402, `top-cts-3.rst`_
+   top-route-4, vtie_top, GDS, -79.5 (extracted; -11.1 at global route), -3870.1, -9.4, 0, 0, 30696, `top-route-4.rst`_
+   top-signoff-4, vtie_top, "sign-off (failed slack, faults, record; open: clocks, electrical)", -79.5, -3582, -52.4 (shift), 0, 0, 30696, `top-route-4.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 
@@ -68,3 +70,4 @@ every stage; later RTL changes name the report, review or failing test that call
 .. _top-signoff-1.rst: top-signoff-1.rst
 .. _channel-signoff-5.rst: channel-signoff-5.rst
 .. _top-cts-3.rst: top-cts-3.rst
+.. _top-route-4.rst: top-route-4.rst

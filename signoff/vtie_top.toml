@@ -101,31 +101,31 @@ says = "FAIL  axi_awready"
 # The flat clock report must see one partition flop clocked through a chain of buffers
 [[fault]]
 name = "late_partition_flop_clock"
-build = "python3 tests/faults/sta_edit_netlist.py build/signoff/vtie_channel/layout/final.v detour u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.q_reg CLK 12"
-command = "python3 scripts/flat_timing.py --runs slow-func --checks clocks --top-netlist build/vtie_top/6_final.v --top-spef build/vtie_top/6_final.spef --out build/flat_fault"
+build = "python3 tests/faults/sta_edit_netlist.py build/vtie_channel/6_final.v detour u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.q_reg CLK 12"
+command = "python3 scripts/flat_timing.py --runs slow-func --checks clocks --top-netlist build/vtie_top/6_final.v --top-spef build/vtie_top/6_final.spef --channel-netlist build/vtie_channel/6_final.v --channel-spef build/vtie_channel/6_final.spef --out build/flat_fault"
 says = "FAIL  clock ch0_lane0_clk at slow-func"
-needs = ["build/signoff/vtie_channel/layout/final.v", "build/signoff/vtie_channel/parasitics/SS.spef", "build/vtie_top/6_final.v", "build/vtie_top/6_final.spef"]
+needs = ["build/vtie_channel/6_final.v", "build/vtie_channel/6_final.spef", "build/vtie_top/6_final.v", "build/vtie_top/6_final.spef"]
 
 # The flat Gray bus report must see one pointer bit detoured on its way into its synchronizer
 [[fault]]
 name = "slow_gray_pointer_bit"
-build = "python3 tests/faults/sta_edit_netlist.py build/signoff/vtie_channel/layout/final.v detour u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.stage_q[0]_reg D 20"
-command = "python3 scripts/flat_timing.py --runs slow-func --checks gray --top-netlist build/vtie_top/6_final.v --top-spef build/vtie_top/6_final.spef --out build/flat_fault"
+build = "python3 tests/faults/sta_edit_netlist.py build/vtie_channel/6_final.v detour u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.stage_q[0]_reg D 20"
+command = "python3 scripts/flat_timing.py --runs slow-func --checks gray --top-netlist build/vtie_top/6_final.v --top-spef build/vtie_top/6_final.spef --channel-netlist build/vtie_channel/6_final.v --channel-spef build/vtie_channel/6_final.spef --out build/flat_fault"
 says = "FAIL  Gray bus u_channel0/u_lane0_buffer.read_pointer at slow-func"
-needs = ["build/signoff/vtie_channel/layout/final.v", "build/signoff/vtie_channel/parasitics/SS.spef", "build/vtie_top/6_final.v", "build/vtie_top/6_final.spef"]
+needs = ["build/vtie_channel/6_final.v", "build/vtie_channel/6_final.spef", "build/vtie_top/6_final.v", "build/vtie_top/6_final.spef"]
 
 # The cell report must see the partition's logic moved to SLVT
 [[fault]]
 name = "partition_all_slvt"
-build = "openroad -python -no_splash -exit tests/faults/cell_slvt_swap.py build/signoff/vtie_channel/layout/final.odb"
-command = "openroad -python -no_splash -exit scripts/cell_report.py --top build/vtie_top/6_final.odb"
+build = "openroad -python -no_splash -exit tests/faults/cell_slvt_swap.py build/vtie_channel/6_final.odb"
+command = "openroad -python -no_splash -exit scripts/cell_report.py --top build/vtie_top/6_final.odb --channel build/vtie_channel/6_final.odb"
 says = "FAIL  SLVT share"
-needs = ["build/signoff/vtie_channel/layout/final.odb", "build/vtie_top/6_final.odb"]
+needs = ["build/vtie_channel/6_final.odb", "build/vtie_top/6_final.odb"]
 
 # The scan shift simulation must see one partition flop that captures its functional input in shift mode
 [[fault]]
 name = "partition_flop_out_of_shift"
-build = "python3 tests/faults/sta_edit_netlist.py build/signoff/vtie_channel/layout/final.v tie u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.q_reg SE 0"
-command = "python3 scripts/scan_flush.py build/signoff/vtie_channel/layout/final.v build/vtie_top/6_final.v --build build/scan_flush_fault"
+build = "python3 tests/faults/sta_edit_netlist.py build/vtie_channel/6_final.v tie u_lane0_buffer.gen_read_pointer_sync[3].u_read_pointer_sync.q_reg SE 0"
+command = "python3 scripts/scan_flush.py build/vtie_channel/6_final.v build/vtie_top/6_final.v --build build/scan_flush_fault"
 says = "FAIL  partition chain"
-needs = ["build/signoff/vtie_channel/layout/final.v", "build/vtie_top/6_final.v"]
+needs = ["build/vtie_channel/6_final.v", "build/vtie_top/6_final.v"]
