@@ -40,6 +40,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-cts-4, vtie_top, "clock tree (trial: SRAM clock buffers)", -8.8, -108.0, -18.6, n/a, n/a, 30402, `top-cts-3.rst`_
    top-route-4, vtie_top, GDS, -79.5 (extracted; -11.1 at global route), -3870.1, -9.4, 0, 0, 30696, `top-route-4.rst`_
    top-signoff-4, vtie_top, "sign-off (failed slack, faults, record; open: clocks, electrical)", -79.5, -3582, -52.4 (shift), 0, 0, 30696, `top-route-4.rst`_
+   top-faults-1, vtie_top, "sign-off, faults only (6 of 6 passed)", n/a, n/a, n/a, n/a, n/a, n/a, `top-route-4.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 

@@ -75,8 +75,12 @@ These rows were removed. What stays open, with its figure:
 The new fault entries for the project's own layout scripts ended in ERROR: the copy that sign-off makes
 for a fault holds no ``build/signoff`` folder, so the commands did not find the partition's files there.
 They now read the flow's files of the same runs (``build/vtie_channel/6_final.*``, which equal the
-partition's sign-off netlist), and were run again with ``--only faults`` (below). Record failed, as the
-figures moved; the figures were not recorded, since the run is not final.
+partition's sign-off netlist), and were run again as top-faults-1,
+``signoff run signoff/vtie_top.toml --only faults --out build/signoff/top_faults``::
+
+   PASS  faults       6 of 6 items passed, 665 s
+
+Record failed, as the figures moved; they were not recorded, since the run is not final.
 
 The project's own scripts on the same final netlists: flat timing (see ``signoff/pending``, flat_timing),
 the cell report (SLVT 9.5% of the top's own cells, 4.7% over the block; utilization 53.2% at the top and

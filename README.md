@@ -15,8 +15,9 @@ PASS in a whole sign-off run (channel-signoff-5); its utilization (61.4% against
 runs called for, and is routed to GDS with no router, DRC or LVS violation (top-route-4). Its whole
 sign-off run (top-signoff-4) fails: setup at SS (-79.5 ps), functional hold at one SRAM input (-2.1 ps),
 hold at the partition pins in shift mode, which the sign-off command cannot time with one view of the
-partition for both modes, slew on logic nets, clock slew at TT, and the new fault entries of the
-project's own layout scripts, which found no partition files in sign-off's copy and were corrected. The
+partition for both modes, slew on logic nets and clock slew at TT. The new fault entries of the
+project's own layout scripts found no partition files in sign-off's copy; corrected, all six faults pass
+in `signoff run --only faults` (top-faults-1). The
 static IR drop, the lock-up latches' functional clocking and cfg_clk_out in shift mode now pass. Each
 miss is listed in `signoff/pending` with its figure and cause.
 
@@ -110,8 +111,8 @@ plan's definition; `scripts/scan_flush.py` shifts a pattern through every chain 
 netlists; `scripts/four_state.py` checks in Icarus that no control output is unknown after a reset.
 Each was seen to fail on a bad input. Their fault entries are in the top's configuration: the four-state
 run's passes in sign-off; those of the flat clock and Gray bus reports, the cell report and the scan shift
-simulation were seen to fail by hand on the partition's final netlist, and their first run inside
-sign-off is described in runs/top-route-4.rst. The flat timing of both levels
+simulation were seen to fail by hand on the partition's final netlist, and pass in sign-off's faults
+check (top-faults-1, runs/top-route-4.rst). The flat timing of both levels
 in shift mode stands in for the sign-off command where it cannot time the partition pins in that mode
 (see `signoff/pending`).
 
