@@ -7,8 +7,21 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-# Route globally again for the guides, and report before detailed routing
-route_globally $build/logs/congestion_final.rpt
+# Route in detail on the guides that the repairs left, and stop if a net has none
+set top_layer [dict get {vtie_channel M5 vtie_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+        && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "detail: [llength $unguided] nets have no guides, such as [lrange $unguided 0 4]"
+}
+
+# Report before detailed routing
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -16,7 +29,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Route in detail with a fixed seed so that runs repeat
+# Fix the router's seed so that runs repeat
 detailed_route -output_drc $build/logs/route_drc.rpt \
     -or_seed 1 -verbose 1
 check_antennas -report_file $build/logs/antennas.rpt

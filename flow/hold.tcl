@@ -10,20 +10,25 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-# Repair hold at the fast corner while the slow corner guards setup
+# After routing, time on the guides that the setup repair left, since detailed routing follows them. A fresh
+# global route detours other nets than the repair saw (top-route-4: -11.1 ps on the repair's routes, -104.9
+# ps on a fresh route of the same netlist). Nets that the repair changes get new guides incrementally.
 if {$routed} {
-    route_globally $build/logs/congestion_func_hold.rpt
+    set top_layer [dict get {vtie_channel M5 vtie_top M7} $level]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     estimate_parasitics -global_routing
+    global_route -start_incremental
 } else {
     estimate_parasitics -placement
 }
+
+# Repair hold at the fast corner while the slow corner guards setup
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15
 set_dont_use $hold_cells
 if {$routed} {
-    global_route -start_incremental
     detailed_placement
     global_route -end_incremental
 } else {

@@ -23,8 +23,9 @@ report_tns -min -digits 1
 # The last functional hold misses after routing, a few ps each, are mended without moving a cell or a wire:
 # a logic cell on the missing path, nearest its endpoint first, takes its twin of the next higher threshold
 # voltage (SLVT to LVT, LVT to RVT), which has the same footprint and pins and is a few ps slower. A swap stays
-# only if the endpoint gains and every setup path through the cell keeps 10 ps of slack. Registers and clock
-# gates are left alone, and so is the clock tree, which no data path point belongs to.
+# only if the endpoint gains and every setup path through the cell keeps 10 ps of slack. The launching scan
+# flop is tried last, since a path from a flop straight into an SRAM pin has no other cell (top-signoff-4).
+# Clock gates and latches are left alone, and so is the clock tree, which no data path point belongs to.
 proc slower_twin {master} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
         if {[string match *$from $master]} {
@@ -53,11 +54,15 @@ for {set round 0} {$round < 10} {incr round} {
                 continue
             }
             set master [get_property $cell ref_name]
-            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} $master]} {
+            if {[regexp {^(DFF|DHL|DLL|ICG|TIE)} $master]} {
                 break
             }
             set twin [slower_twin $master]
+            set launching [string match SDF* $master]
             if {$twin eq ""} {
+                if {$launching} {
+                    break
+                }
                 continue
             }
             set inst [sta::sta_to_db_inst $cell]
@@ -65,6 +70,9 @@ for {set round 0} {$round < 10} {incr round} {
             $inst swapMaster [[ord::get_db] findMaster $twin]
             if {[get_property $endpoint slack_min] <= $before || [get_property $pin slack_max] < 10.0} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
+                if {$launching} {
+                    break
+                }
                 continue
             }
             lappend swaps [$inst getName] $twin

@@ -174,6 +174,15 @@ puts "flat: checking the constraints"
 foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set message [lindex $problem 0]
     set objects [lrange $problem 1 end]
+    # In functional mode scan_clk is held at 0, so the lock-up latches behind the partitions, which only it
+    # clocks, have no clock and pass nothing
+    if {$mode eq "func"} {
+        set objects [lsearch -all -inline -not -glob $objects scan_lockup_*]
+        if {![llength $objects]} {
+            continue
+        }
+        set message [regsub {\d+} $message [llength $objects]]
+    }
     result constraint [llength $objects] $message
     set handle [open $output/constraints.txt a]
     puts $handle $message

@@ -349,6 +349,16 @@ proc balance_gated_clocks {} {
             set clock [get_name [get_property [lindex $registers 0] clocks]]
             set short [expr {[dict get $goal $clock] - [mean_arrival $registers]}]
             set count [expr {int(round($short / 25.0))}]
+            # A gate far from the buffer that drives it gets one buffer at the gate in the first pass
+            # whatever its arrival: one 109 um away took 73.2 ps of clock slew at TT against 60 (top-cts-4)
+            set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+            if {$pass == 0 && $count < 1 && $driver ne "NULL"} {
+                lassign [$gate getLocation] x y
+                lassign [[$driver getInst] getLocation] dx dy
+                if {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] > 50.0} {
+                    set count 1
+                }
+            }
             for {set index 0} {$index < $count} {incr index} {
                 lassign [$gate getLocation] x y
                 set name [$gate getName]_clock_delay_${pass}_$index
