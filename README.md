@@ -10,7 +10,7 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Routed partition](runs/vtie_channel_final.png)
 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
-PASS in a whole sign-off run (channel-signoff-5); its utilization (61.4% against 58%) is listed in
+PASS in a whole sign-off run (channel-signoff-6); its utilization (60.6% against 58%) is listed in
 `signoff/pending`. The top `vtie_top` was rebuilt from synthesis with the fixes that its first sign-off
 runs called for, and is routed to GDS with no router, DRC or LVS violation (top-route-4). Its whole
 sign-off run (top-signoff-4) fails: setup at SS (-79.5 ps), functional hold at one SRAM input (-2.1 ps),
@@ -31,15 +31,15 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +3.5 ps (SS), hold +0.5 ps (func, FF) and +0.6 ps (shift, FF) | channel-signoff-5 |
-| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-5 |
-| Partition static IR drop | 1.5% | 0.095% (VDD), 0.093% (VSS) | channel-signoff-5 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.2 ps (SS), hold +0.4 ps (func, FF) and +0.8 ps (shift, FF) | channel-signoff-6 |
+| Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-6 |
+| Partition static IR drop | 1.5% | 0.095% (VDD), 0.101% (VSS) | channel-signoff-6 |
 | Top timing, core_clk 888.9 ps | met | setup -79.5 ps (SS); hold -2.1 ps (func, FF), -52.4 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-4 |
 | Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-4 |
 | Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-4 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 40,815 synthesized, 50,298 of its own after routing | cell report on top-route-4 |
-| Partition utilization | 58% | 61.4% after routing, missed | channel-signoff-5 |
+| Partition utilization | 58% | 60.6% after routing, missed | channel-signoff-6 |
 | Top utilization | 53% | 53.2% after routing (cells, SRAMs and partition outlines over the core) | cell report on top-route-4 |
 | Channels between partitions | at most 12 um | 6.67 um | top-cts-2 |
 | Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat, SS: core_clk mean 478.6 ps, latest 526.3 ps; cfg_clk mean 447.9 ps, latest 467.1 ps; lane clocks at most 245.7 ps | flat timing on top-route-4 |
