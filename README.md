@@ -11,15 +11,11 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
 PASS in a whole sign-off run (channel-signoff-6); its utilization (60.6% against 58%) is listed in
-`signoff/pending`. The top `vtie_top` was rebuilt from synthesis with the fixes that its first sign-off
-runs called for, and is routed to GDS with no router, DRC or LVS violation (top-route-4). Its whole
-sign-off run (top-signoff-4) fails: setup at SS (-79.5 ps), functional hold at one SRAM input (-2.1 ps),
-hold at the partition pins in shift mode, which the sign-off command cannot time with one view of the
-partition for both modes, slew on logic nets and clock slew at TT. The new fault entries of the
-project's own layout scripts found no partition files in sign-off's copy; corrected, all six faults pass
-in `signoff run --only faults` (top-faults-1). The
-static IR drop, the lock-up latches' functional clocking and cfg_clk_out in shift mode now pass. Each
-miss is listed in `signoff/pending` with its figure and cause.
+`signoff/pending`. The top `vtie_top` is routed to GDS with no router, DRC or LVS violation
+(top-route-5). Its whole sign-off run (top-signoff-5) meets setup and functional hold at every corner and
+clock slew, and fails on two items: hold at the partition pins in shift mode, which the sign-off command
+cannot time with one view of the partition for both modes, and slew on one logic net (327.9 ps against
+320 ps). Each miss is listed in `signoff/pending` with its figure and cause.
 
 ![Routed top, M3 to M7; the four partitions along the south edge](runs/vtie_top_final.png)
 
@@ -34,24 +30,24 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.2 ps (SS), hold +0.4 ps (func, FF) and +0.8 ps (shift, FF) | channel-signoff-6 |
 | Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-6 |
 | Partition static IR drop | 1.5% | 0.095% (VDD), 0.101% (VSS) | channel-signoff-6 |
-| Top timing, core_clk 888.9 ps | met | setup -79.5 ps (SS); hold -2.1 ps (func, FF), -52.4 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-4 |
-| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-4 |
-| Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-4 |
+| Top timing, core_clk 888.9 ps | met | setup met (SS, +5.5 ps flat); hold +4.7 ps (func, FF), -97.4 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-5 |
+| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-5 |
+| Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-5 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
-| Top cells (estimate) | 18,000 | 40,815 synthesized, 50,298 of its own after routing | cell report on top-route-4 |
-| Partition utilization | 58% | 60.6% after routing, missed | channel-signoff-6 |
-| Top utilization | 53% | 53.2% after routing (cells, SRAMs and partition outlines over the core) | cell report on top-route-4 |
+| Top cells (estimate) | 18,000 | 40,815 synthesized, 50,367 of its own after routing | cell report on top-route-5 |
+| Partition utilization | 58% | 60.6% after routing by sign-off's figures (61.1% with the cell report's placed area), missed | channel-signoff-6 |
+| Top utilization | 53% | 53.1% after routing (cells, SRAMs and partition outlines over the core) | cell report on top-route-5 |
 | Channels between partitions | at most 12 um | 6.67 um | top-cts-2 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat, SS: core_clk mean 478.6 ps, latest 526.3 ps; cfg_clk mean 447.9 ps, latest 467.1 ps; lane clocks at most 245.7 ps | flat timing on top-route-4 |
-| Skew in each domain | 100 ps | flat, SS: core_clk 78.8 ps, cfg_clk 35.8 ps, lane clocks 11.1 to 14.2 ps; scan_clk 571.9 ps, missed | flat timing on top-route-4 |
-| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +4.0 ps at SS, -8.6 ps at FF | flat timing on top-route-4 |
-| SLVT share | 28% | 1.2% in the partition, 9.5% of the top's own cells, 4.7% over the block | cell report on top-route-4 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat, SS: core_clk mean 477.6 ps, latest 524.6 ps; cfg_clk mean 450.3 ps, latest 487.4 ps; lane clocks at most 248.5 ps | flat timing on top-route-5 |
+| Skew in each domain | 100 ps | flat, SS: core_clk 78.1 ps, cfg_clk 54.7 ps, lane clocks 11.2 to 14.0 ps; scan_clk 592.1 ps, missed | flat timing on top-route-5 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +0.4 ps at SS, -9.1 ps at FF | flat timing on top-route-5 |
+| SLVT share | 28% | 1.2% in the partition, 9.1% of the top's own cells, 4.6% over the block | cell report on top-route-5 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
 | Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; partition 30 of 30 and 16 of 20 | mutation check |
-| Gray pointer buses | 600 ps, 120 ps of skew | at most 142.6 ps and 54.8 ps over all 16 buses at SS and FF | flat timing on top-route-4 |
+| Gray pointer buses | 600 ps, 120 ps of skew | at most 142.5 ps and 55.0 ps over all 16 buses at SS and FF | flat timing on top-route-5 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
