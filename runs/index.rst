@@ -43,7 +43,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-faults-1, vtie_top, "sign-off, faults only (6 of 6 passed)", n/a, n/a, n/a, n/a, n/a, n/a, `top-route-4.rst`_
    channel-signoff-6, vtie_channel, "rebuilt from the clock tree, GDS and sign-off (SIGNOFF PASS)", +4.2, 0, +0.4 (func), 0, 0, 2832, `channel-signoff-6.rst`_
    top-route-5, vtie_top, GDS, -37.4 (final session, both corners; +13.5 at global route), -95.9, +3.4, 0, 0, 30656, `top-route-5.rst`_
-   top-signoff-5, vtie_top, "sign-off (failed slack and clocks on emptied pending rows; open: shift hold at the partition pins, one slew miss)", "met", 0, -97.4 (shift), 0, 0, 30656, `top-route-5.rst`_
+   top-signoff-5, vtie_top, "sign-off (failed slack, clocks, record; open: electrical)", +5.5, 0, -97.4 (shift), 0, 0, 30656, `top-route-5.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 

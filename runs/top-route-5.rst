@@ -46,15 +46,19 @@ Sign-off (top-signoff-5)
 
 ``signoff run signoff/vtie_top.toml``, whole::
 
-   setup/func/SS     met (+5.5 ps flat)
+   setup/func/SS     +5.5 ps
    hold/func/FF      met (+4.7 ps)
    hold/shift        -97.4 ps at FF, u_channel0/scan_out[3] to scan_lockup_1_3/D (the tool: row)
    slew/SS           1 pin over 320 ps, 327.9 ps at _38933_/Y
    clock slew/TT     met
 
-Setup, functional hold and clock slew now pass; their pending rows were removed. The run fails on those
-emptied rows (slack, clocks), on the partition pins in shift mode, which stay a tool row, and on one slew
-miss.
+   SIGNOFF FAIL vtie_top (not signed off): 27 passed; failed: slack, clocks, record; open: electrical
+
+Setup, functional hold and clock slew now pass, and their pending rows were removed, which the failed slack
+and clocks checks asked for. Beyond those rows, slack fails on the partition pins in shift mode, which stay
+a tool row. One slew miss stays open. The faults check passed all six entries. The record check failed
+because the figures moved (setup slack, exceptions, excepted endpoints). They were not recorded, since the
+run does not pass.
 
 Before and after, on the extracted layout:
 

@@ -30,7 +30,7 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.2 ps (SS), hold +0.4 ps (func, FF) and +0.8 ps (shift, FF) | channel-signoff-6 |
 | Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-6 |
 | Partition static IR drop | 1.5% | 0.095% (VDD), 0.101% (VSS) | channel-signoff-6 |
-| Top timing, core_clk 888.9 ps | met | setup met (SS, +5.5 ps flat); hold +4.7 ps (func, FF), -97.4 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-5 |
+| Top timing, core_clk 888.9 ps | met | setup +5.5 ps (SS); hold +4.7 ps (func, FF), -97.4 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-5 |
 | Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-5 |
 | Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-5 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
