@@ -24,8 +24,6 @@ views-channel: cts-channel
 	$(STAGE) vtie_channel views
 route-channel: cts-channel
 	$(STAGE) vtie_channel route
-eco-channel: route-channel
-	$(STAGE) vtie_channel eco
 final-channel: route-channel
 	$(STAGE) vtie_channel final
 gds-channel: final-channel
@@ -45,7 +43,7 @@ cts-top: place-top
 	$(STAGE) vtie_top cts
 route-top: cts-top
 	$(STAGE) vtie_top route
-eco-top: route-top
+eco-top: route-top handoff-channel
 	$(STAGE) vtie_top eco
 final-top: route-top
 	$(STAGE) vtie_top final

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $build/5_route.odb
+read_db $build/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]

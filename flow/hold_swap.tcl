@@ -1,7 +1,7 @@
 # Hold ECO on the routed database by threshold-voltage swaps
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $build/5_route.odb
+read_db $build/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
@@ -85,6 +85,39 @@ for {set round 0} {$round < 10} {incr round} {
         break
     }
 }
+# Give each logic cell whose output slews over 300 ps its twin of the next lower threshold voltage, which is
+# stronger, unless a hold path through it would then miss. Sign-off's limit is 320 ps at the slow corner.
+proc faster_twin {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= 300.0} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set twin [faster_twin $master]
+    if {$twin eq "" || [regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} $master]} {
+        puts "hold_swap: [get_full_name $pin] slews [format %.1f $slew] ps, left as $master"
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    if {[get_property $pin slack_min] < 0.0} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts "hold_swap: [get_full_name $pin] slews [format %.1f $slew] ps, left as $master for hold"
+        continue
+    }
+    puts "hold_swap: [get_full_name $pin] slews [format %.1f $slew] ps, $master becomes $twin"
+    lappend swaps [$inst getName] $twin
+}
+
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1

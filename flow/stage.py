@@ -62,12 +62,11 @@ STAGES = {
         "outputs": ["5_route.odb"],
     },
     "eco": {
-        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/extract.tcl", "flow/eco.tcl", "constraints/{level}.func.sdc",
-                                "constraints/{level}.shift.sdc"],
+        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/extract.tcl", "flow/eco.tcl", "constraints/{level}.shift.sdc"],
         "outputs": ["5_eco.odb"],
     },
     "final": {
-        "inputs": COMMON_TCL + ["{build}/5_route.odb", "flow/hold_swap.tcl", "flow/final.tcl",
+        "inputs": COMMON_TCL + ["{build}/{routed}", "flow/hold_swap.tcl", "flow/final.tcl",
                                 "constraints/{level}.func.sdc"],
         "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
     },
@@ -77,27 +76,33 @@ STAGES = {
     },
     "handoff": {
         "inputs": COMMON_TCL + ["{build}/6_final.odb", "{build}/6_final.spef", "flow/views.tcl",
-                                "constraints/{level}.views.sdc"],
+                                "constraints/{level}.views.sdc", "flow/shift_views.tcl", "flow/merge_views.py",
+                                "constraints/{level}.shift_views.sdc", "constraints/{level}.shift.sdc"],
         "outputs": ["handoff/{level}.lef", "handoff/{level}_slow.lib", "handoff/{level}_fast.lib",
-                    "handoff/{level}_typical.lib", "handoff/{level}_latency_slow.tcl"],
+                    "handoff/{level}_typical.lib", "handoff/{level}_latency_slow.tcl", "handoff/merged/{level}.lef",
+                    "handoff/merged/{level}_slow.lib", "handoff/merged/{level}_fast.lib",
+                    "handoff/merged/{level}_typical.lib"],
     },
 }
 
-# The top is built to its final database on the partition's early views, so that it can start while the
-# partition is routed; its GDS takes in the partition's layout, and its sign-off reads the hand-off views
-LATE = {"gds", "handoff"}
+# The top is built to its routed database on the partition's early views, so that it can start while the
+# partition is routed. Its ECO, its GDS and its sign-off read the mode-merged hand-off views.
+LATE = {"eco", "gds", "handoff"}
 
+# The database that the final stage starts from. The top's shift-mode hold ECO (5_eco.odb) is left out until
+# it routes without violations.
+ROUTED = {"vtie_channel": "5_route.odb", "vtie_top": "5_route.odb"}
 
 
 def channel_views(stage):
-    return "build/vtie_channel/" + ("handoff" if stage in LATE else "views")
+    return "build/vtie_channel/" + ("handoff/merged" if stage in LATE else "views")
 
 
 def expand(items, level, build):
     rtl = json.loads((ROOT / DESIGNS[level]).read_text())["files"]
     expanded = []
     for item in items:
-        expanded += rtl if item == "{rtl}" else [item.format(level=level, build=build)]
+        expanded += rtl if item == "{rtl}" else [item.format(level=level, build=build, routed=ROUTED[level])]
     return expanded
 
 
@@ -116,11 +121,10 @@ def digest(paths, extra):
 # Stages that run more scripts on the first one's database
 FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"], "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/detail.tcl"],
             "final": ["flow/final.tcl"],
-            "eco": ["flow/eco.tcl", "flow/extract.tcl", "flow/eco.tcl"]}
+            "eco": ["flow/eco.tcl"]}
 
-# The routed database is extracted and mended in shift mode, then extracted again and mended in functional mode
-ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_MODE": "shift", "ECO_INPUT": "5_route.odb"},
-                {"ECO_INPUT": "5_eco.odb"}, {"ECO_MODE": "func", "ECO_INPUT": "5_eco.odb"}]
+# The routed database is extracted, then mended for shift-mode hold and slew
+ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_INPUT": "5_route.odb"}]
 
 
 # The corner that a session loads alone: setup repair after the tree and after global routing at the slow
@@ -129,7 +133,7 @@ ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_MODE": "shift", "ECO_INPUT":
 def alone(level, stage, index):
     if stage in ("cts", "route") and index == 0:
         return "slow"
-    if (stage in ("cts", "route") and index == 2 and level == "vtie_top") or (stage == "eco" and index == 1):
+    if stage in ("cts", "route") and index == 2 and level == "vtie_top":
         return "fast"
     return None
 
@@ -179,7 +183,7 @@ def main():
         return
     (ROOT / build / "logs").mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
-    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build), FLOW_SHIFT_LATENCY="1",
+    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build), FLOW_SHIFT_LATENCY="1", ROUTED_DB=ROUTED[level],
                PROJECT_ROOT=str(ROOT), CHANNEL_VIEWS=str(ROOT / views),
                FLOW_HOME=FLOW_HOME, TMPDIR="/tmp")
     log = ROOT / build / "logs" / f"{stage}.log"
@@ -192,6 +196,10 @@ def main():
         return dict(env, **extra, **({"VIEW_CORNER": corner} if corner else {}))
     runs = [(cmd, dict(env, VIEW_CORNER=corner)) for corner in ("slow", "fast", "typical")] \
         if stage in ("views", "handoff") else [(cmd, session(0))]
+    # Hand-off views are written in shift mode as well, and merged into one view a corner
+    if stage == "handoff":
+        runs += [(openroad("flow/shift_views.tcl"), dict(env, VIEW_CORNER=corner)) for corner in ("slow", "fast", "typical")]
+        runs += [(["python3", str(ROOT / "flow/merge_views.py"), str(ROOT / build / "handoff"), level], env)]
     runs += [(openroad(script), session(index + 1)) for index, script in enumerate(FOLLOWED.get(stage, []))]
     with open(log, "w") as handle:
         for run_cmd, run_env in runs:
