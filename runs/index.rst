@@ -44,6 +44,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-signoff-6, vtie_channel, "rebuilt from the clock tree, GDS and sign-off (SIGNOFF PASS)", +4.2, 0, +0.4 (func), 0, 0, 2832, `channel-signoff-6.rst`_
    top-route-5, vtie_top, GDS, -37.4 (final session, both corners; +13.5 at global route), -95.9, +3.4, 0, 0, 30656, `top-route-5.rst`_
    top-signoff-5, vtie_top, "sign-off (failed slack, clocks, record; open: electrical)", +5.5, 0, -97.4 (shift), 0, 0, 30656, `top-route-5.rst`_
+   top-signoff-6, vtie_top, "sign-off with mode-merged partition views (open: slack)", +5.5, 0, -23.4 (shift), 0, 0, 30656, `top-signoff-6.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 
@@ -75,5 +76,6 @@ every stage; later RTL changes name the report, review or failing test that call
 .. _channel-signoff-5.rst: channel-signoff-5.rst
 .. _channel-signoff-6.rst: channel-signoff-6.rst
 .. _top-route-5.rst: top-route-5.rst
+.. _top-signoff-6.rst: top-signoff-6.rst
 .. _top-cts-3.rst: top-cts-3.rst
 .. _top-route-4.rst: top-route-4.rst

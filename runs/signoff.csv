@@ -20,16 +20,16 @@ vtie_top,bench_cycles,4261
 vtie_top,bench_merge_records_per_kcycle,2000
 vtie_top,bench_records_dropped,0
 vtie_top,bench_trigger_latency_cycles,6
-vtie_top,cell_area_um2,6727.18
+vtie_top,cell_area_um2,6679.49
 vtie_top,core_area_um2,57709.5
 vtie_top,die_area_um2,59968.8
-vtie_top,excepted_endpoints,11798
-vtie_top,exceptions,10
-vtie_top,hold_slack_ns,-0.092995
+vtie_top,excepted_endpoints,11806
+vtie_top,exceptions,11
+vtie_top,hold_slack_ns,-0.023381
 vtie_top,max_delays_ns,0.6
 vtie_top,period_ns,0.8889
-vtie_top,power_mw,80.4352
-vtie_top,setup_slack_ns,-0.072481
+vtie_top,power_mw,80.6766
+vtie_top,setup_slack_ns,0.005525
 vtie_top,synth_cells,40815
-vtie_top,timed_endpoints,14593
-vtie_top,wire_length_um,457978
+vtie_top,timed_endpoints,13928
+vtie_top,wire_length_um,458188

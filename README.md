@@ -12,10 +12,10 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
 PASS in a whole sign-off run (channel-signoff-6); its utilization (60.6% against 58%) is listed in
 `signoff/pending`. The top `vtie_top` is routed to GDS with no router, DRC or LVS violation
-(top-route-5). Its whole sign-off run (top-signoff-5) meets setup and functional hold at every corner and
-clock slew, and fails on two items: hold at the partition pins in shift mode, which the sign-off command
-cannot time with one view of the partition for both modes, and slew on one logic net (327.9 ps against
-320 ps). Each miss is listed in `signoff/pending` with its figure and cause.
+(top-route-5). Its whole sign-off run (top-signoff-6) gives SIGNOFF OPEN. It meets setup, functional hold
+and slew at every corner, and misses shift-mode hold on one path, from the scan input `scan_in[7]` into
+the partition `u_channel3` (-23.4 ps at SS, 11 endpoints at FF). Each miss is listed in `signoff/pending`
+with its figure and cause.
 
 ![Routed top, M3 to M7; the four partitions along the south edge](runs/vtie_top_final.png)
 
@@ -30,9 +30,9 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.2 ps (SS), hold +0.4 ps (func, FF) and +0.8 ps (shift, FF) | channel-signoff-6 |
 | Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-6 |
 | Partition static IR drop | 1.5% | 0.095% (VDD), 0.101% (VSS) | channel-signoff-6 |
-| Top timing, core_clk 888.9 ps | met | setup +5.5 ps (SS); hold +4.7 ps (func, FF), -97.4 ps (shift, FF, at the partition pins, which sign-off cannot time in shift mode) | top-signoff-5 |
-| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-5 |
-| Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-5 |
+| Top timing, core_clk 888.9 ps | met | setup +5.5 ps (SS); hold +4.7 ps (func, FF); shift-mode hold -23.4 ps (SS) and -18.5 ps (FF) from `scan_in[7]` into `u_channel3`, missed | top-signoff-6 |
+| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-6 |
+| Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-6 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 40,815 synthesized, 50,367 of its own after routing | cell report on top-route-5 |
 | Partition utilization | 58% | 60.6% after routing by sign-off's figures (61.1% with the cell report's placed area), missed | channel-signoff-6 |
@@ -72,7 +72,7 @@ core by that definition (cell report on top-signoff-1).
 | `model/` | Python reference model and its own cases |
 | `tb/`, `tests/` | self-checking testbench, its case generator and generated cases, fault scripts |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the Tcl stages: floorplan, power grid, placement with scan stitching, clock trees, routing, hold ECO by threshold-voltage swaps, final database, GDS, timing views |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the Tcl stages: floorplan, power grid, placement with scan stitching, clock trees, routing, hold and slew ECO by threshold-voltage swaps, final database, GDS, timing views merged over both modes |
 | `scripts/` | own checks (floorplan and scan, flat timing with clocks and Gray buses, cell shares, scan shift, four-state reset run) and the landing checks |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
@@ -92,7 +92,7 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
-make eco-channel  # hold ECO by buffers on the routed partition (outside the chain: its detailed routing stalled at 801 violations in channel-signoff-5; the final stage's threshold-voltage swaps serve instead)
+make eco-top      # shift-mode hold ECO by delay cells on the routed top (outside the chain: its detailed routing stopped at 438 violations in top-signoff-6)
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
@@ -100,6 +100,9 @@ make check        # what every landing must pass (the test command of CI, run by
 ```
 
 The sign-off command checks each level alone; the top reads the partition through its Liberty views.
+Each view merges the partition's functional and shift-mode views of one corner, with every arc
+conditioned on `scan_mode`, because the partition selects `scan_clk` behind its own clock pins and the
+command takes one view per corner for both modes (`build/vtie_channel/handoff/merged`).
 The project's own scripts cover what it does not: `scripts/flat_timing.py` times the top with the four
 partitions flat and reports insertion delay and skew per domain across levels, the `cfg_clk_out` offset
 and every Gray pointer bus; `scripts/cell_report.py` gives the SLVT share and utilization by the
@@ -109,8 +112,7 @@ Each was seen to fail on a bad input. Their fault entries are in the top's confi
 run's passes in sign-off; those of the flat clock and Gray bus reports, the cell report and the scan shift
 simulation were seen to fail by hand on the partition's final netlist, and pass in sign-off's faults
 check (top-faults-1, runs/top-route-4.rst). The flat timing of both levels
-in shift mode stands in for the sign-off command where it cannot time the partition pins in that mode
-(see `signoff/pending`).
+also covers what the views leave out, the paths inside the partitions (see `signoff/pending`).
 
 `make check` runs the reference model, the bench, coverage and mutants through `signoff run --only`, the four-state reset run, the
 partition flow through placement, the floorplan and scan check on both levels and `signoff run
