@@ -45,6 +45,8 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-route-5, vtie_top, GDS, -37.4 (final session, both corners; +13.5 at global route), -95.9, +3.4, 0, 0, 30656, `top-route-5.rst`_
    top-signoff-5, vtie_top, "sign-off (failed slack, clocks, record; open: electrical)", +5.5, 0, -97.4 (shift), 0, 0, 30656, `top-route-5.rst`_
    top-signoff-6, vtie_top, "sign-off with mode-merged partition views (open: slack)", +5.5, 0, -23.4 (shift), 0, 0, 30656, `top-signoff-6.rst`_
+   channel-signoff-7, vtie_channel, "sign-off on commit 86d4b38 (SIGNOFF PASS)", +4.2, 0, +0.4 (func), 0, 0, 2832, `top-signoff-6.rst`_
+   top-signoff-7, vtie_top, "sign-off on commit 86d4b38 (open: slack)", +5.5, 0, -23.4 (shift), 0, 0, 30656, `top-signoff-6.rst`_
 
 Overflow and DRC counts come from global and detailed routing.
 

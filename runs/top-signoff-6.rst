@@ -57,6 +57,16 @@ slew misses (SS)       1 (327.9 ps)                    0
 verdict                FAIL                            OPEN
 =====================  ==============================  ==============================
 
+Both levels on one commit
+-------------------------
+
+Both whole runs were repeated on commit 86d4b38, with no change to either layout:
+
+- channel-signoff-7: SIGNOFF PASS vtie_channel, 28 passed, the same figures as channel-signoff-6 (setup
+  +4.2 ps, hold +0.4 ps).
+- top-signoff-7: SIGNOFF OPEN vtie_top (not signed off), 30 passed, open: slack. The figures equal
+  top-signoff-6's, and the record check passes on them.
+
 Hold ECO by delay cells (not in the chain)
 ------------------------------------------
 

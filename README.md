@@ -10,9 +10,9 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Routed partition](runs/vtie_channel_final.png)
 
 The block is **not signed off**. The partition `vtie_channel` is routed to GDS and gives SIGNOFF
-PASS in a whole sign-off run (channel-signoff-6); its utilization (60.6% against 58%) is listed in
+PASS in a whole sign-off run (channel-signoff-7); its utilization (60.6% against 58%) is listed in
 `signoff/pending`. The top `vtie_top` is routed to GDS with no router, DRC or LVS violation
-(top-route-5). Its whole sign-off run (top-signoff-6) gives SIGNOFF OPEN. It meets setup, functional hold
+(top-route-5). Its whole sign-off run (top-signoff-7, on the same commit as channel-signoff-7) gives SIGNOFF OPEN. It meets setup, functional hold
 and slew at every corner, and misses shift-mode hold on one path, from the scan input `scan_in[7]` into
 the partition `u_channel3` (-23.4 ps at SS, 11 endpoints at FF). Each miss is listed in `signoff/pending`
 with its figure and cause.
@@ -30,9 +30,9 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.2 ps (SS), hold +0.4 ps (func, FF) and +0.8 ps (shift, FF) | channel-signoff-6 |
 | Partition DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | channel-signoff-6 |
 | Partition static IR drop | 1.5% | 0.095% (VDD), 0.101% (VSS) | channel-signoff-6 |
-| Top timing, core_clk 888.9 ps | met | setup +5.5 ps (SS); hold +4.7 ps (func, FF); shift-mode hold -23.4 ps (SS) and -18.5 ps (FF) from `scan_in[7]` into `u_channel3`, missed | top-signoff-6 |
-| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-6 |
-| Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-6 |
+| Top timing, core_clk 888.9 ps | met | setup +5.5 ps (SS); hold +4.7 ps (func, FF); shift-mode hold -23.4 ps (SS) and -18.5 ps (FF) from `scan_in[7]` into `u_channel3`, missed | top-signoff-7 |
+| Top DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS by tracing passed | top-signoff-7 |
+| Top static IR drop | 1.5% | passed, with M7 to M9 at 10.8 um (2.04% on the 21.6 um grid of top-signoff-2) | top-signoff-7 |
 | Partition cells (estimate) | 22,000 | 14,625 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-1 |
 | Top cells (estimate) | 18,000 | 40,815 synthesized, 50,367 of its own after routing | cell report on top-route-5 |
 | Partition utilization | 58% | 60.6% after routing by sign-off's figures (61.1% with the cell report's placed area), missed | channel-signoff-6 |
