@@ -38,3 +38,8 @@ uncertainty_ns = [0.010, 0.100]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.060]
+
+# outline fixed at RTL freeze: routed cells at most 58% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 5200

@@ -105,3 +105,8 @@ max = 6
 [[goal]]
 figure = "bench_records_dropped"            # FIGURE records_dropped, full-load run with lanes at +/-300 ppm and 8 words of skew
 max = 0
+
+# outline fixed at RTL freeze: 53% with the partition outlines and SRAMs counted as used, in a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 61600
