@@ -73,14 +73,14 @@ check-floorplan: place-channel place-top
 # Constraints and taps of every level before routing
 early: place-channel synth-top
 	signoff run signoff/vtie_channel.toml --early build/vtie_channel/4_place.odb
-	signoff run signoff/vtie_top.toml --early build/vtie_top/1_synth.v -D views=views
+	signoff run signoff/vtie_top.toml --early build/vtie_top/1_synth.v -D views=views/merged
 
 # Layout picture of the placed top for the README, drawn by KLayout from the DEF
 LEFS = $(FLOW_HOME)/platforms/asap7/lef
 runs/vtie_top_place.png: build/vtie_top/4_place.odb
 	DATABASE=$< DEF=build/vtie_top/4_place.def openroad -no_splash -exit scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=build/vtie_top/4_place.def -rd out=$@ -rd width=900 \
-	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEFS)/fakeregfile_128x64.lef,$(LEFS)/fakeram_256x128.lef,build/vtie_channel/views/vtie_channel.lef
+	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEFS)/fakeregfile_128x64.lef,$(LEFS)/fakeram_256x128.lef,build/vtie_channel/views/merged/vtie_channel.lef
 
 # Whole sign-off of both levels, partition first, then the project's own checks across the levels
 signoff: layout

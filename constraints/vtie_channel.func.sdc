@@ -46,10 +46,6 @@ set ports [get_ports {rec_* stat_*}]
 set_output_delay {*}$outside -max 600 $ports
 set_output_delay {*}$outside -min 0 $ports
 
-# Scan ports shift only in shift mode; here scan_clk is blocked at every clock mux
-set_input_delay {*}$outside -max 650 [get_ports scan_clk]
-set_input_delay {*}$outside -min 0 [get_ports scan_clk]
-
 # Each chain stays in one clock domain: chain 0 in lane 0, chain 1 in lane 1, chains 2 and 3 in the core
 foreach {chain clock} {0 lane0_clk 1 lane1_clk 2 core_clk 3 core_clk} {
     set chain_clock [at_mean_arrival $clock]

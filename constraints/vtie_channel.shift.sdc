@@ -2,11 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# The shift clock reaches every flop through the clock muxes
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# The top drives the shift clock onto core_clk, and the lane muxes pass it on to the lane domains
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
-# Shift mode selects scan_clk at every clock mux
+# Shift mode selects the core clock at both lane clock muxes
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]

@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# The shift clock reaches every flop through the clock muxes
+# The shift clock reaches every flop through the core clock mux, the partitions through their core_clk pins
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -21,29 +21,6 @@ create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -master_cl
 # high. Hold repair on these paths padded the block reset's way into its synchronizer by 208 ps, which
 # broke that input's functional bound.
 set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-
-# Each partition selects scan_clk behind its own clock pins, which its timing view cannot show: carry the
-# shift clock onto those pins as a clock of its own. No path leads there from scan_clk, so the layout flow
-# (FLOW_SHIFT_LATENCY) gives each, once the tree is built, the shift clock's arrival at that partition's
-# scan_clk pin as source latency. Sign-off measures latency itself and refuses one given here.
-set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built && [info exists ::env(FLOW_SHIFT_LATENCY)]}]
-if {$tree_built} {
-    set_propagated_clock [get_clocks scan_clk]
-    # Build the timing graph, which the arrival query needs
-    sta::worst_slack_cmd max
-}
-foreach channel {0 1 2 3} {
-    create_generated_clock -name scan_clk_channel$channel -source [get_ports scan_clk] -divide_by 1 \
-        [get_pins [list u_channel$channel/core_clk u_channel$channel/lane0_clk u_channel$channel/lane1_clk]]
-    if {$tree_built} {
-        foreach side {min max} {
-            set arrival [get_property [get_pins u_channel$channel/scan_clk] arrival_${side}_rise]
-            set_clock_latency -source -$side $arrival [get_clocks scan_clk_channel$channel]
-        }
-    }
-}
-set_clock_uncertainty -setup 100 [get_clocks scan_clk_channel*]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk_channel*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -27,11 +27,6 @@
       "port": "lane1_clk",
       "period_ns": 1.9994,
       "target_ns": 1.9994
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
     }
   ],
   "reset": {

@@ -78,7 +78,7 @@ Clocks and modes
      - 60 / 10 ps
      - 590 ps
    * - ``scan_clk``
-     - port ``scan_clk``
+     - port ``scan_clk`` at the top, port ``core_clk`` in the partition
      - 10 ns, shift mode only
      - 100 / 10 ps
      - none
@@ -90,11 +90,26 @@ in its own flow before its abstract and timing views are written, so the Liberty
 the top reads include the partition's insertion delays.
 
 The block has two modes. In ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) it runs on its
-functional clocks. In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) a clock mux at the root of
-every functional clock selects ``scan_clk``. There are three such muxes in each partition
-(core and both lanes) and two at the top (``core_clk`` and ``cfg_clk``). Every flop is a scan
-flop. Each partition has 4 chains and the top 8, ordered by clock domain, with lock-up latches
-where domains meet. Clock gates are ICG cells whose test enable is ``scan_en``.
+functional clocks. In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) the shift clock takes the
+place of every functional clock. It enters at the top's ``core_clk`` mux, which selects
+``scan_clk`` in place of ``core_clk``, and reaches every register through the same trees as the
+core clock:
+
+* The partitions take the mux output on their ``core_clk`` pins, so their core registers shift
+  through the same top and partition trees as in ``func``. In ``shift`` the clock at a
+  partition's ``core_clk`` pin is ``scan_clk``, and the shift constraints of both levels name it
+  so. The partition has no ``scan_clk`` port and no mux of its own on ``core_clk``.
+* Each lane clock has a mux in the partition whose test input is taken from the partition's
+  ``core_clk`` net. The partition's clock-tree stage taps that net beside the pin and delays the
+  tap at the mux, so that the lane registers shift at the mean arrival of the core registers.
+  In ``func`` the lane trees stay short.
+* The ``cfg_clk`` mux at the top takes the ``core_clk`` mux output as its test input, through a
+  tap and delay that the top's clock-tree stage sets so that the ``cfg_clk`` registers shift at
+  the mean arrival of the ``core_clk`` registers.
+
+Every flop is a scan flop. Each partition has 4 chains and the top 8, ordered by clock domain,
+with lock-up latches where domains meet. Clock gates are ICG cells whose test enable is
+``scan_en``.
 
 Clock relations
 ~~~~~~~~~~~~~~~
@@ -110,9 +125,12 @@ only through the elastic buffers, whose Gray pointer buses are held to 600 ps of
 Clock trees
 ~~~~~~~~~~~
 
-Each partition builds its own trees for ``core_clk`` and both lane clocks behind its clock muxes,
-and records the mean arrival at its registers with its timing views. At the top the trees are
-arranged so that both levels meet at one mean arrival:
+Each partition builds its own trees for ``core_clk`` from its pin and for both lane clocks behind
+their muxes, and records the mean arrival at its registers with its timing views. Its lane muxes'
+test inputs are then tapped off the ``core_clk`` net beside the pin, with delay buffers at each mux
+until the shift clock reaches the mux as much later than the lane clock does in ``func`` as the
+core registers are later than the lane registers. At the top the trees are arranged so that both
+levels meet at one mean arrival:
 
 * The two clock muxes, the divider flop and its output inverter are fixed in the top row under the
   ``core_clk`` pin, so that both trees start at the clock entry.
@@ -126,15 +144,33 @@ arranged so that both levels meet at one mean arrival:
   every other register, so its input carries hold buffers.
 * The SRAM clock pins are hung on the leaf of the ungated ``core_clk`` tree nearest each SRAM,
   and not on a separate macro tree, so that an SRAM is clocked with the registers around it.
-* The partitions' ``core_clk`` and ``scan_clk`` pins are fed from their ports through one strong
-  buffer at the port, with a buffer chain to each pin where the partition's registers would
-  otherwise lead the top's mean arrival. The ``scan_clk`` chains, and the ``scan_clk`` input of
-  the ``cfg_clk`` mux, are then delayed until ``scan_clk`` reaches them as far behind the core
-  clock mux as ``core_clk`` and the divider do in functional mode, so that shift mode keeps the
-  functional balance. Lane clock pins are fed straight from their ports,
-  which lie above the partition that uses them.
+* The partitions' ``core_clk`` pins are fed from the ``core_clk`` mux output, each through a
+  chain of strong repeaters that starts beside the mux. The top's own tree is delayed at the
+  root, and a partition's chain lengthened, until the top's and the partitions' mean arrivals
+  meet. Because the chains hang on the mux output, they carry ``scan_clk`` in ``shift`` with the
+  same balance. Lane clock pins are fed straight from their ports, which lie above the partition
+  that uses them.
+* The ``cfg_clk`` mux's test input is tapped off the root beside the mux and delayed at the mux
+  until it arrives later than the divider's output by the difference between the mean ``core_clk``
+  and mean ``cfg_clk`` arrivals at the top's registers. In ``shift`` the ``cfg_clk`` registers
+  then take the shift clock at the core registers' mean, where matching the divider's own delay
+  would leave them at the ``cfg_clk`` mean, about 27 ps early (flat timing on top-route-5).
 * ``cfg_clk_out`` is driven through a buffer chain from the ``cfg_clk`` root, sized until the port
   leaves within 8 ps of the mean ``cfg_clk`` arrival at the registers at the slow corner.
+
+Shift mode timing
+~~~~~~~~~~~~~~~~~
+
+In ``shift`` every register takes ``scan_clk`` through the trees described above, so the flat
+``scan_clk`` skew over every flop of both levels must stay within 100 ps, like any other
+domain. Chain hops between neighbouring flops then need few hold buffers. Balancing the clock
+does not fix hold at the ports. The scan inputs and the AXI4-Lite and scan outputs are timed
+against the mean ``scan_clk`` arrival with 2 ns of budget and no minimum delay outside, so a
+scan input into a chain head, a chain tail into a scan output, and a short path to an AXI4-Lite
+output need hold delay on the port side. Each level repairs them in its own shift-mode hold
+repair before routing. The top reads the partitions' timing views merged over both modes, so it
+sees the hold that each partition's ``scan_in`` pin needs. The repair counts of each level are
+given in its run record.
 
 Commands between ``cfg_clk`` and ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,11 +5,13 @@ read_db $build/4_place.odb
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 
-# Free the SRAM clock pins at the top
+# Free the SRAM and partition clock pins at the top, and the lane muxes' shift inputs in the partition
+source $::env(PROJECT_ROOT)/flow/$level/clocks.tcl
 if {$level eq "vtie_top"} {
-    source $::env(PROJECT_ROOT)/flow/vtie_top/clocks.tcl
     release_sram_clocks
     release_block_clocks
+} else {
+    release_lane_scan_clocks
 }
 
 # Build every functional tree from LVT buffers, clustered at the sinks
@@ -18,7 +20,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Clock the SRAMs from the register tree and balance the forwarded clock at the top
+# Clock the SRAMs from the register tree and balance the forwarded clock at the top; in the partition, tap the
+# lane muxes' shift inputs off the core clock
 if {$level eq "vtie_top"} {
     attach_divider
     attach_sram_clocks
@@ -26,6 +29,8 @@ if {$level eq "vtie_top"} {
     balance_gated_clocks
     balance_partition_clocks
     balance_cfg_clk_out
+} else {
+    attach_lane_scan_clocks
 }
 
 # Read the constraints again so that the port budgets count from the built tree's mean arrival

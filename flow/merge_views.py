@@ -78,6 +78,8 @@ def main():
     merged = folder / "merged"
     merged.mkdir(exist_ok=True)
     shutil.copy(folder / f"{level}.lef", merged / f"{level}.lef")
+    for latency in sorted(folder.glob(f"{level}_latency_*.tcl")):
+        shutil.copy(latency, merged / latency.name)
     for corner in ("slow", "fast", "typical"):
         functional = (folder / f"{level}_{corner}.lib").read_text()
         shift = (folder / f"{level}_{corner}_shift.lib").read_text()

@@ -46,15 +46,16 @@ STAGES = {
         "outputs": ["4_place.odb"],
     },
     "cts": {
-        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/cts.tcl", "flow/hold.tcl", "flow/shift_hold.tcl",
-                                "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
+        "inputs": COMMON_TCL + ["{build}/4_place.odb", "flow/cts.tcl", "flow/{level}/clocks.tcl", "flow/hold.tcl",
+                                "flow/shift_hold.tcl", "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
         "outputs": ["5_cts.odb"],
     },
     "views": {
-        "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/views.tcl",
-                                "constraints/{level}.views.sdc"],
-        "outputs": ["views/{level}.lef", "views/{level}_slow.lib", "views/{level}_fast.lib",
-                    "views/{level}_typical.lib"],
+        "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/views.tcl", "constraints/{level}.views.sdc",
+                                "flow/shift_views.tcl", "flow/merge_views.py", "constraints/{level}.shift_views.sdc",
+                                "constraints/{level}.shift.sdc"],
+        "outputs": ["views/merged/{level}_latency_slow.tcl", "views/merged/{level}.lef", "views/merged/{level}_slow.lib",
+                    "views/merged/{level}_fast.lib", "views/merged/{level}_typical.lib"],
     },
     "route": {
         "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/route.tcl", "flow/hold.tcl", "flow/shift_hold.tcl",
@@ -85,8 +86,9 @@ STAGES = {
     },
 }
 
-# The top is built to its routed database on the partition's early views, so that it can start while the
-# partition is routed. Its ECO, its GDS and its sign-off read the mode-merged hand-off views.
+# The top is built to its routed database on the partition's early views, written from its clock-tree database,
+# so that it can start while the partition is routed. Its ECO, its GDS and its sign-off read the hand-off views
+# of the routed partition. Both are merged over the two modes.
 LATE = {"eco", "gds", "handoff"}
 
 # The database that the final stage starts from. The top's shift-mode hold ECO (5_eco.odb) is left out until
@@ -95,7 +97,7 @@ ROUTED = {"vtie_channel": "5_route.odb", "vtie_top": "5_route.odb"}
 
 
 def channel_views(stage):
-    return "build/vtie_channel/" + ("handoff/merged" if stage in LATE else "views")
+    return "build/vtie_channel/" + ("handoff" if stage in LATE else "views") + "/merged"
 
 
 def expand(items, level, build):
@@ -171,7 +173,7 @@ def main():
         if stage == "gds":
             inputs += ["build/vtie_channel/6_final.gds"]
         if stage == "cts":
-            inputs += ["flow/vtie_top/clocks.tcl", f"{views}/vtie_channel_latency_slow.tcl"]
+            inputs += [f"{views}/vtie_channel_latency_slow.tcl"]
     outputs = [ROOT / build / out for out in expand(spec["outputs"], level, build)]
     cmd = command(level, stage, build)
     stamp = ROOT / build / f"{stage}.sha256"
@@ -183,7 +185,7 @@ def main():
         return
     (ROOT / build / "logs").mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
-    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build), FLOW_SHIFT_LATENCY="1", ROUTED_DB=ROUTED[level],
+    env = dict(os.environ, LEVEL=level, STAGE=stage, BUILD_DIR=str(ROOT / build), ROUTED_DB=ROUTED[level],
                PROJECT_ROOT=str(ROOT), CHANNEL_VIEWS=str(ROOT / views),
                FLOW_HOME=FLOW_HOME, TMPDIR="/tmp")
     log = ROOT / build / "logs" / f"{stage}.log"
@@ -196,10 +198,10 @@ def main():
         return dict(env, **extra, **({"VIEW_CORNER": corner} if corner else {}))
     runs = [(cmd, dict(env, VIEW_CORNER=corner)) for corner in ("slow", "fast", "typical")] \
         if stage in ("views", "handoff") else [(cmd, session(0))]
-    # Hand-off views are written in shift mode as well, and merged into one view a corner
-    if stage == "handoff":
+    # Views are written in shift mode as well, and merged into one view a corner
+    if stage in ("views", "handoff"):
         runs += [(openroad("flow/shift_views.tcl"), dict(env, VIEW_CORNER=corner)) for corner in ("slow", "fast", "typical")]
-        runs += [(["python3", str(ROOT / "flow/merge_views.py"), str(ROOT / build / "handoff"), level], env)]
+        runs += [(["python3", str(ROOT / "flow/merge_views.py"), str(ROOT / build / stage), level], env)]
     runs += [(openroad(script), session(index + 1)) for index, script in enumerate(FOLLOWED.get(stage, []))]
     with open(log, "w") as handle:
         for run_cmd, run_env in runs:

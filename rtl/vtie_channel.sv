@@ -22,7 +22,6 @@ module vtie_channel #(
     output logic        stat_aligned,
     output logic [1:0]  stat_crc_error,
     output logic        stat_time_error,
-    input  logic        scan_clk,
     input  logic        scan_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
@@ -31,28 +30,26 @@ module vtie_channel #(
     output logic [3:0]  scan_out
 );
 
-    // Scan clock muxes at the clock entries
+    // Shift clock through the core clock pin
+    // In shift mode the top drives scan_clk onto core_clk, so the core domain needs no mux of its own. The lane
+    // muxes take their shift clock from the core clock net, behind a delay that the clock-tree stage sets so that
+    // the lane registers shift with the core registers.
     logic core_clock;
     logic lane0_clock;
     logic lane1_clock;
 
-    vtie_clock_mux u_core_clock_mux (
-        .clk_func (core_clk),
-        .clk_scan (scan_clk),
-        .scan_mode(scan_mode),
-        .clk_out  (core_clock)
-    );
+    assign core_clock = core_clk;
 
     vtie_clock_mux u_lane0_clock_mux (
         .clk_func (lane0_clk),
-        .clk_scan (scan_clk),
+        .clk_scan (core_clk),
         .scan_mode(scan_mode),
         .clk_out  (lane0_clock)
     );
 
     vtie_clock_mux u_lane1_clock_mux (
         .clk_func (lane1_clk),
-        .clk_scan (scan_clk),
+        .clk_scan (core_clk),
         .scan_mode(scan_mode),
         .clk_out  (lane1_clock)
     );

@@ -65,9 +65,11 @@ module vtie_clock_reset (
     assign cfg_phase = cfg_phase_q;
 
     // Select the configuration clock
+    // In shift mode the configuration registers take the selected core clock, which the clock-tree stage delays
+    // by the divider's own path, so that they shift with the core registers.
     vtie_clock_mux u_cfg_clock_mux (
         .clk_func (cfg_divider_q),
-        .clk_scan (scan_clk),
+        .clk_scan (core_clk_muxed),
         .scan_mode(scan_mode),
         .clk_out  (cfg_clk)
     );

@@ -183,7 +183,7 @@ module vtie_top (
     assign cfg_clk_out = cfg_clk;
 
     // Receive the channels
-    // Each partition muxes its own scan clock, so it takes the core clock port directly.
+    // The selected core clock carries scan_clk into each partition in shift mode
     vtie_channel u_channel0 (
         .lane0_clk      (ch0_lane0_clk),
         .lane1_clk      (ch0_lane1_clk),
@@ -193,7 +193,7 @@ module vtie_top (
         .lane1_data     (ch0_lane1_data),
         .lane0_ctrl     (ch0_lane0_ctrl),
         .lane1_ctrl     (ch0_lane1_ctrl),
-        .core_clk       (core_clk),
+        .core_clk       (core_clk_muxed),
         .rst_n          (core_rst_n),
         .cfg_enable     (cfg_channel_enable[0]),
         .cfg_offset     (cfg_offset[0]),
@@ -204,7 +204,6 @@ module vtie_top (
         .stat_aligned   (stat_aligned[0]),
         .stat_crc_error (stat_crc_error[1:0]),
         .stat_time_error(stat_time_error[0]),
-        .scan_clk       (scan_clk),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
         .scan_in        (4'd0),
@@ -220,7 +219,7 @@ module vtie_top (
         .lane1_data     (ch1_lane1_data),
         .lane0_ctrl     (ch1_lane0_ctrl),
         .lane1_ctrl     (ch1_lane1_ctrl),
-        .core_clk       (core_clk),
+        .core_clk       (core_clk_muxed),
         .rst_n          (core_rst_n),
         .cfg_enable     (cfg_channel_enable[1]),
         .cfg_offset     (cfg_offset[1]),
@@ -231,7 +230,6 @@ module vtie_top (
         .stat_aligned   (stat_aligned[1]),
         .stat_crc_error (stat_crc_error[3:2]),
         .stat_time_error(stat_time_error[1]),
-        .scan_clk       (scan_clk),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
         .scan_in        (4'd0),
@@ -247,7 +245,7 @@ module vtie_top (
         .lane1_data     (ch2_lane1_data),
         .lane0_ctrl     (ch2_lane0_ctrl),
         .lane1_ctrl     (ch2_lane1_ctrl),
-        .core_clk       (core_clk),
+        .core_clk       (core_clk_muxed),
         .rst_n          (core_rst_n),
         .cfg_enable     (cfg_channel_enable[2]),
         .cfg_offset     (cfg_offset[2]),
@@ -258,7 +256,6 @@ module vtie_top (
         .stat_aligned   (stat_aligned[2]),
         .stat_crc_error (stat_crc_error[5:4]),
         .stat_time_error(stat_time_error[2]),
-        .scan_clk       (scan_clk),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
         .scan_in        (4'd0),
@@ -274,7 +271,7 @@ module vtie_top (
         .lane1_data     (ch3_lane1_data),
         .lane0_ctrl     (ch3_lane0_ctrl),
         .lane1_ctrl     (ch3_lane1_ctrl),
-        .core_clk       (core_clk),
+        .core_clk       (core_clk_muxed),
         .rst_n          (core_rst_n),
         .cfg_enable     (cfg_channel_enable[3]),
         .cfg_offset     (cfg_offset[3]),
@@ -285,7 +282,6 @@ module vtie_top (
         .stat_aligned   (stat_aligned[3]),
         .stat_crc_error (stat_crc_error[7:6]),
         .stat_time_error(stat_time_error[3]),
-        .scan_clk       (scan_clk),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
         .scan_in        (4'd0),

@@ -37,7 +37,7 @@ step early-channel signoff run signoff/vtie_channel.toml --early build/vtie_chan
 # Top through its floorplan, with scan flops in place
 step floorplan-top make floorplan-top
 step floorplan-top-check openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/2_floorplan.odb --unstitched
-step early-top signoff run signoff/vtie_top.toml --early build/vtie_top/2_floorplan.odb -D views=views
+step early-top signoff run signoff/vtie_top.toml --early build/vtie_top/2_floorplan.odb -D views=views/merged
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

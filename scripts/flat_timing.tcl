@@ -116,13 +116,9 @@ if {$top_spef eq "none" || $channel_spef eq "none"} {
 }
 
 # Read the top's constraints as the built tree sees them
-# Hold OpenSTA's warning (1062) on the shift SDC's clock for the partition pins while the SDC is read, because
-# flat, scan_clk reaches none of them through their drivers. That clock is deleted below.
 puts "flat: reading $sdc"
 set ::clock_tree_built 1
-if {$mode eq "shift"} { suppress_msg 1062 }
 read_sdc $sdc
-unsuppress_msg 1062
 
 # Bound the crossings inside every partition copy as the partition's own SDC does, with the top's clock names.
 # The top's constraints see the partition through its timing view, which hides these paths.
@@ -145,12 +141,6 @@ if {$mode eq "func"} {
             set_false_path -hold -from $storage -to [get_clocks core_clk]
         }
     }
-}
-
-# Drop the shift clock that the top's SDC carries onto the partition pins for the timing view.
-# Flat, scan_clk reaches each partition's own clock muxes through its scan_clk pin.
-if {$mode eq "shift"} {
-    delete_generated_clock [get_clocks scan_clk_channel*]
 }
 
 # Propagate every clock through both levels

@@ -496,20 +496,22 @@ def write_bench(folder, module, chains, length):
             bit ^= 1
     (folder / "pattern.mem").write_text("".join(f"{word:0{width}b}\n" for word in pattern))
 
+    # The top takes the shift clock on scan_clk, the partition on core_clk
+    clock_port = "scan_clk" if "scan_clk" in module.directions else "core_clk"
     connections = []
     for port, direction in module.directions.items():
         bits = len(module.port_bits(port))
         if direction == "output":
             connections.append(f".{port}({'scan_out' if port == 'scan_out' else ''})")
-        elif port == "scan_clk":
-            connections.append(".scan_clk(scan_clk)")
+        elif port == clock_port:
+            connections.append(f".{port}(scan_clk)")
         elif port == "scan_in":
             connections.append(".scan_in(scan_in)")
         elif port in ("scan_en", "scan_mode") or port.endswith("rst_n"):
             connections.append(f".{port}({{{bits}{{1'b1}}}})")
         else:
             connections.append(f".{port}({bits}'d0)")
-    for port in ("scan_clk", "scan_en", "scan_mode", "scan_in", "scan_out"):
+    for port in (clock_port, "scan_en", "scan_mode", "scan_in", "scan_out"):
         if port not in module.directions:
             raise NetlistError(f"{module.name} has no port {port}")
     joined = ",\n        ".join(connections)

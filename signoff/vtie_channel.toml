@@ -74,7 +74,7 @@ input_ns = [0.0, 0.93]
 against = "pin"
 
 [[timing.port]]
-name = ["rst_n", "cfg_*", "scan_clk", "scan_in*"]
+name = ["rst_n", "cfg_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.65]
 

@@ -26,8 +26,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# The routed partition's mode-merged hand-off views, whose arcs each hold in one mode, chosen by scan_mode; the
-# functional views of its clock-tree database serve an early run
+# The routed partition's hand-off views, whose arcs each hold in one mode, chosen by scan_mode; the views of its
+# clock-tree database, merged the same way, serve an early run
 [vars]
 views = "handoff/merged"
 

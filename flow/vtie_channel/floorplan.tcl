@@ -7,7 +7,7 @@ link_design vtie_channel
 
 # Outline from the floorplan computation in the specification
 set core_width 78.0
-set core_height 60.0
+set core_height 62.64
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

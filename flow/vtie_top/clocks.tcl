@@ -96,7 +96,8 @@ proc balance_cfg_clk_out {} {
     }
 }
 
-# Take the partitions' core and scan clock pins off their nets before the tree is built
+# Take the partitions' clock pins and the cfg clock mux's shift input off the core clock net before the tree is
+# built, so that the tree builder counts neither as a sink
 proc release_block_clocks {} {
     global released_clocks
     set block [ord::get_db_block]
@@ -105,12 +106,11 @@ proc release_block_clocks {} {
         if {[[$inst getMaster] getName] ne "vtie_channel"} {
             continue
         }
-        foreach name {core_clk scan_clk} {
-            set pin [$inst findITerm $name]
-            lappend released_clocks partition $pin [[$pin getNet] getName]
-            $pin disconnect
-        }
+        set pin [$inst findITerm core_clk]
+        lappend released_clocks $pin
+        $pin disconnect
     }
+    [[$block findInst u_clock_reset.u_cfg_clock_mux.u_clock_mux] findITerm B1] disconnect
 }
 
 # Move the divider to the root of the core_clk tree, since every ps before it counts into the cfg_clk
@@ -154,58 +154,57 @@ proc top_core_mean {{clock core_clk}} {
 }
 
 # Bring the partitions' registers and the top's registers to one mean core_clk arrival, at or after the
-# cfg_clk registers' mean. Each partition clock pin is fed from its port by its own chain of strong repeaters;
-# the top's tree is then delayed at its root behind the divider, and a leading chain is lengthened, until the
-# means meet. The partition's own mean
-# comes from its views.
+# cfg_clk registers' mean. Each partition clock pin is fed from the root, the core clock mux, by its own chain of
+# strong repeaters; the top's tree is then delayed at the root behind the divider, and a leading chain is
+# lengthened, until the means meet. The partition's own mean comes from its views. Because the partitions hang on
+# the mux output, they take scan_clk through the same chains in shift mode.
 proc balance_partition_clocks {} {
     global released_clocks channel_latency
     source $::env(CHANNEL_VIEWS)/vtie_channel_latency_slow.tcl
     set block [ord::get_db_block]
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     set spacing [expr {60.0 * $micron}]
+    set root [[$block findInst u_clock_reset.u_core_clock_mux.u_clock_mux] findITerm Y]
+    lassign [$root getAvgXY] -> root_x root_y
 
-    # Join the pins to their ports, and estimate again, since the resizer refuses to buffer a net that was
-    # edited in the database after its last estimate (EST-0104)
-    foreach {kind pin net} $released_clocks {
-        $pin connect [[$block findBTerm [[$pin getMTerm] getName]] getNet]
+    # Join the pins to the root, and estimate again, since the resizer refuses to buffer a net that was edited
+    # in the database after its last estimate (EST-0104)
+    foreach pin $released_clocks {
+        $pin connect [$root getNet]
     }
     estimate_parasitics -placement
 
-    # Lay a repeater chain from the port to each pin, the first repeater at the port
+    # Lay a repeater chain from the root to each pin, the first repeater beside the root
     set pins {}
-    foreach {kind pin net} $released_clocks {
+    set chains {}
+    foreach pin $released_clocks {
         set inst [$pin getInst]
-        set name [[$pin getMTerm] getName]
-        set port [$block findBTerm $name]
-        lassign [$port getFirstPinLocation] -> port_x port_y
-        set port_y [expr {$port_y - 3.0 * $micron}]
         lassign [$pin getAvgXY] -> pin_x pin_y
-        set sta_pin [get_pins [$inst getName]/$name]
-        dict set pins [$inst getName] $name $sta_pin
-        set length [expr {max(1, int(ceil((abs($pin_x - $port_x) + abs($pin_y - $port_y)) / $spacing)))}]
+        set sta_pin [get_pins [$inst getName]/core_clk]
+        dict set pins [$inst getName] $sta_pin
+        set length [expr {max(1, int(ceil((abs($pin_x - $root_x) + abs($pin_y - $root_y)) / $spacing)))}]
         for {set index 0} {$index < $length} {incr index} {
             set fraction [expr {double($index) / $length}]
-            set x [expr {($port_x + $fraction * ($pin_x - $port_x)) / $micron}]
-            set y [expr {($port_y + $fraction * ($pin_y - $port_y)) / $micron}]
+            set x [expr {($root_x + $fraction * ($pin_x - $root_x)) / $micron}]
+            set y [expr {($root_y + $fraction * ($pin_y - $root_y)) / $micron - ($index == 0 ? 2.0 : 0.0)}]
             insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sta_pin -location [list $x $y] \
-                -buffer_name [$inst getName]_${name}_repeater_$index -net_name [$inst getName]_${name}_repeater_net_$index
+                -buffer_name [$inst getName]_core_clk_repeater_$index -net_name [$inst getName]_core_clk_repeater_net_$index
         }
-        puts "cts: [$inst getName]/$name fed through $length repeaters"
+        lappend chains [$inst getName]_core_clk_repeater_[expr {$length - 1}]
+        puts "cts: [$inst getName]/core_clk fed through $length repeaters"
     }
 
     # Mean arrival at the partitions' registers
     estimate_parasitics -placement
     set total 0.0
-    dict for {inst names} $pins {
-        set total [expr {$total + [get_property [dict get $names core_clk] arrival_max_rise]}]
+    dict for {inst sta_pin} $pins {
+        set total [expr {$total + [get_property $sta_pin arrival_max_rise]}]
     }
     set partitions [expr {$total / [dict size $pins] + $channel_latency(core_clk)}]
 
-    # Delay the top's tree behind the divider while it leads the partitions or the cfg_clk registers, which
-    # the divider puts later than the core_clk registers; core_clk and cfg_clk are timed together
-    set root [[$block findInst u_clock_reset.u_core_clock_mux.u_clock_mux] findITerm Y]
-    lassign [$root getAvgXY] -> root_x root_y
+    # Delay the top's tree behind the divider and the partition chains while it leads the partitions or the
+    # cfg_clk registers, which the divider puts later than the core_clk registers; core_clk and cfg_clk are timed
+    # together
     set divider [[$block findInst u_clock_reset.cfg_divider_q_reg] findITerm CLK]
     for {set added 0} {$added < 30} {incr added} {
         # Measure cfg_clk on every step: the first delay buffer unloads the root net, which clocks the
@@ -220,7 +219,7 @@ proc balance_partition_clocks {} {
         }
         set loads {}
         foreach iterm [[$root getNet] getITerms] {
-            if {[$iterm isInputSignal] && $iterm ne $divider} {
+            if {[$iterm isInputSignal] && $iterm ne $divider && [[$iterm getInst] getName] ni $chains} {
                 lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }
@@ -231,8 +230,7 @@ proc balance_partition_clocks {} {
     }
 
     # Lengthen the chain of a partition that still leads
-    dict for {inst names} $pins {
-        set sta_pin [dict get $names core_clk]
+    dict for {inst sta_pin} $pins {
         for {set added 0} {$added < 30} {incr added} {
             estimate_parasitics -placement
             set arrival [expr {[get_property $sta_pin arrival_max_rise] + $channel_latency(core_clk)}]
@@ -244,39 +242,41 @@ proc balance_partition_clocks {} {
         }
         puts [format "cts: $inst registers at %.1f ps after %d delay buffers" $arrival $added]
     }
-    balance_shift_clocks $pins
+    attach_cfg_scan_clock $root
 }
 
-# Give scan_clk, on its way to each partition and to the cfg clock mux, the lead over its way to the core clock
-# mux that core_clk and the divider have in functional mode, so that shift mode keeps the functional balance.
-# scan_clk is data here, timed from its port, so only differences between its arrivals count.
-proc balance_shift_clocks {pins} {
-    set core_mux u_clock_reset.u_core_clock_mux.u_clock_mux
-    set cfg_mux u_clock_reset.u_cfg_clock_mux.u_clock_mux
-    set targets [list $cfg_mux/B1 $cfg_mux/A1]
-    dict for {inst names} $pins {
-        lappend targets $inst/scan_clk $inst/core_clk
-    }
-    # The functional constraints hold scan_clk low; free it here, where its arrivals are measured as data
-    unset_case_analysis [get_ports scan_clk]
-    foreach {scan_pin functional_pin} $targets {
-        set name [string map {/ _ . _} $scan_pin]
-        for {set added 0} {$added < 30} {incr added} {
-            estimate_parasitics -placement
-            set functional [expr {[get_property [get_pins $functional_pin] arrival_max_rise] \
-                - [get_property [get_pins $core_mux/A1] arrival_max_rise]}]
-            set shift [expr {[get_property [get_pins $scan_pin] arrival_max_rise] \
-                - [get_property [get_pins $core_mux/B1] arrival_max_rise]}]
-            if {$shift > $functional - 8.0} {
-                break
-            }
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $scan_pin] \
-                -buffer_name ${name}_delay_$added -net_name ${name}_delay_net_$added
+# Feed the cfg clock mux's shift input from the root through a tap beside the root and delay buffers at the mux.
+# In shift mode the cfg_clk registers take the selected core clock in place of the divider's output, and the tree
+# behind the mux is the same in both modes, so the shift input must reach the mux as much after the divider's
+# output as the core_clk registers are later than the cfg_clk registers. All registers then shift at one mean.
+proc attach_cfg_scan_clock {root} {
+    set block [ord::get_db_block]
+    set mux u_clock_reset.u_cfg_clock_mux.u_clock_mux
+    set scan_pin [[$block findInst $mux] findITerm B1]
+    lassign [$root getAvgXY] -> root_x root_y
+    lassign [[$block findInst $mux] getLocation] mux_x mux_y
+    set core [top_core_mean]
+    set cfg [top_core_mean cfg_clk]
+    set functional [get_property [get_pins $mux/A1] arrival_max_rise]
+    set goal [expr {$functional + $core - $cfg}]
+    $scan_pin connect [$root getNet]
+    estimate_parasitics -placement
+    set sta_pin [get_pins $mux/B1]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pin \
+        -location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] - 2.0}]] \
+        -buffer_name cfg_clk_scan_tap -net_name cfg_clk_scan_tap_net
+    for {set added 0} {$added < 40} {incr added} {
+        estimate_parasitics -placement
+        set arrival [get_property $sta_pin arrival_max_rise]
+        if {$arrival > $goal - 5.0} {
+            break
         }
-        puts [format "cts: $scan_pin %.1f ps behind the core mux in shift mode, %.1f ps in functional mode, after %d delay buffers" \
-            $shift $functional $added]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pin \
+            -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+            -buffer_name cfg_clk_scan_delay_$added -net_name cfg_clk_scan_delay_net_$added
     }
-    set_case_analysis 0 [get_ports scan_clk]
+    puts [format "cts: $mux shift input at %.1f ps after %d delay buffers, goal %.1f ps (divider output at %.1f ps, core_clk registers at %.1f ps, cfg_clk registers at %.1f ps)" \
+        $arrival $added $goal $functional $core $cfg]
 }
 
 # Register clock pins behind a clock gate, through the gate's own tree

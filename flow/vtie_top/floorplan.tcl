@@ -6,9 +6,9 @@ read_verilog $build/1_synth.v
 link_design vtie_top
 
 # Outline from the floorplan computation in the specification: a 2:1 die
-set die_height 173.16
+set die_height 175.32
 set die_width [expr {2 * $die_height}]
-set margin 2.16
+set margin 1.08
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -80,7 +80,7 @@ set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 set core_box [$block getCoreArea]
 set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
 set gap [expr {floor(($core_width - 4 * $partition_width) / 3.0 / 0.216) * 0.216}]
-if {$gap < 2.0 || $gap > 12.0} {
+if {$gap < 4.0 || $gap > 12.0} {
     error "floorplan: channels of $gap um between partitions"
 }
 
