@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # Functional mode passes the functional clock at every clock mux
 set_case_analysis 0 [get_ports scan_mode]
+# The lane muxes' test inputs hang on the core clock net. scan_mode at 0 deselects them, but the AO22 cell's
+# arcs carry no condition, so case analysis leaves core_clk passing on to the lane registers: cut that arc.
+set_disable_timing -from B1 -to Y [get_cells {u_lane0_clock_mux.u_clock_mux u_lane1_clock_mux.u_clock_mux}]
 # Functional mode makes every scan flop capture D
 set_case_analysis 0 [get_ports scan_en]
 

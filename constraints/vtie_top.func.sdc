@@ -29,6 +29,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # Functional mode passes the functional clock at every clock mux
 set_case_analysis 0 [get_ports scan_mode]
+# The cfg_clk mux's test input hangs on the core clock mux output. scan_mode at 0 deselects it, but the AO22
+# cell's arcs carry no condition, so case analysis leaves core_clk passing on to the cfg_clk registers: cut
+# that arc.
+set_disable_timing -from B1 -to Y [get_cells u_clock_reset.u_cfg_clock_mux.u_clock_mux]
 # Functional mode makes every scan flop capture D
 set_case_analysis 0 [get_ports scan_en]
 # scan_clk is held low in functional mode. The lock-up latches where the partitions' chains join the top's

@@ -910,13 +910,42 @@ and the utilization miss is listed with its figure.
 Floorplan computation
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outlines below are those of the first placement runs recorded in ``runs/``. They use the
-first of the two arrangements, with the partitions wider than tall and the burst tables in
-the band above them.
+The first outlines (partition die 80.16 x 62.16 µm, top die 346.32 x 173.16 µm) were sized from
+the first placement runs recorded in ``runs/``, before the hold buffers and the clock trees were
+known. After routing, the partition's cells took 60.6% of its core (2,832.4 µm² of 4,673.9 µm²,
+channel-signoff-6), over the 58% target. The outlines below are sized instead from that routed
+cell area, which counts every buffer, tap and tie. They use the first of the two arrangements,
+with the partitions wider than tall and the burst tables in the band above them.
 
-The partition's core is 78.0 x 60.0 µm, and its die 80.16 x 62.16 µm. In the first placement
-its standard cells, taps included, took 2,461 µm², which is 53% of the 4,680 µm² core. That
-leaves room below the 58% target for the clock tree and the hold buffers.
+The partition is sized for 57%, the middle of the window from 56% to 58%. The change of the
+shift clock removes most of the 870 shift-mode hold buffers (HB1xp67, 0.058 µm² each, about
+51 µm²), which leaves about 2,790 µm² of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Partition quantity
+     - Value
+   * - Routed cell area, channel-signoff-6, less the shift-mode hold buffers
+     - 2,832.4 - 51 = about 2,790 µm²
+   * - Core at 57%
+     - 4,895 µm²
+   * - Core, 78.0 µm wide (kept, so that the top's partition row keeps its pitch), 232 rows of
+       0.27 µm
+     - 78.0 x 62.64 µm = 4,886 µm²
+   * - Cell area that keeps 56% to 58%
+     - 2,736 to 2,834 µm²
+   * - Die, with 1.08 µm margins
+     - 80.16 x 64.80 µm = 5,194 µm², under the 5,200 µm² ceiling
+
+At the top, utilization counts the top's own cells, its SRAMs and the four partition outlines.
+After routing (top-route-5) the top's own cells and SRAMs took 30,656 - 4 x 4,982.7 = 10,725
+µm². With the new partitions the used area is about 10,725 + 4 x 5,194 = 31,500 µm². A die of at
+most 61,600 µm² in a 2:1 outline is at most 175.5 µm tall. With the former 2.16 µm margins its
+core would be at most 59,345 µm², so 31,500 µm² would be 53.1%, over the target at the largest
+die allowed. The top's margins are therefore reduced to 1.08 µm, as in the partition. The
+margin holds only the pins, since the grid has no ring.
 
 .. list-table::
    :header-rows: 1
@@ -925,26 +954,28 @@ leaves room below the 58% target for the clock tree and the hold buffers.
    * - Top quantity
      - Value
    * - Die
-     - 346.32 x 173.16 µm (2:1)
-   * - Core, with a 2.16 µm margin
-     - 342.0 x 168.84 µm
+     - 350.64 x 175.32 µm (2:1), 61,474 µm², under the 61,600 µm² ceiling
+   * - Core, with a 1.08 µm margin
+     - 348.48 x 173.16 µm = 60,343 µm²
+   * - Utilization at 31,500 µm² used
+     - 52.2%; the window from 51% to 53% holds for 30,775 to 31,982 µm²
    * - Partition row on the south edge
-     - 4 x 80.16 µm, leaving 21.4 µm for three plain channels of 7.1 µm. The placement
-       script steps the partitions by 86.832 µm, a whole number of 0.432 µm (the M3, M4 and
-       site pitches all divide it), which gives channels of 6.672 µm. The partitions' M3 pins
-       then lie on the top's tracks, which they did not at the 80.16 µm outline alone.
+     - 4 x 80.16 µm, leaving 27.84 µm for three plain channels of 9.28 µm. The placement
+       script steps the partitions by a whole number of 0.432 µm (the M3, M4 and site
+       pitches all divide it), 89.424 µm, which gives channels of 9.264 µm. The partitions'
+       M3 pins then lie on the top's tracks.
+   * - Partition die width that fills the core width with channels of 4 to 12 µm
+     - 78.1 to 84.1 µm
    * - Band above the row
-     - 168.84 - 62.16 = 106.7 µm
+     - 173.16 - 64.80 = 108.4 µm
    * - Queue SRAMs
      - Two columns 44 µm apart at the centre, the west column MY and the east column R0
    * - Burst tables
      - West (MY) and east (R0) ends of the north edge
-   * - Utilization in the first top placement (top cells, SRAMs and partition outlines over
-       the core)
-     - 52%, one point below the 53% target
 
-The 84 µm tables fit in the band above the row with 22.7 µm to spare, and the queue columns
-(2 x 33.6 µm) fit between them.
+The 84 µm tables fit in the band above the row with 24.4 µm to spare, and the queue columns
+(2 x 33.6 µm) fit between them. The utilization of each level after routing is given by the
+cell report in its run record.
 
 
 Power

@@ -130,8 +130,8 @@ ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_INPUT": "5_route.odb"}]
 
 
 # The corner that a session loads alone: setup repair after the tree and after global routing at the slow
-# corner, since two corners put false cfg_clk misses into the top, and shift-mode hold at the top and after
-# routing at the fast corner, since the shift clock's latency at the partitions is taken from the corner loaded
+# corner, since two corners put false cfg_clk misses into the top, and the top's shift-mode hold repair at the
+# fast corner, where its hold is tightest
 def alone(level, stage, index):
     if stage in ("cts", "route") and index == 0:
         return "slow"
