@@ -157,22 +157,20 @@ module vtie_deskew (
             end
 
             ALIGNED: begin
-                // Leave a mismatched pair in place, so that hunting can start on its ALIGN word
+                // Pop a mismatched pair as well. The lanes run in lockstep here, so an ALIGN on
+                // one lane only is a corrupted word or a slip, and holding it would pair it with
+                // the other lane's next ALIGN.
                 if (hunt_only) begin
                     lose = 1'b1;
                     state_next = HUNT;
                 end else if (head0_valid & head1_valid) begin
+                    pop0 = 1'b1;
+                    pop1 = 1'b1;
                     if (lane0_data & lane1_data) begin
-                        pop0 = 1'b1;
-                        pop1 = 1'b1;
                         take_edge = 1'b1;
                     end else if (lane0_idle & lane1_idle) begin
-                        pop0 = 1'b1;
-                        pop1 = 1'b1;
                         take_marker = 1'b1;
                     end else if (lane0_align & lane1_align) begin
-                        pop0 = 1'b1;
-                        pop1 = 1'b1;
                         take_align = 1'b1;
                     end else begin
                         lose = 1'b1;
