@@ -111,6 +111,7 @@ class ChannelModel:
             if all(matches) and self.decode == SUSPEND:
                 self._restart("resumed")
         else:
+            # discard the pair, a lone ALIGN included, and hunt from the next slot
             self._unalign(f"pair {kinds[0]}+{kinds[1]}")
 
     def _unalign(self, reason):

@@ -135,6 +135,35 @@ def case_unaligning_events():
     expect("disabled", channel.receive(FrontEnd().encode([ALIGN, edge(10), edge(11), ALIGN])), [])
 
 
+def case_lone_align_discarded():
+    block = [edge(10 + index) for index in range(30)]
+    slots = [ALIGN] + block + [ALIGN, edge(100), edge(101), ALIGN]
+    real = len(block) + 1
+    for lane in (0, 1):
+        for distance in range(1, 14):
+            # turn one lane's word into ALIGN, the other lane keeps its word
+            pairs = FrontEnd().encode(slots)
+            lone = list(pairs[real - distance])
+            lone[2 * lane] = 0xBC00005A
+            lone[2 * lane + 1] = 1
+            pairs[real - distance] = tuple(lone)
+            channel = ChannelModel()
+            records = channel.receive(pairs)
+            kept = [delivered_edge(10 + index) for index in range(len(block) - distance)]
+            what = f"lane {lane}, {distance} slots ahead"
+            expect(f"records, {what}", records, kept + [delivered_edge(100), delivered_edge(101)])
+            expect(f"CRC errors, {what}", channel.crc_errors, [0, 0])
+            expect(f"time errors, {what}", channel.time_errors, 0)
+            expect(f"aligned, {what}", channel.aligned, True)
+
+    # lone ALIGN against an IDLE word
+    pairs = FrontEnd().encode([ALIGN, edge(10), edge(11), ("idle", 12), ALIGN, edge(20), edge(21)])
+    pairs[3] = (pairs[3][0], 1, 0xBC000000, 1)
+    channel = ChannelModel()
+    records = channel.receive(pairs)
+    expect("after ALIGN against IDLE", records, [delivered_edge(10), delivered_edge(11), delivered_edge(20), delivered_edge(21)])
+
+
 CASES = [
     case_marker_guard,
     case_earlier_marker_ignored,
@@ -143,4 +172,5 @@ CASES = [
     case_suspend_and_resume,
     case_crc_error_after_delivery,
     case_unaligning_events,
+    case_lone_align_discarded,
 ]
