@@ -5,11 +5,11 @@ The architecture plan, which became *Vestry-TIE specification*, was reviewed bef
 work by engineers who had no part in it. They worked concrete cases through it in three
 groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A
 second review of the revised plan found six further cases (R1 to R6). R7 was added after the
-RTL and the reference model were written, and R8 and R9 after unit simulations of the merge and
-the deskew. These three are still open. Every row below gives the failing case, its severity,
-the fix that went into the specification or the reason for none, and the test or run that
-covers it. Where the testbench found a fault in a fix, the row names the run that failed
-before the correction and passes after it.
+RTL and the reference model were written, R8 and R9 after unit simulations of the merge and
+the deskew, and R10 with the fix of R9. R7, R8 and R10 are still open. Every row below gives
+the failing case, its severity, the fix that went into the specification or the reason for
+none, and the test or run that covers it. Where the testbench found a fault in a fix, the row
+names the run that failed before the correction and passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +193,22 @@ before the correction and passes after it.
        rule".
      - Seen in a unit test of the merge, not in the bench.
    * - R9
-     - A data word corrupted into ALIGN on one lane within 12 slots before a real ALIGN is
-       paired with the other lane's real ALIGN. Up to two spliced records reach the decode
-       before the channel drops out.
+     - A data word corrupted into ALIGN on one lane up to 13 slots before a real ALIGN takes
+       the deskew out of ALIGNED, is held and is paired with the other lane's real ALIGN. The
+       pairs that follow are spliced from two slots, one fewer than that distance, and reach
+       the decode before the channel drops out. No CRC is compared for that block.
      - medium
-     - Still open. The decode's time checks and the CRC catch the error afterwards. The
-       weakness is listed in the specification, section "Deskew".
+     - In ALIGNED an ALIGN on one lane only is never held. It is popped and discarded with the
+       other lane's word, the channel hunts from the following words and accepts the real
+       ALIGN pair. The slots up to it are lost, and the interrupted CRC block is not checked.
+       Other mismatched pairs are popped in ALIGNED as well and lose the same words as before.
+     - bench run single_lane_align
+   * - R10
+     - A data word corrupted into ALIGN while the channel is already hunting is still held. If
+       the other lane's real ALIGN follows within about 13 slots plus the held lane's lag
+       (21 at 8 words of skew), the two are paired, and up to one fewer spliced records than
+       that distance reach the decode. Most pass the time checks, and no CRC is compared.
+     - low
+     - Still open. It needs the false ALIGN between an unaligning event and the next ALIGN
+       pair. The weakness is listed in the specification, section "Deskew".
      - Seen in a unit simulation of the deskew, not in the bench.

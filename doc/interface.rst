@@ -363,7 +363,14 @@ The pair of words that the deskew takes from the two lanes decides what follows:
    * - ALIGN and ALIGN
      - CRC check of each lane, accumulators restart
    * - any other pair
-     - Channel becomes unaligned
+     - Both words discarded, channel becomes unaligned and hunts from the next words
+
+While the channel is aligned, an ALIGN on one lane only is discarded with the other lane's word
+and never paired with a later ALIGN. After a single corrupted word the channel realigns at the
+next ALIGN pair, and the CRC block that the lone ALIGN interrupted is not checked. While the
+channel is unaligned, an ALIGN on one lane is held for the other lane's ALIGN as described in
+*Vestry-TIE specification*, section "Deskew", which also gives the known weakness of a corrupted
+ALIGN that arrives then.
 
 Record
 ~~~~~~

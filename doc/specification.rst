@@ -263,7 +263,8 @@ north edge.
        registered head word
    * - ``vtie_deskew``
      - core
-     - Aligns the two lanes on ALIGN words and pairs words into records and markers
+     - Aligns the two lanes on ALIGN words, pairs words into records and markers, and
+       discards a mismatched pair when it loses alignment
    * - ``vtie_crc_check``
      - core
      - CRC-8 of each lane's data words, compared at the next ALIGN
@@ -322,8 +323,8 @@ HOLD
 ALIGNED
    One word is popped from each lane together, only when both buffers hold a word. Two data
    words form a record, two IDLE words a marker, and two ALIGN words end a CRC block. Any other
-   pair (ALIGN or IDLE on one lane only, data with control, an unknown code) takes the channel
-   back to HUNT and is not popped, so that hunting can start on its ALIGN word.
+   pair (ALIGN or IDLE on one lane only, data with control, an unknown code) is popped and
+   discarded as well, and the channel goes back to HUNT, which starts on the following words.
 
 On acceptance both CRC accumulators restart, and the first ALIGN pair is not checked. While
 ``cfg_enable`` is 0 or either lane is in reset, the deskew is held in HUNT and every word of
@@ -343,15 +344,48 @@ With 8 words of skew a correct pair is accepted after at most 8 words, and the w
 leaves 4 for the pointer crossings. ALIGN words of different slots are at least 24 - 8 = 16
 words apart, more than the 13 words that HOLD can discard, so they are never paired.
 
-A lane clock that stops for less than about 16 core cycles plus the leading lane's backlog is
-not detected. This is a known weakness. The lockstep then pairs words of different slots, and
-a few wrong records leave before the next ALIGN pair shows the mismatch and the CRC error.
+In ALIGNED the two lanes run in lockstep, so the ALIGN words of one slot always reach the two
+heads together, and an ALIGN on one lane only is never held. It is either a word corrupted into
+ALIGN or a sign that one lane has lost words. A held false ALIGN up to 13 slots before a real
+ALIGN would be paired with the other lane's real ALIGN, and records spliced from two slots would
+reach the decode. Because the pair is discarded instead, the channel hunts from the next slot
+and accepts the real ALIGN pair that follows. The slots from the false ALIGN up to the real one
+are lost, ``stat_aligned`` is low for that time, and nothing is spliced. The other mismatched
+pairs hold no ALIGN word, and HUNT would pop both of their words anyway, so popping them in
+ALIGNED discards the same words one core cycle earlier. A discarded pair marks neither lane
+behind, because both lanes lose one word. An ALIGN is thus held only when it reaches its head
+in HUNT, and the hold window, the behind mark and the ALIGN spacing above apply there
+unchanged.
 
-A data word corrupted into ALIGN on one lane, up to 13 slots before a real ALIGN, is a second
-known weakness. The deskew leaves ALIGNED at the false ALIGN, holds it and pairs it with the
-other lane's real ALIGN. Up to two records spliced from different slots then reach the decode
-before the channel drops out again. The decode's time checks and the CRC of the block catch
-the error afterwards.
+Note that the CRC block in which the false ALIGN arrives is never checked. The CRC check
+compares only at an ALIGN pair in ALIGNED, and the pair that ends the block is accepted in HUNT
+and not checked. While the deskew hunts, the CRC check keeps both accumulators unchanged and
+raises no ``stat_crc_error``, and the acceptance restarts them. The records of that block that
+left before the false ALIGN are delivered unchecked, and the corrupted word never becomes a
+record.
+
+A lane clock that stops for less than about 16 core cycles plus the leading lane's backlog is
+not detected. This is a known weakness. The lane loses the words of that time, and the lockstep
+pairs words of different slots, so a few wrong records leave. The lane that lost words delivers
+its next ALIGN one or more slots early, and that lone ALIGN is discarded with the other lane's
+word like a false one. The other lane's ALIGN of the same slot is then held in HUNT without a
+partner, so the hold gives up and marks that lane behind, and the channel realigns at the
+following ALIGN pair. That is one ALIGN period later than if the lone ALIGN were held. A word
+lost to a full buffer has the same effect. No CRC is compared for the blocks involved.
+
+A data word corrupted into ALIGN while the channel is already in HUNT is still held like a real
+one, and this is a second known weakness. The channel is in HUNT from a reset, ``cfg_enable``
+low, a lane reset, a stopped lane or a mismatched pair until the next ALIGN pair, and the false
+ALIGN must arrive in that time. If the other lane's real ALIGN is popped within the hold window,
+the two are paired. When the held lane lags the other by *k* words, that ALIGN can be up to
+about 13 + *k* slots after the false one (21 at 8 words of skew), and when the held lane leads
+by *k* words, up to 13 - *k*. While the other lane is marked behind, the window is longer. With
+the real ALIGN *d* slots after the false one, up to *d* - 1 of the pairs that follow reach the
+decode spliced from two slots, until a pair of mismatched kinds or the held lane's real ALIGN
+takes the channel back to HUNT. A spliced record carries the upper time bits of the lane 0 slot
+and the lower 32 bits of the lane 1 slot, which lie close to the lane 1 slot's time, so the time
+checks pass most of them. No CRC is compared for the blocks involved, and the channel realigns
+at the next ALIGN pair.
 
 CRC check
 ~~~~~~~~~
