@@ -1,6 +1,17 @@
 Vestry-TIE design review
 ========================
 
+Before design work, the architecture plan, which became *Vestry-TIE specification*, was read
+against the statement of work alone, and concrete cases were worked through it step by step in
+three groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). The
+same was done again for the revised plan, which gave six further cases (R1 to R6). R7 was found
+after the RTL and the reference model were written, R8 and R9 in unit simulations of the merge
+and the deskew, and R10 with the fix of R9. The revision of the shift clock and the outlines was
+read the same way (S1 to S4), and the clock structure as built was read once more against the
+statement of work and the specification alone (C1 to C5). Every row below gives the failing
+case, its severity, the fix that went into the specification or the reason for none, and the
+test or run that covers it. Where the testbench found a fault in a fix, the row names the run
+that failed before the correction and passes after it.
 
 .. list-table::
    :header-rows: 1
