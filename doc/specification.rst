@@ -100,9 +100,9 @@ core clock:
   partition's ``core_clk`` pin is ``scan_clk``, and the shift constraints of both levels name it
   so. The partition has no ``scan_clk`` port and no mux of its own on ``core_clk``.
 * Each lane clock has a mux in the partition whose test input is taken from the partition's
-  ``core_clk`` net. The partition's clock-tree stage taps that net beside the pin and delays the
-  tap at the mux, so that the lane registers shift at the mean arrival of the core registers.
-  In ``func`` the lane trees stay short.
+  ``core_clk`` net. The partition's clock-tree stage taps that net beside the pin and balances
+  the tap against the core tree, so that the lane registers shift at the mean arrival of the core
+  registers. In ``func`` the lane trees start at the lane pins and take no part of the core tree.
 * The ``cfg_clk`` mux at the top takes the ``core_clk`` mux output as its test input, through a
   tap and delay that the top's clock-tree stage sets so that the ``cfg_clk`` registers shift at
   the mean arrival of the ``core_clk`` registers.
@@ -110,6 +110,19 @@ core clock:
 Every flop is a scan flop. Each partition has 4 chains and the top 8, ordered by clock domain,
 with lock-up latches where domains meet. Clock gates are ICG cells whose test enable is
 ``scan_en``.
+
+The clock muxes are plain AO22 cells, not glitch-free muxes. ``scan_mode`` must therefore change
+only while ``scan_clk``, ``core_clk`` and every lane clock are held low, which the chip's clock
+controller ensures, and it stays constant through a test. The block is signed off in ``func`` and
+``shift`` only. Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not timed by these
+constraints, and a tester that captures that way must give the chip's own capture constraints.
+In ``shift``, ``cfg_clk_out`` carries ``scan_clk``, so an AXI4-Lite master clocked from it must be
+held in reset or must ignore the interface while the block shifts.
+
+The ``cfg_clk`` divider flop sits at the root of the ``core_clk`` tree, ahead of every other
+register, because every picosecond before it counts into the ``cfg_clk`` insertion. It generates a
+clock and is not counted in the skew of ``core_clk`` or ``scan_clk``. In ``shift`` it is the one
+chain element that leads its neighbours by the whole tree, and its next hop carries hold buffers.
 
 Clock relations
 ~~~~~~~~~~~~~~~
@@ -127,9 +140,12 @@ Clock trees
 
 Each partition builds its own trees for ``core_clk`` from its pin and for both lane clocks behind
 their muxes, and records the mean arrival at its registers with its timing views. Its lane muxes'
-test inputs are then tapped off the ``core_clk`` net beside the pin, with delay buffers at each mux
-until the shift clock reaches the mux as much later than the lane clock does in ``func`` as the
-core registers are later than the lane registers. At the top the trees are arranged so that both
+test inputs are then tapped off the ``core_clk`` net beside the pin. A lane tree, with about
+1,600 registers behind it at ``LANE_FIFO_DEPTH`` = 48, is longer than the core tree (about 205 ps
+against 150 ps at the slow corner on the first clock-tree run of the revised partition), so the
+core tree is delayed at its root until the core registers' mean meets the later lane's mean in
+``shift``, and a lane that still leads gets delay buffers at its mux. The top balances the
+partition pin against the later core mean. At the top the trees are arranged so that both
 levels meet at one mean arrival:
 
 * The two clock muxes, the divider flop and its output inverter are fixed in the top row under the
@@ -148,7 +164,7 @@ levels meet at one mean arrival:
   chain of strong repeaters that starts beside the mux. The top's own tree is delayed at the
   root, and a partition's chain lengthened, until the top's and the partitions' mean arrivals
   meet. Because the chains hang on the mux output, they carry ``scan_clk`` in ``shift`` with the
-  same balance. Lane clock pins are fed straight from their ports, which lie above the partition
+  same balance. Lane clock pins are fed straight from their ports, which lie on the south edge below the partition
   that uses them.
 * The ``cfg_clk`` mux's test input is tapped off the root beside the mux and delayed at the mux
   until it arrives later than the divider's output by the difference between the mean ``core_clk``
@@ -539,8 +555,9 @@ Top
      - AXI4-Lite slave on ``cfg_clk``, configuration registers, counters and interrupt status in
        ``core_clk``, ``irq``
 
-Each partition receives the top's ``core_clk`` port net (it has its own scan mux), ``core_rst_n``
-as its ``rst_n``, and its lane pins straight from the top's pins.
+Each partition receives the output of the top's ``core_clk`` mux on its ``core_clk`` pin, which
+carries ``scan_clk`` in ``shift``, ``core_rst_n`` as its ``rst_n``, and its lane pins straight
+from the top's pins.
 
 Edge queue
 ~~~~~~~~~~

@@ -29,12 +29,15 @@ proc clock_arrivals {pin} {
     return $found
 }
 
-# A divider's register, whose output reaches a clock's source within a few gates, is no sink of the tree
+# A divider's register, whose output reaches a clock's source or a clock mux within a few gates, is no sink of
+# the tree. In shift mode no clock is created after the divider, so the mux is what marks it.
 proc drives_clock {pin} {
     set cell [get_cells -of_objects $pin]
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         foreach reached [get_fanout -from $output -flat -levels 3] {
             if {[sta::is_clock_src $reached]} { return 1 }
+            if {[catch {get_cells -of_objects $reached} reached_cell]} continue
+            if {[string match *_clock_mux.u_clock_mux [get_full_name $reached_cell]]} { return 1 }
         }
     }
     return 0
