@@ -214,3 +214,77 @@ that failed before the correction and passes after it.
      - Still open. It needs the false ALIGN between an unaligning event and the next ALIGN
        pair. The weakness is listed in the specification, section "Deskew".
      - Seen in a unit simulation of the deskew, not in the bench.
+   * - S1
+     - Balancing the shift clock does not fix hold at a chain head fed from a port.
+       ``scan_in[7]`` drives ``u_channel3/scan_in[1]`` with no lock-up latch; once the partition's
+       lane registers move to the balanced arrival, the hold requirement from the port moves with
+       them, so the -23.4 ps miss of top-signoff-7 is not cured by the change alone.
+     - high
+     - Port-to-chain-head and chain-tail-to-port hold is repaired in each level's shift-mode hold
+       repair before routing, and the top reads the partition's views merged over both modes there.
+     - top sign-off slack in ``shift`` at SS and FF; flat shift-mode hold of the flat timing script
+   * - S2
+     - The ``cfg_clk`` mux took ``scan_clk`` straight from its port, so the ``cfg_clk`` registers
+       lost the divider's leg against the core registers (latest core register 524.6 ps against a
+       ``cfg_clk`` mean of 450.3 ps), and the AXI4-Lite output hold miss (-31.3 ps at FF) involves
+       only ``cfg_clk`` cells.
+     - high
+     - The ``cfg_clk`` mux's test input is tapped off the core clock mux output and delayed by the
+       top's clock-tree stage, so that the ``cfg_clk`` registers shift at the core registers' mean.
+     - flat clock report: ``scan_clk`` skew over every flop of both levels at SS and FF; flat
+       shift-mode hold at the AXI4-Lite outputs
+   * - S3
+     - The revision first called the top's 61,400 µm² a core; at 53% with 5,190 µm² partitions the
+       core is about 59,200 µm², and built as written the die would exceed its own limit.
+     - medium
+     - Floorplan computation redone from the routed areas. With the die ceiling of 61,600 µm² and
+       2.16 µm margins the core could not hold 53%, so the top's margins are 1.08 µm.
+     - floorplan computation in the specification; cell report after routing; floorplan check
+   * - S4
+     - The die-area ceilings were derived from a routed area that includes about 870 shift-mode
+       hold buffers per partition, which the change removes, so a ceiling set on them invites an
+       oversized outline.
+     - medium
+     - The ceilings are upper bounds only. The outlines are sized from the routed area less those
+       buffers, for 56% to 58% in the partition and 51% to 53% at the top.
+     - cell report after routing; sign-off ``goals`` check on ``die_area_um2`` at both levels
+   * - C1
+     - The ``cfg_clk`` divider is a scan flop at the root of the ``core_clk`` tree. In ``shift``
+       it takes ``scan_clk`` there, ahead of every other register by the whole tree, which breaks
+       100 ps of flat ``scan_clk`` skew if it is counted, and its next chain hop needs hold delay.
+     - high
+     - The divider generates ``cfg_clk`` and is left out of the skew of ``core_clk`` and
+       ``scan_clk`` in both modes, as the specification now says; its next hop is repaired by the
+       top's shift-mode hold repair.
+     - flat clock report, which names the divider it leaves out, at SS and FF; top sign-off slack
+       in ``shift``
+   * - C2
+     - The specification still said in two places that each partition takes the ``core_clk``
+       port net with its own scan mux, and that the lane clock pins lie above the partitions. A
+       netlist built from that text leaves the partition chains without a shift clock.
+     - medium
+     - Both sentences corrected.
+     - scan shift simulation through every chain of both final netlists
+   * - C3
+     - The clock muxes are plain AO22 cells. Changing ``scan_mode`` while a clock is high gives a
+       runt pulse, and capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is a third mode with no
+       constraints.
+     - medium
+     - No change to the cells. The specification and the integration notes require ``scan_mode``
+       to change only with every clock held low and to stay constant through a test; the block is
+       signed off in ``func`` and ``shift`` only, and capture constraints are the chip's.
+     - none; a rule for the chip's clock controller, written in the integration notes
+   * - C4
+     - ``cfg_clk_out`` is sized against the mean of every ``cfg_clk`` register at the slow corner,
+       while the target is 30 ps from the AXI4-Lite registers' mean at every corner.
+     - low
+     - The sizing is kept as an estimate; the target is checked against the AXI4-Lite registers'
+       mean.
+     - flat clock report at SS and FF, which fails beyond 30 ps
+   * - C5
+     - What ``cfg_clk_out`` carries in ``shift`` was not stated; it carries ``scan_clk``, which a
+       master clocked from it would see.
+     - low
+     - Stated in the specification and the integration notes: the master must be held in reset
+       or ignore the interface while the block shifts.
+     - bench check that ``cfg_clk_out`` follows ``scan_clk`` in scan mode
