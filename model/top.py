@@ -341,10 +341,13 @@ class TopModel:
         if self.phase == "preamble":
             read = difference(time, self.preamble_start) >= config.split
             self.burst = _Burst(time, read)
-            self.phase = "burst"
-            if config.burst_edges == 1:
-                self._close(summaries)
+            self.phase = "closing" if config.burst_edges == 1 else "burst"
             return 0, True, read, False
+
+        # close after the last beat, this edge outside
+        if self.phase == "closing":
+            self._close(summaries)
+            return 0, False, False, False
 
         if self.phase != "burst":
             return 0, False, False, False
@@ -358,10 +361,9 @@ class TopModel:
         burst.strobe_edges += 1
         burst.violation |= violation
         burst.max_tie = max(burst.max_tie, abs(tie))
-        read = burst.read
         if burst.number + 1 == config.burst_edges:
-            self._close(summaries)
-        return tie, True, read, violation
+            self.phase = "closing"
+        return tie, True, burst.read, violation
 
     def _dq_edge(self, time):
         config = self.config

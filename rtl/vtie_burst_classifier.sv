@@ -39,7 +39,8 @@ module vtie_burst_classifier (
     typedef enum logic [1:0] {
         PHASE_OUTSIDE,
         PHASE_PREAMBLE,
-        PHASE_BURST
+        PHASE_BURST,
+        PHASE_CLOSING
     } phase_t;
 
     typedef struct packed {
@@ -52,7 +53,6 @@ module vtie_burst_classifier (
         logic start;
         logic read;
         logic close_before;
-        logic close_after;
     } slot_flags_t;
 
     typedef struct packed {
@@ -118,6 +118,9 @@ module vtie_burst_classifier (
     endfunction
 
     // Advance the burst state by one edge
+    //
+    // After its last data strobe edge a burst stays open in PHASE_CLOSING, so that the DQ edges
+    // of the last beat still count. The next strobe edge closes it and is itself outside.
     function automatic slot_outcome_t classify(
         input logic         valid,
         input logic         strobe,
@@ -128,36 +131,36 @@ module vtie_burst_classifier (
         input logic         final_edge
     );
         slot_outcome_t outcome;
+        logic          open_burst;
 
         outcome = '0;
         outcome.state = state;
+        open_burst = state.phase == PHASE_BURST | state.phase == PHASE_CLOSING;
 
         if (valid & ~strobe) begin
-            outcome.flags.in_burst = state.phase == PHASE_BURST;
-            outcome.flags.read = state.phase == PHASE_BURST & state.read;
+            outcome.flags.in_burst = open_burst;
+            outcome.flags.read = open_burst & state.read;
         end
 
         if (valid & strobe) begin
             if (opens) begin
-                outcome.flags.close_before = state.phase == PHASE_BURST;
+                outcome.flags.close_before = open_burst;
                 outcome.state.phase = PHASE_PREAMBLE;
             end else if (state.phase == PHASE_PREAMBLE) begin
                 outcome.flags.in_burst = 1'b1;
                 outcome.flags.start = 1'b1;
                 outcome.flags.read = long_preamble;
-                outcome.flags.close_after = single_edge;
-                outcome.state.phase = PHASE_BURST;
-                if (single_edge) begin
-                    outcome.state.phase = PHASE_OUTSIDE;
-                end
+                outcome.state.phase = single_edge ? PHASE_CLOSING : PHASE_BURST;
                 outcome.state.read = long_preamble;
             end else if (state.phase == PHASE_BURST) begin
                 outcome.flags.in_burst = 1'b1;
                 outcome.flags.read = state.read;
-                outcome.flags.close_after = final_edge;
                 if (final_edge) begin
-                    outcome.state.phase = PHASE_OUTSIDE;
+                    outcome.state.phase = PHASE_CLOSING;
                 end
+            end else if (state.phase == PHASE_CLOSING) begin
+                outcome.flags.close_before = 1'b1;
+                outcome.state.phase = PHASE_OUTSIDE;
             end
         end
 
@@ -283,6 +286,10 @@ module vtie_burst_classifier (
         end
     end
 
+    // Tie off close_after, because a burst now closes only ahead of a strobe edge. The port
+    // stays while vtie_top still connects it.
+    assign edge_close_after = 2'b00;
+
     // Register the classified pair
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -302,7 +309,6 @@ module vtie_burst_classifier (
         edge_start <= {outcome1.flags.start, flags0.start};
         edge_read <= {outcome1.flags.read, flags0.read};
         edge_close_before <= {outcome1.flags.close_before, flags0.close_before};
-        edge_close_after <= {outcome1.flags.close_after, flags0.close_after};
         strobe_last_time <= last_time;
         strobe_previous_time <= previous_time;
         strobe_seen <= seen;

@@ -15,7 +15,10 @@ module vtie_measure (
     input  logic [1:0]   edge_start,
     input  logic [1:0]   edge_read,
     input  logic [1:0]   edge_close_before,
+    // Constant 0 from the classifier, kept while vtie_top connects it
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]   edge_close_after,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [55:0]  strobe_last_time,
     input  logic [55:0]  strobe_previous_time,
     input  logic [1:0]   strobe_seen,
@@ -221,7 +224,6 @@ module vtie_measure (
     logic [1:0]  stage2_start;
     logic [1:0]  stage2_read;
     logic [1:0]  stage2_close_before;
-    logic [1:0]  stage2_close_after;
     logic [1:0]  stage2_zero;
     logic [1:0]  stage2_use_previous;
     logic        stage2_step1;
@@ -249,7 +251,6 @@ module vtie_measure (
         stage2_start <= edge_start;
         stage2_read <= edge_read;
         stage2_close_before <= edge_close_before;
-        stage2_close_after <= edge_close_after;
         stage2_zero[0] <= edge_strobe[0] ? ~tie_edge[0] : strobe_seen == 2'd0;
         stage2_zero[1] <= edge_strobe[1] ? ~tie_edge[1] : seen1 == 2'd0;
         stage2_use_previous[0] <= dq[0] & strobe_seen == 2'd2
@@ -296,7 +297,6 @@ module vtie_measure (
     logic [1:0]  stage3_start;
     logic [1:0]  stage3_read;
     logic [1:0]  stage3_close_before;
-    logic [1:0]  stage3_close_after;
     logic [55:0] stage3_value0;
     logic [55:0] stage3_value1;
     logic [55:0] stage3_start_time;
@@ -318,7 +318,6 @@ module vtie_measure (
         stage3_start <= stage2_start;
         stage3_read <= stage2_read;
         stage3_close_before <= stage2_close_before;
-        stage3_close_after <= stage2_close_after;
         stage3_value0 <= selected0;
         stage3_value1 <= selected1;
         stage3_start_time <= stage2_start_time;
@@ -363,7 +362,6 @@ module vtie_measure (
     logic [1:0]  stage4_data_member;
     logic [1:0]  stage4_start;
     logic [1:0]  stage4_close_before;
-    logic [1:0]  stage4_close_after;
     logic [1:0]  stage4_violation;
     logic [1:0]  stage4_strobe;
     logic [55:0] stage4_start_time;
@@ -376,7 +374,6 @@ module vtie_measure (
             stage4_data_member <= 2'b00;
             stage4_start <= 2'b00;
             stage4_close_before <= 2'b00;
-            stage4_close_after <= 2'b00;
             stage4_violation <= 2'b00;
         end else begin
             stage4_keep <= keep;
@@ -384,7 +381,6 @@ module vtie_measure (
             stage4_data_member <= stage3_valid & stage3_strobe & stage3_in_burst;
             stage4_start <= stage3_valid & stage3_start;
             stage4_close_before <= stage3_valid & stage3_close_before;
-            stage4_close_after <= stage3_valid & stage3_close_after;
             stage4_violation <= stage3_valid & violation;
         end
     end
@@ -433,15 +429,8 @@ module vtie_measure (
 
     logic [127:0] burst_summary;
     logic [127:0] after0_summary;
-    logic [127:0] after1_summary;
-    logic [127:0] spare_summary;
     logic [127:0] pair_summary;
     logic         pair_closes;
-    logic         pair_closes_twice;
-
-    logic         spare_valid;
-    logic [55:0]  spare_time;
-    logic         spare_read;
 
     // Start the counts from an empty burst when slot 0 opens one
     assign opened0 = stage4_start[0];
@@ -508,41 +497,14 @@ module vtie_measure (
                             burst_strobe_edges, burst_time};
     assign after0_summary = {after0_tie, after0_skew, after0_dq_edges, 6'd0, after0_violation, after0_read,
                              after0_strobe_edges, after0_time};
-    assign after1_summary = {after1_tie, after1_skew, after1_dq_edges, 6'd0, after1_violation, after1_read,
-                             after1_strobe_edges, after1_time};
-    assign spare_summary = {24'd0, 24'd0, 8'd0, 6'd0, 1'b0, spare_read, 8'd1, spare_time};
 
     // Choose the burst that the pair closes
-    always_comb begin
-        pair_summary = after1_summary;
-        if (stage4_close_before[0]) begin
-            pair_summary = burst_summary;
-        end else if (stage4_close_after[0] | stage4_close_before[1]) begin
-            pair_summary = after0_summary;
-        end
-    end
-
-    assign pair_closes = |stage4_close_before | |stage4_close_after;
-
-    // A pair closes two bursts only when EDGES was set to 1 while a longer
-    // burst was open: the preamble in slot 0 ends that burst and slot 1 opens
-    // and closes a one-edge burst. Its summary waits one cycle in the spare
-    // register, and later one-edge summaries pass through the spare until a
-    // pair brings none.
-    assign pair_closes_twice = stage4_close_before[0] & stage4_close_after[1];
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            spare_valid <= 1'b0;
-        end else begin
-            spare_valid <= spare_valid ? pair_closes : pair_closes_twice;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        spare_time <= stage4_start_time;
-        spare_read <= stage4_start_read;
-    end
+    //
+    // A burst closes only ahead of a strobe edge, which then leaves the state outside a burst or
+    // in a preamble, so a pair closes at most one burst. A DQ edge in slot 0 ahead of the closing
+    // edge in slot 1 belongs to the burst.
+    assign pair_summary = stage4_close_before[0] ? burst_summary : after0_summary;
+    assign pair_closes = |stage4_close_before;
 
     // Pack the kept results from the low half up
     logic [63:0] pair_word;
@@ -566,14 +528,14 @@ module vtie_measure (
             stage5_violation <= 2'b00;
         end else begin
             result_valid <= |stage4_keep;
-            summary_valid <= spare_valid | pair_closes;
+            summary_valid <= pair_closes;
             stage5_violation <= stage4_violation;
         end
     end
 
     always_ff @(posedge clk) begin
         result_data <= pair_word;
-        summary_data <= spare_valid ? spare_summary : pair_summary;
+        summary_data <= pair_summary;
         stage5_strobe <= stage4_strobe;
     end
 

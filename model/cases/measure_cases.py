@@ -107,10 +107,11 @@ def case_saturation():
         (3, 0, (10 - (1 << 25)) % WRAP),
         (0, 1, 10 + (1 << 30) + 1),
         (0, 0, 10 + (1 << 30) + 5),
+        (0, 1, 20 + (1 << 30)),
     ])
     expect("values", [edge.value for edge in outcome["edges"]],
-           [0, 0, 1 << 25, -(1 << 25) + 10, (1 << 30) + 1, (1 << 30) + 5])
-    expect("results", outcome["results"][2:], [0xBEFFFFFF, 0xBF000001, 0xCEFFFFFF, 0xCEFFFFFF])
+           [0, 0, 1 << 25, -(1 << 25) + 10, (1 << 30) + 1, (1 << 30) + 5, 0])
+    expect("results", outcome["results"][2:], [0xBEFFFFFF, 0xBF000001, 0xCEFFFFFF, 0xCEFFFFFF, 0xC0000000])
     expect("summary", outcome["summaries"],
            [10 | 3 << 56 | 1 << 64 | 1 << 65 | 2 << 72 | LIMIT << 80 | LIMIT << 104])
 
@@ -126,6 +127,45 @@ def case_summary_counts_saturate():
     expect("after close", outcome["results"][-1], VALID | TIE)
 
 
+def case_last_beat():
+    config = VtieConfig(window=500, ui=1000, gap=10000, split=3000, edges=2, skew_limit=20, enable=ALL)
+    top = TopModel(config)
+    outcome = top.measure([
+        (0, 1, 100000),
+        (0, 0, 103500),
+        (0, 1, 104500),
+        (1, 1, 104530),
+        (0, 0, 105500),
+        (1, 0, 105495),
+        (0, 1, 120000),
+        (0, 0, 122000),
+        (0, 1, 123000),
+        (3, 1, 123004),
+        (0, 0, 140000),
+        (0, 1, 141000),
+        (1, 1, 141003),
+    ])
+
+    # DQ edges after the last data strobe edge stay in the burst until the next strobe edge
+    expect("in burst", [edge.in_burst for edge in outcome["edges"]],
+           [False, True, True, True, False, False, False, True, True, True, False, True, True])
+    expect("values", [edge.value for edge in outcome["edges"]], [0, 0, 0, 30, 0, -5, 0, 0, 0, 4, 0, 0, 3])
+    expect("violations", outcome["violations"], [3])
+
+    # the next strobe edge and a gap each close a burst, and the last one stays open
+    expect("summaries", outcome["summaries"], [
+        103500 | 2 << 56 | 1 << 64 | 1 << 65 | 1 << 72 | 30 << 80,
+        122000 | 2 << 56 | 1 << 72 | 4 << 80,
+    ])
+    expect("open burst", outcome["open_burst"], True)
+
+    # one data edge per burst
+    top = TopModel(VtieConfig(window=500, gap=10000, edges=1, skew_limit=20, enable=ALL))
+    outcome = top.measure([(0, 1, 0), (0, 0, 2000), (2, 1, 2006), (0, 1, 3000), (2, 0, 3004)])
+    expect("single edge in burst", [edge.in_burst for edge in outcome["edges"]], [False, True, True, False, False])
+    expect("single edge summary", outcome["summaries"], [2000 | 1 << 56 | 1 << 64 | 1 << 72 | 6 << 80])
+
+
 FIELDS_CASE = [
     (0, 1, 100000),
     (0, 0, 103500),
@@ -136,6 +176,7 @@ FIELDS_CASE = [
     (1, 0, 105495),
     (0, 1, 106501),
     (1, 1, 106510),
+    (0, 0, 107500),
 ]
 FIELDS_RESULTS = [
     0xC0000000,
@@ -146,7 +187,8 @@ FIELDS_RESULTS = [
     0xCFFFFFF8,
     0x9C000003,
     0xCC000001,
-    0x90000009,
+    0x9C000009,
+    0xC0000000,
 ]
 
 
@@ -157,10 +199,10 @@ def fields_config(result_mode):
 
 def case_summary_fields():
     top = TopModel(fields_config(0))
-    outcome = top.measure(FIELDS_CASE, pairing=[2, 2, 2, 2, 1])
+    outcome = top.measure(FIELDS_CASE, pairing=[2, 2, 2, 2, 2])
     expect("results", outcome["results"], FIELDS_RESULTS)
     expect("summary", outcome["summaries"],
-           [103500 | 4 << 56 | 1 << 64 | 1 << 65 | 3 << 72 | 27 << 80 | 8 << 104])
+           [103500 | 4 << 56 | 1 << 64 | 1 << 65 | 4 << 72 | 27 << 80 | 8 << 104])
     expect("violations", outcome["violations"], [4, 5])
     expect("trigger count", outcome["trigger_count"], 1)
     expect("trigger range", outcome["trigger_count_range"], (1, 2))
@@ -169,7 +211,7 @@ def case_summary_fields():
         0xCC0000039DFFFFF6,
         0xCFFFFFF8AE00001B,
         0xCC0000019C000003,
-        0x0000000090000009,
+        0xC00000009C000009,
     ])
     expect("counters", outcome["counters"], {"result_drop": 0, "summary_drop": 0, "violations": 2, "triggers": 1})
 
@@ -186,12 +228,12 @@ def case_summary_fields():
 
 def case_violations_only():
     top = TopModel(fields_config(1))
-    outcome = top.measure(FIELDS_CASE, pairing=[2, 2, 2, 2, 1])
+    outcome = top.measure(FIELDS_CASE, pairing=[2, 2, 2, 2, 2])
     expect("results", outcome["results"], [0xAE00001B, 0xCFFFFFF8])
     expect("words", outcome["words"], [0xCFFFFFF8AE00001B])
 
     top = TopModel(fields_config(1))
-    outcome = top.measure(FIELDS_CASE, pairing=[1, 2, 2, 2, 2])
+    outcome = top.measure(FIELDS_CASE, pairing=[1, 2, 2, 2, 2, 1])
     expect("split pairs", outcome["words"], [0xAE00001B, 0xCFFFFFF8])
     expect("pack", pack([[None, 5], [], [7, 9]]), [5, 9 << 32 | 7])
 
@@ -218,6 +260,7 @@ CASES = [
     case_tie_accumulation,
     case_saturation,
     case_summary_counts_saturate,
+    case_last_beat,
     case_summary_fields,
     case_violations_only,
     case_burst_table,

@@ -25,8 +25,9 @@ def case_register_writes():
 
 
 def case_end_to_end():
-    strobe_edges = [(100 * SAMPLE, 1), (104 * SAMPLE, 0), (105 * SAMPLE, 1), (106 * SAMPLE + 7, 0), (107 * SAMPLE, 1)]
-    dq_edges = [(104 * SAMPLE - 3, 1), (105 * SAMPLE + 10, 0)]
+    strobe_edges = [(100 * SAMPLE, 1), (104 * SAMPLE, 0), (105 * SAMPLE, 1), (106 * SAMPLE + 7, 0), (107 * SAMPLE, 1),
+                    (108 * SAMPLE, 0)]
+    dq_edges = [(104 * SAMPLE - 3, 1), (105 * SAMPLE + 10, 0), (107 * SAMPLE + 5, 1)]
     slots = {
         0: channel_slots(strobe_edges, start_count=80, samples_per_slot=4, lag=2, align_spacing=24),
         1: channel_slots(dq_edges, start_count=80, samples_per_slot=4, lag=2, align_spacing=32),
@@ -42,10 +43,13 @@ def case_end_to_end():
         (1, 0, 105 * SAMPLE + 10),
         (0, 0, 106 * SAMPLE + 7),
         (0, 1, 107 * SAMPLE),
+        (1, 1, 107 * SAMPLE + 5),
+        (0, 0, 108 * SAMPLE),
     ])
-    expect("values", [edge.value for edge in outcome["edges"]], [0, 0, -3, 0, 10, 7, 0])
+    expect("values", [edge.value for edge in outcome["edges"]], [0, 0, -3, 0, 10, 7, 0, 5, 0])
+    expect("last beat in burst", [edge.in_burst for edge in outcome["edges"][6:]], [True, True, False])
     expect("summary", outcome["summaries"],
-           [104 * SAMPLE | 4 << 56 | 1 << 64 | 2 << 72 | 10 << 80 | 7 << 104])
+           [104 * SAMPLE | 4 << 56 | 1 << 64 | 3 << 72 | 10 << 80 | 7 << 104])
     expect("time errors", outcome["counters"]["time_err_0"], 0)
     expect("CRC errors", outcome["counters"]["crc_err_lane1_1"], 0)
     expect("IRQ status", outcome["irq_status"], 0)
@@ -53,7 +57,7 @@ def case_end_to_end():
     # disabled strobe channel
     config.enable = [False, True, False, False]
     outcome = run(config, slots)
-    expect("DQ only", outcome["merged"], [(1, 1, 104 * SAMPLE - 3), (1, 0, 105 * SAMPLE + 10)])
+    expect("DQ only", outcome["merged"], [(1, 1, 104 * SAMPLE - 3), (1, 0, 105 * SAMPLE + 10), (1, 1, 107 * SAMPLE + 5)])
 
 
 CASES = [case_register_writes, case_end_to_end]
