@@ -146,6 +146,8 @@ class TopModel:
         self.violation_count = 0
         self.trigger_count = 0
         self.unordered = []
+        self.late = []
+        self.late_drops = [0] * CHANNELS
         self.reset_measure()
 
     def reset_measure(self):
@@ -164,28 +166,35 @@ class TopModel:
         """Edges (channel, polarity, time) in merge output order; markers are dropped.
 
         Records of a disabled channel are ignored. arrivals lists, for each
-        record, the step in which it enters its queue (never decreasing within
-        a channel). Without it every record is queued before the merge starts.
-        After the records of a step have entered, every head that may leave
+        record, the step in which it reaches its queue (never decreasing within
+        a channel). Without it every record arrives before the merge starts.
+        After the records of a step have arrived, every head that may leave
         does so, one at a time.
+
+        An arriving record is dropped as late when its key is earlier than the
+        key of the merge's last output, or earlier than the key of the last
+        record that entered its own queue while that queue still holds a
+        record. The last output is forgotten once every queue is empty and no
+        channel is in the rule. Drops are listed in self.late as (channel,
+        index) and counted in self.late_drops.
 
         A head may leave when its key is not later than every other channel's
         bound. A channel's bound is its head key while its queue holds a
         record, where equal keys go to the lower channel. With an empty queue
-        and records still to come it is the watermark, the key of the
-        channel's last record, which an equal key passes whatever the channel
-        numbers. Before its first record and after its last a channel imposes
-        no bound.
+        and records still to come it is the watermark, the key of the last
+        record that entered, which an equal key passes whatever the channel
+        numbers. If none has entered, the channel holds every other one.
+        Before its first record and after its last a channel imposes no bound.
 
         A record whose key is earlier than its own channel's previous key is
-        listed in self.unordered, because the hardware order then depends on
-        timing.
+        listed in self.unordered, because whether the hardware drops it then
+        depends on the cycle in which it arrives.
         """
         if isinstance(records_per_channel, dict):
             records_per_channel = [records_per_channel.get(channel, []) for channel in range(CHANNELS)]
         if isinstance(arrivals, dict):
             arrivals = [arrivals.get(channel, []) for channel in range(CHANNELS)]
-        queues = []
+        inputs = []
         steps = []
         for channel in range(CHANNELS):
             records = list(records_per_channel[channel]) if channel < len(records_per_channel) else []
@@ -200,50 +209,69 @@ class TopModel:
             if not self.config.enable[channel]:
                 records = []
                 entered = []
-            queues.append([(self.key(channel, record[2]), record) for record in records])
+            inputs.append([(self.key(channel, record[2]), record) for record in records])
             steps.append(entered)
 
         # flag channels whose keys step back
         self.unordered = []
-        for channel, queue in enumerate(queues):
-            for index in range(1, len(queue)):
-                if earlier(queue[index][0], queue[index - 1][0]):
+        for channel, records in enumerate(inputs):
+            for index in range(1, len(records)):
+                if earlier(records[index][0], records[index - 1][0]):
                     self.unordered.append((channel, index))
 
-        # queue each step's records, then let every head go that may
+        # let each step's records arrive, then every head go that may
+        self.late = []
+        self.late_drops = [0] * CHANNELS
         arrived = [0] * CHANNELS
+        queues = [[] for _ in range(CHANNELS)]
         heads = [0] * CHANNELS
+        last_output = None
         merged = []
         for step in sorted({step for entered in steps for step in entered}):
             for channel in range(CHANNELS):
                 while arrived[channel] < len(steps[channel]) and steps[channel][arrived[channel]] == step:
+                    key, record = inputs[channel][arrived[channel]]
+                    queue = queues[channel]
+                    behind_output = last_output is not None and earlier(key, last_output)
+                    behind_queue = heads[channel] < len(queue) and earlier(key, queue[-1][0])
+                    if behind_output or behind_queue:
+                        self.late.append((channel, arrived[channel]))
+                        self.late_drops[channel] += 1
+                    else:
+                        queue.append((key, record))
                     arrived[channel] += 1
+            in_rule = [0 < arrived[channel] < len(inputs[channel]) for channel in range(CHANNELS)]
             while True:
                 chosen = None
                 for channel in range(CHANNELS):
-                    if heads[channel] < arrived[channel] and self._may_leave(channel, queues, arrived, heads):
+                    if heads[channel] < len(queues[channel]) and self._may_leave(channel, queues, heads, in_rule):
                         chosen = channel
                         break
                 if chosen is None:
                     break
-                marker, polarity, time = queues[chosen][heads[chosen]][1][:3]
+                last_output, record = queues[chosen][heads[chosen]]
+                marker, polarity, time = record[:3]
                 heads[chosen] += 1
                 if not marker:
                     merged.append((chosen, polarity, time & TIME_MASK))
+            if not any(in_rule) and all(heads[channel] == len(queues[channel]) for channel in range(CHANNELS)):
+                last_output = None
         return merged
 
     @staticmethod
-    def _may_leave(channel, queues, arrived, heads):
+    def _may_leave(channel, queues, heads, in_rule):
         key = queues[channel][heads[channel]][0]
         for other in range(CHANNELS):
             if other == channel:
                 continue
-            if heads[other] < arrived[other]:
+            if heads[other] < len(queues[other]):
                 bound = queues[other][heads[other]][0]
                 if earlier(bound, key) or (bound == key and other < channel):
                     return False
-            elif 0 < arrived[other] < len(queues[other]):
-                watermark = queues[other][arrived[other] - 1][0]
+            elif in_rule[other]:
+                if not queues[other]:
+                    return False
+                watermark = queues[other][-1][0]
                 if earlier(watermark, key):
                     return False
         return True

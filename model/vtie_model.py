@@ -50,7 +50,7 @@ def run(config, slots_per_channel, pairing=None, start_align=True):
         counters[f"crc_err_lane1_{channel}"] = saturate_counter(model.crc_errors[1])
         counters[f"time_err_{channel}"] = saturate_counter(model.time_errors)
         counters[f"queue_drop_{channel}"] = 0
-        counters[f"late_drop_{channel}"] = 0
+        counters[f"late_drop_{channel}"] = saturate_counter(top.late_drops[channel])
     channel_error = any(model.crc_errors[0] or model.crc_errors[1] or model.time_errors
                         for model in channels)
 

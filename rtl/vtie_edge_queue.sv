@@ -84,6 +84,12 @@ module vtie_edge_queue #(
     logic [55:0] key;
     logic [55:0] late_sum;
     logic [55:0] late_carry;
+    logic        behind_output;
+    logic [55:0] entered_key;
+    logic [55:0] order_sum;
+    logic [55:0] order_carry;
+    logic        behind_queue;
+    logic        queue_holds;
     logic        late;
 
     assign key             = in_time_q + {24'd0, window_q};
@@ -95,7 +101,18 @@ module vtie_edge_queue #(
     assign late_carry      = {(in_time_q[54:0] & {23'd0, window_q})
                               | (in_time_q[54:0] & ~last_key[54:0])
                               | ({23'd0, window_q} & ~last_key[54:0]), 1'b1};
-    assign late            = last_key_valid & 1'((late_sum + late_carry) >> 55);
+    assign behind_output   = last_key_valid & 1'((late_sum + late_carry) >> 55);
+
+    // Compare with the last record that entered, in the same way, while the queue holds one.
+    // That record sits in the write buffer or in entered_key_q, so no accept of this cycle
+    // reaches the compare, and the head pops stay out of it.
+    assign order_sum       = in_time_q ^ {24'd0, window_q} ^ ~entered_key;
+    assign order_carry     = {(in_time_q[54:0] & {23'd0, window_q})
+                              | (in_time_q[54:0] & ~entered_key[54:0])
+                              | ({23'd0, window_q} & ~entered_key[54:0]), 1'b1};
+    assign behind_queue    = queue_holds & 1'((order_sum + order_carry) >> 55);
+
+    assign late            = behind_output | behind_queue;
 
     // Occupancy at the start of the cycle
     //
@@ -154,6 +171,22 @@ module vtie_edge_queue #(
     always_ff @(posedge clk) begin
         write_buffer_q <= {in_marker_q, in_polarity_q, key};
     end
+
+    // Key of the last record that entered
+
+    logic [55:0] entered_key_q;
+
+    always_ff @(posedge clk) begin
+        if (write_buffer_valid_q) begin
+            entered_key_q <= write_buffer_q.key;
+        end
+    end
+
+    assign entered_key = write_buffer_valid_q ? write_buffer_q.key : entered_key_q;
+
+    // Queue contents at the start of the cycle, pops of this cycle not counted
+
+    assign queue_holds = write_buffer_valid_q | ~sram_empty | read_pending_q | head_valid_q[0];
 
     // Choose between SRAM and head bypass, and read ahead while the head side has room
 

@@ -105,5 +105,26 @@ def case_count_wrap_negative_offset():
     ])
 
 
+def case_queue_order():
+    top = TopModel(VtieConfig(enable=ALL))
+
+    # channel 1's watermark holds 500 in queue 0, so 300 would pass the last output (200) and leave after it
+    merged = top.merge([edges(100, 500, 300, 600), edges(200, 800)], arrivals=[[0, 0, 1, 3], [0, 2]])
+    expect("queue order", merged, [(0, 1, 100), (1, 1, 200), (0, 1, 500), (0, 1, 600), (1, 1, 800)])
+    expect("dropped behind the queue", top.late, [(0, 2)])
+    expect("late count", top.late_drops, [1, 0, 0, 0])
+    expect("flagged", top.unordered, [(0, 2)])
+
+    # an equal key enters behind the queued one
+    merged = top.merge([edges(100, 500, 500), edges(200, 800)], arrivals=[[0, 0, 1], [0, 2]])
+    expect("equal key", merged, [(0, 1, 100), (1, 1, 200), (0, 1, 500), (0, 1, 500), (1, 1, 800)])
+    expect("equal key kept", top.late, [])
+
+    # a channel that joins behind the last output, with an empty queue
+    merged = top.merge([edges(150, 900), edges(200, 800)], arrivals=[[2, 2], [0, 3]])
+    expect("joins behind", merged, [(1, 1, 200), (1, 1, 800), (0, 1, 900)])
+    expect("dropped behind the output", top.late, [(0, 0)])
+
+
 CASES = [case_merge_ties_and_window, case_merge_wrap, case_merge_ties_with_watermarks,
-         case_count_wrap_negative_offset]
+         case_count_wrap_negative_offset, case_queue_order]
