@@ -6,7 +6,7 @@ work by engineers who had no part in it. They worked concrete cases through it i
 groups: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A
 second review of the revised plan found six further cases (R1 to R6). R7 was added after the
 RTL and the reference model were written, and R8 and R9 after unit simulations of the merge and
-the deskew. These three are still open. Every row below gives the failing case, its severity,
+the deskew. R9 is still open. Every row below gives the failing case, its severity,
 the fix that went into the specification or the reason for none, and the test or run that
 covers it. Where the testbench found a fault in a fix, the row names the run that failed
 before the correction and passes after it.
@@ -180,18 +180,26 @@ before the correction and passes after it.
        checked for violations and missing from the summary. In a read burst about half of the
        last beat's DQ edges escape.
      - medium
-     - Still open. Closing a burst only at the next strobe edge is under consideration and not
-       built. The weakness is listed in the specification, section "Bursts".
-     - None. The reference model has the same behaviour.
+     - After edge ``EDGES`` - 1 the burst stays open until the next strobe edge leaves the merge.
+       DQ edges in between are measured, checked against ``SKEW_LIMIT`` and counted in the
+       summary. That strobe edge closes the burst and is outside it, or opens a preamble after a
+       gap. In a merge pair, a DQ edge in slot 0 ahead of the closing edge is inside and one in
+       slot 1 is outside. The stages stay at classifier 1, measure 4, trigger register 1. A
+       strobe with no edge after its last data edge keeps the burst open across the gap, which
+       is listed in the specification, section "Bursts".
+     - bench run burst_last_beat
    * - R8
      - A channel rejoins while its queue still holds records of its previous aligned period,
        and its new records are earlier than those but not earlier than the merge's last
        output. The late check passes them, and they leave out of order. This needs the
        channel's time to step back across a realignment.
      - medium
-     - Still open. The weakness is listed in the specification, section "Merge ordering
-       rule".
-     - Seen in a unit test of the merge, not in the bench.
+     - Each queue keeps its records in time order. The late check also drops a record whose
+       key is earlier than the key of the last record that entered its queue while the queue
+       or its path holds a record, and counts it in ``LATE_DROP``. Once both are empty only the
+       merge's last output applies. The compare is made at the queue input and stays out of the
+       select-and-pop loop.
+     - bench run rejoin_order
    * - R9
      - A data word corrupted into ALIGN on one lane within 12 slots before a real ALIGN is
        paired with the other lane's real ALIGN. Up to two spliced records reach the decode

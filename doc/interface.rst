@@ -446,7 +446,12 @@ counted in ``RESULT_DROP``.
 Burst summary
 -------------
 
-A 128-bit summary is written at every burst close.
+A 128-bit summary is written at every burst close. A burst closes at the first strobe edge that
+leaves the merge after its last data strobe edge, or earlier at a gap, and DQ edges that leave
+before that strobe edge are counted in it (see *Vestry-TIE specification*, section "Bursts"). A
+swap between the last data strobe edge and the closing strobe edge therefore hands over the table
+without that burst, whose summary goes to the new filling table. A burst that sees no further
+strobe edge is never written.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +644,8 @@ request path.
      - RO
      - 0
      - yes
-     - [15:0] records and markers dropped by the late check
+     - [15:0] records and markers dropped by the late check, behind the merge's last output or
+       behind their own queue
    * - 0x150
      - RESULT_DROP
      - RO
@@ -794,6 +800,12 @@ Requests that meet
      - The summary goes to the old filling table, which becomes the table that software reads,
        and ``READ_COUNT`` includes it. If that table already held 256 entries the summary is
        dropped and counted.
+   * - The closing strobe edge of a burst and a DQ edge in one merge pair
+     - Merge order decides. A DQ edge in slot 0, ahead of the strobe edge, is inside the burst
+       and counted in its summary. A DQ edge in slot 1 is outside the burst.
+   * - A record reaching its queue in the cycle in which the merge pops that queue's last record
+     - The queue still counts as holding a record, so the arriving record is dropped as late if
+       its key is earlier than the popped record's key.
    * - ``COMMAND.swap`` and a software read of the table window
      - A read that acts in the core cycle of the swap reads the table that the swap hands to
        software. Each other word comes from the table that software reads when the read acts.

@@ -488,12 +488,19 @@ the write buffer, the SRAM, a pending SRAM read and the head. A record in the in
 is dropped and counted in ``QUEUE_DROP`` when the occupancy at the start of that cycle is 132.
 A pop in the same cycle frees space from the next cycle on.
 
-In the same cycle the late check drops a record whose key is earlier than the merge's last
-emitted key and counts it in ``LATE_DROP``. The last emitted key is the key of the last record
-popped by the merge, edge or marker. It is invalid after reset and is cleared whenever no head
-is valid and no channel is in the rule. A record that is late and also finds the queue full is
-counted only as late. Late drops happen only to records that a rejoining channel delivers behind
-the merge.
+In the same cycle the late check drops a record and counts it in ``LATE_DROP`` when its key is
+earlier than either of two keys:
+
+* The merge's last emitted key, which is the key of the last record popped by the merge, edge or
+  marker. It is invalid after reset and is cleared whenever no head is valid and no channel is in
+  the rule.
+* The key of the last record that entered the same queue, while the write buffer, the SRAM, a
+  pending SRAM read or the head still holds a record at the start of that cycle. A pop in the
+  same cycle does not count.
+
+The second check keeps every queue in time order. A key equal to either passes. A record that is
+late and also finds the queue full is counted only as late. Late drops happen only to records
+that a rejoining channel delivers behind the merge or behind its own queued records.
 
 Merge ordering rule
 ~~~~~~~~~~~~~~~~~~~
@@ -534,11 +541,12 @@ When the channel aligns again it rejoins without a valid watermark, and it block
 until its first record has entered its queue and its path is empty. Records that it delivers
 behind the merge's last output are dropped by the late check.
 
-A channel that rejoins while its queue still holds records of its previous aligned period can
-leave records out of order. This is a known weakness. It needs the channel's time to step back
-across the realignment, so that its new records are earlier than the queued ones but not
-earlier than the merge's last output. The late check then passes them, and they leave after
-the queued records although their times are earlier.
+A channel can also rejoin while its queue still holds records of its previous aligned period.
+If its time has stepped back across the realignment, its new records are earlier than the
+queued ones, and the late check drops them until their keys reach the key of the last queued
+record or the queue and its path have drained. From then on only the merge's last output
+applies. The records that leave are therefore in time order, and the cost is the new period's
+first records, which are counted in ``LATE_DROP``.
 
 Trigger stage budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -580,19 +588,29 @@ larger than ``GAP``, or the first strobe edge since reset, opens a preamble and 
 burst. The next strobe edge ends the preamble. If the preamble lasted at least ``SPLIT`` the
 burst is a read burst, otherwise a write burst. That edge is data edge 0 of the burst and its
 time is the burst reference *t_ref*. Data strobe edge *n* is expected at *t_ref* + *n* x ``UI``,
-accumulated edge by edge, and its TIE is its time less the expected time (0 for edge 0). The
-burst closes after ``EDGES`` data strobe edges (256 when ``EDGES`` is 0), or earlier when a gap
-opens a new preamble. Strobe edges after the close and before the next gap are outside any
-burst.
+accumulated edge by edge, and its TIE is its time less the expected time (0 for edge 0). A burst
+has ``EDGES`` data strobe edges (256 when ``EDGES`` is 0). After the last of them, edge
+``EDGES`` - 1, the burst stays open until the next strobe edge leaves the merge, so that the DQ
+edges of the last beat are measured in it. That strobe edge closes the burst and is itself
+outside it, unless its gap is larger than ``GAP``, in which case it opens a preamble as above. A
+gap closes an open burst at any point. Strobe edges after the close and before the next gap are
+outside any burst.
 
 ``GAP`` and ``SPLIT`` are compared with the unsigned 56-bit modular distance between the two
 strobe edges. A gap opens a preamble only when it is strictly greater than ``GAP``, and it does
 so even if a preamble is open, so a long gap never ends a preamble. A preamble of exactly
-``SPLIT`` makes a read burst. One merge pair can close two bursts only if ``EDGES`` was lowered
-while a burst was open.
+``SPLIT`` makes a read burst. Every close happens at a strobe edge that leaves the state outside
+a burst or in a preamble, so one merge pair closes at most one burst.
+
+Burst membership follows the merge order, within a merge pair as well. When one pair carries the
+closing strobe edge and a DQ edge, a DQ edge in slot 0 is inside the burst and counted in its
+summary, and a DQ edge in slot 1, behind the closing edge, is outside it. The outcome is the same
+as if the two edges had left in different pairs. The closing phase is prepared from registers
+with the classifier's other outcomes ahead of the gap tests, so the stage budget above is
+unchanged.
 
 The burst state is cleared only by reset. It survives a channel disable, and a burst that sees
-no further strobe edge is never closed or written.
+no further strobe edge, after its last data strobe edge included, is never closed or written.
 
 A DQ edge is an edge of any channel other than the strobe channel. Its skew is its time less
 the time of the nearer of the last two strobe edges seen, on either side. A DQ edge exactly
@@ -604,11 +622,10 @@ A DQ edge inside a burst violates when its absolute skew exceeds ``SKEW_LIMIT``.
 edge violates when its absolute TIE exceeds ``TIE_LIMIT``. Both compare the exact value, and
 only the reported value and the summary maxima saturate.
 
-A burst closes at data strobe edge ``EDGES`` - 1, which is a known weakness. DQ edges that leave
-the merge after that edge, because they lag it or lead it by less than ``WINDOW``, are reported
-outside the burst. They are never checked for violations and are missing from the summary. In
-a read burst about half of the DQ edges of the last beat escape in this way. Closing a burst
-only at the next strobe edge would fix this and is under consideration, but it is not built.
+A strobe that stops after its last data strobe edge, with no postamble edge, is a known
+weakness. The burst then stays open until the next strobe edge, normally the preamble of the
+next burst after a gap. DQ edges that leave the merge in that gap are measured in the burst,
+against the nearer of its last two strobe edges, and can violate ``SKEW_LIMIT``.
 
 Results, summaries and tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
