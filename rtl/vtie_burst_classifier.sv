@@ -150,7 +150,10 @@ module vtie_burst_classifier (
                 outcome.flags.in_burst = 1'b1;
                 outcome.flags.start = 1'b1;
                 outcome.flags.read = long_preamble;
-                outcome.state.phase = single_edge ? PHASE_CLOSING : PHASE_BURST;
+                outcome.state.phase = PHASE_BURST;
+                if (single_edge) begin
+                    outcome.state.phase = PHASE_CLOSING;
+                end
                 outcome.state.read = long_preamble;
             end else if (state.phase == PHASE_BURST) begin
                 outcome.flags.in_burst = 1'b1;
