@@ -289,8 +289,8 @@ module vtie_burst_classifier (
         end
     end
 
-    // Tie off close_after, because a burst now closes only ahead of a strobe edge. The port
-    // stays while vtie_top still connects it.
+    // Tie off close_after, since a burst closes only ahead of a strobe edge. The port stays
+    // while vtie_top still connects it.
     assign edge_close_after = 2'b00;
 
     // Register the classified pair
