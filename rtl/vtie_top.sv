@@ -144,7 +144,6 @@ module vtie_top (
     logic [1:0]       edge_start;
     logic [1:0]       edge_read;
     logic [1:0]       edge_close_before;
-    logic [1:0]       edge_close_after;
     logic [55:0]      strobe_last_time;
     logic [55:0]      strobe_previous_time;
     logic [1:0]       strobe_seen;
@@ -436,7 +435,6 @@ module vtie_top (
         .edge_start          (edge_start),
         .edge_read           (edge_read),
         .edge_close_before   (edge_close_before),
-        .edge_close_after    (edge_close_after),
         .strobe_last_time    (strobe_last_time),
         .strobe_previous_time(strobe_previous_time),
         .strobe_seen         (strobe_seen)
@@ -456,7 +454,6 @@ module vtie_top (
         .edge_start          (edge_start),
         .edge_read           (edge_read),
         .edge_close_before   (edge_close_before),
-        .edge_close_after    (edge_close_after),
         .strobe_last_time    (strobe_last_time),
         .strobe_previous_time(strobe_previous_time),
         .strobe_seen         (strobe_seen),

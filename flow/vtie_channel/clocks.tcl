@@ -71,7 +71,9 @@ proc attach_lane_scan_clocks {} {
         }
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $roots -location $location \
             -buffer_name core_clk_root_delay_$added -net_name core_clk_root_delay_net_$added
-        set roots [get_pins core_clk_root_delay_$added/A]
+        # Insert the next one ahead of this one: the resizer appends a number to the name it is given
+        set driver [[[[sta::sta_to_db_pin [lindex $roots 0]] getNet] getFirstOutput] getInst]
+        set roots [get_pins [$driver getName]/A]
         estimate_parasitics -placement
     }
     puts [format "cts: core registers at %.1f ps after %d root delay buffers, later lane at %.1f ps in shift mode" \

@@ -176,7 +176,7 @@ proc balance_partition_clocks {} {
 
     # Lay a repeater chain from the root to each pin, the first repeater beside the root
     set pins {}
-    set chains {}
+    set before [lmap iterm [[$root getNet] getITerms] {[$iterm getInst] getName}]
     foreach pin $released_clocks {
         set inst [$pin getInst]
         lassign [$pin getAvgXY] -> pin_x pin_y
@@ -190,9 +190,12 @@ proc balance_partition_clocks {} {
             insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sta_pin -location [list $x $y] \
                 -buffer_name [$inst getName]_core_clk_repeater_$index -net_name [$inst getName]_core_clk_repeater_net_$index
         }
-        lappend chains [$inst getName]_core_clk_repeater_[expr {$length - 1}]
         puts "cts: [$inst getName]/core_clk fed through $length repeaters"
     }
+    # The first repeater of each chain is the root's new load
+    set chains [lmap iterm [[$root getNet] getITerms] {
+        expr {[[$iterm getInst] getName] in $before ? [continue] : [[$iterm getInst] getName]}
+    }]
 
     # Mean arrival at the partitions' registers
     estimate_parasitics -placement
