@@ -270,6 +270,7 @@ class ChannelPlan:
         self.zones = []
         self.resume = set()
         self.late = set()
+        self.stepped = set()
         self.ppm = 0
         self.skew = 0
         self.phase = (0, 0)
@@ -561,11 +562,16 @@ class Scenario:
                 plan = self.plans[channel]
                 kept.append([record for record, source in delivered if source not in plan.late])
                 self.late_counts[channel] = sum(1 for _, source in delivered
-                                                if source in plan.late and
+                                                if (source in plan.late or source in plan.stepped) and
                                                 (self.clear_slot is None or source >= self.clear_slot))
             merged = top.merge(kept)
-            if top.unordered:
-                raise ValueError(f"{self.name}: channel keys step back {top.unordered[:4]}")
+
+            # Only edges planned to step back behind their own queued records may do so, because the
+            # late check then drops them in any cycle. Others would leave in an order that depends on timing.
+            unordered = [(channel, index) for channel, index in top.unordered
+                         if self._source(channel, kept[channel][index]) not in self.plans[channel].stepped]
+            if unordered:
+                raise ValueError(f"{self.name}: channel keys step back {unordered[:4]}")
             measured = []
             group = []
             current = 0
@@ -1732,6 +1738,369 @@ def case_corners():
     return scenario
 
 
+def summary_fields(summary):
+    return {"t_ref": summary & TIME_MASK, "strobe_edges": (summary >> 56) & 0xFF, "read": (summary >> 64) & 1,
+            "violation": (summary >> 65) & 1, "dq_edges": (summary >> 72) & 0xFF,
+            "max_skew": (summary >> 80) & 0xFFFFFF, "max_tie": (summary >> 104) & 0xFFFFFF}
+
+
+def case_burst_last_beat():
+    """DQ edges of the last beat that leave the merge after the last data strobe edge of their burst."""
+    config = base_config(edges=4)
+    scenario = Scenario("burst_last_beat", config, 300, seed=23)
+    for channel, (ppm, skew) in enumerate([(150, 5), (-250, -7), (50, 8), (-100, 2)]):
+        scenario.lanes(channel, ppm, skew)
+    spaced_aligns(scenario, (70, 90, 110, 125))
+    start = preamble(scenario)
+    strobe = config.strobe_channel
+    window = config.window
+    dq_channels = [channel for channel in range(CHANNELS) if channel != strobe]
+
+    # (read, TIE of each data strobe edge, last-beat skews by channel, what follows the last data strobe edge)
+    # The -WINDOW edge ties with its strobe edge's key and leaves after it on the channel number, exactly
+    # midway between the last two strobe edges, so it is measured against the later one.
+    bursts = [
+        (True, [0, 40, -30, 0], {1: 60, 2: 260, 3: -150}, "gap"),
+        (False, [0, 20, 0, 0], {1: -260, 2: -window, 3: 30}, "postamble"),
+        (True, [0, -50, 10, 70], {1: 7000, 2: -7000}, "gap"),
+        (False, [0, 30, -20, 0], {}, "gap"),
+        (True, [0, 0, 50, -40], {1: 150, 2: -80, 3: 210}, None),
+    ]
+    beat_skews = [-120, 90, -45, 150, 0, -180, 75, 20]
+    polarity = [0] * CHANNELS
+
+    def send(channel, time):
+        scenario.plans[channel].edges.append((time & TIME_MASK, polarity[channel], LAG))
+        polarity[channel] ^= 1
+
+    # strobe bursts with one DQ edge per channel on every beat but the last, which has the listed ones
+    planned = []
+    time = scenario.linear_time(start) + 2 * SAMPLE
+    for number, (read, ties, last_skews, follow) in enumerate(bursts):
+        send(strobe, time)
+        data0 = time + (8 if read else 4) * SAMPLE
+        data = [data0 + beat * UI + tie for beat, tie in enumerate(ties)]
+        for beat, strobe_time in enumerate(data):
+            send(strobe, strobe_time)
+            for channel in dq_channels:
+                if beat + 1 < len(data):
+                    send(channel, strobe_time + beat_skews[(3 * beat + channel + number) % len(beat_skews)])
+                elif channel in last_skews:
+                    send(channel, strobe_time + last_skews[channel])
+        closing = None
+        time = data[-1] + 12 * SAMPLE
+        if follow == "postamble":
+            closing = data[-1] + UI
+            send(strobe, closing)
+            send(1, closing + 100)
+            send(3, closing - 100)
+            time = closing + 12 * SAMPLE
+        elif follow == "gap":
+            closing = time
+        planned.append({"read": read, "ties": ties, "data": data, "last": last_skews, "closing": closing})
+    end = start + (time - scenario.linear_time(start)) // (SAMPLES_PER_SLOT * SAMPLE) + 16
+    finish(scenario, end)
+    scenario.length = end + 40
+
+    def check_last_beat():
+        """The expected results must follow the burst close rule for every planned burst."""
+        order = [edge for edge, _, _, _ in scenario.tops[-1][1]]
+        position = {(edge.channel, edge.time): index for index, edge in enumerate(order)}
+        limit = config.skew_limit
+
+        # skew against the nearer of the last two strobe edges out of the merge, the later one on a tie
+        skews = {}
+        last = previous = None
+        for index, edge in enumerate(order):
+            if edge.channel == strobe:
+                previous, last = last, edge.time
+                continue
+            skew = signed56(edge.time - last)
+            if previous is not None and abs(signed56(edge.time - previous)) < abs(skew):
+                skew = signed56(edge.time - previous)
+            skews[index] = skew
+
+        summaries = {}
+        for summary in scenario.summaries:
+            summaries[summary & TIME_MASK] = summary_fields(summary)
+        closed = 0
+        for number, burst in enumerate(planned):
+            data = burst["data"]
+            name = f"burst_last_beat: burst {number} (t_ref {data[0]:#x})"
+            first = position[(strobe, data[0] & TIME_MASK)]
+            final = position[(strobe, data[-1] & TIME_MASK)]
+            closing = burst["closing"]
+            end_index = len(order) if closing is None else position[(strobe, closing & TIME_MASK)]
+
+            # the last beat's DQ edges must leave between the last data strobe edge and the close
+            after = {(edge.channel, edge.time) for index, edge in enumerate(order)
+                     if final < index < end_index and edge.channel != strobe}
+            planned_after = {(channel, (data[-1] + skew) & TIME_MASK) for channel, skew in burst["last"].items()
+                             if skew > -window or (skew == -window and channel > strobe)}
+            if after != planned_after:
+                raise ValueError(f"{name}: DQ edges {sorted(after)} leave after the last data strobe edge, "
+                                 f"planned {sorted(planned_after)}")
+
+            # every DQ edge up to the close is inside the burst and checked against SKEW_LIMIT
+            inside = []
+            for index in range(first + 1, end_index):
+                edge = order[index]
+                if edge.channel == strobe:
+                    continue
+                skew = skews[index]
+                where = "after the last data strobe edge" if index > final else "within the burst"
+                if not edge.in_burst or edge.read != burst["read"]:
+                    raise ValueError(f"{name}: DQ edge of channel {edge.channel} at {edge.time:#x} leaves {where} "
+                                     f"but is reported {'in a burst' if edge.in_burst else 'outside the burst'} "
+                                     f"with read {int(edge.read)}")
+                if edge.value != skew or edge.violation != (abs(skew) > limit) or edge.trigger != edge.violation:
+                    raise ValueError(f"{name}: DQ edge of channel {edge.channel} at {edge.time:#x} reports skew "
+                                     f"{edge.value} violation {int(edge.violation)} trigger {int(edge.trigger)}, "
+                                     f"expected skew {skew}")
+                inside.append(skew)
+
+            # the closing strobe edge is outside, and the summary counts the last beat
+            if closing is None:
+                if data[0] & TIME_MASK in summaries:
+                    raise ValueError(f"{name}: no strobe edge follows, but its summary is written")
+                continue
+            edge = order[end_index]
+            if edge.in_burst or edge.value != 0:
+                raise ValueError(f"{name}: closing strobe edge at {closing:#x} is reported inside the burst")
+            summary = summaries.get(data[0] & TIME_MASK)
+            if summary is None:
+                raise ValueError(f"{name}: no summary written at the closing strobe edge")
+            ties = [abs(tie) for tie in burst["ties"]]
+            wanted = {"t_ref": data[0] & TIME_MASK, "strobe_edges": config.edges, "read": int(burst["read"]),
+                      "violation": int(any(abs(skew) > limit for skew in inside)
+                                       or any(tie > config.tie_limit for tie in ties)),
+                      "dq_edges": len(inside), "max_skew": max(abs(skew) for skew in inside),
+                      "max_tie": max(ties)}
+            if summary != wanted:
+                raise ValueError(f"{name}: summary {summary}, expected {wanted}")
+            closed += 1
+        if len(scenario.summaries) != closed:
+            raise ValueError(f"burst_last_beat: {len(scenario.summaries)} summaries written, {closed} bursts closed")
+        print(f"burst_last_beat: {closed} bursts closed with their last beats, one left open")
+    scenario.hooks.append(check_last_beat)
+
+    scenario.params[PARAM_STRICT] = 1
+    scenario.params[PARAM_VIOLATIONS_SEEN] = 1
+    final_table(scenario)
+    scenario.check(registers.STATUS, lambda: scenario.status())
+    scenario.check(registers.IRQ_STATUS, 0x01, 0x1F)
+    return scenario
+
+
+def channel_errors(scenario):
+    """IRQ_STATUS channel error bit from the last epoch's CRC and time errors."""
+    models = scenario.channel_models[-1]
+    return 0x10 if any(model.crc_errors[0] or model.crc_errors[1] or model.time_errors for model in models) else 0
+
+
+def case_rejoin_order():
+    """A channel that rejoins behind a held merge with times that step back past its own queued records."""
+    config = base_config(gap=0)
+    scenario = Scenario("rejoin_order", config, 260, seed=25)
+    for channel, (ppm, skew) in enumerate([(100, 3), (-150, 5), (200, -4), (0, 2)]):
+        scenario.lanes(channel, ppm, skew)
+    start = preamble(scenario)
+    plans = scenario.plans
+    rng = scenario.rng
+    strobe = config.strobe_channel
+    rejoining = 1
+    holder = 3
+
+    # slot plan: channel 1 loses alignment at lost, realigns at realign and sends stepped edges
+    # back in time, all while channel 3 holds the merge
+    first = start
+    lost = first + 30
+    realign = first + 42
+    stepped = list(range(realign + 1, realign + 9))
+    release = realign + len(stepped) + 20
+    end = first + 90
+    scenario.length = end + 60
+    for channel in range(CHANNELS):
+        required = [STAGGER * channel] + ([realign] if channel == rejoining else [])
+        avoid = [(first - 4, realign)] if channel == rejoining else [(realign - 4, release + 4)]
+        scenario.place_aligns(channel, required, avoid)
+    finish(scenario, end + 20)
+
+    # one edge a slot on the strobe channel and channel 2
+    for x in range(first, end):
+        base = scenario.linear_time(x) + 2 * SAMPLE
+        plans[strobe].edges.append((base & TIME_MASK, x & 1, LAG))
+        plans[2].edges.append(((base + rng.randint(-300, 300)) & TIME_MASK, x & 1, LAG))
+
+    # channel 1: edges of its own slots, a control bit that unaligns it, then edges stepped back
+    # to the times of slots first + 12 on, later than the held key and earlier than its queued records
+    plan = plans[rejoining]
+    for x in range(first, end):
+        if x in plan.aligns:
+            continue
+        time = scenario.linear_time(x) + 2 * SAMPLE + 300 + x % 7
+        if x in stepped:
+            time = scenario.linear_time(first + 12 + stepped.index(x)) + 2 * SAMPLE + 1000
+        plan.overrides[x] = ("edge", time & TIME_MASK, x & 1)
+    plan.flips.append((lost, 0, 32))
+    plan.stepped = set(stepped)
+
+    # channel 3 stands on the key of slot first + 8 until the release, then jumps past the traffic
+    held_key = scenario.linear_time(first + 8)
+    plan = plans[holder]
+    if release in plan.aligns:
+        raise ValueError("rejoin_order: the release falls on an ALIGN slot")
+    stand = ("idle", ((held_key - config.window) >> 12) & COUNT_MASK)
+    jump = ("idle", ((scenario.linear_time(end) >> 12) - 4) & COUNT_MASK)
+    for x in range(first - 8, end + 2):
+        if x not in plan.aligns:
+            plan.overrides[x] = jump if x == release else stand
+
+    def check_rejoin():
+        """The expected results must keep every channel in time order and drop the stepped edges as late."""
+        measured = scenario.tops[-1][1]
+        last = {}
+        for edge, channel, slot, _ in measured:
+            key = scenario.key(channel, edge.time)
+            if channel in last and earlier(key, last[channel][0]):
+                raise ValueError(f"rejoin_order: channel {channel} edge {edge.time:#x} of slot {slot} leaves after "
+                                 f"the later edge of slot {last[channel][1]}, out of time order")
+            last[channel] = (key, slot)
+
+        # the stepped edges reach the queue, behind the records still queued and ahead of the held key
+        delivered = scenario.records[0][rejoining]
+        sources = [source for _, source in delivered]
+        missing = sorted(set(stepped) - set(sources))
+        if missing:
+            raise ValueError(f"rejoin_order: channel {rejoining} never delivers the stepped slots {missing}")
+        position = sources.index(stepped[0])
+        queued_key = scenario.key(rejoining, delivered[position - 1][0].time)
+        for record, source in delivered[position:position + len(stepped)]:
+            key = scenario.key(rejoining, record.time)
+            if not (earlier(held_key, key) and earlier(key, queued_key)):
+                raise ValueError(f"rejoin_order: stepped edge of slot {source} has key {key:#x}, outside "
+                                 f"{held_key:#x} to {queued_key:#x}")
+
+        # LATE_DROP counts exactly the stepped edges, and every other edge of the channel leaves
+        out = {slot for _, channel, slot, _ in measured if channel == rejoining}
+        leaked = sorted(out & set(stepped))
+        if leaked:
+            raise ValueError(f"rejoin_order: stepped edges of slots {leaked} leave the merge, not dropped as late")
+        lost_edges = sorted(source for record, source in delivered
+                            if not record.marker and source not in out and source not in stepped)
+        if lost_edges:
+            raise ValueError(f"rejoin_order: channel {rejoining} loses edges of slots {lost_edges}")
+        if scenario.late_counts != [len(stepped) if channel == rejoining else 0 for channel in range(CHANNELS)]:
+            raise ValueError(f"rejoin_order: LATE_DROP expected {scenario.late_counts}")
+        print(f"rejoin_order: {len(stepped)} stepped edges of channel {rejoining} dropped as late, "
+              f"{len(measured)} edges in time order")
+    scenario.hooks.append(check_rejoin)
+
+    scenario.params[PARAM_STRICT] = 1
+    scenario.check(registers.STATUS, lambda: scenario.status())
+    scenario.check(registers.IRQ_STATUS, lambda: irq_value(scenario) | channel_errors(scenario) | 0x08, 0x1F)
+    return scenario
+
+
+def case_single_lane_align():
+    """A data word turned into ALIGN on one lane of an aligned channel, 1 to 13 slots ahead of an ALIGN pair."""
+    config = base_config(gap=0, skew_limit=0x7FFFFFFF, tie_limit=0x7FFFFFFF, trigger_enable=0)
+    for channel in range(CHANNELS):
+        config.max_step[channel] = 0x400000
+
+    # every distance on both lanes, dealt to the three DQ channels, one trial per ALIGN period
+    trials = [(distance, lane) for distance in range(1, 14) for lane in (0, 1)]
+    dealt = {channel: trials[channel - 1::3] for channel in (1, 2, 3)}
+    period = 24
+    skip = 2
+    length = 40 + period * (skip + max(len(value) for value in dealt.values())) + 64
+    scenario = Scenario("single_lane_align", config, length, seed=24)
+    skews = {0: -4, 1: 8, 2: -8, 3: 5}
+    for channel in range(CHANNELS):
+        scenario.lanes(channel, [-200, 250, -300, 100][channel], skews[channel])
+
+    # Every slot carries an edge unique to it. The strobe channel runs lead slots behind, so that a DQ
+    # channel that realigns is never behind the merge's last output. Its closing markers catch up one
+    # step a slot, within MAX_STEP, or the DQ queues would fill with markers after the traffic.
+    lead = 20
+    step = (1 << 32) + (1 << 28)
+    first_edge = 0x18_0000_0000
+    key0 = first_edge - 2 * step
+    key0 -= key0 % SAMPLE
+
+    def edge(channel, slot):
+        index = slot - 32 - (lead if channel == 0 else 0)
+        time = first_edge + index * step
+        if channel:
+            time += 16 * (index % 200) + channel
+        return ("edge", time & TIME_MASK, index & 1)
+
+    for channel in range(CHANNELS):
+        plan = scenario.plans[channel]
+        plan.aligns = {0} | set(range(40 + 2 * channel, length - 40, period))
+        delay = 32 + (lead if channel == 0 else 0)
+        for slot in range(length):
+            if slot in plan.aligns:
+                continue
+            if slot < delay:
+                plan.overrides[slot] = ("idle", scenario.quiet_count(channel, key0))
+            elif slot >= length - 40:
+                behind = max(0, delay - 32 - (slot - length + 40))
+                index = min(slot, length - 4) - 32 - behind
+                count = ((first_edge + index * step) >> 12) + SAMPLES_PER_SLOT * max(0, slot - length + 4)
+                plan.overrides[slot] = ("idle", count & COUNT_MASK)
+            else:
+                plan.overrides[slot] = edge(channel, slot)
+
+    # the lone ALIGN replaces one lane's word of a record, the other lane keeps its data word
+    windows = {}
+    for channel, settings in dealt.items():
+        plan = scenario.plans[channel]
+        aligns = sorted(slot for slot in plan.aligns if slot >= 40)
+        windows[channel] = []
+        for number, (distance, lane) in enumerate(settings):
+            accepted = aligns[skip + number]
+            lone = accepted - distance
+            _, time, polarity = edge(channel, lone)
+            high, low = edge_words(time, polarity)
+            if lane == 0:
+                plan.raw[lone] = (align_word(0xA5 ^ distance), 1, low, 0)
+            else:
+                plan.raw[lone] = (high, 0, align_word(0xA5 ^ distance), 1)
+            windows[channel].append((lone, accepted, lane))
+
+    def check_single_lane():
+        """The expected records must drop the lone ALIGN's slot up to the ALIGN pair, and nothing else."""
+        for channel, trial_windows in windows.items():
+            plan = scenario.plans[channel]
+            delivered = scenario.records[0][channel]
+            spliced = [record.time for record, source in delivered if not record.marker and source is None]
+            if spliced:
+                raise ValueError(f"single_lane_align: channel {channel} delivers {len(spliced)} records spliced "
+                                 f"from two slots, the first at {spliced[0]:#x}")
+            sources = {source for _, source in delivered if source is not None}
+            edge_slots = [slot for slot in range(32, length - 40) if slot not in plan.aligns]
+            lost = [slot for slot in edge_slots if slot not in sources]
+            wanted = [slot for slot in edge_slots
+                      if any(lone <= slot < accepted for lone, accepted, _ in trial_windows)]
+            if lost != wanted:
+                raise ValueError(f"single_lane_align: channel {channel} loses slots {lost}, expected {wanted}: "
+                                 f"it must realign on the ALIGN pair after each lone ALIGN")
+            for lone, _, lane in trial_windows:
+                high, high_ctrl, low, low_ctrl = scenario.wire[channel][lone]
+                kinds = (word_kind(high, high_ctrl), word_kind(low, low_ctrl))
+                if kinds[lane] != "align" or kinds[1 - lane] != "data":
+                    raise ValueError(f"single_lane_align: slot {lone} of channel {channel} sends {kinds}")
+        count = sum(len(value) for value in windows.values())
+        print(f"single_lane_align: {count} lone ALIGN words, each channel realigns on the following pair")
+    scenario.hooks.append(check_single_lane)
+
+    scenario.params[PARAM_STRICT] = 1
+    scenario.check(registers.STATUS, 0xF, 0xF)
+    scenario.check(registers.IRQ_STATUS, lambda: irq_value(scenario) | channel_errors(scenario), 0x1F)
+    return scenario
+
+
 def channel_case(name, skew, seed):
     """Partition case: one channel, a lane reset released at every slot from 12 before to 12 after
     an ALIGN word of the reset lane, every word unique to its slot."""
@@ -1800,7 +2169,8 @@ def case_channel_minus():
 
 
 SCENARIOS = [case_workload, case_merge, case_trigger, case_align, case_resets, case_counters, case_frontend,
-             case_wrap, case_errors, case_lanestop, case_table, case_corners, case_channel_plus, case_channel_minus]
+             case_wrap, case_errors, case_lanestop, case_table, case_corners, case_channel_plus, case_channel_minus,
+             case_burst_last_beat, case_rejoin_order, case_single_lane_align]
 
 
 def main():
