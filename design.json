@@ -149,7 +149,10 @@
       "+test=errors",
       "+test=lanestop",
       "+test=table",
-      "+test=corners"
+      "+test=corners",
+      "+test=burst_last_beat",
+      "+test=rejoin_order",
+      "+test=single_lane_align"
     ],
     "timescale": "1ns/1ps"
   },
