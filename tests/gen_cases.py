@@ -1591,19 +1591,24 @@ def case_table():
     scenario.length = quiet2 + 144
     quiet_aligns(scenario, [(0, quiet1), (0, quiet2)])
 
-    scenario.read_event(quiet1 + 16, registers.STATUS, 20 << 16, MASK_TABLE)
+    # The last burst before each swap stays open until the next strobe edge, after the swap, so the
+    # counts come from the model.
+    def first_count():
+        return scenario.groups[1] - scenario.groups[0]
+
+    scenario.read_event(quiet1 + 16, registers.STATUS, lambda: first_count() << 16, MASK_TABLE)
     scenario.add_phase(quiet1 + 20, swap=True)
-    scenario.read_event(quiet1 + 24, registers.READ_COUNT, 20)
+    scenario.read_event(quiet1 + 24, registers.READ_COUNT, first_count)
     scenario.read_event(quiet1 + 26, registers.STATUS, 1 << 8, MASK_TABLE)
     scenario.event(0, quiet1 + 45, ACT_TABLE_CHECK | RELAXED, 0, 12 << 16 | 0)
-    scenario.read_event(quiet1 + 400, registers.READ_COUNT, 20)
+    scenario.read_event(quiet1 + 400, registers.READ_COUNT, first_count)
     scenario.read_event(quiet2 + 16, registers.STATUS, 1 << 8 | 256 << 16, MASK_TABLE)
     scenario.read_event(quiet2 + 17, registers.IRQ_STATUS, 0x2, MASK_IRQ)
     scenario.read_event(quiet2 + 18, registers.SUMMARY_DROP, 14)
     scenario.add_phase(quiet2 + 20, swap=True)
     scenario.read_event(quiet2 + 24, registers.READ_COUNT, 256)
-    scenario.event(0, quiet2 + 26, ACT_TABLE_CHECK | RELAXED, 0, 4 << 16 | 20)
-    scenario.event(0, quiet2 + 27, ACT_TABLE_CHECK | RELAXED, 252, 4 << 16 | 20)
+    scenario.event(0, quiet2 + 26, ACT_TABLE_CHECK | RELAXED, 0, lambda: 4 << 16 | scenario.groups[1])
+    scenario.event(0, quiet2 + 27, ACT_TABLE_CHECK | RELAXED, 252, lambda: 4 << 16 | scenario.groups[1])
     final_table(scenario)
     scenario.check(registers.STATUS, lambda: scenario.status(0x1))
     scenario.check(registers.IRQ_STATUS, 0x2, 0x1F)
