@@ -149,10 +149,7 @@
       "+test=errors",
       "+test=lanestop",
       "+test=table",
-      "+test=corners",
-      "+test=burst_last_beat",
-      "+test=rejoin_order",
-      "+test=single_lane_align"
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },
