@@ -290,6 +290,13 @@ module vtie_tb;
         endcase
     endtask
 
+    task automatic restart_lanes();
+        g_lanes[0].u_driver.restart();
+        g_lanes[1].u_driver.restart();
+        g_lanes[2].u_driver.restart();
+        g_lanes[3].u_driver.restart();
+    endtask
+
     function automatic bit streams_done();
         return g_lanes[0].u_driver.done() && g_lanes[1].u_driver.done()
             && g_lanes[2].u_driver.done() && g_lanes[3].u_driver.done();
@@ -690,6 +697,13 @@ module vtie_tb;
             zone_counter[index] = 0;
             zone_multiplier[index] = 0;
         end
+        setup_count = 0;
+        summary_count = 0;
+        merge_rate = -1;
+        block_resets = 0;
+        stretched_resets = 0;
+        res_ready = 1'b1;
+        u_axi.abort = 1'b0;
         path = {"tests/cases/", test_name, "_setup.hex"};
         $readmemh(path, setup);
         while (setup_count < MAX_SETUP && setup[setup_count] != none) begin
@@ -947,38 +961,52 @@ module vtie_tb;
         $display("scan mode off, cfg_clk_out rose %0d times in 32 core cycles", rises);
     endtask
 
-    // Main sequence
-    initial begin
-        real limit_ns;
-        int drain;
-        int errors;
+    // Case list from +test=first,second,...
+    string case_names [$];
 
-        res_ready = 1'b1;
-        if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "workload";
+    task automatic read_case_list();
+        string list;
+        int first;
+        if (!$value$plusargs("test=%s", list)) begin
+            list = "workload";
         end
-        load_case();
-        limit_ns = 40000.0 + real'(stream_length()) * 2.2;
-        fork
-            begin
-                #(limit_ns);
-                $display("ERROR watchdog: %s still running after %0.0f ns", test_name, limit_ns);
-                $display("BENCH FAIL");
-                $finish;
+        first = 0;
+        for (int position = 0; position <= list.len(); position++) begin
+            if (position == list.len() || list[position] == ",") begin
+                if (position > first) begin
+                    case_names.push_back(list.substr(first, position - 1));
+                end
+                first = position + 1;
             end
-        join_none
+        end
+        if (case_names.size() == 0) begin
+            fail($sformatf("no case in +test=%s", list));
+        end
+    endtask
 
-        // reset with every lane reset; outputs are judged once it has acted
-        rst_n = 1'b0;
-        wait_cycles(6);
-        in_reset = 1'b1;
-        u_monitor.armed = 1;
-        u_axi.armed = 1;
+    // Watchdog, moved on at the start of every case
+    real limit_ns = 0.0;
+    real deadline_ns = 0.0;
+
+    initial begin
+        wait (deadline_ns > 0.0);
+        while ($realtime < deadline_ns) begin
+            #1000;
+        end
+        $display("ERROR watchdog: %s still running after %0.0f ns", test_name, limit_ns);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // One case from the release of its reset to its final checks
+    task automatic run_case();
+        int drain;
+
         wait_cycles(34);
         rst_n = 1'b1;
         wait_cycles(9);
         in_reset = 1'b0;
-        check_known("after the first reset");
+        check_known("after the case reset");
         check_register(ID, 32'hFFFF_FFFF, 32'h5654_4945, "ID");
         register_map();
 
@@ -1021,15 +1049,53 @@ module vtie_tb;
         if (params[PARAM_SCAN] != 0) begin
             scan_clock_check();
         end
-
-        errors = bench_errors + axi_errors + monitor_errors;
         if (block_resets != 0) begin
             $display("%0d block resets, %0d of them in the cfg_clk_out phase that the divider clear stretches",
                      block_resets, stretched_resets);
         end
+    endtask
+
+    // Main sequence
+    // Every case after the first starts with the block and all lanes in reset, and the monitor, drivers
+    // and bench counters reloaded while the ports are quiet.
+    initial begin
+        int errors;
+        int earlier_errors;
+
+        res_ready = 1'b1;
+        read_case_list();
+        foreach (case_names[number]) begin
+            test_name = case_names[number];
+            earlier_errors = bench_errors + axi_errors + monitor_errors;
+            // reset with every lane reset; outputs are judged once it has acted
+            if (number == 0) begin
+                load_case();
+                rst_n = 1'b0;
+                wait_cycles(6);
+                in_reset = 1'b1;
+                u_monitor.armed = 1;
+                u_axi.armed = 1;
+            end else begin
+                @(negedge core_clk);
+                rst_n = 1'b0;
+                restart_lanes();
+                wait_cycles(6);
+                in_reset = 1'b1;
+                load_case();
+            end
+            limit_ns = 40000.0 + real'(stream_length()) * 2.2;
+            deadline_ns = $realtime + limit_ns;
+            run_case();
+            errors = bench_errors + axi_errors + monitor_errors - earlier_errors;
+            $display("%s: %0d results, %0d trigger pulses, %0d errors", test_name, u_monitor.results,
+                     u_monitor.trigger_pulses, errors);
+        end
+
+        errors = bench_errors + axi_errors + monitor_errors;
         $display("FIGURE cycles %0d", core_cycle);
-        $display("%s: %0d results, %0d trigger pulses, %0d errors", test_name, u_monitor.results,
-                 u_monitor.trigger_pulses, errors);
+        if (case_names.size() > 1) begin
+            $display("%0d cases, %0d errors", case_names.size(), errors);
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

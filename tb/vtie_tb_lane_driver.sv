@@ -38,6 +38,7 @@ module vtie_tb_lane_driver (
     bit  in_reset [2] = '{1, 1};
     bit  stopped [2] = '{0, 0};
     bit  running = 0;
+    int  generation = 0;
     real valid_ns = 0.0;
     real high_ns = 1.0;
 
@@ -162,6 +163,22 @@ module vtie_tb_lane_driver (
         started = 1;
     endtask
 
+    // Both lanes back to reset with the clocks low, until configure starts the next case
+    task automatic restart();
+        running = 0;
+        started = 0;
+        generation++;
+        index = '{-1, -1};
+        reset_request = '{0, 0};
+        release_request = '{-1, -1};
+        stop_request = '{0, 0};
+        in_reset = '{1, 1};
+        stopped = '{0, 0};
+        valid_ns = 0.0;
+        high_ns = 1.0;
+        slot = -1;
+    endtask
+
     function automatic int length();
         return words[0].size();
     endfunction
@@ -234,85 +251,96 @@ module vtie_tb_lane_driver (
     endtask
 
     // One lane: data and reset change on the falling edge, the receiver samples on the rising edge
+    // A restart ends the case's clock at its next step, and the next configure sets a new time origin.
     task automatic run_lane(input int lane);
+        real    origin_ns;
         real    edge_ns;
         longint cycle;
         longint base;
         longint reset_until;
         longint stop_until;
         bit     have_base;
+        int     epoch;
         logic   reset_n;
         logic   level;
         logic [32:0] word;
 
-        reset_n = 1'b0;
-        level = 1'b0;
-        word = 33'h0;
-        drive(lane, level, reset_n, word);
-        wait (running);
-        cycle = 1;
-        have_base = 0;
-        base = 0;
-        reset_until = 10;
-        stop_until = 0;
         forever begin
-            edge_ns = phase_ns[lane] + real'(cycle) * period_ns;
-
-            // Late words turn invalid just after the rising edge and settle at the end of the input
-            // budget, and the clock falls in between. A capture on the falling edge then takes an
-            // inverted word.
-            if (valid_ns > 0.0) begin
-                #(edge_ns - period_ns + 0.05 - $realtime);
-                drive(lane, level, reset_n, ~word);
-                #(edge_ns - period_ns + high_ns - $realtime);
-                level = 1'b0;
-                drive(lane, level, reset_n, ~word);
-                #(edge_ns - period_ns + valid_ns - $realtime);
-            end else begin
-                #(edge_ns - period_ns / 2.0 - $realtime);
-            end
-
-            // requests from the sequencer
-            if (reset_request[lane] > 0) begin
-                reset_until = cycle + longint'(reset_request[lane]);
-                reset_request[lane] = 0;
-            end
-
-            // The write side sees lane_rst_n rise two lane edges late and skips the word sampled at the
-            // second edge, so the reset is released one cycle ahead of the last word to drop.
-            if (release_request[lane] >= 0) begin
-                reset_until = base + longint'(release_request[lane]) - 1;
-                if (!have_base || reset_until - cycle < 8) begin
-                    $error("lane driver: lane %0d reset through word %0d is low for less than 8 cycles", lane,
-                           release_request[lane]);
-                end
-                release_request[lane] = -1;
-            end
-            if (stop_request[lane] > 0) begin
-                stop_until = cycle + longint'(stop_request[lane]);
-                stop_request[lane] = 0;
-            end
-            reset_n = (cycle >= reset_until) ? 1'b1 : 1'b0;
-            in_reset[lane] = !reset_n;
-            stopped[lane] = (cycle < stop_until);
-
-            // stream position of this cycle
-            if (started && !have_base) begin
-                base = cycle + longint'(delay[lane]);
-                have_base = 1;
-            end
-            index[lane] = have_base ? int'(cycle - base) : -1;
-            word = have_base ? word_at(lane, index[lane]) : 33'h0;
-            if (lane == 0) begin
-                slot = index[0];
-            end
+            reset_n = 1'b0;
             level = 1'b0;
+            word = 33'h0;
             drive(lane, level, reset_n, word);
+            wait (running);
+            epoch = generation;
+            origin_ns = $realtime;
+            cycle = 1;
+            have_base = 0;
+            base = 0;
+            reset_until = 10;
+            stop_until = 0;
+            while (epoch == generation) begin
+                edge_ns = origin_ns + phase_ns[lane] + real'(cycle) * period_ns;
 
-            #(edge_ns - $realtime);
-            level = stopped[lane] ? 1'b0 : 1'b1;
-            drive(lane, level, reset_n, word);
-            cycle++;
+                // Late words turn invalid just after the rising edge and settle at the end of the input
+                // budget, and the clock falls in between. A capture on the falling edge then takes an
+                // inverted word.
+                if (valid_ns > 0.0) begin
+                    #(edge_ns - period_ns + 0.05 - $realtime);
+                    if (epoch != generation) break;
+                    drive(lane, level, reset_n, ~word);
+                    #(edge_ns - period_ns + high_ns - $realtime);
+                    if (epoch != generation) break;
+                    level = 1'b0;
+                    drive(lane, level, reset_n, ~word);
+                    #(edge_ns - period_ns + valid_ns - $realtime);
+                end else begin
+                    #(edge_ns - period_ns / 2.0 - $realtime);
+                end
+                if (epoch != generation) break;
+
+                // requests from the sequencer
+                if (reset_request[lane] > 0) begin
+                    reset_until = cycle + longint'(reset_request[lane]);
+                    reset_request[lane] = 0;
+                end
+
+                // The write side sees lane_rst_n rise two lane edges late and skips the word sampled at the
+                // second edge, so the reset is released one cycle ahead of the last word to drop.
+                if (release_request[lane] >= 0) begin
+                    reset_until = base + longint'(release_request[lane]) - 1;
+                    if (!have_base || reset_until - cycle < 8) begin
+                        $error("lane driver: lane %0d reset through word %0d is low for less than 8 cycles", lane,
+                               release_request[lane]);
+                    end
+                    release_request[lane] = -1;
+                end
+                if (stop_request[lane] > 0) begin
+                    stop_until = cycle + longint'(stop_request[lane]);
+                    stop_request[lane] = 0;
+                end
+                reset_n = (cycle >= reset_until) ? 1'b1 : 1'b0;
+                in_reset[lane] = !reset_n;
+                stopped[lane] = (cycle < stop_until);
+
+                // stream position of this cycle
+                if (started && !have_base) begin
+                    base = cycle + longint'(delay[lane]);
+                    have_base = 1;
+                end
+                index[lane] = have_base ? int'(cycle - base) : -1;
+                word = have_base ? word_at(lane, index[lane]) : 33'h0;
+                if (lane == 0) begin
+                    slot = index[0];
+                end
+                level = 1'b0;
+                drive(lane, level, reset_n, word);
+
+                #(edge_ns - $realtime);
+                if (epoch != generation) break;
+                level = stopped[lane] ? 1'b0 : 1'b1;
+                drive(lane, level, reset_n, word);
+                cycle++;
+            end
         end
     endtask
 

@@ -90,6 +90,28 @@ module vtie_tb_result_monitor (
             expected_count++;
         end
         position = 0;
+
+        // start every count of the case from zero
+        results = 0;
+        words = 0;
+        trigger_pulses = 0;
+        triggering_words = 0;
+        violations_seen = 0;
+        worst_latency = 0;
+        printed = 0;
+        strict = 0;
+        strict_holdoff = 0;
+        trigger_enable = 2'b00;
+        matching = 1;
+        partner = 32'h0;
+        rate_armed = 0;
+        rate_skip = 0;
+        rate_window = 0;
+        rate_count = 0;
+        rate_done = 0;
+        foreach (history[index]) begin
+            history[index] = 0;
+        end
         foreach (zone_mode[index]) begin
             zone_mode[index] = 0;
             zone_state[index] = STATE_OPEN;
