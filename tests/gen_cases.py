@@ -1175,24 +1175,36 @@ def case_align():
                 plan.resume.add(candidate + 1)
             zone += 1
 
-    # A data word on the leading lane of channel 1 turns into ALIGN 14 slots ahead of an ALIGN pair, one
-    # slot beyond the hold window. The hold gives up, the pair is accepted with both buffers full, and
-    # the decode confirms the first records of the new alignment back to back.
+    # An aligned channel discards a lone ALIGN, so a data word of channel 1 with its control bit set
+    # first sends the channel to HUNT, 6 slots ahead of a data word on the leading lane 0 turned into
+    # ALIGN, which then already waits in its buffer. It is held 10 slots before an ALIGN pair, one slot
+    # beyond the hold window. The hold gives up and marks lane 0 behind, the pair is accepted with both
+    # buffers holding words, and the decode confirms the first records of the new alignment back to back.
+    # The window in slots follows from the lane phases and the crossing latency, so check the distance
+    # again when either changes. At 9 slots the pair is spliced.
     plan = scenario.plans[1]
     accepted = min(slot for slot in plan.aligns if slot >= done[1] + 40)
-    lone = accepted - 14
+    lone = accepted - 10
+    unaligned = lone - 6
+    if any(unaligned <= slot < accepted for slot in plan.aligns):
+        raise ValueError("align: an ALIGN pair falls between the unaligning word and the pair after the lone ALIGN")
     for slot in range(lone - 24, accepted + 40):
         if slot not in plan.aligns:
             plan.overrides[slot] = edge(1, slot)
     _, time, polarity = edge(1, lone)
     plan.raw[lone] = (align_word(0x5A), 1, edge_words(time, polarity)[1], 0)
+    plan.flips.append((unaligned, 0, 32))
 
     def check_lone():
+        high, high_ctrl, low, low_ctrl = scenario.wire[1][unaligned]
+        kinds = (word_kind(high, high_ctrl), word_kind(low, low_ctrl))
+        if kinds != ("error", "data"):
+            raise ValueError(f"align: slot {unaligned} of channel 1 sends {kinds}, not a data word with control")
         delivered = {source for _, source in scenario.records[0][1] if source is not None}
         lost = [slot for slot in range(lone - 24, accepted + 40)
                 if slot not in plan.aligns and slot not in delivered]
-        if lost != list(range(lone, accepted)):
-            raise ValueError(f"align: channel 1 loses slots {lost}, not {lone} to {accepted - 1}")
+        if lost != list(range(unaligned, accepted)):
+            raise ValueError(f"align: channel 1 loses slots {lost}, not {unaligned} to {accepted - 1}")
     scenario.hooks.append(check_lone)
     scenario.check(registers.STATUS, 0xF, 0xF)
     return scenario
@@ -1252,17 +1264,24 @@ def case_resets():
     for channel in range(CHANNELS):
         scenario.enable_slot[(len(scenario.epochs) - 1, channel)] = transfer + 626
 
-    # Channel 3 rejoins past two lone ALIGN words, each 14 slots before an ALIGN pair. The hold on the
-    # first one gives up and marks lane 1 behind, and the pair that follows must clear that mark.
-    # The hold on the second one must then count every lane 1 word and give up as well, or the
-    # channel pairs it with the next lane 1 ALIGN and stays unaligned into the final traffic.
+    # Channel 3 rejoins past a lone ALIGN on lane 1, 14 slots before an ALIGN pair. The hold on it gives
+    # up and marks lane 1 behind, and the pair that follows must clear that mark. An aligned channel
+    # discards a lone ALIGN, so a marker with its control bit cleared then sends the channel back to
+    # HUNT one slot ahead of a second lone ALIGN, on lane 0, 15 slots before the next pair, while lane 1
+    # still holds words of its lead. The hold on it must count every lane 1 word and give up, one slot
+    # beyond the hold window, or the channel pairs it with the lane 1 ALIGN and splices the records of
+    # the final traffic.
+    # The window in slots follows from the lane phases and the crossing latency, so check the distance
+    # again when either changes. At 14 slots the pair is spliced.
     plan = scenario.plans[3]
     accepted = min(slot for slot in plan.aligns if slot > transfer + 632)
     realigned = accepted + 24
     plan.aligns = {slot for slot in plan.aligns if slot <= accepted} | {realigned, realigned + 100}
-    lone = [(accepted - 14, 1), (realigned - 14, 0)]
+    lone = [(accepted - 14, 1), (realigned - 15, 0)]
+    unaligned = realigned - 16
     for slot, lane in lone:
         plan.flips += [(slot, lane, 31), (slot, lane, 29)]
+    plan.flips.append((unaligned, 0, 32))
 
     def check_lone():
         for slot, lane in lone:
@@ -1270,6 +1289,10 @@ def case_resets():
             kinds = (word_kind(high, high_ctrl), word_kind(low, low_ctrl))
             if kinds[lane] != "align" or kinds[1 - lane] != "idle":
                 raise ValueError(f"resets: slot {slot} of channel 3 sends {kinds}, not one lone ALIGN")
+        high, high_ctrl, low, low_ctrl = scenario.wire[3][unaligned]
+        kinds = (word_kind(high, high_ctrl), word_kind(low, low_ctrl))
+        if kinds != ("data", "idle"):
+            raise ValueError(f"resets: slot {unaligned} of channel 3 sends {kinds}, not a marker without control")
     scenario.hooks.append(check_lone)
 
     add_traffic(scenario, final, final + 150, dq_probability=0.5, extra=0)
