@@ -1176,7 +1176,7 @@ def case_align():
             zone += 1
 
     # An aligned channel discards a lone ALIGN, so a data word of channel 1 with its control bit set
-    # first sends the channel to HUNT, 6 slots ahead of a data word on the leading lane 0 turned into
+    # first sends the channel to HUNT, 7 slots ahead of a data word on the leading lane 0 turned into
     # ALIGN, which then already waits in its buffer. It is held 10 slots before an ALIGN pair, one slot
     # beyond the hold window. The hold gives up and marks lane 0 behind, the pair is accepted with both
     # buffers holding words, and the decode confirms the first records of the new alignment back to back.
@@ -1185,7 +1185,7 @@ def case_align():
     plan = scenario.plans[1]
     accepted = min(slot for slot in plan.aligns if slot >= done[1] + 40)
     lone = accepted - 10
-    unaligned = lone - 6
+    unaligned = lone - 7
     if any(unaligned <= slot < accepted for slot in plan.aligns):
         raise ValueError("align: an ALIGN pair falls between the unaligning word and the pair after the lone ALIGN")
     for slot in range(lone - 24, accepted + 40):
