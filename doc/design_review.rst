@@ -189,7 +189,8 @@ that failed before the correction and passes after it.
        slot 1 is outside. The stages stay at classifier 1, measure 4, trigger register 1. A
        strobe with no edge after its last data edge keeps the burst open across the gap, which
        is listed in the specification, section "Bursts".
-     - bench run burst_last_beat
+     - bench run trigger, case burst_last_beat. It failed on the RTL before the fix (result 14
+       outside the burst, READ_COUNT 5 for 4, VIOLATIONS 0 for 6) and passes after it.
    * - R8
      - A channel rejoins while its queue still holds records of its previous aligned period,
        and its new records are earlier than those but not earlier than the merge's last
@@ -201,7 +202,8 @@ that failed before the correction and passes after it.
        or its path holds a record, and counts it in ``LATE_DROP``. Once both are empty only the
        merge's last output applies. The compare is made at the queue input and stays out of the
        select-and-pop loop.
-     - bench run rejoin_order
+     - bench run errors, case rejoin_order. It failed on the RTL before the fix (a stepped-back
+       record of channel 1 left the merge, LATE_DROP 0 for 8) and passes after it.
    * - R9
      - A data word corrupted into ALIGN on one lane up to 13 slots before a real ALIGN takes
        the deskew out of ALIGNED, is held and is paired with the other lane's real ALIGN. The
@@ -212,7 +214,8 @@ that failed before the correction and passes after it.
        other lane's word, the channel hunts from the following words and accepts the real
        ALIGN pair. The slots up to it are lost, and the interrupted CRC block is not checked.
        Other mismatched pairs are popped in ALIGNED as well and lose the same words as before.
-     - bench run single_lane_align
+     - bench run align, case single_lane_align. It failed on the RTL before the fix (spliced
+       record at result 227, channels left unaligned) and passes after it.
    * - R10
      - A data word corrupted into ALIGN while the channel is already hunting is still held. If
        the other lane's real ALIGN follows within about 13 slots plus the held lane's lag
@@ -221,7 +224,9 @@ that failed before the correction and passes after it.
      - low
      - Still open. It needs the false ALIGN between an unaligning event and the next ALIGN
        pair. The weakness is listed in the specification, section "Deskew".
-     - Seen in a unit simulation of the deskew, not in the bench.
+     - Seen in a unit simulation of the deskew. Bench runs align and resets hold a lone ALIGN in
+       HUNT on purpose, at 10 and 15 slots, where the hold gives up, and show a pair spliced at
+       9 and 14 slots.
    * - S1
      - Balancing the shift clock does not fix hold at a chain head fed from a port.
        ``scan_in[7]`` drives ``u_channel3/scan_in[1]`` with no lock-up latch; once the partition's
