@@ -1029,9 +1029,9 @@ margin holds only the pins, since the grid has no ring.
      - 52.2%; the window from 51% to 53% holds for 30,775 to 31,982 µm²
    * - Partition row on the south edge
      - 4 x 80.16 µm, leaving 27.84 µm for three plain channels of 9.28 µm. The placement
-       script steps the partitions by a whole number of 0.432 µm (the M3, M4 and site
-       pitches all divide it), 89.424 µm, which gives channels of 9.264 µm. The partitions'
-       M3 pins then lie on the top's tracks.
+       script rounds the channel down to whole sites (9.072 µm) and the step down to a whole
+       number of 0.432 µm (the M3, M4 and site pitches all divide it), 88.992 µm, which gives
+       channels of 8.832 µm. The partitions' M3 pins then lie on the top's tracks.
    * - Partition die width that fills the core width with channels of 4 to 12 µm
      - 78.1 to 84.1 µm
    * - Band above the row
