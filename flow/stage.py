@@ -59,7 +59,8 @@ STAGES = {
     },
     "route": {
         "inputs": COMMON_TCL + ["{build}/5_cts.odb", "flow/route.tcl", "flow/hold.tcl", "flow/shift_hold.tcl",
-                                "flow/detail.tcl", "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
+                                "flow/hold_pad.tcl", "flow/detail.tcl", "constraints/{level}.func.sdc",
+                                "constraints/{level}.shift.sdc"],
         "outputs": ["5_route.odb"],
     },
     "eco": {
@@ -121,7 +122,8 @@ def digest(paths, extra):
 
 
 # Stages that run more scripts on the first one's database
-FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"], "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/detail.tcl"],
+FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"],
+            "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/hold_pad.tcl", "flow/detail.tcl"],
             "final": ["flow/final.tcl"],
             "eco": ["flow/eco.tcl"]}
 
