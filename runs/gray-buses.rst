@@ -1,0 +1,92 @@
+Gray pointer buses, flat at SS and FF
+=====================================
+
+Every Gray pointer bus of the elastic buffers was timed across both levels, with the four partitions read as
+netlists inside the top, by ``scripts/flat_timing.py`` on commit df5f601::
+
+   python3 scripts/flat_timing.py --runs slow-func fast-func --checks gray \
+       --top-netlist build/vtie_top/6_final.v --top-spef build/vtie_top/6_final.spef \
+       --channel-netlist build/vtie_channel/6_final.v --channel-spef build/vtie_channel/6_final.spef
+
+The netlists and parasitics are the final databases of top-route-5 (its final stage as carried to
+top-signoff-6) and of channel-signoff-6. The kit has a single set of extraction rules, so the same parasitics
+were read at both corners. Each session took about 3 minutes, and both reported no unannotated net::
+
+   bus                                       run         bits   delay   skew  status
+   u_channel0/u_lane1_buffer.write_pointer   slow-func      7   142.5   55.0  pass
+   u_channel0/u_lane1_buffer.write_pointer   fast-func      7    74.6   30.5  pass
+   flat_timing: all passed
+
+The delay runs from the launching flop's clock pin to the D pin of the first synchronizer stage, as
+``set_max_delay -ignore_clock_latency`` counts it. The skew is the spread of the arrivals at those D pins with
+the launching clock's latency included. The worst bit is the one with the largest delay. The slacks are taken
+against the specification's limits of 600 ps and 120 ps.
+
+============================================  ======  =========  ==========  ============  =========  ============
+Bus                                           Corner  Worst bit  Delay (ps)  Slack to 600  Skew (ps)  Slack to 120
+============================================  ======  =========  ==========  ============  =========  ============
+``u_channel0/u_lane0_buffer.write_pointer``   SS              6       139.9        +460.1       51.9         +68.1
+``u_channel0/u_lane0_buffer.write_pointer``   FF              6        73.6        +526.4       29.1         +90.9
+``u_channel0/u_lane0_buffer.read_pointer``    SS              6       135.7        +464.3       39.4         +80.6
+``u_channel0/u_lane0_buffer.read_pointer``    FF              6        70.3        +529.7       21.9         +98.1
+``u_channel0/u_lane1_buffer.write_pointer``   SS              6       142.5        +457.5       55.0         +65.0
+``u_channel0/u_lane1_buffer.write_pointer``   FF              6        74.6        +525.4       30.5         +89.5
+``u_channel0/u_lane1_buffer.read_pointer``    SS              6       119.7        +480.3       23.0         +97.0
+``u_channel0/u_lane1_buffer.read_pointer``    FF              6        62.4        +537.6       13.4        +106.6
+``u_channel1/u_lane0_buffer.write_pointer``   SS              6       139.9        +460.1       51.9         +68.1
+``u_channel1/u_lane0_buffer.write_pointer``   FF              6        73.6        +526.4       29.2         +90.8
+``u_channel1/u_lane0_buffer.read_pointer``    SS              6       135.7        +464.3       39.4         +80.6
+``u_channel1/u_lane0_buffer.read_pointer``    FF              6        70.3        +529.7       21.9         +98.1
+``u_channel1/u_lane1_buffer.write_pointer``   SS              6       142.5        +457.5       55.0         +65.0
+``u_channel1/u_lane1_buffer.write_pointer``   FF              6        74.6        +525.4       30.5         +89.5
+``u_channel1/u_lane1_buffer.read_pointer``    SS              6       119.7        +480.3       22.9         +97.1
+``u_channel1/u_lane1_buffer.read_pointer``    FF              6        62.4        +537.6       13.4        +106.6
+``u_channel2/u_lane0_buffer.write_pointer``   SS              6       139.9        +460.1       51.9         +68.1
+``u_channel2/u_lane0_buffer.write_pointer``   FF              6        73.6        +526.4       29.2         +90.8
+``u_channel2/u_lane0_buffer.read_pointer``    SS              6       135.7        +464.3       39.4         +80.6
+``u_channel2/u_lane0_buffer.read_pointer``    FF              6        70.3        +529.7       21.9         +98.1
+``u_channel2/u_lane1_buffer.write_pointer``   SS              6       142.5        +457.5       55.0         +65.0
+``u_channel2/u_lane1_buffer.write_pointer``   FF              6        74.6        +525.4       30.5         +89.5
+``u_channel2/u_lane1_buffer.read_pointer``    SS              6       119.7        +480.3       22.9         +97.1
+``u_channel2/u_lane1_buffer.read_pointer``    FF              6        62.4        +537.6       13.4        +106.6
+``u_channel3/u_lane0_buffer.write_pointer``   SS              6       139.9        +460.1       51.9         +68.1
+``u_channel3/u_lane0_buffer.write_pointer``   FF              6        73.6        +526.4       29.1         +90.9
+``u_channel3/u_lane0_buffer.read_pointer``    SS              6       135.7        +464.3       39.4         +80.6
+``u_channel3/u_lane0_buffer.read_pointer``    FF              6        70.3        +529.7       21.9         +98.1
+``u_channel3/u_lane1_buffer.write_pointer``   SS              6       142.5        +457.5       55.0         +65.0
+``u_channel3/u_lane1_buffer.write_pointer``   FF              6        74.6        +525.4       30.6         +89.4
+``u_channel3/u_lane1_buffer.read_pointer``    SS              6       119.7        +480.3       23.0         +97.0
+``u_channel3/u_lane1_buffer.read_pointer``    FF              6        62.4        +537.6       13.4        +106.6
+============================================  ======  =========  ==========  ============  =========  ============
+
+All 16 buses pass at both corners, with at least 457.5 ps of delay slack and 65.0 ps of skew slack. The four
+partitions are one layout, so their figures agree within 0.1 ps. Bit 6, the bit that changes when a pointer
+wraps, is the slowest bit of every bus.
+
+Checks of the script
+--------------------
+
+The recorded sessions were replayed through a stand-in for ``sta`` that prints an edited copy of each log, and
+the script failed on every damaged input:
+
+===================================================  ====================================================
+Input                                                Result
+===================================================  ====================================================
+one bus left out of the SS session                   FAIL, ``... read_pointer at slow-func: not reported``
+one bit of a bus left out                            FAIL, ``... write_pointer at slow-func: 7 bits, not 7``
+a delay written as ``139.9ps``                       FAIL, ``unparsed line`` and the bus's bit count
+the FF session cut after the Gray heading            FAIL, 17 items, the end of the session missing
+===================================================  ====================================================
+
+Two weaknesses were found and left as they are:
+
+- When a bit is missing, the message gives the bus's own bit count (7) instead of the number of bits
+  reported, so it reads "7 bits, not 7".
+- The Gray buses are reported only in functional sessions. With ``--runs slow-shift --checks gray`` the script
+  times no bus and ends with ``flat_timing: all passed``.
+
+Not run
+-------
+
+The typical corner, which the script does not offer, and the shift mode, in which the pointers do not cross
+between clocks.
