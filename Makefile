@@ -116,3 +116,10 @@ check:
 
 clean:
 	rm -rf build/vtie_channel build/vtie_top build/signoff
+
+# Hand-off views of the block for chip integration, then the integrator's check of every view. HANDOFF_SOURCE and
+# HANDOFF_OUT move the databases read and the views written away from build/ and build/handoff.
+.PHONY: handoff
+handoff: gds-top handoff-channel
+	python3 flow/handoff.py
+	openroad -no_init -no_splash -exit scripts/check_handoff.tcl
