@@ -53,6 +53,16 @@ proc arrival {pin clock side {edge rise}} {
     return $found
 }
 
+# Record the mean arrival of each clock at the top's registers, with the driving cells in the figures and without
+# them in the model
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set mean [mean_clock_arrival $name]
+    if {$mean != 0.0} {
+        puts $figures "mean\t$name\t[format %.3f $mean]"
+    }
+}
+
 if {$task eq "figures"} {
     # Write the constraints as the timer holds them, for the integrator's SDC
     write_sdc -no_timestamp -digits 3 $work/raw/vtie_top_${mode}_$corner.sdc
@@ -76,14 +86,6 @@ if {$task eq "figures"} {
         puts $figures "forwarded\tcfg_clk_out\tcfg_clk_out\t[arrival $port cfg_clk_out min]\t[arrival $port cfg_clk_out max]"
     }
 
-    # Record the mean arrival of each clock at the top's registers
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        set mean [mean_clock_arrival $name]
-        if {$mean != 0.0} {
-            puts $figures "mean\t$name\t[format %.3f $mean]"
-        }
-    }
 } else {
     # Leave dividers out of the sinks of a tree, as the flat clock report does
     proc drives_clock {pin} {

@@ -236,6 +236,10 @@ def liberty():
                     offsets[(fields[0], fields[1])] = float(fields[2])
             for (clock, side, edge), value in sorted(found.items()):
                 summary.append(f"{tag}\t{mode}\t{clock}\t{side}\t{edge}\t{value:.1f}")
+            for task, driver in (("figures", "driven"), ("model", "ideal")):
+                for kind, fields in figures(mode, corner, task):
+                    if kind == "mean":
+                        summary.append(f"{tag}\t{mode}\t{fields[0]}\tmean\t{driver}\t{float(fields[1]):.1f}")
 
             # Only a clock that enters at a port has a clock pin to carry its insertion delay
             delays = {key: value for key, value in found.items() if key[0] in pins}
