@@ -1,78 +1,354 @@
 Vestry-TIE integration notes
 ============================
 
-Vestry-TIE is delivered as one ASAP7 hard macro, ``vtie_top``, that contains four placed copies
-of the ``vtie_channel`` partition and six SRAM macros. The chip carries one such macro for every
-four input channels. It is placed with its south edge facing the PHY, where the lane pins of
-each channel enter below that channel's partition. The result stream, trigger, AXI4-Lite,
-``irq``, clock, reset and scan pins are on the north edge, with ``core_clk`` at its centre.
+Vestry-TIE is delivered as one ASAP7 hard macro, ``vtie_top``, which contains four placed copies of
+the channel partition ``vtie_channel`` and six SRAM macros. You place one macro for every four input
+channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed at SS (0.63 V,
+100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
+
+The block is not signed off. The partition passes sign-off (channel-signoff-7). The top gives
+SIGNOFF OPEN with one miss, shift-mode hold at ``scan_in[7]`` (top-signoff-7, see "Open items").
+The views and every figure marked *old build* come from the final databases of top-route-5 (with
+the final stage of top-signoff-6) and channel-signoff-6, which those sign-off runs read.
+
+The design is being rebuilt. The shift clock will enter each partition through ``core_clk``, the
+partition's ``scan_clk`` port goes away, and both outlines grow. Figures of the old build will
+change with the rebuild, and you should take them again from its views.
+
+
+Outline and pins
+----------------
+
+The old build's die is 346.32 x 173.16 µm. The rebuild is planned at 350.64 x 175.32 µm
+(*Vestry-TIE specification*, section "Floorplan computation"). Every signal pin is on M5, at the
+north or south edge, as a 0.024 x 0.084 µm shape. The positions below are counted from the west
+edge in the old build's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 48
+
+   * - Pins
+     - Edge
+     - Position (old build)
+   * - ``ch<c>_lane<l>_clk``, ``_rst_n``, ``_data``, ``_ctrl`` (70 per channel)
+     - south
+     - 22.2 to 62.2 µm for channel 0, shifted by 86.832 µm for each further channel, below
+       ``u_channel<c>``
+   * - ``core_clk``
+     - north
+     - 173.15 µm, the centre of the edge
+   * - ``res_*``, ``trigger``, ``axi_*``, ``irq``, ``cfg_clk_out``, ``rst_n``, ``scan_out``
+     - north
+     - 154.4 to 181.3 µm, with the upper bits of ``axi_araddr`` and ``axi_awaddr`` up to 325.3 µm
+   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - north
+     - 296.2 to 296.5 µm
+   * - ``scan_in``
+     - north
+     - 323.7 to 324.7 µm
+   * - ``VDD``, ``VSS``
+     - top
+     - M9 stripes (31 VDD, 32 VSS) and M8 stripes (15 VDD, 16 VSS), 1.6 µm wide at a 10.8 µm
+       pitch over the whole core
+
+The ports, their formats and the register map are given in *Vestry-TIE interface*.
+
+
+Clocks
+------
+
+Drive ``core_clk`` from the chip's PLL and the eight lane clocks from the PHY. The block divides
+``core_clk`` by two into ``cfg_clk`` for its AXI4-Lite registers and drives that clock out on
+``cfg_clk_out``. You must clock your AXI4-Lite master from ``cfg_clk_out``.
+
+The insertion delay is counted from the block's pin to every flop, through the partitions, for a
+rising edge. The figures below are the clock-tree paths of the old build's timing models, which
+are measured with an ideal transition at the pin. The flat timing of the same layouts at SS, with
+the ``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, reached later flops: ``core_clk``
+524.6 ps, ``cfg_clk`` 487.4 ps and the lane clocks at most 248.5 ps (top-route-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 18 18 12
+
+   * - Clock
+     - Period
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Cap (ps)
+   * - ``core_clk``
+     - 888.9 ps
+     - 376.8 to 491.8
+     - 278.9 to 371.6
+     - 221.8 to 301.7
+     - 590
+   * - ``cfg_clk``, from ``core_clk``
+     - 1777.8 ps
+     - 358.0 to 468.9
+     - 257.8 to 344.0
+     - 201.5 to 273.0
+     - 710
+   * - ``ch<c>_lane<l>_clk``
+     - 1999.4 ps
+     - 187.0 to 217.4
+     - 137.9 to 161.2
+     - 110.2 to 129.7
+     - 590
+   * - ``scan_clk`` (``shift``, former shift clock)
+     - 10 ns
+     - 59.4 to 637.8
+     - 46.2 to 477.8
+     - 38.5 to 385.3
+     - none
+
+``cfg_clk_out`` leaves the block within 30 ps of the mean ``cfg_clk`` arrival at the AXI4-Lite
+registers, so the interface budgets hold for a master on ``cfg_clk_out``. The old build's offset
+is +0.4 ps at SS and -9.1 ps at FF (flat timing on top-route-5). Its timing model relates the
+AXI4-Lite ports to ``core_clk``, because ``cfg_clk`` is generated inside, and the block's SDC
+relates their budgets to ``cfg_clk_out`` with a multicycle path of two ``core_clk`` cycles.
+
+The timing models' arcs contain the block's own clock trees. Time the block with propagated
+clocks. With ideal clocks OpenSTA takes the clock-tree path out of every arc.
+
+
+Resets
+------
+
+``rst_n`` resets the whole block, and each ``ch<c>_lane<l>_rst_n`` resets one lane. All resets are
+asynchronous and active low, and each is synchronized inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Reset
+     - Minimum low time
+     - Condition
+   * - ``rst_n``
+     - 16 ``core_clk`` cycles (14.2 ns)
+     - ``core_clk`` and every lane clock running
+   * - ``ch<c>_lane<l>_rst_n``
+     - 8 lane cycles (16 ns)
+     - that lane's clock running
+
+Start ``core_clk`` and all eight lane clocks before you release ``rst_n``, and keep them running
+through it. A lane whose clock is stopped keeps its write side out of reset. Lane resets are
+independent of ``rst_n`` and of each other, and a lane reset affects only its channel. The
+``core_clk`` and ``cfg_clk`` domains cannot be reset alone.
+
+``cfg_clk_out`` keeps running through a block reset. The first AXI4-Lite handshake can happen 12 or
+13 ``core_clk`` cycles after ``rst_n`` rises. When ``rst_n`` falls, the reset acts at the second or
+third ``cfg_clk_out`` rising edge, and your master must drop every transfer whose response has not
+completed by then. The reasons for these figures are given in *Vestry-TIE specification*, section
+"Resets", and the behaviour at the ports in *Vestry-TIE interface*, section "Resets at the ports".
+Hold ``scan_mode`` and ``scan_en`` at 0 in functional operation.
+
+
+Scan
+----
+
+The block has full scan with ICG clock gates whose test enable is ``scan_en``. In ``shift``
+(``scan_mode`` and ``scan_en`` at 1) the shift clock takes the place of every functional clock. It
+enters at the top's ``core_clk`` mux, which selects ``scan_clk``, and reaches every register
+through the core clock's trees. The partitions take the mux output on their ``core_clk`` pins, and
+their lane clock muxes take their test input from the partition's ``core_clk`` net, so that every
+register shifts at the mean arrival of the core registers. The ``cfg_clk`` mux takes its test
+input from the ``core_clk`` mux output. The flat ``scan_clk`` skew over both levels is held to
+100 ps like any other domain (*Vestry-TIE specification*, section "Clocks and modes").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Port
+     - Use
+   * - ``scan_clk``
+     - Shift clock, 100 MHz
+   * - ``scan_mode``
+     - Selects ``scan_clk`` at every clock mux
+   * - ``scan_en``
+     - Makes every scan flop take ``SI``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Eight chains, each budgeted 2 ns in and out against ``scan_clk``
+
+The clock muxes are plain AO22 cells. Change ``scan_mode`` only while ``scan_clk``, ``core_clk``
+and every lane clock are held low, and keep it constant through a test. In ``shift``,
+``cfg_clk_out`` carries ``scan_clk``, so hold your AXI4-Lite master in reset or make it ignore the
+interface while the block shifts. Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not
+timed, and a tester that captures that way needs the chip's own capture constraints.
+
+In the old build each top chain passes one lane chain (1,655 flops) and one core chain (490
+flops) of a partition and then the top's flops, 2,883 flops in chains 0 to 6 and 2,873 in chain 7,
+as the floorplan and scan check counts them on the final databases of top-route-5 and
+channel-signoff-6. One load therefore takes 2,883 shift cycles, 28.8 µs at 100 MHz. Two lock-up
+latches join the partition's chains in each top chain, 16 in all (top-cts-3). The old build had the
+former shift clock, with a ``scan_clk`` port on each partition, and a ``scan_clk`` skew of 592.1 ps
+(flat timing on top-route-5).
+
+
+Supplies and power grid
+-----------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The top has a mesh on M8 and M9 at a
+10.8 µm pitch, M7 straps at the same pitch, and M5 and M6 straps in its own area. The partitions
+have rails on M1 and M2 and straps up to M5, and the top joins their M5 pins from M6. The abstract
+gives both M9 and M8 stripes as supply pins, so your grid can land on either layer.
+
+Static IR drop is limited to 3% per rail inside the block, shared as 1.5% in each partition from
+its own pins and 1.5% at the top from the block's pins. The drop of your grid up to the block's
+pins must therefore come out of the chip's own budget. The SRAMs are taken at 1.5 mW (128x64) and
+2.5 mW (256x128).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Level
+     - Limit
+     - Static IR drop (old build)
+   * - ``vtie_channel``
+     - 1.5%
+     - 0.095% (VDD), 0.101% (VSS), channel-signoff-6
+   * - ``vtie_top``
+     - 1.5%
+     - 0.78%, top-signoff-7
+
+
+Power
+-----
+
+Power is taken at TT with the activity of the testbench's run ``workload`` on each level's final
+netlist. The top's figure reads the partitions through their timing views, which carry no power, so the
+block's total adds the four partitions. The SRAMs have typical-only models, so every figure is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Top, own cells and SRAMs
+     - Each partition
+     - Block
+   * - ``func``
+     - 80.68 mW (top-signoff-7)
+     - 4.36 mW (channel-signoff-6)
+     - about 98.1 mW
+   * - ``shift``
+     - open item
+     - open item
+     - open item
+
+
+Lanes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Rule
+     - Value
+   * - Lane clock
+     - 500 MHz ±300 ppm, high for 45 to 55% of each period
+   * - Lanes of one channel
+     - From one transmitter clock, so they share the mean frequency
+   * - Channels
+     - May differ by up to 600 ppm
+   * - Lane word at the pin
+     - Stable from 900 ps after a lane clock edge at the pin until the next edge
+   * - Lane-to-lane skew
+     - At most 8 words
+   * - ALIGN words
+     - On both lanes in the same slot, 24 to 128 slots apart
+   * - Channel offsets
+     - For every ordered pair of enabled channels, (offset_a + window_a) - (offset_b +
+       window_b) + guard_b + lag_b must not exceed 232 ns, as derived in *Vestry-TIE
+       specification*, section "Queue time and the spread of channel offsets"
+
+The testbench's run ``workload`` exercises these rules at full load. Its four channels run at +300,
+-300, +150 and 0 ppm with +8, -8, +8 and -8 words of lane-to-lane skew, and ALIGN every 64, 96, 80
+and 128 slots. Every channel's probe-delay offset and guard are 0. It rests on the rule that both
+lanes of a channel share the transmitter frequency while channels differ, here by 600 ppm between
+channels 0 and 1. The run sends 1,500 slots, takes 4,261 ``core_clk`` cycles, checks 4,903 results
+and drops no record (top-signoff-7). CI runs it on the RTL. The
+whole sign-off runs also ran it on the final gate-level netlists, the top's with the partitions
+in RTL (top-signoff-7) and the partition's inside the RTL top (channel-signoff-7), in zero-delay
+simulation from four initial states, and it passed there with the same figures.
+
+
+Routing keep-outs
+-----------------
+
+The abstract obstructs M1 to M7 over the block from 2.16 µm to 344.14 µm in x, the whole height,
+in the old build. Do not route signals over the block. M8 and M9 above it carry the block's grid,
+which you connect to with your own power stripes. Reach the signal pins on M5 from outside the
+block's edge.
 
 
 Hand-off views
 --------------
 
-The Makefile builds the following views from a clean checkout:
+``make handoff`` builds the views into ``build/handoff/`` from the final databases of both levels,
+then checks them as you would read them. ``HANDOFF_SOURCE`` and ``HANDOFF_OUT`` move the databases
+read and the views written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 74
 
-   * - View
+   * - Files
      - Contents
-   * - GDS
-     - Layout of ``vtie_top`` with the partitions and SRAMs
-   * - LEF
-     - Abstract of ``vtie_top``, pins, blockages and supply pins on M9
-   * - Liberty, one per corner
-     - Timing model of the macro with its insertion delays (SS 0.63 V 100 °C and FF)
-   * - Netlist
-     - Verilog netlist of ``vtie_top`` and ``vtie_channel`` after routing
-   * - SPEF
-     - Parasitics of each level, one file per corner
-   * - SDC, one per mode
-     - Constraints of ``func`` and ``shift``
+   * - ``gds/vtie_top.gds``
+     - The block with the partitions merged in. The SRAM cells are empty, since the kit has no
+       layout for them.
+   * - ``gds/vtie_top_own.gds``, ``gds/vtie_channel.gds``
+     - Each level's own layout, the top with an empty partition cell
+   * - ``lef/vtie_top.lef``, ``lef/vtie_channel.lef``
+     - Abstracts with pins as placed, obstructions on M1 to M7 (the partition's on its own layers)
+       and supply pins on M8 and M9 (the partition's on M5)
+   * - ``liberty/vtie_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models with min and max clock-tree paths, one corner each, with the ``func`` and
+       ``shift`` arcs merged and conditioned on ``scan_mode``
+   * - ``netlist/vtie_top.v``, ``netlist/vtie_channel.v``
+     - Logical netlists, tie cells included
+   * - ``netlist/vtie_top_physical.v``, ``netlist/vtie_channel_physical.v``
+     - Netlists with fillers, decaps and taps and their supply connections
+   * - ``spef/vtie_top_SS.spef`` and the other corners, likewise for ``vtie_channel``
+     - Parasitics. The kit has one set of extraction rules for every corner, so the three files
+       of a level are the same extraction.
+   * - ``sdc/vtie_top_SS.func.sdc``, ``.shift.sdc`` and the other corners
+     - Constraints for each corner and mode, with clocks at the block's pins, port budgets and
+       exceptions with their reasons
 
-The SDC files are kept in the repository and exist before any layout run. The GDS, LEF,
-Liberty, SPEF and routed netlist exist only after the layout runs of both levels have
-finished. Until then only the synthesized netlist is available. A view built from a database
-that is not signed off is marked as such in the README, and figures that rest on the SRAMs'
-typical-only models are estimates.
+The budgets in the SDC count from the clock at the block's pin. The block's own constraints count
+them from the mean clock arrival at its port registers, which differs by corner, so each corner
+has its SDC, and you use it with that corner's timing model.
 
+The check reads the abstract and each timing model with the block as a macro in a small wrapper
+netlist, times the block's ports against that corner's SDC in both modes, and links each netlist
+with the kit's cells, reading the parasitics of the logical ones. It fails on a missing view, a pin
+that the abstract and the timing model do not share, or a cell without a view. It does not read
+the GDS. On the old build every port met its budget, with at least +5.9 ps of setup slack (SS,
+``func``) and +5.0 ps of hold slack (FF, ``shift``).
 
-Clocks and resets to provide
-----------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Input
-     - Requirement
-   * - ``core_clk``
-     - 1.125 GHz from the chip PLL. The macro divides it by two for ``cfg_clk``.
-   * - ``ch<c>_lane<l>_clk``
-     - 500 MHz ±300 ppm from the PHY. Both lanes of a channel must come from one transmitter
-       clock. Channels may differ by up to 600 ppm.
-   * - ``scan_clk``
-     - 100 MHz from the test pin, used in scan shift only
-   * - ``rst_n``
-     - Asynchronous, active low, at least 16 ``core_clk`` cycles with ``core_clk`` and every lane
-       clock running
-   * - ``ch<c>_lane<l>_rst_n``
-     - Asynchronous from the PHY, active low, at least 8 lane cycles with the lane clock running
-
-The AXI4-Lite master must be clocked from ``cfg_clk_out``, which is balanced within 30 ps of the
-mean ``cfg_clk`` arrival at the macro's AXI registers. Insertion delay inside the macro is at
-most 590 ps for ``core_clk`` and the lane clocks and 710 ps for ``cfg_clk``, matching the PHY and
-fabric blocks fed from the same roots. Hold ``scan_mode`` and ``scan_en`` at 0 in functional
-operation.
+The timing models take no input transition into account. Their checks are single values, written
+with an ideal transition at every pin, as the partition's views are. With the
+``BUFx4_ASAP7_75t_R`` driver of the sign-off runs, the mean arrival at the top's registers is
+16.2 ps later for ``core_clk`` and 37.0 ps later for ``scan_clk`` at SS in the old build, so the
+shift-mode hold miss at ``scan_in[7]`` shows as +26.2 ps in the views.
 
 
-Ports and power
----------------
+Open items
+----------
 
-The ports, their timing budgets, the formats and the register map are given in *Vestry-TIE
-interface*, sections "Ports of vtie_top" and "Port timing of vtie_top". The macro's supply pins
-are on M9, and M8 and M9 inside the macro carry its mesh. The macro uses up to 3% static IR drop
-per rail from its own supply pins, so the chip grid must keep its own drop to the pins within
-the chip's budget.
+- Shift-mode hold from ``scan_in[7]`` into ``u_channel3`` misses by 23.4 ps at SS and 18.5 ps at
+  FF (top-signoff-7). The views do not show it (see "Hand-off views").
+- The rebuild with the new shift clock will change the outline, the pin positions, the chain
+  lengths, the lock-up latches and every figure marked as the old build's.
+- Power in ``shift`` has not been measured.
+- No document or run gives a keep-out between the block's edge and your cells.
+- The partition's utilization, 60.6% against 58% (channel-signoff-6), is an open sign-off item
+  that does not change the views.
