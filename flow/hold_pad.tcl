@@ -14,23 +14,25 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 report_worst_slack -min -digits 1
 
-# Pad each endpoint that still fails hold with hold buffers at its pin, while its setup slack allows. On the
+# Pad each endpoint that still fails hold with small buffers at its pin, while its setup slack allows. On the
 # revised partition the resizer's hold repair inserted nothing on three paths from configuration inputs into
-# registers 20 ps behind the mean arrival (-16.8 ps, with 103 ps of setup slack), and gave no reason.
+# registers 20 ps behind the mean arrival (-16.8 ps, with 103 ps of setup slack), and gave no reason. A hold
+# buffer (HB4xp67) there took the whole setup slack at the slow corner, so these are plain RVT buffers of
+# about 10 ps at the fast corner and 20 ps at the slow one.
 set hold_margin 5.0
-set setup_reserve 40.0
+set setup_reserve 30.0
 # Set the placer up before the first insertion: with incremental global routing open, insert_buffer legalizes
 # each new buffer, which crashes in a placer that has not run in this session
 detailed_placement
 set padded 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [$path_end pin]
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    for {set added 0} {$added < 6} {incr added} {
+    for {set added 0} {$added < 8} {incr added} {
         if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $setup_reserve} {
             break
         }
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad_$padded \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad_$padded \
             -net_name hold_pad_net_$padded -location [lmap value $location {ord::dbu_to_microns $value}]
         incr padded
         estimate_parasitics -global_routing
