@@ -37,11 +37,13 @@ foreach lane {0 1} {
     set_input_delay -clock lane${lane}_clk -min 0 $ports
 }
 
-# Block reset and configuration from registers of the top; both are registered at the pins, so the top keeps 650 ps
-# and the partition has room for the hold buffers that the window between its setup and hold needs
+# Block reset and configuration from registers of the top; both are registered at the pins, so the top keeps 600 ps
+# and the partition has room for the hold buffers that the window between its setup and hold needs. The top had at
+# least 178 ps of setup slack on these paths (top-signoff-7), and the core tree's root delay costs the partition
+# about 13 ps of that window in derates.
 set outside [at_mean_arrival core_clk]
 set ports [get_ports {rst_n cfg_*}]
-set_input_delay {*}$outside -max 650 $ports
+set_input_delay {*}$outside -max 600 $ports
 set_input_delay {*}$outside -min 0 $ports
 
 # Record bus and status into registers of the top, which keeps 600 ps for wiring and setup
@@ -52,7 +54,7 @@ set_output_delay {*}$outside -min 0 $ports
 # Each chain stays in one clock domain: chain 0 in lane 0, chain 1 in lane 1, chains 2 and 3 in the core
 foreach {chain clock} {0 lane0_clk 1 lane1_clk 2 core_clk 3 core_clk} {
     set chain_clock [at_mean_arrival $clock]
-    set_input_delay {*}$chain_clock -max 650 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -max 600 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_clock -max 600 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]

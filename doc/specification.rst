@@ -836,11 +836,15 @@ long wire gets the larger share. Of the 861.9 ps that ``core_clk`` leaves after 
 uncertainty, the record bus keeps 600 ps at the top for the wire from the partition's north
 edge to the queue input registers at the centre of the top and their setup. The partition then
 has 261.9 ps for its pin register and the route to the pin. The reset and configuration inputs
-are registered at the partition's pins, so the top keeps 650 ps for its registers and the
-route, and the partition has 211.9 ps from the pin to its boundary register. A wire that short
+are registered at the partition's pins, so the top keeps 600 ps for its registers and the
+route, and the partition has 261.9 ps from the pin to its boundary register. A wire that short
 is faster than hold needs at the fast corner, so the partition's share must also hold the
 buffers that delay it. With 161.9 ps the window between setup and hold was about 40 ps wide, and
-the hold buffers that the flow placed in it missed one side or the other by up to 8 ps.
+the hold buffers that the flow placed in it missed one side or the other by up to 8 ps. With
+211.9 ps it closed again once the core tree had its root delay for the shift clock, whose 5%
+derates take about 13 ps from the window (-3.5 ps of setup after hold padding, on the first
+routing run of the revised partition). The top had at least 178 ps of setup slack on these
+paths (top-signoff-7), so its share was cut to 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -860,7 +864,7 @@ the hold buffers that the flow placed in it missed one side or the other by up t
      - Long route to the queues at the centre of the top
    * - ``rst_n``, ``cfg_enable``, ``cfg_offset``, ``cfg_guard``, ``cfg_max_step`` (input)
      - ``core_clk``
-     - 650 ps
+     - 600 ps
      - Top register and route, boundary register next to the pin
    * - ``lane<l>_rst_n`` (input)
      - none

@@ -24,9 +24,18 @@ set setup_reserve 30.0
 # Set the placer up before the first insertion: with incremental global routing open, insert_buffer legalizes
 # each new buffer, which crashes in a placer that has not run in this session
 detailed_placement
-set padded 0
+# Take the endpoints' names first: each insertion leaves the path objects stale
+set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [$path_end pin]
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $endpoints} {
+        lappend endpoints [get_full_name $pin]
+    }
+}
+puts "hold pad: [llength $endpoints] endpoints fail hold"
+set padded 0
+foreach name $endpoints {
+    set pin [sta::find_pin $name]
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
     for {set added 0} {$added < 8} {incr added} {
         if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $setup_reserve} {

@@ -76,7 +76,7 @@ against = "pin"
 [[timing.port]]
 name = ["rst_n", "cfg_*", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = ["rec_*", "stat_*", "scan_out*"]
