@@ -11,6 +11,17 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode makes every scan flop capture SI
 set_case_analysis 1 [get_ports scan_en]
 
+# The PHY's recovered lane clocks keep running in this mode, and each partition deselects them at its lane muxes,
+# so they clock no register here. They are declared so that the partitions' lane clock pins, which the partition
+# views mark as clock pins, carry a clock in this mode as well.
+foreach channel {0 1 2 3} {
+    foreach lane {0 1} {
+        create_clock -name ch${channel}_lane${lane}_clk -period 1999.4 [get_ports ch${channel}_lane${lane}_clk]
+    }
+}
+set_clock_uncertainty -setup 60 [get_clocks ch*_lane*_clk]
+set_clock_uncertainty -hold 10 [get_clocks ch*_lane*_clk]
+
 # The forwarded clock carries scan_clk in this mode, as it carries cfg_clk in functional mode: a clock on its
 # port, so that it is not timed as data against the mean scan_clk arrival
 create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
