@@ -100,8 +100,7 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 
 # Route again the nets of the new cells and of the cells that abut them in their row, whose pins the new cells
-# can cut off from their access points (DRT-1231). Clock nets keep their wires: rerouted with their wide
-# spacing among the new cells, they left 592 violations that the router could not clear.
+# can cut off from their access points (DRT-1231). Clock nets keep their wires.
 set rows {}
 set moved {}
 foreach inst [$block getInsts] {
@@ -139,6 +138,20 @@ foreach inst $placed {
 puts "eco: [llength $moved] cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
 
+# Detach the clock tree's non-default rules while routing, and restore them after. The router reads the kept
+# clock wires back without the taper at their pins and holds their pin vias to the rule's double spacing, which
+# flagged 392 of them against the rails and pins on the unchanged routed top. New wires get only the default
+# spacing from the clock wires.
+set clock_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend clock_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "eco: [expr {[llength $clock_rules] / 2}] nets route without their non-default rule"
+
 # Route, and where the router stops at a pin without an access point (DRT-1231, on nets next to the new cells),
 # take that pin's net up as well and route again
 set log $build/logs/eco.log
@@ -163,6 +176,9 @@ for {set attempt 0} {$attempt < 5} {incr attempt} {
             puts "eco: routing [$net getName] again for $pin"
         }
     }
+}
+foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
 }
 
 # Fill the rows again and tie every new cell to the supplies
