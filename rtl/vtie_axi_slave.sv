@@ -148,15 +148,21 @@ module vtie_axi_slave (
         if (!rst_n) begin
             bresp_q <= RESPONSE_OKAY;
             rresp_q <= RESPONSE_OKAY;
-            rdata_q <= 32'd0;
         end else begin
             if (write_go) begin
                 bresp_q <= write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
             end
             if (read_done) begin
                 rresp_q <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
-                rdata_q <= read_data;
             end
+        end
+    end
+
+    // The reset is part of the load condition, because synthesis gates the clock of no
+    // register whose reset takes priority over its enable
+    always_ff @(posedge clk) begin
+        if (!rst_n || read_done) begin
+            rdata_q <= rst_n ? read_data : 32'd0;
         end
     end
 

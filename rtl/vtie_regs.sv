@@ -239,12 +239,6 @@ module vtie_regs (
             trigger_enable_q <= 2'd0;
             result_mode_q    <= 1'b0;
             irq_enable_q     <= 5'd0;
-            window_q         <= 32'd0;
-            ui_q             <= 32'd0;
-            skew_limit_q     <= 31'd0;
-            tie_limit_q      <= 31'd0;
-            gap_q            <= 32'd0;
-            split_q          <= 32'd0;
             edges_q          <= EDGES_RESET;
         end else if (write_enable && register_page) begin
             case (register_word)
@@ -255,15 +249,36 @@ module vtie_regs (
                     result_mode_q    <= write_value[12];
                 end
                 WORD_IRQ_ENABLE: irq_enable_q <= write_value[4:0];
-                WORD_WINDOW: window_q <= write_value;
-                WORD_UI: ui_q <= write_value;
-                WORD_SKEW_LIMIT: skew_limit_q <= write_value[30:0];
-                WORD_TIE_LIMIT: tie_limit_q <= write_value[30:0];
-                WORD_GAP: gap_q <= write_value;
-                WORD_SPLIT: split_q <= write_value;
                 WORD_EDGES: edges_q <= write_value[7:0];
                 default: ;
             endcase
+        end
+    end
+
+    // Write the wide registers, each with the reset folded into its write enable, because
+    // synthesis gates the clock of no register whose reset takes priority over its enable
+    logic register_write;
+
+    assign register_write = write_enable & register_page;
+
+    always_ff @(posedge cfg_clk) begin
+        if (!cfg_rst_n || (register_write && register_word == WORD_WINDOW)) begin
+            window_q <= cfg_rst_n ? write_value : 32'd0;
+        end
+        if (!cfg_rst_n || (register_write && register_word == WORD_UI)) begin
+            ui_q <= cfg_rst_n ? write_value : 32'd0;
+        end
+        if (!cfg_rst_n || (register_write && register_word == WORD_SKEW_LIMIT)) begin
+            skew_limit_q <= cfg_rst_n ? write_value[30:0] : 31'd0;
+        end
+        if (!cfg_rst_n || (register_write && register_word == WORD_TIE_LIMIT)) begin
+            tie_limit_q <= cfg_rst_n ? write_value[30:0] : 31'd0;
+        end
+        if (!cfg_rst_n || (register_write && register_word == WORD_GAP)) begin
+            gap_q <= cfg_rst_n ? write_value : 32'd0;
+        end
+        if (!cfg_rst_n || (register_write && register_word == WORD_SPLIT)) begin
+            split_q <= cfg_rst_n ? write_value : 32'd0;
         end
     end
 

@@ -143,12 +143,12 @@ module vtie_regs_core (
     assign increment[TRIGGERS] = {1'b0, ev_trigger};
 
     // Count events
+    // A counter loads only on an event, a clear or the reset, so that synthesis gates its
+    // clock. Without an event or a clear, count_next returns the count unchanged.
     for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
         always_ff @(posedge core_clk) begin
-            if (!core_rst_n) begin
-                count_q[i] <= 16'd0;
-            end else begin
-                count_q[i] <= count_next(count_q[i], increment[i], clear_q);
+            if (!core_rst_n || clear_q || increment[i] != 2'd0) begin
+                count_q[i] <= core_rst_n ? count_next(count_q[i], increment[i], clear_q) : 16'd0;
             end
         end
     end

@@ -88,13 +88,16 @@ module vtie_result_port (
         end
     end
 
-    // Let the empty skid register follow the head, so that res_ready reaches
+    // Load the skid register with the head on every pop, so that res_ready reaches
     // only the output register and the two valid flags
+    // Its value counts only while skid_valid is set, which only a pop sets. Loaded on
+    // ~skid_valid instead, it shares its hold mux with res_data, and synthesis then
+    // finds no enable to gate its clock with.
     always_ff @(posedge clk) begin
         if (load_output) begin
             res_data <= skid_valid ? skid_data : head;
         end
-        if (~skid_valid) begin
+        if (pop) begin
             skid_data <= head;
         end
     end
