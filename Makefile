@@ -116,3 +116,7 @@ check:
 
 clean:
 	rm -rf build/vtie_channel build/vtie_top build/signoff
+
+# Floorplan picture of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pins by group
+runs/vtie_top_floorplan.png: build/vtie_top/6_final.odb
+	openroad -python -no_splash -exit scripts/floorplan_picture.py --odb $< --out $@
