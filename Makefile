@@ -123,3 +123,7 @@ clean:
 handoff: gds-top handoff-channel
 	python3 flow/handoff.py
 	openroad -no_init -no_splash -exit scripts/check_handoff.tcl
+
+# Floorplan picture of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pins by group
+runs/vtie_top_floorplan.png: build/vtie_top/6_final.odb
+	openroad -python -no_splash -exit scripts/floorplan_picture.py --odb $< --out $@
