@@ -1520,7 +1520,9 @@ def case_errors():
     scenario.plans[3].flips.append((slot, 0, 10))
     slot = first_of(slots[0], "idle", layout[2][0] + 30, layout[2][1], lambda entry: entry[1] & 4)
     scenario.plans[0].flips.append((slot, 1, 2))
-    # block 3: control bit on a data word of channel 2
+    # block 3: implausible time on channel 2, then a control bit on one of its data words
+    slot = first_of(slots[2], "edge", layout[3][0] + 10, layout[3][0] + 30)
+    scenario.plans[2].flips.append((slot, 0, 10))
     slot = first_of(slots[2], "edge", layout[3][0] + 30, layout[3][1],
                     lambda entry: (entry[1] >> 24) & 0xFF not in (0xBC, 0x1C))
     scenario.plans[2].flips.append((slot, 1, 32))
@@ -1537,6 +1539,9 @@ def case_errors():
     slot = first_of(slots[1], "edge", first + 40, first + 55,
                     lambda entry: (entry[1] >> 24) & 0xFF not in (0xBC, 0x1C))
     scenario.plans[1].flips.append((slot, 0, 32))
+
+    # check that the mismatched pair takes channel 1's STATUS bit low while it hunts
+    scenario.read_event(slot + 16, registers.STATUS, 0xF & ~(1 << 1), MASK_ALIGNED, 1)
     scenario.params[PARAM_STRICT] = 1
     scenario.check(registers.STATUS, lambda: scenario.status())
     scenario.check(registers.IRQ_STATUS, 0x11, 0x1F)
@@ -1686,13 +1691,17 @@ def case_corners():
     # ordinary traffic with bursts that only a gap closes
     add_traffic(scenario, start, paired[0] - 16, edges=6)
 
-    # write bursts sent while the DQ channels stand on the preamble edge's key
+    # Write bursts sent while the DQ channels stand on the preamble edge's key, so that their data strobe
+    # edges leave the merge in pairs. The largest TIE of each burst follows a smaller one, for the
+    # summary's maximum to take the second edge of a pair over the first.
     holds = []
     slot = paired[0] + 4
+    burst_ties = {5: [0, 10, 30, -90, 50], 6: [0, -20, 70, 40, 10, 30], 7: [0, 10, -20, 30, 80, -40, 20]}
     for length in (5, 6, 7):
         preamble_time = scenario.linear_time(slot)
-        for number in range(length + 1):
-            plans[0].edges.append(((preamble_time + number * UI) & TIME_MASK, number & 1, LAG))
+        plans[0].edges.append((preamble_time & TIME_MASK, 0, LAG))
+        for number, tie in enumerate(burst_ties[length]):
+            plans[0].edges.append(((preamble_time + (number + 1) * UI + tie) & TIME_MASK, (number + 1) & 1, LAG))
         holds.append((slot - 1, slot + length + 3, preamble_time))
         slot += length + 16
     if slot > paired[1]:
