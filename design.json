@@ -146,7 +146,7 @@
       "+test=counters",
       "+test=frontend",
       "+test=wrap",
-      "+test=errors,rejoin_order",
+      "+test=errors,rejoin_order,rejoin_drain",
       "+test=lanestop",
       "+test=table",
       "+test=corners"

@@ -2039,6 +2039,103 @@ def case_rejoin_order():
     return scenario
 
 
+def case_rejoin_drain():
+    """A channel that rejoins with times stepped back while its own queue drains at two records a cycle."""
+    # Channel 0 stays disabled and the holders send markers only, so that channel 2 is the only queue
+    # with edges and the merge takes its batches two a cycle.
+    config = base_config(gap=0, enable=[False, True, True, True])
+    scenario = Scenario("rejoin_drain", config, 300, seed=26)
+    rejoining = 2
+    holders = (3, 1)
+    plans = scenario.plans
+    for channel in (rejoining,) + holders:
+        scenario.lanes(channel, 100, 3)
+
+    # The holders' lanes run half a slot apart, one of them in phase with channel 2, so that the merge
+    # lets a batch go at two phases against channel 2's arrivals.
+    base = plans[rejoining].phase
+    plans[holders[0]].phase = base
+    plans[holders[1]].phase = ((base[0] + 1000) % 2000, (base[1] + 1000) % 2000)
+    start = preamble(scenario)
+
+    # slot plan: channel 2 queues its first edges behind the holders, loses alignment at lost, realigns
+    # at realign and then sends edges stepped back below its last queued edge, while the holders let
+    # the queue go in batches
+    first = start
+    batch = 6
+    batches = 12
+    lost = first + batch * batches
+    realign = lost + 2
+    spacing = 5
+    jumps = [realign + 4 + spacing * number for number in range(batches)]
+    stepped = list(range(realign + 1, jumps[-1] + spacing))
+    end = stepped[-1] + 30
+    scenario.length = end + 40
+    for channel in range(CHANNELS):
+        required = [STAGGER * channel] + ([realign] if channel == rejoining else [])
+        avoid = [(first - 4, realign)] if channel == rejoining else [(first - 4, end + 4)]
+        scenario.place_aligns(channel, required, avoid)
+    finish(scenario, end + 20)
+
+    # Channel 2 runs 9 slots ahead of the running count. Its stepped edges lie between its last two
+    # queued edges, so that only the check against its own queue can drop them.
+    def queued(slot):
+        return scenario.linear_time(slot + 9) + 2 * SAMPLE + 300
+
+    plan = plans[rejoining]
+    last_queued = queued(lost - 1)
+    for slot in range(first, end):
+        if slot in plan.aligns:
+            continue
+        if slot in stepped:
+            time = last_queued - 3 * SAMPLE + 16 * stepped.index(slot)
+        else:
+            time = queued(slot)
+        plan.overrides[slot] = ("edge", time & TIME_MASK, slot & 1)
+    plan.flips.append((lost, 0, 32))
+    plan.stepped = set(stepped)
+
+    # The holders stand below the queued edges, then step over one batch of them at each jump, one
+    # holder a slot after the other. A batch fills the head and more, so that the merge empties the
+    # head in two cycles while the SRAM still holds the rest of the batch. For one cycle the queue then
+    # holds records outside its head only, and the check against its last record must still drop an
+    # arriving stepped edge.
+    def above(slot):
+        return scenario.linear_time(slot + 9) + 3 * SAMPLE + config.window
+
+    keys = [scenario.linear_time(first + 8) + config.window]
+    keys += [above(first + batch * (number + 1) - 1) for number in range(batches - 1)]
+    keys.append(scenario.linear_time(end + 30) + config.window)
+    for order, holder in enumerate(holders):
+        plan = plans[holder]
+        changes = [first - 8] + [jump - (number + order) % 2 for number, jump in enumerate(jumps)]
+        for slot in range(first - 8, end + 20):
+            if slot in plan.aligns:
+                continue
+            stage = sum(1 for change in changes if slot >= change) - 1
+            plan.overrides[slot] = ("idle", scenario.quiet_count(holder, keys[stage]))
+
+    def check_drain():
+        """The expected results must drop every stepped edge as late and keep the others in order."""
+        delivered = scenario.records[0][rejoining]
+        sources = {source for _, source in delivered if source is not None}
+        missing = sorted(set(stepped) - sources)
+        if missing:
+            raise ValueError(f"rejoin_drain: channel {rejoining} never delivers the stepped slots {missing}")
+        out = [slot for _, channel, slot, _ in scenario.tops[-1][1] if channel == rejoining]
+        if sorted(out) != out or set(out) & set(stepped):
+            raise ValueError("rejoin_drain: stepped edges leave the merge, or edges leave out of order")
+        if scenario.late_counts != [len(stepped) if channel == rejoining else 0 for channel in range(CHANNELS)]:
+            raise ValueError(f"rejoin_drain: LATE_DROP expected {scenario.late_counts}")
+        print(f"rejoin_drain: {len(stepped)} stepped edges dropped as late, {len(out)} edges leave")
+    scenario.hooks.append(check_drain)
+
+    scenario.params[PARAM_STRICT] = 1
+    scenario.check(registers.STATUS, lambda: scenario.status(0xE))
+    scenario.check(registers.IRQ_STATUS, 0x08, 0x1F)
+    return scenario
+
+
 def case_single_lane_align():
     """A data word turned into ALIGN on one lane of an aligned channel, 1 to 13 slots ahead of an ALIGN pair."""
     config = base_config(gap=0, skew_limit=0x7FFFFFFF, tie_limit=0x7FFFFFFF, trigger_enable=0)
@@ -2207,7 +2304,7 @@ def case_channel_minus():
 
 SCENARIOS = [case_workload, case_merge, case_trigger, case_align, case_resets, case_counters, case_frontend,
              case_wrap, case_errors, case_lanestop, case_table, case_corners, case_channel_plus, case_channel_minus,
-             case_burst_last_beat, case_rejoin_order, case_single_lane_align]
+             case_burst_last_beat, case_rejoin_order, case_rejoin_drain, case_single_lane_align]
 
 
 def main():
