@@ -1206,6 +1206,41 @@ def case_align():
         if lost != list(range(unaligned, accepted)):
             raise ValueError(f"align: channel 1 loses slots {lost}, not {unaligned} to {accepted - 1}")
     scenario.hooks.append(check_lone)
+
+    # Channel 3 hunts from a data word with its control bit set, and holds a data word of its lagging
+    # lane 1 turned into ALIGN. Lane 0 is popped past it, then its clock stops until the slot of the
+    # next ALIGN pair. The stopped lane ends that hold while lane 1 keeps a backlog, and lane 0's ALIGN
+    # is then held with lane 1's ALIGN about 17 words back. A lane is marked behind only when its own
+    # ALIGN is dropped, so this hold counts the backlog and gives up, and the channel realigns at the
+    # following ALIGN pair. The ALIGN pairs next to the held one are left out, so that neither the
+    # backlog nor the hold on lane 1's ALIGN that follows reaches another pair.
+    # The distances follow from the lane phases and the crossing latency, so check them again when
+    # either changes.
+    plan3 = scenario.plans[3]
+    paired = min(slot for slot in plan3.aligns if slot >= done[3] + 60)
+    plan3.aligns -= {paired - 24, paired + 24}
+    # stop lane 0 for the 8 words ahead of the pair, from the slot after the event
+    stop_length = 8
+    stop_slot = paired - stop_length - 1
+    held_slot = stop_slot - 15
+    hunt_slot = held_slot - 2
+    if any(hunt_slot <= slot < paired for slot in plan3.aligns):
+        raise ValueError("align: an ALIGN pair of channel 3 falls in its held segment")
+    for slot in range(hunt_slot - 24, paired + 60):
+        if slot not in plan3.aligns:
+            plan3.overrides[slot] = edge(3, slot)
+    _, time, polarity = edge(3, held_slot)
+    plan3.raw[held_slot] = (edge_words(time, polarity)[0], 0, align_word(0x3C), 1)
+    plan3.flips.append((hunt_slot, 0, 32))
+    plan3.unaligns.append((paired, 1))
+    scenario.event(3, stop_slot, ACT_CLOCK_STOP, 1, stop_length)
+
+    def check_backlog():
+        delivered = {source for _, source in scenario.records[0][3] if source is not None}
+        lost = [slot for slot in range(hunt_slot - 24, paired + 60) if slot not in plan3.aligns and slot not in delivered]
+        if lost != [slot for slot in range(hunt_slot, paired + 48) if slot not in plan3.aligns]:
+            raise ValueError(f"align: channel 3 loses slots {lost}, not {hunt_slot} to {paired + 47}")
+    scenario.hooks.append(check_backlog)
     scenario.check(registers.STATUS, 0xF, 0xF)
     return scenario
 
