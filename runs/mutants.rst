@@ -68,8 +68,12 @@ bench (``tests/run_channel_bench.py``) catches it in the case ``channel_plus`` (
 the polarity of another slot``), and ``channel_minus`` passes. The sign-off check of the partition runs
 only the top bench, and at the top the merge output's polarity drives nothing, so no top port shows a
 record's polarity. The mutant therefore stays a survivor of that check. It counts there only if the
-partition bench, at the default ``LANE_FIFO_DEPTH``, is given to the partition's sign-off configuration
-as an extra bench, which this work did not do.
+partition bench is given to the partition's sign-off configuration as an extra bench, which this work
+did not do. A trial on a copy did so, with both of the bench's instances at the default
+``LANE_FIFO_DEPTH``, because the mutated netlist has no parameter, and with its ``wait`` on the lane
+resets replaced by a poll, because sign-off's split Verilator build does not compile that ``wait``. The
+check then caught the mutant in ``channel_plus``, and the partition's control draw rose to 18 of 20 (85%
+by the design's own bench alone, which is what binds at a release).
 
 Survivors that no test can catch
 --------------------------------
