@@ -4,10 +4,10 @@ Mutation check: the survivors of commit aaacc8c
 On commit aaacc8c the sign-off mutation check (``signoff run signoff/NAME.toml --only mutants``) passed
 its bars at both levels, with seven survivors at the top and five in the partition. Each survivor that
 a new test catches was applied by hand to a copy of the RTL, and the bench run that should see it was
-repeated through ``signoff run ... --only design,bench``. The same runs pass on the unmutated RTL. Where no legal input
-shows a mutant at a port, the reason is worked out from the RTL below. The tests are new or extended
-cases of the case generator, regenerated into the bench's case files. The bench keeps its twelve runs,
-and the new case ``rejoin_drain`` joins the run ``+test=errors,rejoin_order``.
+repeated through ``signoff run ... --only design,bench``. The same runs pass on the unmutated RTL.
+Where no legal input shows a mutant at a port, the reason is worked out from the RTL below. The tests
+are new or extended cases of the case generator, regenerated into the bench's case files. The bench
+keeps its twelve runs, and the new case ``rejoin_drain`` joins the run ``+test=errors,rejoin_order``.
 
 Survivors caught by new tests
 -----------------------------
@@ -18,37 +18,37 @@ Survivors caught by new tests
 
    * - Survivor
      - Mutant
-     - Run, case
+     - Run (plusargs), case
      - What the case checks, and what the mutant gave
    * - top 29 (all)
      - ``vtie_measure.sv:75``, ``stage4_magnitude0[23]`` stuck at 1 in ``second > first`` of
        ``after1_tie``
-     - ``corners``, ``corners``
+     - ``+test=corners``, ``corners``
      - The three write bursts whose data strobe edges leave the merge in pairs carry TIE of up to
        90 TU, the largest right after a smaller one. The table check reads each burst's largest TIE.
        Mutant: ``table entry 11 word 3 reads 00003200, expected 00005a00``.
    * - top 93 (control)
      - ``vtie_edge_queue.sv:189``, the write buffer, SRAM and pending read terms of ``queue_holds``
        stuck at 0 in ``u_queue2``
-     - ``errors``, ``rejoin_drain`` (new)
+     - ``+test=errors,rejoin_order,rejoin_drain``, ``rejoin_drain`` (new)
      - Channel 2 rejoins with 63 edges stepped back below its last queued edge, while two holders let
        its queue go in batches of six. Each batch empties the head for one cycle while the SRAM still
        holds records. Every stepped edge must be dropped as late. Mutant: ``LATE_DROP 2`` reads 16
        against 63, and stepped edges leave the merge.
    * - top 98 (control)
      - ``vtie_record_decode.sv:253``, ``stat_time_error`` of ``u_channel2`` stuck at 0
-     - ``errors``, ``errors``
+     - ``+test=errors,rejoin_order,rejoin_drain``, ``errors``
      - Channel 2 gets an implausible time in block 3, ahead of its control-bit error. Mutant:
        ``TIME_ERR 2`` (0x128) reads 0 against 1.
    * - partition 27 (all)
      - ``vtie_deskew.sv:174``, ``lose`` stuck at 0 for a mismatched pair in ALIGNED
-     - ``errors``, ``errors``
+     - ``+test=errors,rejoin_order,rejoin_drain``, ``errors``
      - ``STATUS`` is read while channel 1 hunts after the mismatched pair of block 4, and its bit must
        be 0. Mutant: ``register 00c reads 000c000f, expected 0000000d``.
    * - partition 94 (control)
      - ``vtie_deskew.sv:146``, ``hold_count == HOLD_LIMIT`` stuck at 1 for ``drop1``, which marks
        lane 1 behind on every counted lane 0 pop of a hold on lane 1
-     - ``align``, ``align``
+     - ``+test=align,single_lane_align``, ``align``
      - Channel 3 holds a false ALIGN on its lagging lane 1, then lane 0 stops for 8 words and ends the
        hold, and lane 0's ALIGN is held with lane 1's about 17 words back. The hold must give up and
        the channel realign one pair later. Mutant: the pair is accepted and channel 3's records leave
@@ -85,8 +85,8 @@ Top 6 (all)
    A lane fills only while the deskew holds its ALIGN, for at most 12 counted pops of the other lane plus
    that lane's uncounted backlog, which keeps the lead below about 35 words. With both sides of a
    buffer out of reset, no run of the bench exceeds 19. The lead passes 48 only while the read side is
-   in reset and the write side is not yet, and the words written then are cleared by the write-side
-   reset within three lane cycles and never read.
+   in reset and the write side is not yet, and the words written then are dropped by the write-side
+   reset that follows within three lane cycles and are never read.
 
 Top 21 (all)
    ``vtie_measure.sv:367``, reset value of ``stage4_dq_member[0]`` set to 1. It adds one DQ edge and a
@@ -115,12 +115,13 @@ Partition 106 (control)
    the partition's reset is the top's ``core_rst_n`` one cycle later, and the partition's ``stat_aligned``
    during a reset is not specified.
 
-Top 109 (control) changes a port in cycles that the specification leaves open.
-``vtie_axi_slave.sv:164``, ``rdata_q`` kept through reset. ``axi_rdata`` keeps the last read data after a
-reset until the next read completes, while ``axi_rvalid`` is low, and ``rdata_q`` is loaded in the same
-edge that raises ``axi_rvalid``. *Vestry-TIE interface* gives ``axi_rdata`` no value while ``axi_rvalid``
-is low, so a test that checks only the specification cannot catch it. A rule that read data are 0 after
-reset would make it testable.
+Top 109 (control)
+   ``vtie_axi_slave.sv:164``, ``rdata_q`` kept through reset. Unlike the others it does change a port.
+   ``axi_rdata`` keeps the last read data after a reset until the next read completes, while
+   ``axi_rvalid`` is low, and ``rdata_q`` is loaded in the same edge that raises ``axi_rvalid``.
+   *Vestry-TIE interface* gives ``axi_rdata`` no value while ``axi_rvalid`` is low, so a test that checks
+   only the specification cannot catch it. A rule that read data are 0 after reset would make it
+   testable.
 
 Final check
 -----------
@@ -132,6 +133,8 @@ mutants``, each from the branch's own checkout, after the three test commits::
    vtie_top      control  pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
    vtie_channel  all      pass 100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
    vtie_channel  control  pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The same two checks were run on a checkout of aaacc8c for the first column below.
 
 =====================  ===========================  ===========================
 draw                   aaacc8c                      after the new tests
