@@ -1206,6 +1206,41 @@ def case_align():
         if lost != list(range(unaligned, accepted)):
             raise ValueError(f"align: channel 1 loses slots {lost}, not {unaligned} to {accepted - 1}")
     scenario.hooks.append(check_lone)
+
+    # Channel 3 hunts from a data word with its control bit set, and holds a data word of its lagging
+    # lane 1 turned into ALIGN. Lane 0 is popped past it, then its clock stops until the slot of the
+    # next ALIGN pair. The stopped lane ends that hold while lane 1 keeps a backlog, and lane 0's ALIGN
+    # is then held with lane 1's ALIGN about 17 words back. A lane is marked behind only when its own
+    # ALIGN is dropped, so this hold counts the backlog and gives up, and the channel realigns at the
+    # following ALIGN pair. The ALIGN pairs next to the held one are left out, so that neither the
+    # backlog nor the hold on lane 1's ALIGN that follows reaches another pair.
+    # The distances follow from the lane phases and the crossing latency, so check them again when
+    # either changes.
+    plan3 = scenario.plans[3]
+    paired = min(slot for slot in plan3.aligns if slot >= done[3] + 60)
+    plan3.aligns -= {paired - 24, paired + 24}
+    # stop lane 0 for the 8 words ahead of the pair, from the slot after the event
+    stop_length = 8
+    stop_slot = paired - stop_length - 1
+    held_slot = stop_slot - 15
+    hunt_slot = held_slot - 2
+    if any(hunt_slot <= slot < paired for slot in plan3.aligns):
+        raise ValueError("align: an ALIGN pair of channel 3 falls in its held segment")
+    for slot in range(hunt_slot - 24, paired + 60):
+        if slot not in plan3.aligns:
+            plan3.overrides[slot] = edge(3, slot)
+    _, time, polarity = edge(3, held_slot)
+    plan3.raw[held_slot] = (edge_words(time, polarity)[0], 0, align_word(0x3C), 1)
+    plan3.flips.append((hunt_slot, 0, 32))
+    plan3.unaligns.append((paired, 1))
+    scenario.event(3, stop_slot, ACT_CLOCK_STOP, 1, stop_length)
+
+    def check_backlog():
+        delivered = {source for _, source in scenario.records[0][3] if source is not None}
+        lost = [slot for slot in range(hunt_slot - 24, paired + 60) if slot not in plan3.aligns and slot not in delivered]
+        if lost != [slot for slot in range(hunt_slot, paired + 48) if slot not in plan3.aligns]:
+            raise ValueError(f"align: channel 3 loses slots {lost}, not {hunt_slot} to {paired + 47}")
+    scenario.hooks.append(check_backlog)
     scenario.check(registers.STATUS, 0xF, 0xF)
     return scenario
 
@@ -1520,7 +1555,9 @@ def case_errors():
     scenario.plans[3].flips.append((slot, 0, 10))
     slot = first_of(slots[0], "idle", layout[2][0] + 30, layout[2][1], lambda entry: entry[1] & 4)
     scenario.plans[0].flips.append((slot, 1, 2))
-    # block 3: control bit on a data word of channel 2
+    # block 3: implausible time on channel 2, then a control bit on one of its data words
+    slot = first_of(slots[2], "edge", layout[3][0] + 10, layout[3][0] + 30)
+    scenario.plans[2].flips.append((slot, 0, 10))
     slot = first_of(slots[2], "edge", layout[3][0] + 30, layout[3][1],
                     lambda entry: (entry[1] >> 24) & 0xFF not in (0xBC, 0x1C))
     scenario.plans[2].flips.append((slot, 1, 32))
@@ -1537,6 +1574,9 @@ def case_errors():
     slot = first_of(slots[1], "edge", first + 40, first + 55,
                     lambda entry: (entry[1] >> 24) & 0xFF not in (0xBC, 0x1C))
     scenario.plans[1].flips.append((slot, 0, 32))
+
+    # check that the mismatched pair takes channel 1's STATUS bit low while it hunts
+    scenario.read_event(slot + 16, registers.STATUS, 0xF & ~(1 << 1), MASK_ALIGNED, 1)
     scenario.params[PARAM_STRICT] = 1
     scenario.check(registers.STATUS, lambda: scenario.status())
     scenario.check(registers.IRQ_STATUS, 0x11, 0x1F)
@@ -1686,13 +1726,17 @@ def case_corners():
     # ordinary traffic with bursts that only a gap closes
     add_traffic(scenario, start, paired[0] - 16, edges=6)
 
-    # write bursts sent while the DQ channels stand on the preamble edge's key
+    # Write bursts sent while the DQ channels stand on the preamble edge's key, so that their data strobe
+    # edges leave the merge in pairs. The largest TIE of each burst follows a smaller one, for the
+    # summary's maximum to take the second edge of a pair over the first.
     holds = []
     slot = paired[0] + 4
+    burst_ties = {5: [0, 10, 30, -90, 50], 6: [0, -20, 70, 40, 10, 30], 7: [0, 10, -20, 30, 80, -40, 20]}
     for length in (5, 6, 7):
         preamble_time = scenario.linear_time(slot)
-        for number in range(length + 1):
-            plans[0].edges.append(((preamble_time + number * UI) & TIME_MASK, number & 1, LAG))
+        plans[0].edges.append((preamble_time & TIME_MASK, 0, LAG))
+        for number, tie in enumerate(burst_ties[length]):
+            plans[0].edges.append(((preamble_time + (number + 1) * UI + tie) & TIME_MASK, (number + 1) & 1, LAG))
         holds.append((slot - 1, slot + length + 3, preamble_time))
         slot += length + 16
     if slot > paired[1]:
@@ -2030,6 +2074,103 @@ def case_rejoin_order():
     return scenario
 
 
+def case_rejoin_drain():
+    """A channel that rejoins with times stepped back while its own queue drains at two records a cycle."""
+    # Channel 0 stays disabled and the holders send markers only, so that channel 2 is the only queue
+    # with edges and the merge takes its batches two a cycle.
+    config = base_config(gap=0, enable=[False, True, True, True])
+    scenario = Scenario("rejoin_drain", config, 300, seed=26)
+    rejoining = 2
+    holders = (3, 1)
+    plans = scenario.plans
+    for channel in (rejoining,) + holders:
+        scenario.lanes(channel, 100, 3)
+
+    # The holders' lanes run half a slot apart, one of them in phase with channel 2, so that the merge
+    # lets a batch go at two phases against channel 2's arrivals.
+    base = plans[rejoining].phase
+    plans[holders[0]].phase = base
+    plans[holders[1]].phase = ((base[0] + 1000) % 2000, (base[1] + 1000) % 2000)
+    start = preamble(scenario)
+
+    # slot plan: channel 2 queues its first edges behind the holders, loses alignment at lost, realigns
+    # at realign and then sends edges stepped back below its last queued edge, while the holders let
+    # the queue go in batches
+    first = start
+    batch = 6
+    batches = 12
+    lost = first + batch * batches
+    realign = lost + 2
+    spacing = 5
+    jumps = [realign + 4 + spacing * number for number in range(batches)]
+    stepped = list(range(realign + 1, jumps[-1] + spacing))
+    end = stepped[-1] + 30
+    scenario.length = end + 40
+    for channel in range(CHANNELS):
+        required = [STAGGER * channel] + ([realign] if channel == rejoining else [])
+        avoid = [(first - 4, realign)] if channel == rejoining else [(first - 4, end + 4)]
+        scenario.place_aligns(channel, required, avoid)
+    finish(scenario, end + 20)
+
+    # Channel 2 runs 9 slots ahead of the running count. Its stepped edges lie between its last two
+    # queued edges, so that only the check against its own queue can drop them.
+    def queued(slot):
+        return scenario.linear_time(slot + 9) + 2 * SAMPLE + 300
+
+    plan = plans[rejoining]
+    last_queued = queued(lost - 1)
+    for slot in range(first, end):
+        if slot in plan.aligns:
+            continue
+        if slot in stepped:
+            time = last_queued - 3 * SAMPLE + 16 * stepped.index(slot)
+        else:
+            time = queued(slot)
+        plan.overrides[slot] = ("edge", time & TIME_MASK, slot & 1)
+    plan.flips.append((lost, 0, 32))
+    plan.stepped = set(stepped)
+
+    # The holders stand below the queued edges, then step over one batch of them at each jump, one
+    # holder a slot after the other. A batch fills the head and more, so that the merge empties the
+    # head in two cycles while the SRAM still holds the rest of the batch. For one cycle the queue then
+    # holds records outside its head only, and the check against its last record must still drop an
+    # arriving stepped edge.
+    def above(slot):
+        return scenario.linear_time(slot + 9) + 3 * SAMPLE + config.window
+
+    keys = [scenario.linear_time(first + 8) + config.window]
+    keys += [above(first + batch * (number + 1) - 1) for number in range(batches - 1)]
+    keys.append(scenario.linear_time(end + 30) + config.window)
+    for order, holder in enumerate(holders):
+        plan = plans[holder]
+        changes = [first - 8] + [jump - (number + order) % 2 for number, jump in enumerate(jumps)]
+        for slot in range(first - 8, end + 20):
+            if slot in plan.aligns:
+                continue
+            stage = sum(1 for change in changes if slot >= change) - 1
+            plan.overrides[slot] = ("idle", scenario.quiet_count(holder, keys[stage]))
+
+    def check_drain():
+        """The expected results must drop every stepped edge as late and keep the others in order."""
+        delivered = scenario.records[0][rejoining]
+        sources = {source for _, source in delivered if source is not None}
+        missing = sorted(set(stepped) - sources)
+        if missing:
+            raise ValueError(f"rejoin_drain: channel {rejoining} never delivers the stepped slots {missing}")
+        out = [slot for _, channel, slot, _ in scenario.tops[-1][1] if channel == rejoining]
+        if sorted(out) != out or set(out) & set(stepped):
+            raise ValueError("rejoin_drain: stepped edges leave the merge, or edges leave out of order")
+        if scenario.late_counts != [len(stepped) if channel == rejoining else 0 for channel in range(CHANNELS)]:
+            raise ValueError(f"rejoin_drain: LATE_DROP expected {scenario.late_counts}")
+        print(f"rejoin_drain: {len(stepped)} stepped edges dropped as late, {len(out)} edges leave")
+    scenario.hooks.append(check_drain)
+
+    scenario.params[PARAM_STRICT] = 1
+    scenario.check(registers.STATUS, lambda: scenario.status(0xE))
+    scenario.check(registers.IRQ_STATUS, 0x08, 0x1F)
+    return scenario
+
+
 def case_single_lane_align():
     """A data word turned into ALIGN on one lane of an aligned channel, 1 to 13 slots ahead of an ALIGN pair."""
     config = base_config(gap=0, skew_limit=0x7FFFFFFF, tie_limit=0x7FFFFFFF, trigger_enable=0)
@@ -2198,7 +2339,7 @@ def case_channel_minus():
 
 SCENARIOS = [case_workload, case_merge, case_trigger, case_align, case_resets, case_counters, case_frontend,
              case_wrap, case_errors, case_lanestop, case_table, case_corners, case_channel_plus, case_channel_minus,
-             case_burst_last_beat, case_rejoin_order, case_single_lane_align]
+             case_burst_last_beat, case_rejoin_order, case_rejoin_drain, case_single_lane_align]
 
 
 def main():
