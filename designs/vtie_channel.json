@@ -76,13 +76,13 @@
     "plusargs": [
       "+test=workload",
       "+test=merge",
-      "+test=trigger",
-      "+test=align",
+      "+test=trigger,burst_last_beat",
+      "+test=align,single_lane_align",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=counters",
       "+test=frontend",
       "+test=wrap",
-      "+test=errors",
+      "+test=errors,rejoin_order,rejoin_drain",
       "+test=lanestop",
       "+test=table",
       "+test=corners"
