@@ -1836,6 +1836,7 @@ def case_burst_last_beat():
         (False, [0, 20, 0, 0], {1: -260, 2: -window, 3: 30}, "postamble"),
         (True, [0, -50, 10, 70], {1: 7000, 2: -7000}, "gap"),
         (False, [0, 30, -20, 0], {}, "gap"),
+        (False, [0, -40, 30, 20], {1: UI - window - 300}, "held"),
         (True, [0, 0, 50, -40], {1: 150, 2: -80, 3: 210}, None),
     ]
     beat_skews = [-120, 90, -45, 150, 0, -180, 75, 20]
@@ -1845,12 +1846,17 @@ def case_burst_last_beat():
         scenario.plans[channel].edges.append((time & TIME_MASK, polarity[channel], LAG))
         polarity[channel] ^= 1
 
+    def slot_of(time):
+        return -(-((time >> 12) + LAG - scenario.start_count) // SAMPLES_PER_SLOT)
+
     # strobe bursts with one DQ edge per channel on every beat but the last, which has the listed ones
     planned = []
     time = scenario.linear_time(start) + 2 * SAMPLE
     for number, (read, ties, last_skews, follow) in enumerate(bursts):
         send(strobe, time)
-        data0 = time + (8 if read else 4) * SAMPLE
+
+        # Move the held burst off the sample grid by 0x5c3 TU, so that its t_ref has low bits set
+        data0 = time + (8 if read else 4) * SAMPLE + (0x5C3 if follow == "held" else 0)
         data = [data0 + beat * UI + tie for beat, tie in enumerate(ties)]
         for beat, strobe_time in enumerate(data):
             send(strobe, strobe_time)
@@ -1869,6 +1875,21 @@ def case_burst_last_beat():
             time = closing + 12 * SAMPLE
         elif follow == "gap":
             closing = time
+        elif follow == "held":
+            closing = data[-1] + UI
+            send(strobe, closing)
+            time = closing + 24 * SAMPLE
+
+            # Stand channel 2 on a key between the last data strobe edge and channel 1's last-beat edge until
+            # well after the postamble edge, so that the two leave in one merge pair with the strobe edge in
+            # slot 1.
+            late_edge = data[-1] + last_skews[1] + window
+            hold_key = late_edge // SAMPLE * SAMPLE
+            if not data[-1] < hold_key < late_edge < closing:
+                raise ValueError(f"burst_last_beat: hold key {hold_key:#x} is not between the last beat's edges")
+            for hold_slot in range(slot_of(hold_key - window), slot_of(closing) + 6):
+                if hold_slot not in scenario.plans[2].aligns:
+                    scenario.plans[2].overrides[hold_slot] = ("idle", scenario.quiet_count(2, hold_key))
         planned.append({"read": read, "ties": ties, "data": data, "last": last_skews, "closing": closing})
     end = start + (time - scenario.linear_time(start)) // (SAMPLES_PER_SLOT * SAMPLE) + 16
     finish(scenario, end)
