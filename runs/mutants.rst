@@ -157,3 +157,73 @@ Not covered
   partition survivors above needed none of them.
 - The partition bench passes both its cases on the final commit. Coverage, gate-level simulation and the
   rest of sign-off were not run on these commits.
+
+Top survivor 26 after the clock-gating change
+---------------------------------------------
+
+Commit ec40c30 loads the wide burst fields (``burst_time``, ``burst_skew``, ``burst_tie``) only when a burst
+opens or a member edge arrives, and removes ``after1_time``. Since then ``after0_time`` feeds only the summary
+that is written when a pair closes a burst with its slot 1 strobe edge. The top's mutation check after that
+change reported one new survivor::
+
+   survivor 26 (all): rtl/vtie_measure.sv:438: u_measure.after0_time[10] stuck at 0 (Yosys's $mux, pin Y, bit 10 of 56)
+
+The mutant clears bit 10 of *t_ref* in a summary closed from slot 1. A ``$display`` on a copy of the RTL
+showed where such closes happen in the bench. The runs ``errors``, ``frontend``, ``wrap`` and ``workload``
+have some with bit 10 set, but the first three never read the burst table and ``workload`` reads only its
+first and last four entries. In ``counters``, ``merge`` and ``trigger`` every one has bit 10 clear, and
+every burst of ``burst_last_beat`` closed from slot 0.
+
+The case ``burst_last_beat`` now has a fifth closed burst, a write burst of four data strobe edges with a
+postamble edge one UI after the last. Its last beat has one DQ edge, on channel 1, whose key is 300 TU
+ahead of the postamble edge. Channel 2 stands on a marker key between the last data strobe edge and that DQ
+edge until six slots after the postamble edge, so that both edges are queued when it moves on. They leave
+in one pair, the DQ edge in slot 0 and the closing strobe edge in slot 1. Data edge 0 lies 0x5c3 TU off the
+sample grid, which gives the summary a *t_ref* of ``0x4021a609``. The case's own check, which does not use
+the model, requires the DQ edge to be inside the burst and counted in its summary, and the table check after
+the last swap reads all five summaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 16 48
+
+   * - Survivor
+     - Mutant
+     - Run (plusargs), case
+     - What the case checks, and what the mutant gave
+   * - top 26 (all)
+     - ``vtie_measure.sv:438``, ``after0_time[10]`` stuck at 0
+     - ``+test=trigger,burst_last_beat``, ``burst_last_beat``
+     - The held burst's summary, closed by a slot 1 strobe edge behind a DQ edge of the last beat.
+       Mutant: ``table entry 4 word 0 reads 4021a209, expected 4021a609``.
+
+The pair depends on lane phases and crossing latency. The display showed the close in slot 1 with the DQ
+edge in slot 0 for the committed lane phases and for 15 random phase settings of the four channels. The
+unmutated RTL passed and the mutant failed with the message above in all 16.
+
+The mutant was applied by hand to a copy of the RTL and run through ``signoff run signoff/vtie_top.toml
+--only design,bench``::
+
+   FAIL  bench        23 of 24 items passed, 12 s
+           fail run/test=trigger,burst_last_beat: BENCH FAIL
+
+The unmutated RTL passes the same command with ``design`` 14 of 14 and ``bench`` 24 of 24. The partition's
+sign-off bench has the same run, and ``signoff run signoff/vtie_channel.toml --only design,bench`` passes 17
+of 17. The mutation check was then run once from the branch's own checkout at commit 055a1f3::
+
+   vtie_top      all      pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   vtie_top      control  pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Its list of mutants gives 26 as caught by ``test=trigger,burst_last_beat``. The survivors left are 6, 21, 104
+and 109, explained above. The first column below is taken from the survivor list of the check after the
+clock-gating change, which this work did not run again.
+
+=====================  ===========================  ===========================
+draw                   after the clock gating       after the held burst
+=====================  ===========================  ===========================
+top, all               27 of 30 (6, 21, 26)         28 of 30 (6, 21)
+top, control           18 of 20 (104, 109)          18 of 20 (104, 109)
+=====================  ===========================  ===========================
+
+The case grows from 199 to 210 slots and from 84 to 100 expected results. The partition's mutation check,
+coverage, gate-level simulation and the rest of sign-off were not run on this commit.
