@@ -85,6 +85,38 @@ for {set round 0} {$round < 10} {incr round} {
         break
     }
 }
+# Make the shift-mode hold swaps that flow/shift_swap.tcl listed where every functional setup path through the
+# cell keeps 10 ps of slack and no functional hold endpoint loses
+set handle [open $build/shift_swaps.txt]
+set candidates [split [string trim [read $handle]] "\n"]
+close $handle
+foreach line $candidates {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name twin endpoint
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL"} {
+        error "hold_swap: no instance $name from the shift-mode list"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $swaps [$inst getName]] >= 0} {
+        continue
+    }
+    set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {$setup < 10.0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($before, 0.0)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts "hold_swap: $name left as $master for shift-mode hold at $endpoint, functional setup [format %.1f $setup] ps"
+        continue
+    }
+    puts "hold_swap: $name becomes $twin for shift-mode hold at $endpoint"
+    lappend swaps [$inst getName] $twin
+}
+
 # Give each logic cell whose output slews over 300 ps its twin of the next lower threshold voltage, which is
 # stronger, unless a hold path through it would then miss. Sign-off's limit is 320 ps at the slow corner.
 proc faster_twin {master} {

@@ -68,8 +68,8 @@ STAGES = {
         "outputs": ["5_eco.odb"],
     },
     "final": {
-        "inputs": COMMON_TCL + ["{build}/{routed}", "flow/hold_swap.tcl", "flow/final.tcl",
-                                "constraints/{level}.func.sdc"],
+        "inputs": COMMON_TCL + ["{build}/{routed}", "flow/shift_swap.tcl", "flow/hold_swap.tcl", "flow/final.tcl",
+                                "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
         "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
     },
     "gds": {
@@ -92,8 +92,8 @@ STAGES = {
 # of the routed partition. Both are merged over the two modes.
 LATE = {"eco", "gds", "handoff"}
 
-# The database that the final stage starts from. The top's shift-mode hold ECO (5_eco.odb) is left out until
-# it routes without violations.
+# The database that the final stage starts from. The top's shift-mode hold ECO (5_eco.odb) routes clean
+# (top-eco-1) but stays outside the chain, since both levels now repair shift-mode hold before routing.
 ROUTED = {"vtie_channel": "5_route.odb", "vtie_top": "5_route.odb"}
 
 
@@ -124,7 +124,7 @@ def digest(paths, extra):
 # Stages that run more scripts on the first one's database
 FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"],
             "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/hold_pad.tcl", "flow/detail.tcl"],
-            "final": ["flow/final.tcl"],
+            "final": ["flow/hold_swap.tcl", "flow/final.tcl"],
             "eco": ["flow/eco.tcl"]}
 
 # The routed database is extracted, then mended for shift-mode hold and slew
@@ -155,7 +155,7 @@ def command(level, stage, build):
                 f"DONT_USE_CELLS={DONT_USE}", f"NUM_CORES={THREADS}", "synth"]
     if stage == "gds":
         return ["bash", str(ROOT / "flow/gds.sh")]
-    script = {"handoff": "flow/views.tcl", "eco": "flow/extract.tcl", "final": "flow/hold_swap.tcl"}.get(stage, f"flow/{stage}.tcl")
+    script = {"handoff": "flow/views.tcl", "eco": "flow/extract.tcl", "final": "flow/shift_swap.tcl"}.get(stage, f"flow/{stage}.tcl")
     if not (ROOT / script).exists():
         script = f"flow/{level}/{stage}.tcl"
     return openroad(script)
