@@ -18,11 +18,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 report_worst_slack -min -digits 3
 
-# List, for each chain hop that holds by less than 1 ps, the launching scan flop or the first logic cell back
+# List, for each chain hop that holds by less than 3 ps, the launching scan flop or the first logic cell back
 # from the endpoint that has a slower twin. This session cannot see functional setup, so the functional hold
 # ECO (flow/hold_swap.tcl) makes each swap only where functional setup keeps its margin. A slower twin only
 # adds delay, so the shift-mode endpoint gains. The revised partition missed shift-mode hold at one chain hop
-# by 0.0002 ps after routing with a 3 ps margin on global-route parasitics (channel-signoff-8).
+# by 0.0002 ps after routing with a 3 ps margin on global-route parasitics (channel-signoff-8). That hop held
+# by more than 1 ps here, because sign-off passes the clock through clock gates whose test enable is high, which
+# this session holds at 0, so the margin is 3 ps.
 proc slower_twin {master} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
         if {[string match *$from $master]} {
@@ -34,7 +36,7 @@ proc slower_twin {master} {
 
 set handle [open $build/shift_swaps.txt w]
 set listed 0
-foreach end [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $end endpoint]]
     foreach point [lreverse [get_property $end points]] {
         set pin [get_property $point pin]
