@@ -280,16 +280,11 @@ module vtie_burst_classifier (
         remaining <= remaining_next;
         read_burst <= outcome1.state.read;
         if (strobe[1]) begin
+            last_time <= mrg_time1;
             previous_time <= strobe[0] ? mrg_time0 : last_time;
         end else if (strobe[0]) begin
+            last_time <= mrg_time0;
             previous_time <= last_time;
-        end
-    end
-
-    // Load only on a strobe edge, so that synthesis can gate this register's clock
-    always_ff @(posedge clk) begin
-        if (strobe[0] | strobe[1]) begin
-            last_time <= strobe[1] ? mrg_time1 : mrg_time0;
         end
     end
 
