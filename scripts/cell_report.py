@@ -11,6 +11,8 @@ import odb
 ROOT = Path(__file__).resolve().parent.parent
 SLVT_LIMIT = 0.28
 UTILIZATION_TARGET = {"vtie_channel": 0.58, "vtie_top": 0.53}
+# The outlines are sized so that utilization after routing lies within two points below each target
+UTILIZATION_FLOOR = {"vtie_channel": 0.56, "vtie_top": 0.51}
 COPIES = 4
 
 
@@ -248,6 +250,10 @@ def main():
     print(f"{'vtie_top':<28}{top['cell_area'] + sram_area + outline_area:>12.0f}{top['core_area']:>11.0f}{top_share:>8.1%}"
           f"{UTILIZATION_TARGET['vtie_top']:>8.0%}")
     print(f"  top cells {top['cell_area']:.0f} um2, SRAMs {sram_area:.0f} um2, partition outlines {outline_area:.0f} um2")
+    for level, share in (("vtie_channel", channel_share), ("vtie_top", top_share)):
+        if not UTILIZATION_FLOOR[level] <= share <= UTILIZATION_TARGET[level]:
+            failures.append(f"{level} utilization {share:.1%} outside {UTILIZATION_FLOOR[level]:.0%} to "
+                            f"{UTILIZATION_TARGET[level]:.0%}")
 
     # Count cells by kind and by the stage that added them
     if options.stages:
