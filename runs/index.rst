@@ -47,8 +47,15 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-signoff-6, vtie_top, "sign-off with mode-merged partition views (open: slack)", +5.5, 0, -23.4 (shift), 0, 0, 30656, `top-signoff-6.rst`_
    channel-signoff-7, vtie_channel, "sign-off on commit 86d4b38 (SIGNOFF PASS)", +4.2, 0, +0.4 (func), 0, 0, 2832, `top-signoff-6.rst`_
    top-signoff-7, vtie_top, "sign-off on commit 86d4b38 (open: slack)", +5.5, 0, -23.4 (shift), 0, 0, 30656, `top-signoff-6.rst`_
+   top-eco-1, vtie_top, "shift-mode hold ECO on top-route-5 (0 router violations)", -37.2 (both corners loaded), n/a, +1.3 (shift), 0, 0, 30656, `top-eco-1.rst`_
+   channel-signoff-8, vtie_channel, "revised partition, sign-off (failed slack)", +9.4, 0, -0.0002 (shift), 0, 0, 2851, `channel-signoff-8.rst`_
+   channel-signoff-9, vtie_channel, "revised partition, sign-off on commit 8cc0e16 (SIGNOFF PASS)", +9.6, 0, +1.2, 0, 0, 2851, `channel-signoff-8.rst`_
+   top-route-6, vtie_top, "revised top, routing stage (development run)", -59.0 (after repair), -1840.0, -66.5 (scan_out[7]), n/a, DETAILED_DRC, 31609, `top-route-6.rst`_
 
-Overflow and DRC counts come from global and detailed routing.
+Overflow and DRC counts come from global and detailed routing. Records without a table row:
+`top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
+(every Gray pointer bus at SS and FF) and `mutants.rst`_ (surviving mutants and the tests that now
+catch them).
 
 RTL freeze: commit 72947c2, declared after top-signoff-2, the first run in which both levels had been through
 every stage; later RTL changes name the report, review or failing test that calls for them.
@@ -81,3 +88,9 @@ every stage; later RTL changes name the report, review or failing test that call
 .. _top-signoff-6.rst: top-signoff-6.rst
 .. _top-cts-3.rst: top-cts-3.rst
 .. _top-route-4.rst: top-route-4.rst
+.. _top-eco-1.rst: top-eco-1.rst
+.. _channel-signoff-8.rst: channel-signoff-8.rst
+.. _top-route-6.rst: top-route-6.rst
+.. _top-cells-power.rst: top-cells-power.rst
+.. _gray-buses.rst: gray-buses.rst
+.. _mutants.rst: mutants.rst

@@ -14,16 +14,51 @@ routed top of top-route-5, the outline before the revision described below.
 
 ## Status
 
-The block is **not signed off**. STATUS_PARAGRAPH
+The block is **not signed off**. The partition
+`vtie_channel` gives SIGNOFF PASS in a whole sign-off run of the revised design (channel-signoff-9, flow
+and RTL of commit 8cc0e16, which later commits leave unchanged for the partition). Its utilization is
+58.4% against 58% and is listed in `signoff/pending`. The top `vtie_top` of the revised design has
+been routed once as a development run (top-route-6), which missed setup by 59 ps after repair and did
+not go on to sign-off; its causes and the fixes that follow are in the run record. The last whole
+sign-off of the top (top-signoff-7, SIGNOFF OPEN) was made on the previous design.
+
+The revision since then, each change with its reason in the specification and in `doc/design_review.rst`:
+the shift clock enters each partition through `core_clk` (no partition `scan_clk` port), the lane and
+`cfg_clk` muxes are tapped off the core clock and balanced by the clock-tree stages, the outlines are
+resized to the die-area ceilings (partition 80.16 x 64.80 um, top 350.64 x 175.32 um), review cases R7,
+R8 and R9 are fixed in the RTL and the reference model, more wide registers are clock-gated, and the
+shift-mode hold of the routed database is mended by threshold-voltage swaps in the final stage.
+The figures below name their runs; those marked *previous design* come from commit 86d4b38.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in [runs/index.rst](runs/index.rst).
-TABLE_NOTE
 Bench figures come from `signoff run --only bench` on the RTL. Slack is at the slow corner (SS, 0.63 V,
 100 C, 5% derates) for setup and at the worst corner and mode for hold.
 
-TARGETS_TABLE
+| Target (specification) | Limit | Result | Run |
+|---|---|---|---|
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +9.6 ps (SS), hold +1.2 ps (worst mode and corner) | channel-signoff-9 |
+| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed | channel-signoff-9 |
+| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-9 |
+| Partition utilization | 56% to 58% | 58.4% (own cell report, taps included), 57.9% by sign-off's cell area, missed | channel-signoff-9 |
+| Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-9 |
+| Top timing, core_clk 888.9 ps | met | revised design: setup -59.0 ps (SS) after the routing stage's repair, missed; previous design: setup +5.5 ps, shift-mode hold -23.4 ps at `scan_in[7]` | top-route-6; top-signoff-7 |
+| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | previous design: all passed | top-signoff-7 |
+| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-route-6 |
+| Top utilization | 51% to 53% | 52.0% after placement, 52% after the clock tree (cells, SRAMs and partition outlines over the core) | top-route-6 |
+| Top cells (estimate) | 18,000 | previous design: 40,815 synthesized, 50,367 of its own after routing | cell report on top-route-5 |
+| Channels between partitions | 4 to 12 um | 8.83 um | top-route-6 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | revised design, clock-tree stage estimate: core_clk mean about 530 ps, cfg_clk mean 479.6 ps; previous design flat: core_clk latest 524.6 ps | top-route-6; flat timing on top-route-5 |
+| Skew in each domain, scan_clk included | 100 ps | previous design flat: core_clk 78.1 ps, cfg_clk 54.7 ps, lane clocks at most 14.0 ps, scan_clk 592.1 ps (missed); not measured on the revised design | flat timing on top-route-5 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | previous design flat: +0.4 ps at SS, -9.1 ps at FF | flat timing on top-route-5 |
+| SLVT share | 28% | 1.2% in the revised partition; previous design 9.1% of the top's own cells, 4.6% over the block | cell report on channel-signoff-9 and top-route-5 |
+| Gray pointer buses | 600 ps, 120 ps of skew | previous design: at most 142.5 ps and 55.0 ps over all 16 buses at SS and FF | gray-buses on top-route-5 |
+| Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
+| Trigger latency | at most 6 core cycles | 6 | bench run trigger |
+| Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
+| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, channel-signoff-9 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -61,7 +96,8 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
-make eco-top      # shift-mode hold ECO by delay cells on the routed top (outside the chain: its detailed routing stopped at 438 violations in top-signoff-6)
+make eco-top      # shift-mode hold ECO by delay cells on the routed top, outside the chain; it routes clean (top-eco-1)
+make handoff      # hand-off views of the block for chip integration, then the integrator's check of each view
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
@@ -70,18 +106,23 @@ make check        # what every landing must pass (the test command of CI, run by
 
 The sign-off command checks each level alone; the top reads the partition through its Liberty views.
 Each view merges the partition's functional and shift-mode views of one corner, with every arc
-conditioned on `scan_mode`, because the partition selects `scan_clk` behind its own clock pins and the
-command takes one view per corner for both modes (`build/vtie_channel/handoff/merged`).
+conditioned on `scan_mode`, because the partition's lane clock muxes select the core clock in shift
+mode behind its pins and the command takes one view per corner for both modes
+(`build/vtie_channel/handoff/merged`; the top's flow reads the same kind of views of the partition's
+clock-tree database, `build/vtie_channel/views/merged`).
 The project's own scripts cover what it does not: `scripts/flat_timing.py` times the top with the four
 partitions flat and reports insertion delay and skew per domain across levels, the `cfg_clk_out` offset
 and every Gray pointer bus; `scripts/cell_report.py` gives the SLVT share and utilization by the
-plan's definition; `scripts/scan_flush.py` shifts a pattern through every chain of the gate-level
+plan's definition, and fails when a level's utilization leaves the window of the floorplan computation
+(it fails on the revised partition, 58.4%), with cells by kind and stage on request (`--stages`); `scripts/scan_flush.py` shifts a pattern through every chain of the gate-level
 netlists; `scripts/four_state.py` checks in Icarus that no control output is unknown after a reset.
 Each was seen to fail on a bad input. Their fault entries are in the top's configuration: the four-state
 run's passes in sign-off; those of the flat clock and Gray bus reports, the cell report and the scan shift
 simulation were seen to fail by hand on the partition's final netlist, and pass in sign-off's faults
 check (top-faults-1, runs/top-route-4.rst). The flat timing of both levels
 also covers what the views leave out, the paths inside the partitions (see `signoff/pending`).
+`scripts/power_report.tcl` breaks a level's power down by group (runs/top-cells-power.rst), and
+`scripts/check_handoff.tcl` reads every hand-off view as an integrator would.
 
 `make check` runs the reference model, the bench, coverage and mutants through `signoff run --only`, the four-state reset run, the
 partition flow through placement, the floorplan and scan check on both levels and `signoff run
