@@ -221,8 +221,11 @@ Power
 
 Power is taken at TT with the activity of the testbench's run ``workload`` on each level's final
 netlist. The top's figure reads the partitions through their timing views, which carry no power, so the
-block's total adds the four partitions. The SRAMs have typical-only models, so every figure is an
-estimate.
+block's total adds the four partitions. The SRAMs have typical-only models, whose Liberty charges
+1.345 pJ on every clock edge whether or not the SRAM is used, so every figure is an estimate.
+Sign-off's figure for the top, 80.68 mW (top-signoff-7), adds 11.0 mW for the SRAMs a second time
+from its own per-macro allowance; the table leaves that out. The breakdown by group (clock network,
+registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells-power.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +236,10 @@ estimate.
      - Each partition
      - Block
    * - ``func``
-     - 80.68 mW (top-signoff-7)
-     - 4.36 mW (channel-signoff-6)
-     - about 98.1 mW
+     - 52.2 mW: own cells 21.1 mW, of which 13.1 mW clock network, and SRAMs 31.0 mW
+       (top-cells-power on top-route-5)
+     - 4.36 mW (channel-signoff-6), 4.49 mW on the revised partition (channel-signoff-9)
+     - about 69.6 mW
    * - ``shift``
      - open item
      - open item
