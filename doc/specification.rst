@@ -990,8 +990,11 @@ cell area, which counts every buffer, tap and tie. They use the first of the two
 with the partitions wider than tall and the burst tables in the band above them.
 
 The partition is sized for 57%, the middle of the window from 56% to 58%. The change of the
-shift clock removes most of the 870 shift-mode hold buffers (HB1xp67, 0.058 µm² each, about
-51 µm²), which leaves about 2,790 µm² of cells.
+shift clock was expected to remove most of the 870 shift-mode hold buffers (HB1xp67, 0.058 µm²
+each, about 51 µm²), which would leave about 2,790 µm² of cells. It did not: those buffers serve
+chain hops between neighbouring flops of one domain, and 775 remain. The revised partition routed
+at 2,851 µm², 58.4% of the core (channel-signoff-9), over the target, and the die-area ceiling
+allows no larger core.
 
 .. list-table::
    :header-rows: 1
