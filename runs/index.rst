@@ -50,7 +50,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-eco-1, vtie_top, "shift-mode hold ECO on top-route-5 (0 router violations)", -37.2 (both corners loaded), n/a, +1.3 (shift), 0, 0, 30656, `top-eco-1.rst`_
    channel-signoff-8, vtie_channel, "revised partition, sign-off (failed slack)", +9.4, 0, -0.0002 (shift), 0, 0, 2851, `channel-signoff-8.rst`_
    channel-signoff-9, vtie_channel, "revised partition, sign-off on commit 8cc0e16 (SIGNOFF PASS)", +9.6, 0, +1.2, 0, 0, 2851, `channel-signoff-8.rst`_
-   top-route-6, vtie_top, "revised top, routing stage (development run)", -59.0 (after repair), -1840.0, -66.5 (scan_out[7]), n/a, DETAILED_DRC, 31609, `top-route-6.rst`_
+   top-route-6, vtie_top, "revised top, routing stage (development run)", -59.0 (after repair), -1840.0, -66.5 (scan_out[7]), n/a, 0, 31609, `top-route-6.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_

@@ -70,7 +70,15 @@ constraints time but sign-off leaves out as inserted after synthesis. Shift-mode
 repair held everywhere but one SI pin (-10.4 ps at ``u_classifier.previous_time[48]_reg/SI``).
 Detailed routing followed; its result is given below.
 
-DETAILED_ROUTING_RESULT
+Detailed routing cleared every violation, so the new outline routes::
+
+   [INFO DRT-0199]   Number of violations = 14640.
+   [INFO DRT-0199]   Number of violations = 1926.
+   [INFO DRT-0199]   Number of violations = 1026.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routing stage took 118.6 minutes, of which detailed routing about 50.
 
 What was not run: the final stage, GDS, sign-off, the flat timing and the cell report of this top.
 The next build of the top starts from synthesis, since the classifier's RTL changed.
