@@ -78,7 +78,7 @@ Detailed routing cleared every violation, so the new outline routes::
    ...
    [INFO DRT-0199]   Number of violations = 0.
 
-The routing stage took 118.6 minutes, of which detailed routing about 50.
+The routing stage took 118.6 minutes, of which detailed routing 64 minutes (peak 30.3 GB).
 
 What was not run: the final stage, GDS, sign-off, the flat timing and the cell report of this top.
 The next build of the top starts from synthesis, since the classifier's RTL changed.
