@@ -80,5 +80,13 @@ Detailed routing cleared every violation, so the new outline routes::
 
 The routing stage took 118.6 minutes, of which detailed routing 64 minutes (peak 30.3 GB).
 
-What was not run: the final stage, GDS, sign-off, the flat timing and the cell report of this top.
-The next build of the top starts from synthesis, since the classifier's RTL changed.
+A second build of the top was started from synthesis on commit da8733e, beside the signed-off
+partition of channel-signoff-9: the classifier's ``last_time`` ungated, the merge's last key and the
+measure unit's burst fields gated, and the top's functional hold repair giving each failing register
+input on a shared net a hold buffer of its own. It passed placement (12.6 minutes). Its clock-tree
+stage balanced the partitions at 514.6 ps and the top's registers at 518.2 ps, and its setup repair
+started from -143.8 ps at ``u_merge.select_key_q[71]_reg/D`` (1,600 endpoints), against -83.9 ps at
+``u_regs.u_core.count_q[8][1]_reg/D`` in this run. The session ended before that repair finished, so
+the cause of the merge path and the effect of the hold change are not known yet.
+
+What was not run: the final stage, GDS, sign-off, the flat timing and the cell report of either top.
