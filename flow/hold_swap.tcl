@@ -35,7 +35,36 @@ proc slower_twin {master} {
     return ""
 }
 
+# Make the setup swaps that flow/setup_swap.tcl listed at the slow corner alone, where hold through the cell keeps
+# 3 ps at both corners
 set swaps {}
+set handle [open $build/setup_swaps.txt]
+set listed [split [string trim [read $handle]] "\n"]
+close $handle
+foreach line $listed {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name twin
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL"} {
+        error "hold_swap: no instance $name from the setup list"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set hold [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+    if {$hold < 3.0} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts "hold_swap: $name left as $master for setup, hold [format %.1f $hold] ps"
+        continue
+    }
+    lappend swaps $name $twin
+}
+puts "hold_swap: [expr {[llength $swaps] / 2}] of [llength $listed] setup swaps made"
+report_worst_slack -min -digits 1
+
 for {set round 0} {$round < 10} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
     if {![llength $ends]} {

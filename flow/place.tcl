@@ -99,7 +99,17 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 # step to get their buffer trees.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $held_ports]
+# In the partition the scan enable's tree (4,290 SE pins) took 222 BUFx16f, a sixth of the routed cell area
+# outside the flops and logic that the utilization target leaves (channel-signoff-9): its tree is built from
+# buffers up to BUFx8 instead, which the slew limit allows at a few more cells
+set large_buffers [get_lib_cells {BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}]
+if {$level eq "vtie_channel"} {
+    set_dont_use $large_buffers
+}
 repair_design -slew_margin 20 -cap_margin 20
+if {$level eq "vtie_channel"} {
+    unset_dont_use $large_buffers
+}
 set_case_analysis 0 [get_ports $held_ports]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 detailed_placement

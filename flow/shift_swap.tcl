@@ -16,6 +16,9 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The timer reads the extracted parasitics only from SPEF
+write_spef $build/shift_swap.spef
+read_spef $build/shift_swap.spef
 report_worst_slack -min -digits 3
 
 # List, for each chain hop that holds by less than 3 ps, the launching scan flop or the first logic cell back

@@ -68,7 +68,7 @@ STAGES = {
         "outputs": ["5_eco.odb"],
     },
     "final": {
-        "inputs": COMMON_TCL + ["{build}/{routed}", "flow/shift_swap.tcl", "flow/hold_swap.tcl", "flow/final.tcl",
+        "inputs": COMMON_TCL + ["{build}/{routed}", "flow/shift_swap.tcl", "flow/setup_swap.tcl", "flow/hold_swap.tcl", "flow/final.tcl",
                                 "constraints/{level}.func.sdc", "constraints/{level}.shift.sdc"],
         "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"],
     },
@@ -124,18 +124,18 @@ def digest(paths, extra):
 # Stages that run more scripts on the first one's database
 FOLLOWED = {"cts": ["flow/hold.tcl", "flow/shift_hold.tcl"],
             "route": ["flow/hold.tcl", "flow/shift_hold.tcl", "flow/hold_pad.tcl", "flow/detail.tcl"],
-            "final": ["flow/hold_swap.tcl", "flow/final.tcl"],
+            "final": ["flow/setup_swap.tcl", "flow/hold_swap.tcl", "flow/final.tcl"],
             "eco": ["flow/eco.tcl"]}
 
 # The routed database is extracted, then mended for shift-mode hold and slew
 ECO_SESSIONS = [{"ECO_INPUT": "5_route.odb"}, {"ECO_INPUT": "5_route.odb"}]
 
 
-# The corner that a session loads alone: setup repair after the tree and after global routing at the slow
-# corner, since two corners put false cfg_clk misses into the top, and the top's shift-mode hold repair at the
+# The corner that a session loads alone: setup repair after the tree and after global routing, and the setup
+# swaps of the final stage, at the slow corner, since two corners put false cfg_clk misses into the top, and the top's shift-mode hold repair at the
 # fast corner, where its hold is tightest
 def alone(level, stage, index):
-    if stage in ("cts", "route") and index == 0:
+    if stage in ("cts", "route") and index == 0 or stage == "final" and index == 1:
         return "slow"
     if stage in ("cts", "route") and index == 2 and level == "vtie_top":
         return "fast"

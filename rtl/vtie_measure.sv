@@ -415,6 +415,7 @@ module vtie_measure (
     logic [23:0] after0_skew;
     logic [23:0] after0_tie;
 
+    logic [55:0] after1_time;
     logic        after1_read;
     logic [7:0]  after1_strobe_edges;
     logic [7:0]  after1_dq_edges;
@@ -453,6 +454,7 @@ module vtie_measure (
 
     // Burst after slot 1; an edge 0 in slot 1 starts over
     always_comb begin
+        after1_time = after0_time;
         after1_read = after0_read;
         after1_strobe_edges = count_up(base_strobe_edges, stage4_data_member[0], stage4_data_member[1]);
         after1_dq_edges = count_up(base_dq_edges, stage4_dq_member[0], stage4_dq_member[1]);
@@ -466,6 +468,7 @@ module vtie_measure (
             after1_tie = stage4_data_member[1] ? stage4_magnitude1 : 24'd0;
         end
         if (opened1) begin
+            after1_time = stage4_start_time;
             after1_read = stage4_start_read;
             after1_strobe_edges = 8'd1;
             after1_dq_edges = 8'd0;
@@ -476,24 +479,13 @@ module vtie_measure (
     end
 
     always_ff @(posedge clk) begin
+        burst_time <= after1_time;
         burst_read <= after1_read;
         burst_strobe_edges <= after1_strobe_edges;
         burst_dq_edges <= after1_dq_edges;
         burst_violation <= after1_violation;
-    end
-
-    // Load the wide fields only when a burst opens or a member edge arrives, so that synthesis can gate their
-    // clocks; in every other cycle the next value equals the held one
-    always_ff @(posedge clk) begin
-        if (opened0 | opened1) begin
-            burst_time <= stage4_start_time;
-        end
-        if (opened0 | opened1 | stage4_dq_member[0] | stage4_dq_member[1]) begin
-            burst_skew <= after1_skew;
-        end
-        if (opened0 | opened1 | stage4_data_member[0] | stage4_data_member[1]) begin
-            burst_tie <= after1_tie;
-        end
+        burst_skew <= after1_skew;
+        burst_tie <= after1_tie;
     end
 
     // Summary layout

@@ -238,11 +238,8 @@ module vtie_merge (
                           : last_key_q;
     assign last_key_valid = (|select_valid_q) | last_key_valid_q;
 
-    // Load only on a selection, so that synthesis can gate this register's clock
     always_ff @(posedge clk) begin
-        if (|select_valid_q) begin
-            last_key_q <= select_valid_q[1] ? select_key_q[1] : select_key_q[0];
-        end
+        last_key_q <= last_key;
     end
 
     always_ff @(posedge clk) begin

@@ -227,3 +227,18 @@ top, control           18 of 20 (104, 109)          18 of 20 (104, 109)
 
 The case grows from 199 to 210 slots and from 84 to 100 expected results. The partition's mutation check,
 coverage, gate-level simulation and the rest of sign-off were not run on this commit.
+
+After the burst fields and the merge's last key were ungated again
+------------------------------------------------------------------
+
+The gating of commit ec40c30 in ``vtie_measure.sv`` and ``vtie_merge.sv`` was taken back for timing (see the
+record of top-route-7), which restores ``after1_time`` and the RTL of both files as they were before it. The
+top's mutation check was run again on that RTL (``signoff run signoff/vtie_top.toml --only
+lock,design,mutants``)::
+
+   PASS  mutants      2 of 2 items passed, 142 s
+   all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are 6, 21, 104 and 109, the same four as above, so no new test was needed. The bench was
+not changed. The partition's RTL is untouched by this, and its check was not run again.

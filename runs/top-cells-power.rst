@@ -237,6 +237,18 @@ vtie_edge_queue        ``head_q[2]``,        load enable ``head_pop[0] | head_po
 ``head_key0`` and ``head_key1`` are entries 0 and 1 of the queue heads, left ungated on purpose by
 ``flow/synth.tcl`` because their enable check lost 175 ps. No change is proposed there.
 
+What became of the proposals: the changes to ``last_time``, ``last_key_q`` and the burst fields were committed
+(ec40c30) and are all taken back. ``last_time``'s gate launched it 12 ps late into the classifier's gap compare
+(commit 825b807). With ``last_key_q`` and the burst fields gated, the top's flat synthesis mapped the whole
+netlist differently (41,970 cells against 43,026), and setup after placement repair read -98.8 ps against
+-10.7 ps for the same flow on the ungated RTL (second build of the revised top, against top-route-6). The
+worst paths were the measure unit's 56-bit subtracts and the merge's key compares, now ripple chains of MAJ
+cells that the gating itself does not touch. A delay target for ABC's mapper (``&nf -D``) at 450 ps and at
+300 ps gave the same netlist, since the mapper's default is already its best delay. The ungated RTL is the
+one of top-route-6, so that the top starts from a mapping known to close after placement; the clock power
+that the three groups would save (about 0.26 mW at TT by the table above) is left. ``head_q[2..3]`` was not
+tried.
+
 Floorplan picture
 -----------------
 

@@ -78,9 +78,9 @@ STAGES = [("synth", "1_synth.v"), ("floorplan", "2_floorplan.odb"), ("pdn", "3_p
 MASTER_KINDS = [(r"^FILLER", "fillers"), (r"^DECAP", "decaps"), (r"^TAPCELL", "taps"), (r"^TIE(HI|LO)", "ties"),
                 (r"^SDFH", "scan flops"), (r"^ICG", "clock gates"), (r"^DLL", "lock-up latches")]
 NAME_KINDS = [
-    (r"^(hold\d+|scan_hold_\d+|cfg_phase_hold_\d+)$", "hold"),
+    (r"^(hold\d+|scan_hold_\d+|cfg_phase_hold_\d+|hold_isolation_\d+|hold_pad_\d+|port_hold_\d+)$", "hold"),
     (r"^clkload\d+$", "clock dummy loads"),
-    (r"^(clkbuf_.*|.*_clock\d*|.*_repeater_\d+)$", "clock buffers"),
+    (r"^(clkbuf_.*|.*_clock\d*|.*_repeater_\d+|.*_clk_scan_tap\d+)$", "clock buffers"),
     (r"^(delaybuf_.*|.*_delay_\d+(_\d+)?)$", "clock delay cells"),
     (r"^place\d+$", "placement buffers"),
     (r"^(input|output)\d+$", "port buffers"),

@@ -79,7 +79,8 @@ proc attach_lane_scan_clocks {} {
     puts [format "cts: core registers at %.1f ps after %d root delay buffers, later lane at %.1f ps in shift mode" \
         $core $added $goal]
 
-    # Delay a lane that still leads at its mux
+    # Delay a lane that still leads at its mux, by whole buffers of about 25 ps each: stop once the lead left is
+    # below half a buffer. A threshold of 5 ps put a lane that led by 5.5 ps 24.5 ps behind the core registers.
     foreach {mux clock} $lane_muxes {
         set sta_pin [get_pins $mux/B1]
         set lead [expr {$core - [dict get $shift $clock]}]
@@ -88,7 +89,7 @@ proc attach_lane_scan_clocks {} {
         set mux_location [list [ord::dbu_to_microns [$mux_box xMin]] [ord::dbu_to_microns [$mux_box yMin]]]
         for {set added 0} {$added < 40} {incr added} {
             set arrival [get_property $sta_pin arrival_max_rise]
-            if {$arrival - $start > $lead - 5.0} {
+            if {$arrival - $start > $lead - 12.5} {
                 break
             }
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pin \
