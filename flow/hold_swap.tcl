@@ -39,7 +39,7 @@ proc slower_twin {master} {
 # 3 ps at both corners
 set swaps {}
 set handle [open $build/setup_swaps.txt]
-set listed [split [string trim [read $handle]] "\n"]
+set listed [lsearch -all -inline -not -exact [split [string trim [read $handle]] "\n"] ""]
 close $handle
 foreach line $listed {
     if {$line eq ""} {
