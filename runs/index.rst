@@ -51,6 +51,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-signoff-8, vtie_channel, "revised partition, sign-off (failed slack)", +9.4, 0, -0.0002 (shift), 0, 0, 2851, `channel-signoff-8.rst`_
    channel-signoff-9, vtie_channel, "revised partition, sign-off on commit 8cc0e16 (SIGNOFF PASS)", +9.6, 0, +1.2, 0, 0, 2851, `channel-signoff-8.rst`_
    top-route-6, vtie_top, "revised top, routing stage (development run)", -59.0 (after repair), -1840.0, -66.5 (scan_out[7]), n/a, 0, 31609, `top-route-6.rst`_
+   channel-signoff-10, vtie_channel, "revised partition, sign-off on commit 3e624b1 (SIGNOFF PASS)", +19.0, 0, +1.0 (shift), 0, 0, 2803, `top-route-7.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -58,7 +59,8 @@ Overflow and DRC counts come from global and detailed routing. Records without a
 catch them).
 
 RTL freeze: commit 72947c2, declared after top-signoff-2, the first run in which both levels had been through
-every stage; later RTL changes name the report, review or failing test that calls for them.
+every stage; later RTL changes name the report, review or failing test that calls for them. The RTL of top-route-7 takes back
+the gating of commit ec40c30 for a placement run's timing (its record says why).
 
 .. _channel-place-1.rst: channel-place-1.rst
 .. _channel-place-2.rst: channel-place-2.rst
@@ -91,6 +93,7 @@ every stage; later RTL changes name the report, review or failing test that call
 .. _top-eco-1.rst: top-eco-1.rst
 .. _channel-signoff-8.rst: channel-signoff-8.rst
 .. _top-route-6.rst: top-route-6.rst
+.. _top-route-7.rst: top-route-7.rst
 .. _top-cells-power.rst: top-cells-power.rst
 .. _gray-buses.rst: gray-buses.rst
 .. _mutants.rst: mutants.rst
