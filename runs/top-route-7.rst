@@ -51,6 +51,23 @@ In the partition:
 - **Lane taps in shift mode.** The lane mux's delay loop stopped only within 5 ps of the core registers, so a
   lane that led by 5.4 ps took a buffer and lagged by 24.5 ps. It now stops within half a buffer (12.5 ps).
 
+top-route-7: the top to its routed database
+-------------------------------------------
+
+Synthesis on the ungated RTL took 1.7 minutes. Placement (12.1 minutes) ended at -18.5 ps after repair,
+31,329 um2. The clock-tree stage (50.1 minutes) balanced the partitions' registers at 515.3 to 539.7 ps
+and the top's core registers at 522.7 ps, with the cfg_clk registers at 511.9 ps::
+
+   cts: core_clk registers at 522.7 ps, partition registers at 515.0 ps, cfg_clk registers at 511.9 ps
+   cts: u_channel1 registers at 515.3 ps after 3 delay buffers
+   cts: u_channel2 registers at 539.7 ps after 4 delay buffers
+   cts: u_clock_reset.u_cfg_clock_mux.u_clock_mux shift input at 159.4 ps after 3 delay buffers, goal 163.3 ps
+
+Its setup repair went from -85.3 ps (1,235 endpoints) to -0.7 ps; after legalization the stage read -8.3
+ps. The functional hold step gave 84 register inputs a buffer of their own and padded 67 inputs from ports
+with 200 BUFx2; the resizer's repair then left only ``scan_out[7]`` (-30.9 ps, a port that sign-off
+leaves out as inserted). Shift-mode hold repair ended at +3.0 ps. Area after the stage: 31,622 um2.
+
 channel-signoff-10: the partition
 ---------------------------------
 
