@@ -88,9 +88,10 @@ STAGES = {
 }
 
 # The top is built to its routed database on the partition's early views, written from its clock-tree database,
-# so that it can start while the partition is routed. Its ECO, its GDS and its sign-off read the hand-off views
-# of the routed partition. Both are merged over the two modes.
-LATE = {"eco", "gds", "handoff"}
+# so that it can start while the partition is routed. Its ECO, its final stage's swaps, its GDS and its sign-off
+# read the hand-off views of the routed partition, whose core clock arrives about 12 ps earlier at SS than the
+# early views say (channel-signoff-9). Both are merged over the two modes.
+LATE = {"eco", "final", "gds", "handoff"}
 
 # The database that the final stage starts from. The top's shift-mode hold ECO (5_eco.odb) routes clean
 # (top-eco-1) but stays outside the chain, since both levels now repair shift-mode hold before routing.
