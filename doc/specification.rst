@@ -994,7 +994,9 @@ shift clock was expected to remove most of the 870 shift-mode hold buffers (HB1x
 each, about 51 µm²), which would leave about 2,790 µm² of cells. It did not: those buffers serve
 chain hops between neighbouring flops of one domain, and 775 remain. The revised partition routed
 at 2,851 µm², 58.4% of the core (channel-signoff-9), over the target, and the die-area ceiling
-allows no larger core.
+allows no larger core. Of those cells, 222 BUFx16f (71 µm²) formed the scan enable's buffer tree,
+which placement's design repair builds. With buffers above BUFx8 barred for that step, the
+partition routed at 2,803 µm² with taps, 57.4% of the core (channel-signoff-10), inside the window.
 
 .. list-table::
    :header-rows: 1
