@@ -45,7 +45,7 @@ route-top: cts-top
 	$(STAGE) vtie_top route
 eco-top: route-top handoff-channel
 	$(STAGE) vtie_top eco
-final-top: route-top handoff-channel
+final-top: eco-top
 	$(STAGE) vtie_top final
 gds-top: final-top gds-channel
 	$(STAGE) vtie_top gds

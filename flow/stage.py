@@ -93,9 +93,10 @@ STAGES = {
 # early views say (channel-signoff-9). Both are merged over the two modes.
 LATE = {"eco", "final", "gds", "handoff"}
 
-# The database that the final stage starts from. The top's shift-mode hold ECO (5_eco.odb) routes clean
-# (top-eco-1) but stays outside the chain, since both levels now repair shift-mode hold before routing.
-ROUTED = {"vtie_channel": "5_route.odb", "vtie_top": "5_route.odb"}
+# The database that the final stage starts from. At the top, the shift-mode hold ECO (5_eco.odb, routed clean
+# in top-eco-1) mends the chain hops that the repair before routing leaves: in top-route-6 and top-route-7 one
+# SI pin of the classifier's previous_time kept -10.4 ps and -9.0 ps, where the resizer inserted nothing.
+ROUTED = {"vtie_channel": "5_route.odb", "vtie_top": "5_eco.odb"}
 
 
 def channel_views(stage):

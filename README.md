@@ -96,7 +96,7 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 ```
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
-make eco-top      # shift-mode hold ECO by delay cells on the routed top, outside the chain; it routes clean (top-eco-1)
+make eco-top      # shift-mode hold ECO by delay cells on the routed top, which the top's final stage reads
 make handoff      # hand-off views of the block for chip integration, then the integrator's check of each view
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
