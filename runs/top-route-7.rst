@@ -68,6 +68,20 @@ ps. The functional hold step gave 84 register inputs a buffer of their own and p
 with 200 BUFx2; the resizer's repair then left only ``scan_out[7]`` (-30.9 ps, a port that sign-off
 leaves out as inserted). Shift-mode hold repair ended at +3.0 ps. Area after the stage: 31,622 um2.
 
+The routing stage took 103.2 minutes, 52.2 of them in detailed routing (peak 30.4 GB). Global routing had no
+overflow. Setup repair on global-route parasitics went from -58.7 ps at ``u_queue0.watermark_entered_q`` to
+-26.4 ps at ``u_merge.select_key_q[63]`` (1,169 endpoints). Functional hold repair after it left only
+``scan_out[7]`` (-34.3 ps). Shift-mode hold repair gave 92 SI pins a buffer of their own and inserted
+nothing on the last miss::
+
+   0     |       0 |       0 |            0 |    +0.0% | -12.533 | -178.239 | tbl_read_data[2]_reg/SI
+   final |       0 |       0 |            0 |    +0.0% |  -8.968 | -13.123 | u_classifier.previous_time[38]_reg/SI
+
+As in top-route-6 (-10.4 ps at ``previous_time[48]``), one chain hop into the classifier's
+``previous_time`` kept a miss that the resizer did not mend, so the top's final stage now starts from the
+shift-mode hold ECO (``make eco-top``, 5_eco.odb), which puts a delay cell at each such SI pin and routes
+the changed nets again. Detailed routing went from 14,714 violations to 0.
+
 channel-signoff-10: the partition
 ---------------------------------
 
