@@ -82,6 +82,98 @@ As in top-route-6 (-10.4 ps at ``previous_time[48]``), one chain hop into the cl
 shift-mode hold ECO (``make eco-top``, 5_eco.odb), which puts a delay cell at each such SI pin and routes
 the changed nets again. Detailed routing went from 14,714 violations to 0.
 
+ECO and final stage
+-------------------
+
+``make eco-top`` (18.8 minutes) timed shift mode on the extracted routed top at -8.2 ps, gave 11 cells whose
+output slewed over 300 ps their LVT twin, put 41 delay cells (HB1xp67) at the SI pins under 1.5 ps, routed
+246 nets again and ended with 0 violations. The final stage on that database, with the partition's hand-off
+views: the shift-mode session listed 117 chain hops under 3 ps; the setup session (slow corner alone, on its
+own extraction) read -14.1 ps and -504.9 ps of TNS, and 84 swaps to faster twins left -14.1 ps and -91.0 ps
+on 31 endpoints; the functional hold session made all 84, mended 5 hold misses with slower twins and made
+the shift-mode swaps, 201 swaps in all. The remaining paths run from ``edge_strobe[0]`` into the measure
+unit's ``stage2_primary0`` and ``stage2_primary1`` subtracts and through the merge's head keys, whose cells
+are SLVT already; the worst holds an AOI21x1 of 112 ps.
+
+top-signoff-8
+-------------
+
+``signoff run signoff/vtie_top.toml --record`` on these databases (the flow of commit f53e204,
+whose top reads the shift-mode ECO's database in its final stage) gave SIGNOFF FAIL::
+
+   SIGNOFF FAIL vtie_top (not signed off): 26 passed; failed: structure, clocks, faults; open: slack
+   setup_slack_ns=-0.014084 hold_slack_ns=0.001977 cell_area_um2=7026.1 die_area_um2=61474 power_mw=81.181
+
+Passed: DRC, LVS, routing, IR drop (0.87%), grid, equivalence, gate-level simulation, crossings, the sdc
+and constraint checks, bench, coverage and mutants, among others. Hold is met in both modes at every corner:
+functional +4.3 ps at FF, shift-mode +2.0 ps at FF and +17.7 ps at SS; the scan input that missed in
+top-signoff-7 and top-route-6 holds. What failed:
+
+- ``slack``, open: setup at SS -14.1 ps on 21 endpoints (TNS -91 ps), the paths named above. Setup at TT and
+  FF is met (+55.7 ps, +81.0 ps).
+- ``structure``: ``res_data[31]`` is a constant output. Bit 31 of a word's first result is 1 by the
+  interface; since the skid register loads only on a pop (the cells and power record), synthesis ties it
+  to 1. It is now listed under ``[[allow]]`` with that reason; the check was not run again.
+- ``clocks``: clock slew at TT 97.4 ps against 60 ps, on 39 register clock pins of three leaf nets of two
+  gated trees, ``clknet_2_2_0__40402_`` (97.4 ps, the classifier's ``previous_time``),
+  ``clknet_2_2_0__40394_`` (69.3 ps) and ``clknet_2_0_0__40394_`` (66.6 ps). The worst leaf net spans
+  33 x 20 um of sinks from a BUFx12 at one corner and is routed 72 um on M2 and M3 only, although the
+  global router is given M4 to M7 for clock nets. Not fixed.
+- ``faults``: the check of the fault ``late_partition_flop_clock`` failed without the fault, because the
+  project's clock script (``scripts/clock_report.tcl``) passed a list of two cells to ``get_full_name``
+  when a divider's fanout reached a hierarchical pin. The script is fixed; the sign-off check was not run
+  again.
+
+A setup ECO with the resizer on the routed database (an extra session of the eco stage) was tried on a copy of this
+top's ECO database and is not in the flow: with placement estimates it stopped at EST-0104 (inconsistent
+parasitics state), and on the extraction it crashed in pin swapping (signal 11 in
+``grt::GlobalRouter::addDirtyNet``), and again with pin swapping left out. The session was not kept.
+
+Flat timing, clocks and the project's own checks
+------------------------------------------------
+
+``make own-checks`` on the sign-off layouts of top-signoff-8 and channel-signoff-10 first stopped in the
+project's clock script (the fault described above) and showed 13,240 lane registers with two clocks: the
+flat session reads only the top's constraints, and the partitions' lane clock muxes are AO22 cells whose
+arcs carry no condition. ``scripts/flat_timing.tcl`` now cuts the deselected leg of each of the eight lane
+muxes, as the partition's own constraints do, and fails unless it finds eight. Run again
+(``python3 scripts/flat_timing.py``)::
+
+   slow-func   setup      -14.1      -91.0       21                  0          0/0   165s
+   fast-func   hold         4.2        0.0        0                  0          0/0   149s
+   slow-shift  setup     4365.7        0.0        0                  0          0/0    88s
+   fast-shift  hold        -1.1       -6.5       12                  0          0/0    83s
+
+   core_clk        slow-func      9241    495.7    521.2    559.2    63.5    590  pass
+   cfg_clk         slow-func       728    461.9    471.5    496.2    34.3    710  pass
+   scan_clk        slow-shift    23209    498.9    540.8    586.7    87.8      -  pass
+   scan_clk        fast-shift    23209    272.1    310.4    341.0    68.9      -  pass
+   cfg_clk_out     slow-func  offset +21.5 ps, fast-func -0.5 ps (limit 30)
+
+The lane clocks reach their registers at 214.4 to 243.1 ps (SS) with at most 24.1 ps of skew, and all 16
+Gray pointer buses pass, at most 148.4 ps of delay and 64.0 ps of skew at SS. The flat scan_clk skew, 592.1 ps
+on the previous design, is 87.8 ps at SS and 68.9 ps at FF, under the 100 ps that the specification allows.
+The flat shift-mode hold misses by up to 1.1 ps at FF on 12 endpoints inside the partitions' lane 0
+buffers (``lane0_word[12]`` to ``storage[22][32]``, ``write_address[2]`` to ``storage[24][27]``), which
+the partition's own sign-off, clocked from an ideal pin, passes by 1.0 ps. The flat setup miss is the
+sign-off one. These two stay listed in ``signoff/pending``.
+
+The cell report passed (SLVT 1.2% of the partition, 10.7% of the top's own cells, 5.5% over the block;
+utilization 57.4% and 52.8%). The scan flush passed on both final netlists (12 chains; the top's 8 chains
+of 2,873 to 2,906 flops each run through two partition chains and two lock-up latches). The four-state run
+passed (17 outputs known after every reset, 2 runs). The sign-off run was not repeated after these fixes.
+
+What is open, and the next fixes
+--------------------------------
+
+- Setup at SS, -14.1 ps: the measure unit's cells spread along the whole north edge (floorplan picture), and
+  its subtracts take ``edge_strobe[0]`` from 33 um away through two BUFx12f and an AOI21x1 of 112 ps. A
+  region for the measure unit, or a register stage on the strobe flags into the subtracts, is the next
+  step; it changes the RTL or the placement, and needs a new top build.
+- Clock slew at TT: give the gated trees' leaf nets the clock layers (M4 to M7) in global routing, or
+  split leaves whose sinks span more than about 25 um, in the clock-tree stage.
+- The whole sign-off of the top on these fixes, and ``make signoff`` from a clean checkout, were not run.
+
 channel-signoff-10: the partition
 ---------------------------------
 

@@ -36,8 +36,11 @@ proc drives_clock {pin} {
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         foreach reached [get_fanout -from $output -flat -levels 3] {
             if {[sta::is_clock_src $reached]} { return 1 }
-            if {[catch {get_cells -of_objects $reached} reached_cell]} continue
-            if {[string match *_clock_mux.u_clock_mux [get_full_name $reached_cell]]} { return 1 }
+            # get_fanout can name a port or a hierarchical pin, which has no cell or more than one
+            if {[catch {get_cells -of_objects $reached} reached_cells]} continue
+            foreach reached_cell $reached_cells {
+                if {[string match *_clock_mux.u_clock_mux [get_full_name $reached_cell]]} { return 1 }
+            }
         }
     }
     return 0

@@ -143,6 +143,14 @@ if {$mode eq "func"} {
     }
 }
 
+# Each partition's lane clock muxes are AO22 cells whose arcs carry no condition, so case analysis on scan_mode
+# leaves both legs passing. Cut the deselected leg as the partition's own functional constraints do, and in shift
+# mode the lane clock leg, which the top's shift constraints declare at the ports: without this every lane
+# register of the four copies has two clocks.
+set lane_muxes [get_cells u_channel*/u_lane*_clock_mux.u_clock_mux]
+if {[llength $lane_muxes] != 8} { error "found [llength $lane_muxes] lane clock muxes, not 8" }
+set_disable_timing -from [dict get {func B1 shift A1} $mode] -to Y $lane_muxes
+
 # Propagate every clock through both levels
 set_propagated_clock [all_clocks]
 

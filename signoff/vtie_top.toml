@@ -73,6 +73,11 @@ names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is 0, as the interface specifies"
 
 [[allow]]
+what = "constant_output"
+names = ["res_data[31]"]
+reason = "bit 31 of a word's first result is 1, as the interface specifies (only the second half of a word may be null); the result FIFO, skid and output registers load only words, so synthesis ties the bit to 1, and res_data is defined only while res_valid is high"
+
+[[allow]]
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, and the interface specifies that address bits 1 and 0 are ignored"

@@ -10,25 +10,29 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Floorplan of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pin groups](runs/vtie_top_floorplan.png)
 
 The picture is drawn by `scripts/floorplan_picture.py` (`make runs/vtie_top_floorplan.png`) from the
-routed top of top-route-5, the outline before the revision described below.
+routed top of top-route-7.
 
 ## Status
 
-The block is **not signed off**. The partition
-`vtie_channel` gives SIGNOFF PASS in a whole sign-off run of the revised design (channel-signoff-9, flow
-and RTL of commit 8cc0e16, which later commits leave unchanged for the partition). Its utilization is
-58.4% against 58% and is listed in `signoff/pending`. The top `vtie_top` of the revised design has
-been routed once as a development run (top-route-6), which missed setup by 59 ps after repair and did
-not go on to sign-off; its causes and the fixes that follow are in the run record. The last whole
-sign-off of the top (top-signoff-7, SIGNOFF OPEN) was made on the previous design.
+The block is **not signed off**. The partition `vtie_channel` gives SIGNOFF PASS (channel-signoff-10,
+flow and RTL of commit 3e624b1), at 57.4% utilization. The top `vtie_top` was rebuilt on the same
+commit's RTL and flow through GDS (top-route-7) and gives SIGNOFF FAIL in its whole sign-off run
+(top-signoff-8) on three items: setup at SS misses by 14.1 ps on 21 endpoints of the measure unit's
+subtracts and the merge's head keys, the clock slew at TT reaches 97.4 ps against 60 ps on three leaf
+nets of two gated trees, and one of the fault checks failed on a fault in the project's clock script,
+since mended. A constant output that the interface defines (`res_data[31]`) failed the structure check
+and is now listed with its reason. Every other check passed, among them hold in both modes at every
+corner, DRC, LVS and IR drop. The run record `runs/top-route-7.rst` gives the causes and what is open.
 
-The revision since then, each change with its reason in the specification and in `doc/design_review.rst`:
-the shift clock enters each partition through `core_clk` (no partition `scan_clk` port), the lane and
-`cfg_clk` muxes are tapped off the core clock and balanced by the clock-tree stages, the outlines are
-resized to the die-area ceilings (partition 80.16 x 64.80 um, top 350.64 x 175.32 um), review cases R7,
-R8 and R9 are fixed in the RTL and the reference model, more wide registers are clock-gated, and the
-shift-mode hold of the routed database is mended by threshold-voltage swaps in the final stage.
-The figures below name their runs; those marked *previous design* come from commit 86d4b38.
+The revision behind these runs, each change with its reason in the specification and in
+`doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
+`scan_clk` port), the lane and `cfg_clk` muxes are tapped off the core clock and balanced by the
+clock-tree stages, the outlines are resized to the die-area ceilings (partition 80.16 x 64.80 um, top
+350.64 x 175.32 um), review cases R7, R8 and R9 are fixed in the RTL and the reference model, and the
+routed top is mended by a shift-mode hold ECO and by threshold-voltage swaps in the final stage. The
+gating of the merge's last key and the measure unit's burst fields was taken back, because the flat
+mapping that came with it placed about 88 ps worse (record of top-route-7). Figures marked *previous
+design* come from commit 86d4b38.
 
 ## Targets and results
 
@@ -38,27 +42,31 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +9.6 ps (SS), hold +1.2 ps (worst mode and corner) | channel-signoff-9 |
-| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed | channel-signoff-9 |
-| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-9 |
-| Partition utilization | 56% to 58% | 58.4% (own cell report, taps included), 57.9% by sign-off's cell area, missed | channel-signoff-9 |
-| Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed | channel-signoff-9 |
-| Top timing, core_clk 888.9 ps | met | revised design: setup -59.0 ps (SS) after the routing stage's repair, missed; previous design: setup +5.5 ps, shift-mode hold -23.4 ps at `scan_in[7]` | top-route-6; top-signoff-7 |
-| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | previous design: all passed | top-signoff-7 |
-| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-route-6 |
-| Top utilization | 51% to 53% | 52.0% after placement, 52% after the clock tree (cells, SRAMs and partition outlines over the core) | top-route-6 |
-| Top cells (estimate) | 18,000 | previous design: 40,815 synthesized, 50,367 of its own after routing | cell report on top-route-5 |
-| Channels between partitions | 4 to 12 um | 8.83 um | top-route-6 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | revised design, clock-tree stage estimate: core_clk mean about 530 ps, cfg_clk mean 479.6 ps; previous design flat: core_clk latest 524.6 ps | top-route-6; flat timing on top-route-5 |
-| Skew in each domain, scan_clk included | 100 ps | previous design flat: core_clk 78.1 ps, cfg_clk 54.7 ps, lane clocks at most 14.0 ps, scan_clk 592.1 ps (missed); not measured on the revised design | flat timing on top-route-5 |
-| cfg_clk_out against the AXI registers' mean | 30 ps | previous design flat: +0.4 ps at SS, -9.1 ps at FF | flat timing on top-route-5 |
-| SLVT share | 28% | 1.2% in the revised partition; previous design 9.1% of the top's own cells, 4.6% over the block | cell report on channel-signoff-9 and top-route-5 |
-| Gray pointer buses | 600 ps, 120 ps of skew | previous design: at most 142.5 ps and 55.0 ps over all 16 buses at SS and FF | gray-buses on top-route-5 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +19.0 ps (SS), hold +1.0 ps (shift, FF) | channel-signoff-10 |
+| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.10% | channel-signoff-10 |
+| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-10 |
+| Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | channel-signoff-10 |
+| Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,660 placed | channel-signoff-10 |
+| Top timing, core_clk 888.9 ps | met | setup -14.1 ps at SS on 21 endpoints (missed; +55.7 ps at TT, +81.0 ps at FF); hold met in both modes at every corner, worst +2.0 ps (shift, FF) | top-signoff-8 |
+| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.87% | top-signoff-8 |
+| Top clock slew | 60 ps at TT | 97.4 ps on 39 clock pins of three leaf nets (missed) | top-signoff-8 |
+| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-8 |
+| Top utilization | 51% to 53% | 52.8% (cells, SRAMs and partition outlines over the core, own cell report) | top-signoff-8 |
+| Top cells (estimate) | 18,000 | 43,016 synthesized, 53,498 of its own after routing | top-signoff-8 |
+| Channels between partitions | 4 to 12 um | 8.83 um | top-route-7 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 559.2 ps, cfg_clk latest 496.2 ps, lane clocks at most 243.1 ps (SS) | flat timing on top-route-7 |
+| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 63.5 ps, cfg_clk 34.3 ps, lane clocks at most 24.1 ps, scan_clk 87.8 ps at SS and 68.9 ps at FF (592.1 ps on the previous design) | flat timing on top-route-7 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +21.5 ps at SS, -0.5 ps at FF | flat timing on top-route-7 |
+| SLVT share | 28% | 1.2% in the partition, 10.7% of the top's own cells, 5.5% over the block | cell report on top-route-7 |
+| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 148.4 ps and 64.0 ps over all 16 buses at SS and FF | flat timing on top-route-7 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
-| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, channel-signoff-9 |
+| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-8, channel-signoff-10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-signoff-8 and channel-signoff-10 |
+| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on top-route-7 |
+
+The figures come from the databases built on the RTL of commit 3e624b1 and the flow of commit f53e204.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
