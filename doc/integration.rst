@@ -6,21 +6,21 @@ the channel partition ``vtie_channel`` and six SRAM macros. You place one macro 
 channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed at SS (0.63 V,
 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
 
-The block is not signed off. The partition passes sign-off (channel-signoff-7). The top gives
-SIGNOFF OPEN with one miss, shift-mode hold at ``scan_in[7]`` (top-signoff-7, see "Open items").
-The views and every figure marked *old build* come from the final databases of top-route-5 (with
-the final stage of top-signoff-6) and channel-signoff-6, which those sign-off runs read.
-
-The design is being rebuilt. The shift clock will enter each partition through ``core_clk``, the
-partition's ``scan_clk`` port goes away, and both outlines grow. Figures of the old build will
-change with the rebuild, and you should take them again from its views.
+The block is not signed off. The partition passes sign-off on the revised design
+(channel-signoff-10). The revised top, rebuilt on the same RTL and flow (top-route-7), fails its
+sign-off run (top-signoff-8) on setup at SS by 14.1 ps and on the clock slew of three leaf nets at
+TT (see "Open items"); its hold, DRC, LVS and IR drop pass. Figures marked *revised* come from
+top-route-7 and channel-signoff-10. Figures marked *old build* come from the final databases of
+top-route-5 (with the final stage of top-signoff-6) and channel-signoff-6, before the revision: the
+shift clock now enters each partition through ``core_clk``, the partition's ``scan_clk`` port is
+gone, and both outlines grew. Take those again from the revised views.
 
 
 Outline and pins
 ----------------
 
-The old build's die is 346.32 x 173.16 µm. The rebuild is planned at 350.64 x 175.32 µm
-(*Vestry-TIE specification*, section "Floorplan computation"). Every signal pin is on M5, at the
+The revised die is 350.64 x 175.32 µm (*Vestry-TIE specification*, section "Floorplan
+computation"); the old build's was 346.32 x 173.16 µm. Every signal pin is on M5, at the
 north or south edge, as a 0.024 x 0.084 µm shape. The positions below are counted from the west
 edge in the old build's abstract.
 
@@ -66,7 +66,12 @@ The insertion delay is counted from the block's pin to every flop, through the p
 rising edge. The figures below are the clock-tree paths of the old build's timing models, which
 are measured with an ideal transition at the pin. The flat timing of the same layouts at SS, with
 the ``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, reached later flops: ``core_clk``
-524.6 ps, ``cfg_clk`` 487.4 ps and the lane clocks at most 248.5 ps (top-route-5).
+524.6 ps, ``cfg_clk`` 487.4 ps and the lane clocks at most 248.5 ps (top-route-5). On the revised
+layouts the flat timing reads, from the pin to every flop (mean, latest): ``core_clk`` 521.2 and
+559.2 ps at SS, 307.2 and 332.6 ps at FF; ``cfg_clk`` 471.5 and 496.2 ps at SS, 262.7 and 279.1 ps
+at FF; the lane clocks 231.7 to 238.2 and at most 243.1 ps at SS; ``scan_clk`` in ``shift`` 540.8
+and 586.7 ps at SS with 87.8 ps of skew, 310.4 and 341.0 ps at FF with 68.9 ps (flat timing on
+top-route-7).
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +109,9 @@ the ``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, reached late
      - none
 
 ``cfg_clk_out`` leaves the block within 30 ps of the mean ``cfg_clk`` arrival at the AXI4-Lite
-registers, so the interface budgets hold for a master on ``cfg_clk_out``. The old build's offset
-is +0.4 ps at SS and -9.1 ps at FF (flat timing on top-route-5). Its timing model relates the
+registers, so the interface budgets hold for a master on ``cfg_clk_out``. The revised offset is
++21.5 ps at SS and -0.5 ps at FF (flat timing on top-route-7); the old build's was +0.4 ps and
+-9.1 ps. Its timing model relates the
 AXI4-Lite ports to ``core_clk``, because ``cfg_clk`` is generated inside, and the block's SDC
 relates their budgets to ``cfg_clk_out`` with a multicycle path of two ``core_clk`` cycles.
 
@@ -185,7 +191,10 @@ as the floorplan and scan check counts them on the final databases of top-route-
 channel-signoff-6. One load therefore takes 2,883 shift cycles, 28.8 µs at 100 MHz. Two lock-up
 latches join the partition's chains in each top chain, 16 in all (top-cts-3). The old build had the
 former shift clock, with a ``scan_clk`` port on each partition, and a ``scan_clk`` skew of 592.1 ps
-(flat timing on top-route-5).
+(flat timing on top-route-5). In the revised build the scan flush traces 2,906 flops in chains 0
+to 5, 2,901 in chain 6 and 2,873 in chain 7, each through two partition chains and two lock-up
+latches, and passes on both final netlists (scan flush on top-route-7): one load takes 2,906 shift
+cycles, 29.1 µs at 100 MHz.
 
 
 Supplies and power grid
@@ -207,13 +216,13 @@ pins must therefore come out of the chip's own budget. The SRAMs are taken at 1.
 
    * - Level
      - Limit
-     - Static IR drop (old build)
+     - Static IR drop, revised (old build)
    * - ``vtie_channel``
      - 1.5%
-     - 0.095% (VDD), 0.101% (VSS), channel-signoff-6
+     - 0.104% (VDD), 0.096% (VSS), channel-signoff-10 (0.095% and 0.101%, channel-signoff-6)
    * - ``vtie_top``
      - 1.5%
-     - 0.78%, top-signoff-7
+     - 0.87% on the worst rail, top-signoff-8 (0.78%, top-signoff-7)
 
 
 Power
@@ -223,8 +232,9 @@ Power is taken at TT with the activity of the testbench's run ``workload`` on ea
 netlist. The top's figure reads the partitions through their timing views, which carry no power, so the
 block's total adds the four partitions. The SRAMs have typical-only models, whose Liberty charges
 1.345 pJ on every clock edge whether or not the SRAM is used, so every figure is an estimate.
-Sign-off's figure for the top, 80.68 mW (top-signoff-7), adds 11.0 mW for the SRAMs a second time
-from its own per-macro allowance; the table leaves that out. The breakdown by group (clock network,
+Sign-off's figure for the top, 80.68 mW (top-signoff-7) and 81.18 mW on the revised top
+(top-signoff-8), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
+table leaves that out. The revised top's breakdown by group was not taken. The breakdown by group (clock network,
 registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells-power.
 
 .. list-table::
@@ -238,7 +248,7 @@ registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells
    * - ``func``
      - 52.2 mW: own cells 21.1 mW, of which 13.1 mW clock network, and SRAMs 31.0 mW
        (top-cells-power on top-route-5)
-     - 4.36 mW (channel-signoff-6), 4.49 mW on the revised partition (channel-signoff-9)
+     - 4.36 mW (channel-signoff-6), 4.52 mW on the revised partition (channel-signoff-10)
      - about 69.6 mW
    * - ``shift``
      - open item
@@ -348,11 +358,16 @@ shift-mode hold miss at ``scan_in[7]`` shows as +26.2 ps in the views.
 Open items
 ----------
 
-- Shift-mode hold from ``scan_in[7]`` into ``u_channel3`` misses by 23.4 ps at SS and 18.5 ps at
-  FF (top-signoff-7). The views do not show it (see "Hand-off views").
-- The rebuild with the new shift clock will change the outline, the pin positions, the chain
-  lengths, the lock-up latches and every figure marked as the old build's.
+- Setup at SS misses by 14.1 ps on 21 endpoints inside the top (top-signoff-8). Setup at TT and
+  FF and hold in both modes at every corner are met; the old build's shift-mode hold miss at
+  ``scan_in[7]`` is gone.
+- The clock slew at TT reaches 97.4 ps against 60 ps on three leaf nets of two gated trees inside
+  the top (top-signoff-8).
+- Flat, across both levels, shift-mode hold misses by up to 1.1 ps at FF on 12 paths inside the
+  partitions' lane 0 buffers (flat timing on top-route-7).
+- The pin positions, the keep-outs and the hand-off views' figures in these notes are the old
+  build's, marked so.
 - Power in ``shift`` has not been measured.
 - No document or run gives a keep-out between the block's edge and your cells.
-- The partition's utilization, 60.6% against 58% (channel-signoff-6), is an open sign-off item
-  that does not change the views.
+- The partition's utilization, 60.6% in the old build, is 57.4% in the revised one
+  (channel-signoff-10), inside the target window.
