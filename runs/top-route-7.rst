@@ -163,6 +163,20 @@ utilization 57.4% and 52.8%). The scan flush passed on both final netlists (12 c
 of 2,873 to 2,906 flops each run through two partition chains and two lock-up latches). The four-state run
 passed (17 outputs known after every reset, 2 runs). The sign-off run was not repeated after these fixes.
 
+Hand-off views
+--------------
+
+``python3 flow/handoff.py`` (what ``make handoff`` runs after the layout stages) was run on these databases.
+It wrote both levels' layouts and stopped in the block's functional timing model at SS::
+
+   Error: block_views.tcl, 182 block views: cfg_clk_port does not reach u_clock_reset.u_cfg_clock_mux.u_clock_mux/Y
+
+The session times the ``cfg_clk`` registers from ``scan_clk`` by forcing the ``cfg_clk`` mux onto its shift
+input. Since the revision that input is tapped off the core clock mux's output, which carries ``core_clk`` in
+functional mode, and the functional constraints cut that arc, so ``scan_clk`` no longer reaches the mux. The
+session needs a new way to give the ``cfg_clk`` registers a clock at a port; none of the views of the revised
+block were written, and ``scripts/check_handoff.tcl`` did not run.
+
 What is open, and the next fixes
 --------------------------------
 
@@ -172,7 +186,8 @@ What is open, and the next fixes
   step; it changes the RTL or the placement, and needs a new top build.
 - Clock slew at TT: give the gated trees' leaf nets the clock layers (M4 to M7) in global routing, or
   split leaves whose sinks span more than about 25 um, in the clock-tree stage.
-- The whole sign-off of the top on these fixes, and ``make signoff`` from a clean checkout, were not run.
+- The block's timing model in ``make handoff`` (above).
+- ``make signoff`` from a clean checkout was not run.
 
 channel-signoff-10: the partition
 ---------------------------------

@@ -105,7 +105,7 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
 make eco-top      # shift-mode hold ECO by delay cells on the routed top, which the top's final stage reads
-make handoff      # hand-off views of the block for chip integration, then the integrator's check of each view
+make handoff      # hand-off views of the block and the integrator's check; stops at the block's timing model on the revised top
 make signoff      # the whole sign-off run of each level, then the project's own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
