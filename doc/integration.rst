@@ -7,9 +7,9 @@ channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed 
 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
 
 The block is not signed off. The partition passes sign-off on the revised design
-(channel-signoff-10). The revised top, rebuilt on the same RTL and flow (top-route-7), fails its
-sign-off run (top-signoff-8) on setup at SS by 14.1 ps and on the clock slew of three leaf nets at
-TT (see "Open items"); its hold, DRC, LVS and IR drop pass. Figures marked *revised* come from
+(channel-signoff-10). The revised top, rebuilt on the same RTL and flow (top-route-7), gives
+SIGNOFF OPEN (top-signoff-9), open on setup at SS by 14.1 ps and on the clock slew of three leaf
+nets at TT (see "Open items"); its hold, DRC, LVS and IR drop pass. Figures marked *revised* come from
 top-route-7 and channel-signoff-10. Figures marked *old build* come from the final databases of
 top-route-5 (with the final stage of top-signoff-6) and channel-signoff-6, before the revision: the
 shift clock now enters each partition through ``core_clk``, the partition's ``scan_clk`` port is

@@ -53,6 +53,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-route-6, vtie_top, "revised top, routing stage (development run)", -59.0 (after repair), -1840.0, -66.5 (scan_out[7]), n/a, 0, 31609, `top-route-6.rst`_
    top-route-7, vtie_top, "revised top, routing, ECO and final stage", -14.1 (extracted, after swaps), -91.0, +2.0 (shift), 0, 0, 31850, `top-route-7.rst`_
    top-signoff-8, vtie_top, "revised top, sign-off (failed: setup, clock slew, structure, faults)", -14.1, -91.0, +2.0 (shift), 0, 0, 31850, `top-route-7.rst`_
+   top-signoff-9, vtie_top, "revised top, sign-off again (SIGNOFF OPEN: setup, clock slew)", -14.1, -91.0, +2.0 (shift), 0, 0, 31850, `top-route-7.rst`_
    channel-signoff-10, vtie_channel, "revised partition, sign-off on commit 3e624b1 (SIGNOFF PASS)", +19.0, 0, +1.0 (shift), 0, 0, 2803, `top-route-7.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:

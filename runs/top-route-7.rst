@@ -129,6 +129,21 @@ top's ECO database and is not in the flow: with placement estimates it stopped a
 parasitics state), and on the extraction it crashed in pin swapping (signal 11 in
 ``grt::GlobalRouter::addDirtyNet``), and again with pin swapping left out. The session was not kept.
 
+top-signoff-9
+-------------
+
+With ``res_data[31]`` listed, the clock script mended and the clock slew listed in ``signoff/pending``, the
+whole sign-off of the same databases was run again (the configuration of commit 1fe3654)::
+
+   PASS  structure    7 of 7 items passed
+   OPEN  clocks       11 of 13 items passed
+   PASS  faults       6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN vtie_top (not signed off): 29 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt
+
+Its figures equal top-signoff-8's (setup -14.1 ps, hold +2.0 ps). What stays open is the setup miss and the
+clock slew; both are rows of ``signoff/pending``.
+
 Flat timing, clocks and the project's own checks
 ------------------------------------------------
 

@@ -16,13 +16,14 @@ routed top of top-route-7.
 
 The block is **not signed off**. The partition `vtie_channel` gives SIGNOFF PASS (channel-signoff-10,
 flow and RTL of commit 3e624b1), at 57.4% utilization. The top `vtie_top` was rebuilt on the same
-commit's RTL and flow through GDS (top-route-7) and gives SIGNOFF FAIL in its whole sign-off run
-(top-signoff-8) on three items: setup at SS misses by 14.1 ps on 21 endpoints of the measure unit's
-subtracts and the merge's head keys, the clock slew at TT reaches 97.4 ps against 60 ps on three leaf
-nets of two gated trees, and one of the fault checks failed on a fault in the project's clock script,
-since mended. A constant output that the interface defines (`res_data[31]`) failed the structure check
-and is now listed with its reason. Every other check passed, among them hold in both modes at every
-corner, DRC, LVS and IR drop. The run record `runs/top-route-7.rst` gives the causes and what is open.
+RTL through GDS (top-route-7) and gives SIGNOFF OPEN (top-signoff-9): 29 checks pass, among them hold
+in both modes at every corner, DRC, LVS and IR drop, and two items stay open in `signoff/pending`.
+Setup at SS misses by 14.1 ps on 21 endpoints of the measure unit's subtracts and the merge's head
+keys, and the clock slew at TT reaches 97.4 ps against 60 ps on three leaf nets of two gated trees.
+The first sign-off run of these databases (top-signoff-8) also failed on a constant output that the
+interface defines (`res_data[31]`, now listed with its reason) and on a fault in the project's clock
+script, since mended. The run record `runs/top-route-7.rst` gives the causes and what is open.
+`make handoff` stops at the block's timing model on the revised top, so no hand-off views of it exist.
 
 The revision behind these runs, each change with its reason in the specification and in
 `doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
@@ -47,7 +48,7 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-10 |
 | Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | channel-signoff-10 |
 | Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,660 placed | channel-signoff-10 |
-| Top timing, core_clk 888.9 ps | met | setup -14.1 ps at SS on 21 endpoints (missed; +55.7 ps at TT, +81.0 ps at FF); hold met in both modes at every corner, worst +2.0 ps (shift, FF) | top-signoff-8 |
+| Top timing, core_clk 888.9 ps | met | setup -14.1 ps at SS on 21 endpoints (missed; +55.7 ps at TT, +81.0 ps at FF); hold met in both modes at every corner, worst +2.0 ps (shift, FF) | top-signoff-8, top-signoff-9 |
 | Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.87% | top-signoff-8 |
 | Top clock slew | 60 ps at TT | 97.4 ps on 39 clock pins of three leaf nets (missed) | top-signoff-8 |
 | Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-8 |
