@@ -1,7 +1,6 @@
 # Vestry-TIE build
 
 export FLOW_HOME ?= /opt/orfs/flow
-export FLOW_THREADS ?= 8
 STAGE = python3 flow/stage.py
 STAGES = synth floorplan pdn place
 

@@ -147,9 +147,10 @@ if {$task eq "figures"} {
     delete_generated_clock [get_clocks cfg_clk_out]
 
     # Time the cfg_clk registers from a port. A timing model writes arcs only for clocks that enter at a port, and
-    # cfg_clk is generated inside. For this session alone the cfg_clk mux takes its shift input, from scan_clk,
-    # which carries a clock of the cfg_clk period. Every arc of the cfg_clk registers then counts from scan_clk,
-    # and the difference between the two ways into the mux (the offsets) moves it onto core_clk afterwards.
+    # cfg_clk is generated inside. For this session alone the cfg_clk mux takes its shift input straight from the
+    # scan_clk port, which carries a clock of the cfg_clk period, and the core clock mux's scan leg is cut, so that
+    # scan_clk reaches no other register. Every arc of the cfg_clk registers then counts from scan_clk, and the
+    # difference between the two ways into the mux (the offsets) moves it onto core_clk afterwards.
     if {$mode eq "func"} {
         set mux u_clock_reset.u_cfg_clock_mux.u_clock_mux
         set divided {}
@@ -159,8 +160,14 @@ if {$task eq "figures"} {
             }
         }
         set period [get_property [get_clocks cfg_clk] period]
+        set block [ord::get_db_block]
+        set shift_input [$block findITerm $mux/B1]
+        $shift_input disconnect
+        $shift_input connect [[$block findBTerm scan_clk] getNet]
+        unset_disable_timing -from B1 -to Y [get_cells $mux]
+        set_disable_timing -from B1 -to Y [get_cells u_clock_reset.u_core_clock_mux.u_clock_mux]
         foreach name {A2 B2} value {0 1} {
-            [[ord::get_db_block] findITerm $mux/$name] disconnect
+            [$block findITerm $mux/$name] disconnect
             set_case_analysis $value [get_pins $mux/$name]
         }
         delete_generated_clock [get_clocks cfg_clk]

@@ -26,6 +26,7 @@ if {$level eq "vtie_top"} {
     attach_divider
     attach_sram_clocks
     buffer_lockup_clocks
+    centre_leaf_buffers
     balance_gated_clocks
     balance_partition_clocks
     balance_cfg_clk_out
@@ -37,6 +38,10 @@ if {$level eq "vtie_top"} {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 estimate_parasitics -placement
+if {$level eq "vtie_top"} {
+    skew_critical_captures
+    estimate_parasitics -placement
+}
 
 # Repair setup, then legalize. The stage runs this session with the slow corner alone: with both corners
 # loaded, the divided cfg_clk takes the fast corner's latency up to its divider into slow-corner checks, which

@@ -94,6 +94,19 @@ split_tie_nets 16
 # repair_design below.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Give each partition's test-mode inputs a buffer at the pin. The partition's view sets no slew limit on them, so
+# repair at the top left one BUFx24 driving the scan_mode pins of all four partitions across the die (top-route-7):
+# 1.5 ns of slew at the lane clock muxes' selects at FF, which flat timing carries onto the lane clocks.
+if {$level eq "vtie_top"} {
+    foreach pin [get_pins {u_channel*/scan_mode u_channel*/scan_en}] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        set name [string map {/ _} [get_full_name $pin]]_buffer
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0}]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+
 # Repair slew, load and fanout, then setup at the slow corner. Both modes hold scan_en and scan_mode constant,
 # the top's functional mode holds scan_clk low, and repair skips a constant net, so these are freed for this
 # step to get their buffer trees.

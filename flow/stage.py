@@ -13,7 +13,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-THREADS = os.environ.get("FLOW_THREADS", "8")
+# The partition runs on six threads, so that it can route beside the top on eight
+LEVEL_THREADS = {"vtie_channel": "6", "vtie_top": "8"}
+THREADS = os.environ.get("FLOW_THREADS", "")
 
 # Yosys and OpenROAD are pinned to a thread count so that runs repeat exactly
 DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL"
@@ -168,6 +170,8 @@ def main():
     if len(sys.argv) != 3 or sys.argv[2] not in STAGES:
         raise SystemExit(f"usage: stage.py LEVEL {'|'.join(STAGES)}")
     level, stage = sys.argv[1], sys.argv[2]
+    global THREADS
+    THREADS = THREADS or LEVEL_THREADS[level]
     build = f"build/{level}"
     spec = STAGES[stage]
     inputs = expand(spec["inputs"], level, build)

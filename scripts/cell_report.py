@@ -81,10 +81,10 @@ NAME_KINDS = [
     (r"^(hold\d+|scan_hold_\d+|cfg_phase_hold_\d+|hold_isolation_\d+|hold_pad_\d+|port_hold_\d+)$", "hold"),
     (r"^clkload\d+$", "clock dummy loads"),
     (r"^(clkbuf_.*|.*_clock\d*|.*_repeater_\d+|.*_clk_scan_tap\d+)$", "clock buffers"),
-    (r"^(delaybuf_.*|.*_delay_\d+(_\d+)?)$", "clock delay cells"),
+    (r"^(delaybuf_.*|.*_delay_\d+(_\d+)?|.*_skew\d*)$", "clock delay cells"),
     (r"^place\d+$", "placement buffers"),
     (r"^(input|output)\d+$", "port buffers"),
-    (r"^(load_slew|wire|max_cap|fanout)\d+$", "slew and load buffers"),
+    (r"^((load_slew|wire|max_cap|fanout)\d+|u_channel\d_scan_(mode|en)_buffer\d*)$", "slew and load buffers"),
     (r"^(rebuffer\d+|split\d*|clone\d+)$", "setup repair cells"),
     (r"^scan_out_buffer_\d+$", "scan-out buffers"),
 ]

@@ -410,3 +410,94 @@ proc buffer_lockup_clocks {} {
     }
     puts "cts: $added lock-up latches buffered"
 }
+
+# Move the buffer of every leaf that lies far from its sinks to their centre. The tree builder ends the H-tree of
+# a small gated net at up to 15 sinks a branch with no leaf buffer, and placed such branch buffers up to 41 um
+# from their sinks. The router keeps leaf nets on M2 and M3, where three of them reached 97.4 ps of clock slew
+# at TT against 60 ps (top-signoff-9); their parent nets are routed on M4 to M7.
+proc centre_leaf_buffers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set branch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] -> x y
+                lappend xs $x
+                lappend ys $y
+                set branch [expr {$branch || [string match clkbuf_* [[$iterm getInst] getName]]}]
+            }
+        }
+        if {$branch || [llength $xs] < 8} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+        set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set offset [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
+        if {$offset <= 20.0} {
+            continue
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: [$buffer getName] moved %.1f um to the centre of its %d sinks" $offset [llength $xs]]
+        incr moved
+    }
+    puts "cts: $moved leaf buffers moved"
+}
+
+# Delay the clock of registers that miss setup while their outputs have time to spare, one buffer for each group
+# of them on a leaf net. On the routed top the worst endpoints (the measure unit's first differences and the
+# queues' head registers) missed by up to 14.1 ps, and the paths out of the same registers had 460 to 670 ps to
+# spare (top-signoff-9). A BUFx4 moves a group by about 20 ps at SS.
+proc skew_critical_captures {} {
+    # Leave out the registers on port paths, which sign-off holds near the mean arrival
+    set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
+        {^(scan_en|scan_mode|scan_clk)$}]
+    set port_registers {}
+    foreach pin [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+
+    set groups {}
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        set name [get_full_name $cell]
+        if {[dict exists $port_registers $name]} {
+            continue
+        }
+        set input_slack [get_property [get_pins $name/D] slack_max]
+        if {$input_slack >= 10.0} {
+            continue
+        }
+        set output_slack [get_property [get_pins $name/QN] slack_max]
+        if {$output_slack - $input_slack < 80.0} {
+            continue
+        }
+        set pin [get_pins $name/CLK]
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set registers 0
+    foreach {net pins} $groups {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> pin_x pin_y
+            set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
+            set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+            -buffer_name ${net}_skew -net_name ${net}_skew_net
+        incr registers [llength $pins]
+    }
+    puts "cts: $registers registers on [dict size $groups] leaf nets delayed for setup, [dict size $port_registers] port registers left out"
+}
