@@ -142,6 +142,7 @@ def partition_insertion(corner, mode):
 # the shift clock onto the partitions' clock pins as clocks of their own, which end there.
 def insertion(mode, corner, ports):
     inside = partition_insertion(corner, mode)
+    functional = partition_insertion(corner, "func")
     found = {}
     for kind, fields in figures(mode, corner, "model"):
         if kind != "insertion":
@@ -152,6 +153,9 @@ def insertion(mode, corner, ports):
         value = float(value)
         if sink != "registers":
             pin = sink.split("/")[-1]
+            # In shift mode the lane registers take the core clock, so a lane clock pin clocks no register
+            if (pin, side, edge) not in inside and mode == "shift" and (pin, side, edge) in functional:
+                continue
             if (pin, side, edge) not in inside:
                 fail(f"{clock} reaches {sink}, which has no {side} insertion delay in {mode} mode in the partition's view")
             value += inside[(pin, side, edge)]
@@ -348,6 +352,8 @@ def sdc(mode, corner, buses):
         elif line.startswith("set_false_path -hold -from") and "get_pins" not in line:
             continue
         elif line.startswith("set_false_path -to [list [get_pins") or line.startswith("set_clock_latency -source"):
+            dropped += 1
+        elif line.startswith("set_disable_timing") and "get_cells" in line and "get_ports" not in line:
             dropped += 1
         else:
             fail(f"{source.name}: no rule for: {line[:160]}")
