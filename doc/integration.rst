@@ -7,22 +7,23 @@ channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed 
 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
 
 The block is not signed off. The partition passes sign-off on the revised design
-(channel-signoff-10). The revised top, rebuilt on the same RTL and flow (top-route-7), gives
-SIGNOFF OPEN (top-signoff-9), open on setup at SS by 14.1 ps and on the clock slew of three leaf
-nets at TT (see "Open items"); its hold, DRC, LVS and IR drop pass. Figures marked *revised* come from
-top-route-7 and channel-signoff-10. Figures marked *old build* come from the final databases of
-top-route-5 (with the final stage of top-signoff-6) and channel-signoff-6, before the revision: the
-shift clock now enters each partition through ``core_clk``, the partition's ``scan_clk`` port is
-gone, and both outlines grew. Take those again from the revised views.
+(channel-signoff-10). The revised top, rebuilt from placement on the same RTL (top-route-8), passes
+every sign-off check but setup at SS, which misses by 10.3 ps on 9 endpoints inside the top
+(top-signoff-10, see "Open items"); its hold, clock slew, DRC, LVS and IR drop pass. Figures marked
+*revised* come from top-route-8 and channel-signoff-10 unless a run is named. Figures marked *old
+build* come from the final databases of top-route-5 (with the final stage of top-signoff-6) and
+channel-signoff-6, before the revision: the shift clock now enters each partition through
+``core_clk``, the partition's ``scan_clk`` port is gone, and both outlines grew. Take those again
+from the revised views.
 
 
 Outline and pins
 ----------------
 
 The revised die is 350.64 x 175.32 µm (*Vestry-TIE specification*, section "Floorplan
-computation"); the old build's was 346.32 x 173.16 µm. Every signal pin is on M5, at the
-north or south edge, as a 0.024 x 0.084 µm shape. The positions below are counted from the west
-edge in the old build's abstract.
+computation"). Every signal pin is on M5, at the north or south edge, as a 0.024 x 0.084 µm shape.
+The positions below are the pin centres, counted from the west edge, in the revised abstract
+(``make handoff`` on top-route-8).
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +31,29 @@ edge in the old build's abstract.
 
    * - Pins
      - Edge
-     - Position (old build)
+     - Position
    * - ``ch<c>_lane<l>_clk``, ``_rst_n``, ``_data``, ``_ctrl`` (70 per channel)
      - south
-     - 22.2 to 62.2 µm for channel 0, shifted by 86.832 µm for each further channel, below
-       ``u_channel<c>``
+     - 21.0 to 61.2 µm for channel 0, 110.0 to 150.2 µm for channel 1 and 288.0 to 328.2 µm for
+       channel 3, below ``u_channel<c>``
    * - ``core_clk``
      - north
-     - 173.15 µm, the centre of the edge
+     - 175.31 µm, the centre of the edge
    * - ``res_*``, ``trigger``, ``axi_*``, ``irq``, ``cfg_clk_out``, ``rst_n``, ``scan_out``
      - north
-     - 154.4 to 181.3 µm, with the upper bits of ``axi_araddr`` and ``axi_awaddr`` up to 325.3 µm
-   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - 159.7 to 186.8 µm, with the upper bits of ``axi_araddr`` and ``axi_awaddr`` up to 330.8 µm
+   * - ``scan_clk``
      - north
-     - 296.2 to 296.5 µm
+     - 167.92 µm
+   * - ``scan_en``, ``scan_mode``
+     - north
+     - 301.8 to 302.0 µm
    * - ``scan_in``
      - north
-     - 323.7 to 324.7 µm
+     - 329.2 to 330.2 µm
    * - ``VDD``, ``VSS``
      - top
-     - M9 stripes (31 VDD, 32 VSS) and M8 stripes (15 VDD, 16 VSS), 1.6 µm wide at a 10.8 µm
+     - M9 stripes (32 VDD, 32 VSS) and M8 stripes (16 VDD, 16 VSS), 1.6 µm wide at a 10.8 µm
        pitch over the whole core
 
 The ports, their formats and the register map are given in *Vestry-TIE interface*.
@@ -63,15 +67,15 @@ Drive ``core_clk`` from the chip's PLL and the eight lane clocks from the PHY. T
 ``cfg_clk_out``. You must clock your AXI4-Lite master from ``cfg_clk_out``.
 
 The insertion delay is counted from the block's pin to every flop, through the partitions, for a
-rising edge. The figures below are the clock-tree paths of the old build's timing models, which
-are measured with an ideal transition at the pin. The flat timing of the same layouts at SS, with
-the ``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, reached later flops: ``core_clk``
-524.6 ps, ``cfg_clk`` 487.4 ps and the lane clocks at most 248.5 ps (top-route-5). On the revised
-layouts the flat timing reads, from the pin to every flop (mean, latest): ``core_clk`` 521.2 and
-559.2 ps at SS, 307.2 and 332.6 ps at FF; ``cfg_clk`` 471.5 and 496.2 ps at SS, 262.7 and 279.1 ps
-at FF; the lane clocks 231.7 to 238.2 and at most 243.1 ps at SS; ``scan_clk`` in ``shift`` 540.8
-and 586.7 ps at SS with 87.8 ps of skew, 310.4 and 341.0 ps at FF with 68.9 ps (flat timing on
-top-route-7).
+rising edge. The figures below are the clock-tree paths of the revised timing models (``make
+handoff`` on top-route-8), which are measured with an ideal transition at the pin. The earliest
+``scan_clk`` path ends at the lock-up latches, which take the shift clock from its pin. With the
+``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, the flat timing of the revised
+layouts reads, from the pin to every flop (mean, latest): ``core_clk`` 522.6 and
+576.9 ps at SS, 307.8 and 350.9 ps at FF; ``cfg_clk`` 470.3 and 493.9 ps at SS, 262.2 and 277.9 ps
+at FF; the lane clocks 226.6 to 229.2 and at most 234.1 ps at SS; ``scan_clk`` in ``shift`` 537.1
+and 605.3 ps at SS with 108.0 ps of skew, 307.9 and 359.6 ps at FF with 88.6 ps (flat timing on
+top-route-8).
 
 .. list-table::
    :header-rows: 1
@@ -85,32 +89,32 @@ top-route-7).
      - Cap (ps)
    * - ``core_clk``
      - 888.9 ps
-     - 376.8 to 491.8
-     - 278.9 to 371.6
-     - 221.8 to 301.7
+     - 425.7 to 572.0
+     - 314.6 to 430.3
+     - 250.3 to 348.9
      - 590
    * - ``cfg_clk``, from ``core_clk``
      - 1777.8 ps
-     - 358.0 to 468.9
-     - 257.8 to 344.0
-     - 201.5 to 273.0
+     - 388.1 to 489.0
+     - 276.9 to 353.4
+     - 214.7 to 275.9
      - 710
    * - ``ch<c>_lane<l>_clk``
      - 1999.4 ps
-     - 187.0 to 217.4
-     - 137.9 to 161.2
-     - 110.2 to 129.7
+     - 179.9 to 212.6
+     - 133.4 to 156.1
+     - 107.1 to 124.5
      - 590
-   * - ``scan_clk`` (``shift``, former shift clock)
+   * - ``scan_clk`` (``shift``)
      - 10 ns
-     - 59.4 to 637.8
-     - 46.2 to 477.8
-     - 38.5 to 385.3
+     - 31.6 to 571.9
+     - 23.1 to 430.3
+     - 18.4 to 348.0
      - none
 
 ``cfg_clk_out`` leaves the block within 30 ps of the mean ``cfg_clk`` arrival at the AXI4-Lite
 registers, so the interface budgets hold for a master on ``cfg_clk_out``. The revised offset is
-+21.5 ps at SS and -0.5 ps at FF (flat timing on top-route-7); the old build's was +0.4 ps and
++22.6 ps at SS and +0.2 ps at FF (flat timing on top-route-8); the old build's was +0.4 ps and
 -9.1 ps. Its timing model relates the
 AXI4-Lite ports to ``core_clk``, because ``cfg_clk`` is generated inside, and the block's SDC
 relates their budgets to ``cfg_clk_out`` with a multicycle path of two ``core_clk`` cycles.
@@ -193,7 +197,7 @@ latches join the partition's chains in each top chain, 16 in all (top-cts-3). Th
 former shift clock, with a ``scan_clk`` port on each partition, and a ``scan_clk`` skew of 592.1 ps
 (flat timing on top-route-5). In the revised build the scan flush traces 2,906 flops in chains 0
 to 5, 2,901 in chain 6 and 2,873 in chain 7, each through two partition chains and two lock-up
-latches, and passes on both final netlists (scan flush on top-route-7): one load takes 2,906 shift
+latches, and passes on both final netlists (scan flush on top-route-8): one load takes 2,906 shift
 cycles, 29.1 µs at 100 MHz.
 
 
@@ -222,7 +226,7 @@ pins must therefore come out of the chip's own budget. The SRAMs are taken at 1.
      - 0.104% (VDD), 0.096% (VSS), channel-signoff-10 (0.095% and 0.101%, channel-signoff-6)
    * - ``vtie_top``
      - 1.5%
-     - 0.87% on the worst rail, top-signoff-8 (0.78%, top-signoff-7)
+     - 0.82% on the worst rail, top-signoff-10 (0.78%, top-signoff-7)
 
 
 Power
@@ -232,8 +236,8 @@ Power is taken at TT with the activity of the testbench's run ``workload`` on ea
 netlist. The top's figure reads the partitions through their timing views, which carry no power, so the
 block's total adds the four partitions. The SRAMs have typical-only models, whose Liberty charges
 1.345 pJ on every clock edge whether or not the SRAM is used, so every figure is an estimate.
-Sign-off's figure for the top, 80.68 mW (top-signoff-7) and 81.18 mW on the revised top
-(top-signoff-8), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
+Sign-off's figure for the top, 80.68 mW (top-signoff-7) and 81.77 mW on the revised top
+(top-signoff-10), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
 table leaves that out. The revised top's breakdown by group was not taken. The breakdown by group (clock network,
 registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells-power.
 
@@ -296,8 +300,8 @@ simulation from four initial states, and it passed there with the same figures.
 Routing keep-outs
 -----------------
 
-The abstract obstructs M1 to M7 over the block from 2.16 µm to 344.14 µm in x, the whole height,
-in the old build. Do not route signals over the block. M8 and M9 above it carry the block's grid,
+The abstract obstructs M1 to M7 over the block from 1.08 µm to 349.54 µm in x, the whole height
+(``make handoff`` on top-route-8). Do not route signals over the block. M8 and M9 above it carry the block's grid,
 which you connect to with your own power stripes. Reach the signal pins on M5 from outside the
 block's edge.
 
@@ -345,28 +349,49 @@ The check reads the abstract and each timing model with the block as a macro in 
 netlist, times the block's ports against that corner's SDC in both modes, and links each netlist
 with the kit's cells, reading the parasitics of the logical ones. It fails on a missing view, a pin
 that the abstract and the timing model do not share, or a cell without a view. It does not read
-the GDS. On the old build every port met its budget, with at least +5.9 ps of setup slack (SS,
-``func``) and +5.0 ps of hold slack (FF, ``shift``).
+the GDS. On top-route-8 every view was read and every netlist linked. The ports met their budgets
+except three groups, which the top's own sign-off passes (top-signoff-10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Corner and mode
+     - Worst slack
+     - Ports
+   * - SS, ``func``, setup
+     - -27.0 ps
+     - ``scan_out[0]`` to ``[6]``
+   * - TT, ``shift``, hold
+     - -2.4 ps
+     - 3 AXI4-Lite outputs
+   * - FF, ``shift``, hold
+     - -11.7 ps
+     - 25 AXI4-Lite outputs (``axi_rdata`` bits among them)
+
+For ``scan_out`` the difference was traced. The block's own timing credits the clock path that the
+launching register shares with the register its budget counts from, and a timing model with the
+budget moved to the pin cannot. The AXI4-Lite outputs in ``shift`` were not traced. Treat these
+figures as the views' limits, not as the block's timing.
 
 The timing models take no input transition into account. Their checks are single values, written
 with an ideal transition at every pin, as the partition's views are. With the
-``BUFx4_ASAP7_75t_R`` driver of the sign-off runs, the mean arrival at the top's registers is
-16.2 ps later for ``core_clk`` and 37.0 ps later for ``scan_clk`` at SS in the old build, so the
-shift-mode hold miss at ``scan_in[7]`` shows as +26.2 ps in the views.
+``BUFx4_ASAP7_75t_R`` driver of the sign-off runs, the mean arrival at the top's registers at SS is
+4.6 ps later for ``core_clk`` and 31.3 ps later for ``scan_clk`` than the views give (top-route-8).
 
 
 Open items
 ----------
 
-- Setup at SS misses by 14.1 ps on 21 endpoints inside the top (top-signoff-8). Setup at TT and
-  FF and hold in both modes at every corner are met; the old build's shift-mode hold miss at
-  ``scan_in[7]`` is gone.
-- The clock slew at TT reaches 97.4 ps against 60 ps on three leaf nets of two gated trees inside
-  the top (top-signoff-8).
-- Flat, across both levels, shift-mode hold misses by up to 1.1 ps at FF on 12 paths inside the
-  partitions' lane 0 buffers (flat timing on top-route-7).
-- The pin positions, the keep-outs and the hand-off views' figures in these notes are the old
-  build's, marked so.
+- Setup at SS misses by 10.3 ps on 9 endpoints inside the top (top-signoff-10), eight in the merge's
+  head key loop and one in the measure unit. Setup at TT and FF and hold in both modes at every
+  corner are met.
+- Flat, across both levels, the ``scan_clk`` skew at SS is 108.0 ps against 100 ps, and functional
+  hold at FF misses by up to 3.0 ps on four paths from a partition's output registers into the top
+  (flat timing on top-route-8). The levels' own sign-off does not see either.
+- Timed through the hand-off views against their SDC, ``scan_out`` misses setup by up to 27.0 ps
+  at SS in ``func``, and AXI4-Lite outputs miss hold by up to 11.7 ps at FF in ``shift`` (see
+  "Hand-off views").
 - Power in ``shift`` has not been measured.
 - No document or run gives a keep-out between the block's edge and your cells.
 - The partition's utilization, 60.6% in the old build, is 57.4% in the revised one

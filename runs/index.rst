@@ -55,6 +55,8 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-signoff-8, vtie_top, "revised top, sign-off (failed: setup, clock slew, structure, faults)", -14.1, -91.0, +2.0 (shift), 0, 0, 31850, `top-route-7.rst`_
    top-signoff-9, vtie_top, "revised top, sign-off again (SIGNOFF OPEN: setup, clock slew)", -14.1, -91.0, +2.0 (shift), 0, 0, 31850, `top-route-7.rst`_
    channel-signoff-10, vtie_channel, "revised partition, sign-off on commit 3e624b1 (SIGNOFF PASS)", +19.0, 0, +1.0 (shift), 0, 0, 2803, `top-route-7.rst`_
+   top-route-8, vtie_top, "revised top from placement: pin buffers, leaf buffers moved, clock delay for setup", -10.3 (extracted, after swaps), -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
+   top-signoff-10, vtie_top, "make signoff (failed: a pending row with nothing under it; open: setup)", -10.3, -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -97,6 +99,7 @@ the gating of commit ec40c30 for a placement run's timing (its record says why).
 .. _channel-signoff-8.rst: channel-signoff-8.rst
 .. _top-route-6.rst: top-route-6.rst
 .. _top-route-7.rst: top-route-7.rst
+.. _top-route-8.rst: top-route-8.rst
 .. _top-cells-power.rst: top-cells-power.rst
 .. _gray-buses.rst: gray-buses.rst
 .. _mutants.rst: mutants.rst
