@@ -57,6 +57,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-signoff-10, vtie_channel, "revised partition, sign-off on commit 3e624b1 (SIGNOFF PASS)", +19.0, 0, +1.0 (shift), 0, 0, 2803, `top-route-7.rst`_
    top-route-8, vtie_top, "revised top from placement: pin buffers, leaf buffers moved, clock delay for setup", -10.3 (extracted, after swaps), -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
    top-signoff-10, vtie_top, "make signoff (failed: a pending row with nothing under it; open: setup)", -10.3, -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
+   top-signoff-11, vtie_top, "sign-off again with --record (SIGNOFF OPEN: setup)", -10.3, -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_

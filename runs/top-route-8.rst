@@ -79,6 +79,14 @@ The clock slew at TT is 52.4 ps against 60 ps (97.4 ps in top-signoff-9), so the
 nothing left to cover and is removed. Hold is met in both modes at every corner: functional +0.7 ps at FF,
 shift-mode +2.7 ps at FF. DRC, LVS, routing, IR drop, equivalence, gate-level simulation and the rest pass.
 
+With that row removed, ``signoff run signoff/vtie_top.toml --record`` on the same databases
+(top-signoff-11) gave::
+
+   PASS  clocks       13 of 13 items passed, 1180 s
+   SIGNOFF OPEN vtie_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
+
+and wrote its figures to ``runs/signoff.csv``.
+
 Setup at SS misses by 10.3 ps on 9 endpoints, TNS -31.1 ps (top-signoff-9: -14.1 ps on 21, -91.0 ps):
 
 .. list-table::

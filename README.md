@@ -21,8 +21,9 @@ clock buffers moved to their sinks, and clock delay for registers that miss setu
 after them. `make signoff` on it (top-signoff-10) passes 29 checks at the top, among them hold in both
 modes at every corner, the clock slew (52.4 ps against 60 ps), DRC, LVS and IR drop. Setup at SS still
 misses by 10.3 ps on 9 endpoints, eight in the merge's head key loop and one in the measure unit, and
-stays open in `signoff/pending`. The run reported FAIL only because the pending row for the clock slew,
-now met, had to be removed. Flat timing across both levels misses in two places that the levels' own
+stays open in `signoff/pending`. That run reported FAIL only because the pending row for the clock
+slew, now met, had to be removed; run again without it (top-signoff-11), the top gives SIGNOFF OPEN on
+setup alone. Flat timing across both levels misses in two places that the levels' own
 sign-off does not see: the `scan_clk` skew at SS is 108.0 ps against 100 ps, and functional hold at FF
 misses by 3.0 ps on four paths from a partition's output registers into the top. The run record
 `runs/top-route-8.rst` gives the causes. `make handoff` now builds every view of the block and checks
