@@ -27,7 +27,9 @@ setup alone. Flat timing across both levels misses in two places that the levels
 sign-off does not see: the `scan_clk` skew at SS is 108.0 ps against 100 ps, and functional hold at FF
 misses by 3.0 ps on four paths from a partition's output registers into the top. The run record
 `runs/top-route-8.rst` gives the causes. `make handoff` now builds every view of the block and checks
-them as an integrator reads them.
+them as an integrator reads them. Timed through those views, `scan_out` misses setup by up to 27.0 ps
+(SS) and AXI4-Lite outputs miss shift-mode hold by up to 11.7 ps (FF), where the top's own sign-off
+passes; the integration notes give what was traced.
 
 The revision behind these runs, each change with its reason in the specification and in
 `doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
