@@ -36,7 +36,7 @@ floorplan-top: synth-top views-channel
 	$(STAGE) vtie_top floorplan
 pdn-top: floorplan-top
 	$(STAGE) vtie_top pdn
-place-top: pdn-top
+place-top: pdn-top handoff-channel
 	$(STAGE) vtie_top place
 cts-top: place-top
 	$(STAGE) vtie_top cts

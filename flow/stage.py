@@ -89,11 +89,13 @@ STAGES = {
     },
 }
 
-# The top is built to its routed database on the partition's early views, written from its clock-tree database,
-# so that it can start while the partition is routed. Its ECO, its final stage's swaps, its GDS and its sign-off
-# read the hand-off views of the routed partition, whose core clock arrives about 12 ps earlier at SS than the
-# early views say (channel-signoff-9). Both are merged over the two modes.
-LATE = {"eco", "final", "gds", "handoff"}
+# The top's floorplan and grid read the partition's early views, written from its clock-tree database, so that
+# the landing checks reach the top's floorplan without routing the partition. Placement and every later stage read
+# the hand-off views of the routed partition. On the early views the top's hold repair left the partition's
+# record outputs 15 ps of margin that the routed partition, whose core clock arrives earlier, took back: sign-off
+# read +0.7 ps and flat timing -3.0 ps at FF into u_queue1.in_time_q (top-route-8). Both are merged over the
+# two modes.
+LATE = {"place", "cts", "route", "eco", "final", "gds", "handoff"}
 
 # The database that the final stage starts from. At the top, the shift-mode hold ECO (5_eco.odb, routed clean
 # in top-eco-1) mends the chain hops that the repair before routing leaves: in top-route-6 and top-route-7 one

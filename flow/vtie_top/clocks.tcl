@@ -456,8 +456,21 @@ proc centre_leaf_buffers {} {
 # Delay the clock of registers that miss setup while their outputs have time to spare, one buffer for each group
 # of them on a leaf net. On the routed top the worst endpoints (the measure unit's first differences and the
 # queues' head registers) missed by up to 14.1 ps, and the paths out of the same registers had 460 to 670 ps to
-# spare (top-signoff-9). A BUFx4 moves a group by about 20 ps at SS.
+# spare (top-signoff-9). A BUFx4 moves a group by about 20 ps at SS. A register whose delayed clock would come
+# after the latest register of its clock is left out, since the shift clock runs down the same leaves: without
+# that, 92 delayed flops set the flat scan_clk skew to 108.0 ps against 100 ps (top-route-8).
 proc skew_critical_captures {} {
+    # Find the latest register of each clock before any delay
+    set latest {}
+    foreach clock [get_clocks {core_clk cfg_clk}] {
+        set worst 0.0
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+        }
+        dict set latest [get_name $clock] $worst
+        puts [format "cts: latest %s register at %.1f ps" [get_name $clock] $worst]
+    }
+
     # Leave out the registers on port paths, which sign-off holds near the mean arrival
     set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
         {^(scan_en|scan_mode|scan_clk)$}]
@@ -470,6 +483,7 @@ proc skew_critical_captures {} {
     }
 
     set groups {}
+    set too_late 0
     foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
         set name [get_full_name $cell]
         if {[dict exists $port_registers $name]} {
@@ -484,6 +498,11 @@ proc skew_critical_captures {} {
             continue
         }
         set pin [get_pins $name/CLK]
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        if {![dict exists $latest $clock] || [get_property $pin arrival_max_rise] + 25.0 > [dict get $latest $clock]} {
+            incr too_late
+            continue
+        }
         dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
     }
     set registers 0
@@ -499,5 +518,6 @@ proc skew_critical_captures {} {
             -buffer_name ${net}_skew -net_name ${net}_skew_net
         incr registers [llength $pins]
     }
-    puts "cts: $registers registers on [dict size $groups] leaf nets delayed for setup, [dict size $port_registers] port registers left out"
+    puts "cts: $registers registers on [dict size $groups] leaf nets delayed for setup, [dict size $port_registers] port registers\
+        and $too_late late registers left out"
 }

@@ -124,8 +124,10 @@ The sign-off command checks each level alone; the top reads the partition throug
 Each view merges the partition's functional and shift-mode views of one corner, with every arc
 conditioned on `scan_mode`, because the partition's lane clock muxes select the core clock in shift
 mode behind its pins and the command takes one view per corner for both modes
-(`build/vtie_channel/handoff/merged`; the top's flow reads the same kind of views of the partition's
-clock-tree database, `build/vtie_channel/views/merged`).
+(`build/vtie_channel/handoff/merged`). The top's flow reads the same views from its placement on, and
+only its floorplan and grid read the views of the partition's clock-tree database
+(`build/vtie_channel/views/merged`), so that `make check` reaches the top's floorplan without routing
+the partition.
 The project's own scripts cover what it does not: `scripts/flat_timing.py` times the top with the four
 partitions flat and reports insertion delay and skew per domain across levels, the `cfg_clk_out` offset
 and every Gray pointer bus; `scripts/cell_report.py` gives the SLVT share and utilization by the
