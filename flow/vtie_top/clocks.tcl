@@ -416,6 +416,9 @@ proc buffer_lockup_clocks {} {
 # from their sinks. The router keeps leaf nets on M2 and M3, where three of them reached 97.4 ps of clock slew
 # at TT against 60 ps (top-signoff-9); their parent nets are routed on M4 to M7.
 proc centre_leaf_buffers {} {
+    # Bring the registers left on branch nets onto leaves first, so that their leaves are centred with them
+    hang_stray_registers
+
     set block [ord::get_db_block]
     set moved 0
     foreach net [$block getNets] {
@@ -451,6 +454,63 @@ proc centre_leaf_buffers {} {
         incr moved
     }
     puts "cts: $moved leaf buffers moved"
+}
+
+# Move each register that the tree builder left on a branch net, far from that net's buffer, to the nearest leaf
+# of the same tree. The router keeps a net that clocks a register off the clock layers, so such a branch runs on
+# M2 and M3: u_queue0.in_marker_q sat 80 um from its level-5 buffer and saw 61.2 ps of clock slew at TT
+# against 60 ps, and the leaf buffers on the same net up to 56.5 ps (top-route-9). On a leaf it is clocked
+# with its neighbours.
+proc hang_stray_registers {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set branches {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set tree [regsub {^clknet_(leaf_)?[0-9_]*} [$net getName] {}]
+        if {[string match clknet_leaf_* [$net getName]]} {
+            dict lappend leaves $tree $net
+        } else {
+            lappend branches $net
+        }
+    }
+    set moved 0
+    foreach net $branches {
+        set tree [regsub {^clknet_[0-9_]*} [$net getName] {}]
+        if {![dict exists $leaves $tree]} {
+            continue
+        }
+        lassign [[$net getFirstOutput] getAvgXY] -> driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(SDFH|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] -> x y
+            set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            if {$distance <= 30.0} {
+                continue
+            }
+            set nearest ""
+            set best 1e12
+            foreach leaf [dict get $leaves $tree] {
+                lassign [[$leaf getFirstOutput] getAvgXY] -> leaf_x leaf_y
+                set span [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                if {$span < $best} {
+                    set best $span
+                    set nearest $leaf
+                }
+            }
+            $iterm disconnect
+            $iterm connect $nearest
+            puts [format "cts: [[$iterm getInst] getName] moved from [$net getName] (%.1f um) to [$nearest getName] (%.1f um)" \
+                $distance [ord::dbu_to_microns $best]]
+            incr moved
+        }
+    }
+    puts "cts: $moved registers moved from branch nets to leaves"
 }
 
 # Delay the clock of registers that miss setup while their outputs have time to spare, one buffer for each group
