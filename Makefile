@@ -30,7 +30,7 @@ gds-channel: final-channel
 handoff-channel: final-channel
 	$(STAGE) vtie_channel handoff
 
-synth-top:
+synth-top: views-channel
 	$(STAGE) vtie_top synth
 floorplan-top: synth-top views-channel
 	$(STAGE) vtie_top floorplan

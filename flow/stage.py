@@ -178,6 +178,9 @@ def main():
     spec = STAGES[stage]
     inputs = expand(spec["inputs"], level, build)
     views = channel_views(stage)
+    # The top's synthesis takes the partition as a black box with the timing view of its clock-tree database
+    if level == "vtie_top" and stage == "synth":
+        inputs += ["build/vtie_channel/views/vtie_channel.lef", "build/vtie_channel/views/vtie_channel_slow.lib"]
     if level == "vtie_top" and stage != "synth":
         inputs += [f"{views}/vtie_channel.lef", f"{views}/vtie_channel_slow.lib", f"{views}/vtie_channel_fast.lib"]
         if stage == "gds":
