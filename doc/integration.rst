@@ -7,10 +7,10 @@ channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed 
 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
 
 The block is not signed off. The partition passes sign-off on the revised design
-(channel-signoff-10). The revised top, rebuilt from placement on the same RTL (top-route-8), passes
-every sign-off check but setup at SS, which misses by 10.3 ps on 9 endpoints inside the top
-(top-signoff-10, see "Open items"); its hold, clock slew, DRC, LVS and IR drop pass. Figures marked
-*revised* come from top-route-8 and channel-signoff-10 unless a run is named. Figures marked *old
+(channel-signoff-10). The revised top, rebuilt from placement on the same RTL (top-route-9), passes
+every sign-off check but the clock slew at TT, which is 61.2 ps against 60 ps at one register clock pin
+(top-signoff-14, see "Open items"); its setup, hold, DRC, LVS and IR drop pass. Figures marked
+*revised* come from top-route-9 and channel-signoff-10 unless a run is named. Figures marked *old
 build* come from the final databases of top-route-5 (with the final stage of top-signoff-6) and
 channel-signoff-6, before the revision: the shift clock now enters each partition through
 ``core_clk``, the partition's ``scan_clk`` port is gone, and both outlines grew. Take those again
@@ -23,7 +23,7 @@ Outline and pins
 The revised die is 350.64 x 175.32 µm (*Vestry-TIE specification*, section "Floorplan
 computation"). Every signal pin is on M5, at the north or south edge, as a 0.024 x 0.084 µm shape.
 The positions below are the pin centres, counted from the west edge, in the revised abstract
-(``make handoff`` on top-route-8).
+(``make handoff`` on top-route-9, as on top-route-8).
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +68,14 @@ Drive ``core_clk`` from the chip's PLL and the eight lane clocks from the PHY. T
 
 The insertion delay is counted from the block's pin to every flop, through the partitions, for a
 rising edge. The figures below are the clock-tree paths of the revised timing models (``make
-handoff`` on top-route-8), which are measured with an ideal transition at the pin. The earliest
+handoff`` on top-route-9), which are measured with an ideal transition at the pin. The earliest
 ``scan_clk`` path ends at the lock-up latches, which take the shift clock from its pin. With the
 ``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, the flat timing of the revised
-layouts reads, from the pin to every flop (mean, latest): ``core_clk`` 522.6 and
-576.9 ps at SS, 307.8 and 350.9 ps at FF; ``cfg_clk`` 470.3 and 493.9 ps at SS, 262.2 and 277.9 ps
-at FF; the lane clocks 226.6 to 229.2 and at most 234.1 ps at SS; ``scan_clk`` in ``shift`` 537.1
-and 605.3 ps at SS with 108.0 ps of skew, 307.9 and 359.6 ps at FF with 88.6 ps (flat timing on
-top-route-8).
+layouts reads, from the pin to every flop (mean, latest): ``core_clk`` 498.6 and
+533.1 ps at SS, 294.2 and 314.1 ps at FF; ``cfg_clk`` 466.3 and 499.6 ps at SS, 261.3 and 284.7 ps
+at FF; the lane clocks 226.6 to 229.2 and at most 234.0 ps at SS; ``scan_clk`` in ``shift`` 516.1
+and 560.7 ps at SS with 82.3 ps of skew, 297.0 and 322.5 ps at FF with 50.5 ps (flat timing on
+top-route-9).
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +89,15 @@ top-route-8).
      - Cap (ps)
    * - ``core_clk``
      - 888.9 ps
-     - 425.7 to 572.0
-     - 314.6 to 430.3
-     - 250.3 to 348.9
+     - 387.9 to 528.3
+     - 290.2 to 388.5
+     - 234.5 to 310.8
      - 590
    * - ``cfg_clk``, from ``core_clk``
      - 1777.8 ps
-     - 388.1 to 489.0
-     - 276.9 to 353.4
-     - 214.7 to 275.9
+     - 380.3 to 494.8
+     - 274.2 to 360.1
+     - 214.4 to 282.8
      - 710
    * - ``ch<c>_lane<l>_clk``
      - 1999.4 ps
@@ -107,14 +107,14 @@ top-route-8).
      - 590
    * - ``scan_clk`` (``shift``)
      - 10 ns
-     - 31.6 to 571.9
-     - 23.1 to 430.3
-     - 18.4 to 348.0
+     - 31.4 to 528.2
+     - 23.0 to 388.5
+     - 18.3 to 309.8
      - none
 
 ``cfg_clk_out`` leaves the block within 30 ps of the mean ``cfg_clk`` arrival at the AXI4-Lite
 registers, so the interface budgets hold for a master on ``cfg_clk_out``. The revised offset is
-+22.6 ps at SS and +0.2 ps at FF (flat timing on top-route-8); the old build's was +0.4 ps and
++25.9 ps at SS and +3.1 ps at FF (flat timing on top-route-9); the old build's was +0.4 ps and
 -9.1 ps. Its timing model relates the
 AXI4-Lite ports to ``core_clk``, because ``cfg_clk`` is generated inside, and the block's SDC
 relates their budgets to ``cfg_clk_out`` with a multicycle path of two ``core_clk`` cycles.
@@ -197,7 +197,7 @@ latches join the partition's chains in each top chain, 16 in all (top-cts-3). Th
 former shift clock, with a ``scan_clk`` port on each partition, and a ``scan_clk`` skew of 592.1 ps
 (flat timing on top-route-5). In the revised build the scan flush traces 2,906 flops in chains 0
 to 5, 2,901 in chain 6 and 2,873 in chain 7, each through two partition chains and two lock-up
-latches, and passes on both final netlists (scan flush on top-route-8): one load takes 2,906 shift
+latches, and passes on both final netlists (scan flush on top-route-9): one load takes 2,906 shift
 cycles, 29.1 µs at 100 MHz.
 
 
@@ -226,7 +226,7 @@ pins must therefore come out of the chip's own budget. The SRAMs are taken at 1.
      - 0.104% (VDD), 0.096% (VSS), channel-signoff-10 (0.095% and 0.101%, channel-signoff-6)
    * - ``vtie_top``
      - 1.5%
-     - 0.82% on the worst rail, top-signoff-10 (0.78%, top-signoff-7)
+     - 0.83% on the worst rail, top-signoff-14 (0.78%, top-signoff-7)
 
 
 Power
@@ -236,8 +236,8 @@ Power is taken at TT with the activity of the testbench's run ``workload`` on ea
 netlist. The top's figure reads the partitions through their timing views, which carry no power, so the
 block's total adds the four partitions. The SRAMs have typical-only models, whose Liberty charges
 1.345 pJ on every clock edge whether or not the SRAM is used, so every figure is an estimate.
-Sign-off's figure for the top, 80.68 mW (top-signoff-7) and 81.77 mW on the revised top
-(top-signoff-10), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
+Sign-off's figure for the top, 80.68 mW (top-signoff-7) and 81.61 mW on the revised top
+(top-signoff-14), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
 table leaves that out. The revised top's breakdown by group was not taken. The breakdown by group (clock network,
 registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells-power.
 
@@ -250,10 +250,10 @@ registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells
      - Each partition
      - Block
    * - ``func``
-     - 52.2 mW: own cells 21.1 mW, of which 13.1 mW clock network, and SRAMs 31.0 mW
-       (top-cells-power on top-route-5)
+     - 52.5 mW on the revised top: own cells 21.5 mW and SRAMs 31.0 mW (top-signoff-14); on
+       top-route-5 the clock network took 13.1 of the own cells' 21.1 mW (top-cells-power)
      - 4.36 mW (channel-signoff-6), 4.52 mW on the revised partition (channel-signoff-10)
-     - about 69.6 mW
+     - about 70.6 mW
    * - ``shift``
      - open item
      - open item
@@ -301,7 +301,7 @@ Routing keep-outs
 -----------------
 
 The abstract obstructs M1 to M7 over the block from 1.08 µm to 349.54 µm in x, the whole height
-(``make handoff`` on top-route-8). Do not route signals over the block. M8 and M9 above it carry the block's grid,
+(``make handoff`` on top-route-9). Do not route signals over the block. M8 and M9 above it carry the block's grid,
 which you connect to with your own power stripes. Reach the signal pins on M5 from outside the
 block's edge.
 
@@ -349,49 +349,37 @@ The check reads the abstract and each timing model with the block as a macro in 
 netlist, times the block's ports against that corner's SDC in both modes, and links each netlist
 with the kit's cells, reading the parasitics of the logical ones. It fails on a missing view, a pin
 that the abstract and the timing model do not share, or a cell without a view. It does not read
-the GDS. On top-route-8 every view was read and every netlist linked. The ports met their budgets
-except three groups, which the top's own sign-off passes (top-signoff-10):
+the GDS. On top-route-9 every view was read and every netlist linked. The ports met their budgets
+except ``scan_out[1]`` to ``[6]`` in ``func`` at SS, which miss setup by up to 41.8 ps and which the
+top's own sign-off passes (top-signoff-14). In ``func`` the scan outputs carry nothing. On top-route-8
+the AXI4-Lite outputs also missed hold in ``shift``, by up to 11.7 ps at FF; on top-route-9 they hold
+by 18.1 ps at FF and 31.1 ps at TT.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Corner and mode
-     - Worst slack
-     - Ports
-   * - SS, ``func``, setup
-     - -27.0 ps
-     - ``scan_out[0]`` to ``[6]``
-   * - TT, ``shift``, hold
-     - -2.4 ps
-     - 3 AXI4-Lite outputs
-   * - FF, ``shift``, hold
-     - -11.7 ps
-     - 25 AXI4-Lite outputs (``axi_rdata`` bits among them)
-
-For ``scan_out`` the difference was traced. The block's own timing credits the clock path that the
+Both differences were traced. For ``scan_out``, the block's own timing credits the clock path that the
 launching register shares with the register its budget counts from, and a timing model with the
-budget moved to the pin cannot. The AXI4-Lite outputs in ``shift`` were not traced. Treat these
-figures as the views' limits, not as the block's timing.
+budget moved to the pin cannot. For the AXI4-Lite outputs, the SDC moves each hold budget to the pin
+with the late clock arrival at its reference register (``result_data[47]``, 308.0 ps at FF on
+top-route-8), where the block's sign-off counts the early arrival (269.6 ps). The 38.4 ps between the
+two is the 5% derate on either side of that register's clock path, so the SDC is the more conservative
+of the two. Treat these figures as the views' limits, not as the block's timing.
 
 The timing models take no input transition into account. Their checks are single values, written
 with an ideal transition at every pin, as the partition's views are. With the
 ``BUFx4_ASAP7_75t_R`` driver of the sign-off runs, the mean arrival at the top's registers at SS is
-4.6 ps later for ``core_clk`` and 31.3 ps later for ``scan_clk`` than the views give (top-route-8).
+4.6 ps later for ``core_clk`` and 30.5 ps later for ``scan_clk`` than the views give (top-route-9).
 
 
 Open items
 ----------
 
-- Setup at SS misses by 10.3 ps on 9 endpoints inside the top (top-signoff-10), eight in the merge's
-  head key loop and one in the measure unit. Setup at TT and FF and hold in both modes at every
-  corner are met.
-- Flat, across both levels, the ``scan_clk`` skew at SS is 108.0 ps against 100 ps, and functional
-  hold at FF misses by up to 3.0 ps on four paths from a partition's output registers into the top
-  (flat timing on top-route-8). The levels' own sign-off does not see either.
-- Timed through the hand-off views against their SDC, ``scan_out`` misses setup by up to 27.0 ps
-  at SS in ``func``, and AXI4-Lite outputs miss hold by up to 11.7 ps at FF in ``shift`` (see
-  "Hand-off views").
+- The clock slew at TT is 61.2 ps against 60 ps at one register clock pin of the top,
+  ``u_queue0.in_marker_q`` (top-signoff-14). Setup and hold are met in both modes at every corner, and
+  flat timing across both levels passes (top-route-9).
+- The top's setup at SS holds by 3.8 ps, and the merge's head key loop sits within a few ps of the
+  limit, so a rebuild can miss it again.
+- ``make signoff`` from a clean checkout has not been run.
+- Timed through the hand-off views against their SDC, ``scan_out`` misses setup by up to 41.8 ps
+  at SS in ``func`` (see "Hand-off views").
 - Power in ``shift`` has not been measured.
 - No document or run gives a keep-out between the block's edge and your cells.
 - The partition's utilization, 60.6% in the old build, is 57.4% in the revised one

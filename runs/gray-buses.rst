@@ -6,6 +6,8 @@ Revised design: top-route-7 with channel-signoff-10
 
 The flat timing of ``make signoff`` on top-route-8 (flow of commit 91d0158) with the same partition gives
 every bus within 0.1 ps of the figures below, at most 148.4 ps of delay and 64.0 ps of skew, and all pass.
+The flat timing of the project's checks on top-route-9 (flow of commit 74f50de, sign-off layouts of
+top-signoff-13 and -14) gives the same maxima at SS, and all pass.
 
 ``python3 scripts/flat_timing.py`` on commit 1fe3654 timed both levels flat from the sign-off layouts and
 parasitics of top-signoff-8 and channel-signoff-10 (``build/signoff/LEVEL/layout/final.v`` and

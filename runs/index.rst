@@ -58,6 +58,10 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-route-8, vtie_top, "revised top from placement: pin buffers, leaf buffers moved, clock delay for setup", -10.3 (extracted, after swaps), -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
    top-signoff-10, vtie_top, "make signoff (failed: a pending row with nothing under it; open: setup)", -10.3, -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
    top-signoff-11, vtie_top, "sign-off again with --record (SIGNOFF OPEN: setup)", -10.3, -31.1, +0.7 (func), 0, 0, 31896, `top-route-8.rst`_
+   top-route-9, vtie_top, "top from placement on the routed partition's views, clock delay below each clock's latest register", -1.7 (extracted by the flow), -1.7, +0.5 (func), 0, 0, 31878, `top-route-9.rst`_
+   top-signoff-12, vtie_top, "sign-off (stopped: a pending row for setup with nothing under it)", +3.8, 0, n/a, 0, n/a, 31878, `top-route-9.rst`_
+   top-signoff-13, vtie_top, "sign-off (failed: clock slew 61.2 ps at TT; the partition's run not yet ended)", +3.8, 0, +2.2 (shift), 0, 0, 31878, `top-route-9.rst`_
+   top-signoff-14, vtie_top, "sign-off again with --record (SIGNOFF OPEN: clock slew)", +3.8, 0, +2.2 (shift), 0, 0, 31878, `top-route-9.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -101,6 +105,7 @@ the gating of commit ec40c30 for a placement run's timing (its record says why).
 .. _top-route-6.rst: top-route-6.rst
 .. _top-route-7.rst: top-route-7.rst
 .. _top-route-8.rst: top-route-8.rst
+.. _top-route-9.rst: top-route-9.rst
 .. _top-cells-power.rst: top-cells-power.rst
 .. _gray-buses.rst: gray-buses.rst
 .. _mutants.rst: mutants.rst

@@ -10,26 +10,24 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Floorplan of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pin groups](runs/vtie_top_floorplan.png)
 
 The picture is drawn by `scripts/floorplan_picture.py` (`make runs/vtie_top_floorplan.png`) from the
-routed top of top-route-8.
+routed top of top-route-9.
 
 ## Status
 
 The block is **not signed off**. The partition `vtie_channel` gives SIGNOFF PASS (channel-signoff-10,
 flow and RTL of commit 3e624b1), at 57.4% utilization. The top `vtie_top` was rebuilt from placement on
-the same RTL with three flow changes (top-route-8): a buffer at each partition's test-mode pins, leaf
-clock buffers moved to their sinks, and clock delay for registers that miss setup with slack to spare
-after them. `make signoff` on it (top-signoff-10) passes 29 checks at the top, among them hold in both
-modes at every corner, the clock slew (52.4 ps against 60 ps), DRC, LVS and IR drop. Setup at SS still
-misses by 10.3 ps on 9 endpoints, eight in the merge's head key loop and one in the measure unit, and
-stays open in `signoff/pending`. That run reported FAIL only because the pending row for the clock
-slew, now met, had to be removed; run again without it (top-signoff-11), the top gives SIGNOFF OPEN on
-setup alone. Flat timing across both levels misses in two places that the levels' own
-sign-off does not see: the `scan_clk` skew at SS is 108.0 ps against 100 ps, and functional hold at FF
-misses by 3.0 ps on four paths from a partition's output registers into the top. The run record
-`runs/top-route-8.rst` gives the causes. `make handoff` now builds every view of the block and checks
-them as an integrator reads them. Timed through those views, `scan_out` misses setup by up to 27.0 ps
-(SS) and AXI4-Lite outputs miss shift-mode hold by up to 11.7 ps (FF), where the top's own sign-off
-passes; the integration notes give what was traced.
+the same RTL (top-route-9), now on the routed partition's views from placement on, and with the clock
+delay for setup held below each clock's latest register. Its sign-off (top-signoff-14) passes 29 checks,
+among them setup (+3.8 ps at SS) and hold (+2.2 ps) in both modes at every corner, DRC, LVS and IR drop,
+and gives SIGNOFF OPEN on one item: the clock slew at TT is 61.2 ps against 60 ps at one register, which
+the tree builder left on a branch net 79 um from its buffer. The clock-tree stage now moves such
+registers onto a leaf, and that fix waits for the next top build. The project's own checks pass on this
+build: flat timing across both levels (setup +3.8 ps, hold +2.4 ps, `scan_clk` skew 82.3 ps at SS), the
+Gray buses, the cell report, the scan flush and the four-state run. `make signoff` from a clean
+checkout has not been run yet. The run record `runs/top-route-9.rst` gives the causes and figures.
+`make handoff` builds every view of the block and checks them as an integrator reads them; timed through
+those views, `scan_out` misses setup in functional mode by up to 41.8 ps at SS, where the top's own
+sign-off passes, and the integration notes give what was traced.
 
 The revision behind these runs, each change with its reason in the specification and in
 `doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
@@ -54,27 +52,27 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-10 |
 | Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | channel-signoff-10 |
 | Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,660 placed | channel-signoff-10 |
-| Top timing, core_clk 888.9 ps | met | setup -10.3 ps at SS on 9 endpoints (missed; +64.1 ps at TT, +86.4 ps at FF); hold met in both modes at every corner, worst +0.7 ps (functional, FF) | top-signoff-10 |
-| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.82% | top-signoff-10 |
-| Top clock slew | 60 ps at TT | 52.4 ps (97.4 ps in top-signoff-9) | top-signoff-10 |
-| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-10 |
-| Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | top-signoff-10 |
-| Top cells (estimate) | 18,000 | 43,016 synthesized, 54,068 of its own after routing | top-signoff-10 |
+| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +3.8 ps at SS (+51.3 ps at TT, +76.3 ps at FF), hold worst +2.2 ps (shift, FF) | top-signoff-14 |
+| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.83% | top-signoff-14 |
+| Top clock slew | 60 ps at TT | 61.2 ps at one register clock pin (missed; the fix is in the clock-tree stage, not yet built) | top-signoff-14 |
+| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-14 |
+| Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | cell report on top-route-9 |
+| Top cells (estimate) | 18,000 | 43,016 synthesized, 53,933 of its own after routing | top-signoff-14 |
 | Channels between partitions | 4 to 12 um | 8.83 um | top-route-8 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 576.9 ps, cfg_clk latest 493.9 ps, lane clocks at most 234.1 ps (SS) | flat timing on top-route-8 |
-| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 82.7 ps, cfg_clk 34.6 ps, lane clocks at most 24.1 ps, scan_clk 108.0 ps at SS (missed) and 88.6 ps at FF | flat timing on top-route-8 |
-| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +22.6 ps at SS, +0.2 ps at FF | flat timing on top-route-8 |
-| SLVT share | 28% | 1.2% in the partition, 10.7% of the top's own cells, 5.5% over the block | cell report on top-route-8 |
-| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 148.4 ps and 64.0 ps over all 16 buses at SS and FF | flat timing on top-route-8 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 533.1 ps, cfg_clk latest 499.6 ps, lane clocks at most 234.0 ps (SS) | flat timing on top-route-9 |
+| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 82.3 ps, cfg_clk 48.7 ps, lane clocks at most 24.1 ps, scan_clk 82.3 ps at SS and 50.5 ps at FF | flat timing on top-route-9 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +25.9 ps at SS, +3.1 ps at FF | flat timing on top-route-9 |
+| SLVT share | 28% | 1.2% in the partition, 10.6% of the top's own cells, 5.4% over the block | cell report on top-route-9 |
+| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 148.4 ps and 64.0 ps over all 16 buses at SS and FF | flat timing on top-route-9 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
-| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-10, channel-signoff-10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-signoff-10 and channel-signoff-10 |
-| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on top-route-8 |
+| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-14, channel-signoff-10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-signoff-14 and channel-signoff-10 |
+| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on top-route-9 |
 
 The figures come from the databases built on the RTL of commit 3e624b1, the partition on the flow of commit
-f53e204 and the top on the flow of commit 91d0158.
+f53e204 and the top on the flow of commit 74f50de.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
