@@ -196,10 +196,9 @@ What is open
 
 - Clock slew at TT, 61.2 ps against 60 ps on one register clock pin; the clock-tree fix above needs a new
   top build from its clock-tree stage.
-- ``make signoff`` from a clean checkout was not run. A build of ``make layout`` from an empty folder
-  was started beside these runs on a fresh clone. It routed the partition, then stopped at the top's
-  synthesis, which reads the partition's early views while ``make`` had not yet built them; the top's
-  synthesis now depends on those views, and that build was started again with the clock-tree change
-  above. It had not reached the top's routing when this record was written.
+- ``make signoff`` from a clean checkout was not run. A build from an empty folder, started beside
+  these runs, found two faults that this build does not show (channel-signoff-11): the top's synthesis
+  ran before the partition's early views existed, and the partition built anew missed the data slew
+  limit. Both are fixed in the flow, and that build was started again.
 - The merge loop holds by only a few ps at SS: on the flow's own extraction, ``head_key0[211]`` and its
   neighbours sit within 2 ps of the limit, so a rebuild can miss again.

@@ -24,7 +24,10 @@ the tree builder left on a branch net 79 um from its buffer. The clock-tree stag
 registers onto a leaf, and that fix waits for the next top build. The project's own checks pass on this
 build: flat timing across both levels (setup +3.8 ps, hold +2.4 ps, `scan_clk` skew 82.3 ps at SS), the
 Gray buses, the cell report, the scan flush and the four-state run. `make signoff` from a clean
-checkout has not been run yet. The run record `runs/top-route-9.rst` gives the causes and figures.
+checkout has not been run yet. A build from an empty folder found that the top's synthesis could run
+before the partition's views, and that the partition built anew misses the data slew limit (346 ps
+against 320 ps at FF, channel-signoff-11), so the partition of channel-signoff-10 is not the one that
+the committed flow builds; both faults are fixed in the flow and wait for that build. The run record `runs/top-route-9.rst` gives the causes and figures.
 `make handoff` builds every view of the block and checks them as an integrator reads them; timed through
 those views, `scan_out` misses setup in functional mode by up to 41.8 ps at SS, where the top's own
 sign-off passes, and the integration notes give what was traced.
