@@ -13,14 +13,16 @@ route_globally $build/logs/congestion.rpt
 # Repair slew and setup on global-route parasitics. This session loads the slow corner alone, since with two
 # corners the divided clock's latency mixes them and the repair chases cfg_clk misses that sign-off never sees.
 # The functional constraints hold scan_en and scan_mode at 0, and scan_clk at the top, and repair skips
-# constant nets: free them. Both levels keep a slew margin of 20%, since logic nets came out of detailed routing
-# over the limit with less: 26 nets of the top up to 24% (top-signoff-4), and in the partition the elastic
-# buffers' read address fanouts (79 and 100 loads) up to 8% at a margin of 10% (channel-signoff-11).
+# constant nets: free them. Logic nets come out of detailed routing with more slew than global routing gives,
+# so both levels keep a margin: the top 20%, after 26 of its nets came out up to 24% over the limit with 10%
+# (top-signoff-4), and the partition 30%, since its placement buffers fan out up to 115 loads over 20 um or
+# more, and the elastic buffers' read address nets came out at up to 346 ps with 10% (channel-signoff-11)
+# and 325 ps at FF with 20% (channel-signoff-12), against 320 ps.
 set held_ports [dict get {vtie_channel {scan_en scan_mode} vtie_top {scan_en scan_mode scan_clk}} $level]
 proc repair_slew {report} {
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports $::held_ports]
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin [dict get {vtie_channel 30 vtie_top 20} $::level] -cap_margin 10
     set_case_analysis 0 [get_ports $::held_ports]
     global_route -start_incremental
     detailed_placement
