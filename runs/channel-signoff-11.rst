@@ -1,5 +1,5 @@
-channel-signoff-11: the partition built from an empty folder
-=============================================================
+channel-signoff-11 and -12: the partition built from an empty folder
+====================================================================
 
 ``make layout`` was started on a fresh clone of commit 74f50de with an empty ``build/``, beside the runs of
 top-route-9, to find what a build from nothing does. The partition's stages ran with 6 threads:
@@ -35,5 +35,21 @@ Two faults came out of it.
   a margin of 10%, where the top's has kept 20% since top-signoff-4; both levels now keep 20% (commit
   e5fd2f7). Setup (+18.4 ps), hold (+1.1 ps) and every other check passed.
 
-The clean build was started again on commit e5fd2f7 from the partition's routing. It had not reached the
-top's routing when this record was written, and ``make signoff`` on it has not run.
+channel-signoff-12
+------------------
+
+The clean build was started again on commit e5fd2f7 from the partition's routing (46.2 minutes), and the
+partition's sign-off of it gave::
+
+   FAIL  electrical   11 of 13 items passed, 37 s
+           fail slew/func/FF: 22 pins over; worst _15119_/C 0.3249 ns (at most 0.32), _15126_/C 0.3248 ns (at most 0.32)
+           fail slew/shift/FF: 22 pins over; worst _15119_/C 0.3249 ns (at most 0.32), _15126_/C 0.3248 ns (at most 0.32)
+   SIGNOFF FAIL vtie_channel (not signed off): 27 passed; failed: electrical
+   setup_slack_ns=0.018382 hold_slack_ns=0.000646 cell_area_um2=2779.5 power_mw=4.5251
+
+SS and TT now pass, and FF misses by 4.9 ps on the same fanouts. The slew repair runs at the slow corner
+alone, and these wire-bound nets slew about 3% more at FF than at SS. The partition holds 194 signal nets of
+more than 24 loads, up to 115, all behind placement buffers, since neither the kit nor the SDC limits
+fanout. A fanout limit would rebuffer all of them; the margin of the partition's slew repair was raised to
+30% instead (commit eed4b90), and the clean build started again from the partition's routing. Its result
+was not known when this record was written.

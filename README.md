@@ -26,8 +26,9 @@ build: flat timing across both levels (setup +3.8 ps, hold +2.4 ps, `scan_clk` s
 Gray buses, the cell report, the scan flush and the four-state run. `make signoff` from a clean
 checkout has not been run yet. A build from an empty folder found that the top's synthesis could run
 before the partition's views, and that the partition built anew misses the data slew limit (346 ps
-against 320 ps at FF, channel-signoff-11), so the partition of channel-signoff-10 is not the one that
-the committed flow builds; both faults are fixed in the flow and wait for that build. The run record `runs/top-route-9.rst` gives the causes and figures.
+against 320 ps at FF, channel-signoff-11, and 325 ps with a wider repair margin, channel-signoff-12),
+so the partition of channel-signoff-10 is not the one that the committed flow builds. The flow has been
+changed for both, and the build from an empty folder has been started again on that change. The run record `runs/top-route-9.rst` gives the causes and figures.
 `make handoff` builds every view of the block and checks them as an integrator reads them; timed through
 those views, `scan_out` misses setup in functional mode by up to 41.8 ps at SS, where the top's own
 sign-off passes, and the integration notes give what was traced.
