@@ -1,5 +1,5 @@
-channel-signoff-11 and -12: the partition built from an empty folder
-====================================================================
+channel-signoff-11 to -13: the partition built from an empty folder
+===================================================================
 
 ``make layout`` was started on a fresh clone of commit 74f50de with an empty ``build/``, beside the runs of
 top-route-9, to find what a build from nothing does. The partition's stages ran with 6 threads:
@@ -51,5 +51,16 @@ SS and TT now pass, and FF misses by 4.9 ps on the same fanouts. The slew repair
 alone, and these wire-bound nets slew about 3% more at FF than at SS. The partition holds 194 signal nets of
 more than 24 loads, up to 115, all behind placement buffers, since neither the kit nor the SDC limits
 fanout. A fanout limit would rebuffer all of them; the margin of the partition's slew repair was raised to
-30% instead (commit eed4b90), and the clean build started again from the partition's routing. Its result
-was not known when this record was written.
+30% instead (commit eed4b90), and the clean build started again from the partition's routing.
+
+channel-signoff-13
+------------------
+
+On commit eed4b90 the clean build routed the partition again, and its sign-off (in the clone, where
+the lock check has no locked copy to compare with) gave::
+
+   SIGNOFF PASS vtie_channel: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+   setup_slack_ns=0.019107 hold_slack_ns=0.00031 cell_area_um2=2780.7 power_mw=4.5258
+
+Hold holds by only 0.3 ps. The same build then went on to the top's placement; the top was not routed in
+this session, and the project's own checks and ``make signoff`` were not run on it.

@@ -64,6 +64,7 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-signoff-14, vtie_top, "sign-off again with --record (SIGNOFF OPEN: clock slew)", +3.8, 0, +2.2 (shift), 0, 0, 31878, `top-route-9.rst`_
    channel-signoff-11, vtie_channel, "build from an empty folder and sign-off (failed: data slew 346 ps at FF)", +18.4, 0, +1.1, 0, 0, 2779, `channel-signoff-11.rst`_
    channel-signoff-12, vtie_channel, "built again with a slew margin of 20% (failed: data slew 325 ps at FF)", +18.4, 0, +0.6, 0, 0, 2780, `channel-signoff-11.rst`_
+   channel-signoff-13, vtie_channel, "built again with a slew margin of 30% (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `channel-signoff-11.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_

@@ -27,8 +27,10 @@ Gray buses, the cell report, the scan flush and the four-state run. `make signof
 checkout has not been run yet. A build from an empty folder found that the top's synthesis could run
 before the partition's views, and that the partition built anew misses the data slew limit (346 ps
 against 320 ps at FF, channel-signoff-11, and 325 ps with a wider repair margin, channel-signoff-12),
-so the partition of channel-signoff-10 is not the one that the committed flow builds. The flow has been
-changed for both, and the build from an empty folder has been started again on that change. The run record `runs/top-route-9.rst` gives the causes and figures.
+so the partition of channel-signoff-10 is not the one that the committed flow builds. With both faults
+fixed in the flow (the partition's slew repair now keeps a margin of 30%), the partition built from an
+empty folder gives SIGNOFF PASS (channel-signoff-13, setup +19.1 ps, hold +0.3 ps); the top of that build
+had not been routed at the end of this work. The run record `runs/top-route-9.rst` gives the causes and figures.
 `make handoff` builds every view of the block and checks them as an integrator reads them; timed through
 those views, `scan_out` misses setup in functional mode by up to 41.8 ps at SS, where the top's own
 sign-off passes, and the integration notes give what was traced.
