@@ -63,6 +63,67 @@ foreach line $listed {
     lappend swaps $name $twin
 }
 puts "hold_swap: [expr {[llength $swaps] / 2}] of [llength $listed] setup swaps made"
+
+# Make the clock leaf swaps that flow/setup_swap.tcl listed where hold at the leaf's registers, at their D pins
+# (which a later leaf tightens) and at their QN pins (which an earlier one tightens), keeps 3 ps at both corners,
+# or loses nothing where it had less
+# The net on a cell's output, or nothing where the output is open (the timer then names the net NULL)
+proc output_net {cell} {
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+proc leaf_registers {buffer {depth 0}} {
+    set registers {}
+    foreach pin [get_pins -of_objects [output_net $buffer] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match SDFH* [get_property $cell ref_name]]} {
+            # A buffer below the leaf, or a dummy load of the tree builder (a buffer or an inverter), which drives
+            # nothing
+            if {$depth == 0 && [llength [output_net $cell]]} {
+                lappend registers {*}[leaf_registers $cell 1]
+            }
+        } else {
+            lappend registers [get_full_name $cell]
+        }
+    }
+    return $registers
+}
+proc leaf_hold {buffer} {
+    set worst 1e9
+    foreach register [leaf_registers [sta::find_instance $buffer]] {
+        foreach name {D QN} {
+            set slack [get_property [get_pins $register/$name] slack_min]
+            if {$slack ne "" && $slack ne "INF"} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+    }
+    return $worst
+}
+set handle [open $build/clock_swaps.txt]
+set listed [lsearch -all -inline -not -exact [split [string trim [read $handle]] "\n"] ""]
+close $handle
+set made 0
+foreach line $listed {
+    lassign $line name twin
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL"} {
+        error "hold_swap: no instance $name from the clock leaf list"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set before [leaf_hold $name]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set after [leaf_hold $name]
+    if {$after < min(3.0, $before)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts [format "hold_swap: leaf %s left as %s, hold %.1f ps" $name $master $after]
+        continue
+    }
+    lappend swaps $name $twin
+    incr made
+}
+puts "hold_swap: $made of [llength $listed] clock leaf swaps made"
 report_worst_slack -min -digits 1
 
 for {set round 0} {$round < 10} {incr round} {

@@ -62,3 +62,15 @@ foreach end [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 
 }
 close $handle
 puts "shift_swap: $listed candidates"
+
+# Write the shift-mode hold slack of every scan flop's scan input, worst of both corners, for the clock leaf swaps
+# of the setup ECO (flow/setup_swap.tcl), which change the clock arrival at whole leaves
+set handle [open $build/shift_si_hold.txt w]
+foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+    set slack [get_property [get_pins [get_full_name $cell]/SI] slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+        set slack 1e9
+    }
+    puts $handle [list [get_full_name $cell] $slack]
+}
+close $handle
