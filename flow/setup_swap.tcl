@@ -253,8 +253,10 @@ puts "setup_swap: [expr {[llength $clock_swaps] / 2}] clock leaves listed"
 
 # Then, on each path still under the margin, the logic cell with the largest delay that has a twin of the next
 # lower threshold voltage (RVT to LVT, LVT to SLVT), with the same footprint and pins, takes it. A swap stays only
-# if the endpoint gains. Flops, clock gates, latches and ties are left alone, since a faster scan flop shortens its
-# chain hop in shift mode.
+# if the endpoint gains. A launching scan flop takes its faster twin only where the scan inputs that it feeds held
+# by 12 ps in shift mode before any swap, which leaves room for its own leaf to have been made earlier as well,
+# since a faster scan flop shortens its chain hop; the hold ECO keeps 3 ps of functional hold at its output. Other
+# flops, clock gates, latches and ties are left alone.
 set swaps {}
 set tried {}
 for {set round 0} {$round < 30} {incr round} {
@@ -275,7 +277,10 @@ for {set round 0} {$round < 30} {incr round} {
                     && $previous ne ""} {
                 set master [get_property $cell ref_name]
                 set twin [faster_twin $master]
-                if {$twin ne "" && ![regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} $master]} {
+                set logic [expr {![regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} $master]}]
+                set scan_flop [expr {[string match SDFH* $master]
+                    && [leaf_shift_hold [list [get_full_name $cell]] fed] >= 12.0}]
+                if {$twin ne "" && ($logic || $scan_flop)} {
                     lappend candidates [list [expr {$arrival - $previous}] [get_full_name $cell]]
                 }
             }
