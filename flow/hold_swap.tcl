@@ -126,6 +126,24 @@ foreach line $listed {
 puts "hold_swap: $made of [llength $listed] clock leaf swaps made"
 report_worst_slack -min -digits 1
 
+# Setup slack through a cell after a slower twin is put in: at its outputs, and for a scan flop at its data input
+# as well, whose setup time grows with the threshold voltage (a flop made RVT for hold downstream took 5 ps from
+# its own input path in top-route-10)
+proc setup_through {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    if {[string match SDF* [get_property $cell ref_name]]} {
+        lappend pins [get_pins [get_full_name $cell]/D]
+    }
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 for {set round 0} {$round < 10} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
     if {![llength $ends]} {
@@ -158,7 +176,7 @@ for {set round 0} {$round < 10} {incr round} {
             set inst [sta::sta_to_db_inst $cell]
             set before [get_property $endpoint slack_min]
             $inst swapMaster [[ord::get_db] findMaster $twin]
-            if {[get_property $endpoint slack_min] <= $before || [get_property $pin slack_max] < 10.0} {
+            if {[get_property $endpoint slack_min] <= $before || [setup_through $cell] < 10.0} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
                 if {$launching} {
                     break
@@ -196,8 +214,7 @@ foreach line $candidates {
     }
     set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
     $inst swapMaster [[ord::get_db] findMaster $twin]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set setup [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    set setup [setup_through $cell]
     if {$setup < 10.0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($before, 0.0)} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         puts "hold_swap: $name left as $master for shift-mode hold at $endpoint, functional setup [format %.1f $setup] ps"

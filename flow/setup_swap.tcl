@@ -163,18 +163,31 @@ proc leaf_shift_hold {registers side} {
         if {$side eq "own"} {
             set loads [list $register]
         } else {
+            # Follow the output through buffers, inverters and delay cells, as chain hops and their hold
+            # repair run, to the scan inputs that it feeds
             set loads {}
-            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $register/QN]] -filter "direction == input"] {
-                if {[get_name $pin] eq "SI"} {
-                    lappend loads [get_full_name [get_cells -of_objects $pin]]
-                } elseif {[regexp {^(DLL|vtie_channel)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-                    # A lock-up latch or a partition's scan input follows: leave the leaf alone
-                    set worst -1e9
+            set nets [list [get_nets -of_objects [get_pins $register/QN]]]
+            for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+                set next {}
+                foreach net $nets {
+                    if {[llength [get_ports -quiet -of_objects $net]]} {
+                        # A scan output port follows
+                        set worst -1e9
+                    }
+                    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                        set cell [get_cells -of_objects $pin]
+                        set master [get_property $cell ref_name]
+                        if {[get_name $pin] eq "SI"} {
+                            lappend loads [get_full_name $cell]
+                        } elseif {[regexp {^(DLL|vtie_channel)} $master]} {
+                            # A lock-up latch or a partition's scan input follows
+                            set worst -1e9
+                        } elseif {[regexp {^(BUF|INV|HB)} $master] && [llength [output_net $cell]]} {
+                            lappend next [output_net $cell]
+                        }
+                    }
                 }
-            }
-            if {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $register/QN]]]]} {
-                # A scan output port follows
-                set worst -1e9
+                set nets $next
             }
         }
         foreach load $loads {
@@ -303,10 +316,10 @@ for {set round 0} {$round < 30} {incr round} {
             set inst [sta::sta_to_db_inst [sta::find_instance $name]]
             set master [[$inst getMaster] getName]
             set twin [faster_twin $master]
-            if {$twin eq "" || [dict exists $tried $name/$master]} {
+            if {$twin eq "" || [dict exists $tried $name/$master/$endpoint]} {
                 continue
             }
-            dict set tried $name/$master 1
+            dict set tried $name/$master/$endpoint 1
             set before [setup_slack $pin]
             if {$before >= $margin} {
                 break
