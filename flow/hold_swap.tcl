@@ -53,8 +53,18 @@ foreach line $listed {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     $inst swapMaster [[ord::get_db] findMaster $twin]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set hold [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    if {[string match SDF* $master]} {
+        # A faster scan flop also holds its data input differently
+        lappend pins [get_pins $name/D]
+    }
+    set hold 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF"} {
+            set hold [expr {min($hold, $slack)}]
+        }
+    }
     if {$hold < 3.0} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         puts "hold_swap: $name left as $master for setup, hold [format %.1f $hold] ps"

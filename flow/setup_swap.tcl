@@ -178,7 +178,10 @@ proc leaf_shift_hold {registers side} {
                         set cell [get_cells -of_objects $pin]
                         set master [get_property $cell ref_name]
                         if {[get_name $pin] eq "SI"} {
-                            lappend loads [get_full_name $cell]
+                            # A chain hop inside the leaf keeps its hold when the whole leaf moves
+                            if {[lsearch -exact $registers [get_full_name $cell]] < 0 || [llength $registers] == 1} {
+                                lappend loads [get_full_name $cell]
+                            }
                         } elseif {[regexp {^(DLL|vtie_channel)} $master]} {
                             # A lock-up latch or a partition's scan input follows
                             set worst -1e9
@@ -266,10 +269,11 @@ puts "setup_swap: [expr {[llength $clock_swaps] / 2}] clock leaves listed"
 
 # Then, on each path still under the margin, the logic cell with the largest delay that has a twin of the next
 # lower threshold voltage (RVT to LVT, LVT to SLVT), with the same footprint and pins, takes it. A swap stays only
-# if the endpoint gains. A launching scan flop takes its faster twin only where the scan inputs that it feeds held
-# by 12 ps in shift mode before any swap, which leaves room for its own leaf to have been made earlier as well,
-# since a faster scan flop shortens its chain hop; the hold ECO keeps 3 ps of functional hold at its output. Other
-# flops, clock gates, latches and ties are left alone.
+# if the endpoint gains. A launching scan flop, and last the capturing one, whose setup time shrinks, take their
+# faster twin only where the scan inputs that they feed held by 12 ps in shift mode before any swap, which leaves
+# room for their leaf to have been made earlier as well, since a faster scan flop shortens its chain hop, and a
+# capturing flop only where its own scan input held by 8 ps; the hold ECO keeps 3 ps of functional hold at a
+# flop's output and data input. Other flops, clock gates, latches and ties are left alone.
 set swaps {}
 set tried {}
 for {set round 0} {$round < 30} {incr round} {
@@ -299,7 +303,17 @@ for {set round 0} {$round < 30} {incr round} {
             }
             set previous $arrival
         }
-        lappend misses [get_full_name [get_property $end endpoint]] [lsort -real -decreasing -index 0 $candidates]
+        # The capturing scan flop last: its faster twin needs less setup time at D, and launches earlier too
+        set endpoint [get_property $end endpoint]
+        if {[get_name $endpoint] eq "D" && ![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""} {
+            set master [get_property $cell ref_name]
+            set name [get_full_name $cell]
+            if {[string match SDFH* $master] && [faster_twin $master] ne ""
+                    && [leaf_shift_hold [list $name] own] >= 8.0 && [leaf_shift_hold [list $name] fed] >= 12.0} {
+                lappend candidates [list 0.0 $name]
+            }
+        }
+        lappend misses [get_full_name $endpoint] [lsort -real -decreasing -index 0 $candidates]
     }
     set changed 0
     foreach {endpoint candidates} $misses {
