@@ -14,7 +14,11 @@ foreach line [split [string trim [read $handle]] \n] {
         continue
     }
     lassign $line name twin
+    # The list names instances as the timer does; the database escapes the brackets of register names
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
         error "final: cannot make $name a $twin"
     }
