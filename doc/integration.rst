@@ -6,15 +6,14 @@ the channel partition ``vtie_channel`` and six SRAM macros. You place one macro 
 channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed at SS (0.63 V,
 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
 
-The block is not signed off. The partition passes sign-off on the revised design
-(channel-signoff-10). The revised top, rebuilt from placement on the same RTL (top-route-9), passes
-every sign-off check but the clock slew at TT, which is 61.2 ps against 60 ps at one register clock pin
-(top-signoff-14, see "Open items"); its setup, hold, DRC, LVS and IR drop pass. Figures marked
-*revised* come from top-route-9 and channel-signoff-10 unless a run is named. Figures marked *old
-build* come from the final databases of top-route-5 (with the final stage of top-signoff-6) and
-channel-signoff-6, before the revision: the shift clock now enters each partition through
-``core_clk``, the partition's ``scan_clk`` port is gone, and both outlines grew. Take those again
-from the revised views.
+The block is signed off at both levels: ``make signoff`` on a build from an empty folder gives SIGNOFF
+PASS for the partition (channel-signoff-14) and the top (top-signoff-17, layout top-route-10), and the
+project's own checks pass. Figures marked *revised* come from top-route-9 and channel-signoff-10 unless
+a run is named; the signed-off build of top-route-10 has the same RTL, outline, pins and partition
+placement, and its figures are given where they were measured. Figures marked *old build* come from the
+final databases of top-route-5 (with the final stage of top-signoff-6) and channel-signoff-6, before the
+revision: the shift clock now enters each partition through ``core_clk``, the partition's ``scan_clk``
+port is gone, and both outlines grew. Take those again from the revised views.
 
 
 Outline and pins
@@ -372,12 +371,12 @@ with an ideal transition at every pin, as the partition's views are. With the
 Open items
 ----------
 
-- The clock slew at TT is 61.2 ps against 60 ps at one register clock pin of the top,
-  ``u_queue0.in_marker_q`` (top-signoff-14). Setup and hold are met in both modes at every corner, and
-  flat timing across both levels passes (top-route-9).
-- The top's setup at SS holds by 3.8 ps, and the merge's head key loop sits within a few ps of the
-  limit, so a rebuild can miss it again.
-- ``make signoff`` from a clean checkout has not been run.
+- The top's setup at SS holds by 2.0 ps (top-signoff-17), after the final stage's clock leaf and
+  threshold-voltage swaps; the merge's head key loop sits at that margin, so a rebuild can miss it again.
+- The flat timing of the signed-off build (top-route-10) reads ``core_clk`` at 490.0 to 564.9 ps at SS
+  with 74.9 ps of skew, ``cfg_clk`` at 467.5 to 502.3 ps, ``scan_clk`` with 90.1 ps of skew at SS and
+  73.5 ps at FF, and ``cfg_clk_out`` at +17.8 ps (SS) and -2.0 ps (FF) from the AXI4-Lite registers'
+  mean. The tables above give top-route-9 until the hand-off views are built again from top-route-10.
 - Timed through the hand-off views against their SDC, ``scan_out`` misses setup by up to 41.8 ps
   at SS in ``func`` (see "Hand-off views").
 - Power in ``shift`` has not been measured.

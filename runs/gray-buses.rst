@@ -1,6 +1,54 @@
 Gray pointer buses, flat at SS and FF
 =====================================
 
+Signed-off build: top-route-10 with channel-signoff-14
+------------------------------------------------------
+
+``make signoff`` on commit 7e0b3d5, from an empty ``build/``, ran ``python3 scripts/flat_timing.py`` on the
+sign-off layouts and parasitics of top-signoff-17 and channel-signoff-14, and it reported every bus as
+passing. The table is made from the sessions' ``gray_bit`` result lines, as below: the worst bit is the one
+with the largest delay, the skew the spread of the arrivals at the first synchronizer stage with the
+launching clock's latency included.
+
+============================================  ======  =========  ==========  ============  =========  ============
+Bus                                           Corner  Worst bit  Delay (ps)  Slack to 600  Skew (ps)  Slack to 120
+============================================  ======  =========  ==========  ============  =========  ============
+``u_channel0/u_lane0_buffer.read_pointer``    SS              6       115.7        +484.3       20.3         +99.7
+``u_channel0/u_lane0_buffer.read_pointer``    FF              6        60.4        +539.6       11.9        +108.1
+``u_channel0/u_lane0_buffer.write_pointer``   SS              6       134.9        +465.1       46.5         +73.5
+``u_channel0/u_lane0_buffer.write_pointer``   FF              6        69.6        +530.4       25.5         +94.5
+``u_channel0/u_lane1_buffer.read_pointer``    SS              6       115.7        +484.3       18.9        +101.1
+``u_channel0/u_lane1_buffer.read_pointer``    FF              6        59.8        +540.2       10.8        +109.2
+``u_channel0/u_lane1_buffer.write_pointer``   SS              6       149.0        +451.0       64.5         +55.5
+``u_channel0/u_lane1_buffer.write_pointer``   FF              6        77.8        +522.2       36.0         +84.0
+``u_channel1/u_lane0_buffer.read_pointer``    SS              6       115.7        +484.3       20.4         +99.6
+``u_channel1/u_lane0_buffer.read_pointer``    FF              6        60.4        +539.6       11.9        +108.1
+``u_channel1/u_lane0_buffer.write_pointer``   SS              6       134.9        +465.1       46.5         +73.5
+``u_channel1/u_lane0_buffer.write_pointer``   FF              6        69.6        +530.4       25.5         +94.5
+``u_channel1/u_lane1_buffer.read_pointer``    SS              6       115.7        +484.3       18.8        +101.2
+``u_channel1/u_lane1_buffer.read_pointer``    FF              6        59.8        +540.2       10.8        +109.2
+``u_channel1/u_lane1_buffer.write_pointer``   SS              6       149.0        +451.0       64.5         +55.5
+``u_channel1/u_lane1_buffer.write_pointer``   FF              6        77.8        +522.2       36.0         +84.0
+``u_channel2/u_lane0_buffer.read_pointer``    SS              6       115.7        +484.3       20.4         +99.6
+``u_channel2/u_lane0_buffer.read_pointer``    FF              6        60.4        +539.6       11.8        +108.2
+``u_channel2/u_lane0_buffer.write_pointer``   SS              6       134.9        +465.1       46.5         +73.5
+``u_channel2/u_lane0_buffer.write_pointer``   FF              6        69.6        +530.4       25.5         +94.5
+``u_channel2/u_lane1_buffer.read_pointer``    SS              6       115.7        +484.3       18.8        +101.2
+``u_channel2/u_lane1_buffer.read_pointer``    FF              6        59.8        +540.2       10.8        +109.2
+``u_channel2/u_lane1_buffer.write_pointer``   SS              6       149.0        +451.0       64.5         +55.5
+``u_channel2/u_lane1_buffer.write_pointer``   FF              6        77.8        +522.2       36.0         +84.0
+``u_channel3/u_lane0_buffer.read_pointer``    SS              6       115.7        +484.3       20.4         +99.6
+``u_channel3/u_lane0_buffer.read_pointer``    FF              6        60.4        +539.6       11.8        +108.2
+``u_channel3/u_lane0_buffer.write_pointer``   SS              6       134.9        +465.1       46.5         +73.5
+``u_channel3/u_lane0_buffer.write_pointer``   FF              6        69.6        +530.4       25.5         +94.5
+``u_channel3/u_lane1_buffer.read_pointer``    SS              6       115.7        +484.3       18.8        +101.2
+``u_channel3/u_lane1_buffer.read_pointer``    FF              6        59.8        +540.2       10.8        +109.2
+``u_channel3/u_lane1_buffer.write_pointer``   SS              6       149.0        +451.0       64.5         +55.5
+``u_channel3/u_lane1_buffer.write_pointer``   FF              6        77.8        +522.2       36.0         +84.0
+============================================  ======  =========  ==========  ============  =========  ============
+
+All 16 buses pass at both corners, with at least 451.0 ps of delay slack and 55.5 ps of skew slack.
+
 Revised design: top-route-7 with channel-signoff-10
 ---------------------------------------------------
 

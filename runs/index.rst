@@ -65,6 +65,12 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-signoff-11, vtie_channel, "build from an empty folder and sign-off (failed: data slew 346 ps at FF)", +18.4, 0, +1.1, 0, 0, 2779, `channel-signoff-11.rst`_
    channel-signoff-12, vtie_channel, "built again with a slew margin of 20% (failed: data slew 325 ps at FF)", +18.4, 0, +0.6, 0, 0, 2780, `channel-signoff-11.rst`_
    channel-signoff-13, vtie_channel, "built again with a slew margin of 30% (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `channel-signoff-11.rst`_
+   top-route-10, vtie_top, "top built from an empty folder on the partition of channel-signoff-13", -16.9 (extracted by the flow before the final stage), -1139.1, -3.3 (shift, before the ECO), 0, 0, 31883, `top-route-10.rst`_
+   top-signoff-15, vtie_top, "sign-off with the logic swaps alone (failed: setup; a pending row with nothing under it)", -11.2, -191.8, +2.8 (shift), 0, 0, 31883, `top-route-10.rst`_
+   top-signoff-16, vtie_top, "sign-off with the clock leaf swaps (failed: setup; stopped in DRC)", -3.1, -3.2, met, 0, n/a, 31883, `top-route-10.rst`_
+   channel-signoff-14, vtie_channel, "make signoff on 7e0b3d5 from an empty folder (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `top-route-10.rst`_
+   top-signoff-17, vtie_top, "make signoff on 7e0b3d5 from an empty folder, clock leaf and scan flop swaps (SIGNOFF PASS)", +2.0, 0, +1.8 (shift), 0, 0, 31883, `top-route-10.rst`_
+   channel-signoff-15, vtie_channel, "sign-off again with --record (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `top-route-10.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -110,6 +116,7 @@ the gating of commit ec40c30 for a placement run's timing (its record says why).
 .. _top-route-8.rst: top-route-8.rst
 .. _top-route-9.rst: top-route-9.rst
 .. _channel-signoff-11.rst: channel-signoff-11.rst
+.. _top-route-10.rst: top-route-10.rst
 .. _top-cells-power.rst: top-cells-power.rst
 .. _gray-buses.rst: gray-buses.rst
 .. _mutants.rst: mutants.rst

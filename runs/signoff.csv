@@ -3,19 +3,19 @@ vtie_channel,bench_cycles,4261
 vtie_channel,bench_merge_records_per_kcycle,2000
 vtie_channel,bench_records_dropped,0
 vtie_channel,bench_trigger_latency_cycles,6
-vtie_channel,cell_area_um2,2779.08
+vtie_channel,cell_area_um2,2780.71
 vtie_channel,core_area_um2,4884.42
 vtie_channel,die_area_um2,5194.37
 vtie_channel,excepted_endpoints,8780
 vtie_channel,exceptions,17
-vtie_channel,hold_slack_ns,0.00102
+vtie_channel,hold_slack_ns,0.00031
 vtie_channel,max_delays_ns,0.6
 vtie_channel,period_ns,0.8889
-vtie_channel,power_mw,4.52399
-vtie_channel,setup_slack_ns,0.018978
+vtie_channel,power_mw,4.5258
+vtie_channel,setup_slack_ns,0.019107
 vtie_channel,synth_cells,14626
 vtie_channel,timed_endpoints,8912
-vtie_channel,wire_length_um,75891.3
+vtie_channel,wire_length_um,75826.5
 vtie_top,bench_cycles,4261
 vtie_top,bench_merge_records_per_kcycle,2000
 vtie_top,bench_records_dropped,0

@@ -10,30 +10,25 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Floorplan of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pin groups](runs/vtie_top_floorplan.png)
 
 The picture is drawn by `scripts/floorplan_picture.py` (`make runs/vtie_top_floorplan.png`) from the
-routed top of top-route-9.
+routed top of top-route-10.
 
 ## Status
 
-The block is **not signed off**. The partition `vtie_channel` gives SIGNOFF PASS (channel-signoff-10,
-flow and RTL of commit 3e624b1), at 57.4% utilization. The top `vtie_top` was rebuilt from placement on
-the same RTL (top-route-9), now on the routed partition's views from placement on, and with the clock
-delay for setup held below each clock's latest register. Its sign-off (top-signoff-14) passes 29 checks,
-among them setup (+3.8 ps at SS) and hold (+2.2 ps) in both modes at every corner, DRC, LVS and IR drop,
-and gives SIGNOFF OPEN on one item: the clock slew at TT is 61.2 ps against 60 ps at one register, which
-the tree builder left on a branch net 79 um from its buffer. The clock-tree stage now moves such
-registers onto a leaf, and that fix waits for the next top build. The project's own checks pass on this
-build: flat timing across both levels (setup +3.8 ps, hold +2.4 ps, `scan_clk` skew 82.3 ps at SS), the
-Gray buses, the cell report, the scan flush and the four-state run. `make signoff` from a clean
-checkout has not been run yet. A build from an empty folder found that the top's synthesis could run
-before the partition's views, and that the partition built anew misses the data slew limit (346 ps
-against 320 ps at FF, channel-signoff-11, and 325 ps with a wider repair margin, channel-signoff-12),
-so the partition of channel-signoff-10 is not the one that the committed flow builds. With both faults
-fixed in the flow (the partition's slew repair now keeps a margin of 30%), the partition built from an
-empty folder gives SIGNOFF PASS (channel-signoff-13, setup +19.1 ps, hold +0.3 ps); the top of that build
-had not been routed at the end of this work. The run record `runs/top-route-9.rst` gives the causes and figures.
-`make handoff` builds every view of the block and checks them as an integrator reads them; timed through
-those views, `scan_out` misses setup in functional mode by up to 41.8 ps at SS, where the top's own
-sign-off passes, and the integration notes give what was traced.
+The block is **signed off** at both levels on commit 7e0b3d5. On a clone whose `build/` started
+empty, `make signoff` gives SIGNOFF PASS for the partition `vtie_channel` (channel-signoff-14: setup
++19.1 ps, hold +0.3 ps, 57.4% utilization) and for the top `vtie_top` (top-signoff-17: setup +2.0 ps
+at SS, +56.2 ps at TT and +83.1 ps at FF, hold worst +1.8 ps in shift mode at FF, clock slew 44.7 ps,
+DRC, LVS and routing clean, IR drop 0.83%), and the project's own checks pass: flat timing across both levels (setup +2.0 ps, hold +4.7 ps, shift hold +1.8 ps, `scan_clk` skew 90.1 ps at SS), the Gray buses, the cell report, the scan flush and the four-state run. That build
+ran from synthesis of both levels to GDS in sittings that each resumed from the first stage whose inputs
+had changed, since every stage is keyed by the content of its inputs; each stage's inputs are those of
+7e0b3d5. Its top is top-route-10. The top's setup closes only after the final stage's ECO: setup repair
+on global-route parasitics stopped at -22.1 ps on the merge loop, whose cells are SLVT already, and the
+final stage now moves whole clock leaves by threshold-voltage swaps (53 leaves) before it swaps logic
+cells and scan flops (76 cells), which took the extracted top from -16.9 ps to +2.0 ps. The loop holds
+by 2.0 ps, so a rebuild that places it worse can miss again. The run record `runs/top-route-10.rst` gives
+the causes, the three sign-off runs on this top and the fixes between them. `make handoff` builds every
+view of the block and checks it as an integrator reads it; the integration notes give its results on
+top-route-9, the previous top.
 
 The revision behind these runs, each change with its reason in the specification and in
 `doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
@@ -53,32 +48,31 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +19.0 ps (SS), hold +1.0 ps (shift, FF) | channel-signoff-10 |
-| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.10% | channel-signoff-10 |
-| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-10 |
-| Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | channel-signoff-10 |
-| Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,660 placed | channel-signoff-10 |
-| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +3.8 ps at SS (+51.3 ps at TT, +76.3 ps at FF), hold worst +2.2 ps (shift, FF) | top-signoff-14 |
-| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.83% | top-signoff-14 |
-| Top clock slew | 60 ps at TT | 61.2 ps at one register clock pin (missed; the fix is in the clock-tree stage, not yet built) | top-signoff-14 |
-| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-14 |
-| Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | cell report on top-route-9 |
-| Top cells (estimate) | 18,000 | 43,016 synthesized, 53,933 of its own after routing | top-signoff-14 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +19.1 ps (SS), hold +0.3 ps | channel-signoff-14 |
+| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.10% | channel-signoff-14 |
+| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-14 |
+| Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | cell report after channel-signoff-14 |
+| Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,667 placed | channel-signoff-14 |
+| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.0 ps at SS (+56.2 ps at TT, +83.1 ps at FF), hold worst +1.8 ps (shift, FF) | top-signoff-17 |
+| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.83% | top-signoff-17 |
+| Top clock slew | 60 ps at TT | 44.7 ps | top-signoff-17 |
+| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-17 |
+| Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | cell report on top-route-10 |
+| Top cells (estimate) | 18,000 | 43,016 synthesized, 53,877 of its own after routing | top-signoff-17 |
 | Channels between partitions | 4 to 12 um | 8.83 um | top-route-8 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 533.1 ps, cfg_clk latest 499.6 ps, lane clocks at most 234.0 ps (SS) | flat timing on top-route-9 |
-| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 82.3 ps, cfg_clk 48.7 ps, lane clocks at most 24.1 ps, scan_clk 82.3 ps at SS and 50.5 ps at FF | flat timing on top-route-9 |
-| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +25.9 ps at SS, +3.1 ps at FF | flat timing on top-route-9 |
-| SLVT share | 28% | 1.2% in the partition, 10.6% of the top's own cells, 5.4% over the block | cell report on top-route-9 |
-| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 148.4 ps and 64.0 ps over all 16 buses at SS and FF | flat timing on top-route-9 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 564.9 ps, cfg_clk latest 502.3 ps, lane clocks at most 233.7 ps (SS) | flat timing on top-route-10 |
+| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 74.9 ps, cfg_clk 34.8 ps, lane clocks at most 23.1 ps, scan_clk 90.1 ps at SS and 73.5 ps at FF | flat timing on top-route-10 |
+| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +17.8 ps at SS, -2.0 ps at FF | flat timing on top-route-10 |
+| SLVT share | 28% | 1.2% in the partition, 9.6% of the top's own cells, 5.0% over the block | cell report on top-route-10 |
+| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 149.0 ps and 64.5 ps over all 16 buses at SS and FF | flat timing on top-route-10 |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
-| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-14, channel-signoff-10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-signoff-14 and channel-signoff-10 |
-| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on top-route-9 |
+| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-17, channel-signoff-14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-signoff-17 and channel-signoff-14 |
+| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on top-route-10 |
 
-The figures come from the databases built on the RTL of commit 3e624b1, the partition on the flow of commit
-f53e204 and the top on the flow of commit 74f50de.
+The figures come from the build of commit 7e0b3d5 (RTL of commit 3e624b1), run from an empty `build/`.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
