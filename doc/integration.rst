@@ -22,7 +22,7 @@ Outline and pins
 The revised die is 350.64 x 175.32 µm (*Vestry-TIE specification*, section "Floorplan
 computation"). Every signal pin is on M5, at the north or south edge, as a 0.024 x 0.084 µm shape.
 The positions below are the pin centres, counted from the west edge, in the revised abstract
-(``make handoff`` on top-route-9, as on top-route-8).
+(``make handoff`` on top-route-9, as on top-route-8; the abstract of top-route-10 has the same pins).
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +66,15 @@ Drive ``core_clk`` from the chip's PLL and the eight lane clocks from the PHY. T
 ``cfg_clk_out``. You must clock your AXI4-Lite master from ``cfg_clk_out``.
 
 The insertion delay is counted from the block's pin to every flop, through the partitions, for a
-rising edge. The figures below are the clock-tree paths of the revised timing models (``make
-handoff`` on top-route-9), which are measured with an ideal transition at the pin. The earliest
+rising edge. The figures below are the clock-tree paths of the signed-off block's timing models
+(``make handoff`` on top-route-10), which are measured with an ideal transition at the pin. The earliest
 ``scan_clk`` path ends at the lock-up latches, which take the shift clock from its pin. With the
-``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, the flat timing of the revised
-layouts reads, from the pin to every flop (mean, latest): ``core_clk`` 498.6 and
-533.1 ps at SS, 294.2 and 314.1 ps at FF; ``cfg_clk`` 466.3 and 499.6 ps at SS, 261.3 and 284.7 ps
-at FF; the lane clocks 226.6 to 229.2 and at most 234.0 ps at SS; ``scan_clk`` in ``shift`` 516.1
-and 560.7 ps at SS with 82.3 ps of skew, 297.0 and 322.5 ps at FF with 50.5 ps (flat timing on
-top-route-9).
+``BUFx4_ASAP7_75t_R`` driver that the block is signed off with, the flat timing of the signed-off
+layouts reads, from the pin to every flop (mean, latest): ``core_clk`` 524.4 and
+564.9 ps at SS, 308.7 and 339.8 ps at FF; ``cfg_clk`` 477.1 and 502.3 ps at SS, 266.4 and 284.3 ps
+at FF; the lane clocks 226.4 to 229.3 and at most 233.7 ps at SS; ``scan_clk`` in ``shift`` 539.4
+and 591.4 ps at SS with 90.1 ps of skew, 308.7 and 346.8 ps at FF with 73.5 ps (flat timing on
+top-route-10).
 
 .. list-table::
    :header-rows: 1
@@ -88,33 +88,33 @@ top-route-9).
      - Cap (ps)
    * - ``core_clk``
      - 888.9 ps
-     - 387.9 to 528.3
-     - 290.2 to 388.5
-     - 234.5 to 310.8
+     - 422.4 to 560.1
+     - 312.1 to 418.8
+     - 248.7 to 337.8
      - 590
    * - ``cfg_clk``, from ``core_clk``
      - 1777.8 ps
-     - 380.3 to 494.8
-     - 274.2 to 360.1
-     - 214.4 to 282.8
+     - 394.5 to 497.5
+     - 282.3 to 360.8
+     - 219.1 to 282.3
      - 710
    * - ``ch<c>_lane<l>_clk``
      - 1999.4 ps
-     - 179.9 to 212.6
-     - 133.4 to 156.1
-     - 107.1 to 124.5
+     - 179.9 to 212.4
+     - 133.5 to 156.0
+     - 107.3 to 124.1
      - 590
    * - ``scan_clk`` (``shift``)
      - 10 ns
-     - 31.4 to 528.2
-     - 23.0 to 388.5
-     - 18.3 to 309.8
+     - 31.7 to 560.4
+     - 23.3 to 419.3
+     - 18.6 to 337.4
      - none
 
 ``cfg_clk_out`` leaves the block within 30 ps of the mean ``cfg_clk`` arrival at the AXI4-Lite
-registers, so the interface budgets hold for a master on ``cfg_clk_out``. The revised offset is
-+25.9 ps at SS and +3.1 ps at FF (flat timing on top-route-9); the old build's was +0.4 ps and
--9.1 ps. Its timing model relates the
+registers, so the interface budgets hold for a master on ``cfg_clk_out``. The signed-off offset is
++17.8 ps at SS and -2.0 ps at FF (flat timing on top-route-10; top-route-9 had +25.9 ps and +3.1 ps);
+the old build's was +0.4 ps and -9.1 ps. Its timing model relates the
 AXI4-Lite ports to ``core_clk``, because ``cfg_clk`` is generated inside, and the block's SDC
 relates their budgets to ``cfg_clk_out`` with a multicycle path of two ``core_clk`` cycles.
 
@@ -196,7 +196,7 @@ latches join the partition's chains in each top chain, 16 in all (top-cts-3). Th
 former shift clock, with a ``scan_clk`` port on each partition, and a ``scan_clk`` skew of 592.1 ps
 (flat timing on top-route-5). In the revised build the scan flush traces 2,906 flops in chains 0
 to 5, 2,901 in chain 6 and 2,873 in chain 7, each through two partition chains and two lock-up
-latches, and passes on both final netlists (scan flush on top-route-9): one load takes 2,906 shift
+latches, and passes on both final netlists (scan flush on top-route-9 and on the signed-off top-route-10): one load takes 2,906 shift
 cycles, 29.1 µs at 100 MHz.
 
 
@@ -225,7 +225,7 @@ pins must therefore come out of the chip's own budget. The SRAMs are taken at 1.
      - 0.104% (VDD), 0.096% (VSS), channel-signoff-10 (0.095% and 0.101%, channel-signoff-6)
    * - ``vtie_top``
      - 1.5%
-     - 0.83% on the worst rail, top-signoff-14 (0.78%, top-signoff-7)
+     - 0.83% on the worst rail, top-signoff-17 and top-signoff-14 (0.78%, top-signoff-7)
 
 
 Power
@@ -235,8 +235,8 @@ Power is taken at TT with the activity of the testbench's run ``workload`` on ea
 netlist. The top's figure reads the partitions through their timing views, which carry no power, so the
 block's total adds the four partitions. The SRAMs have typical-only models, whose Liberty charges
 1.345 pJ on every clock edge whether or not the SRAM is used, so every figure is an estimate.
-Sign-off's figure for the top, 80.68 mW (top-signoff-7) and 81.61 mW on the revised top
-(top-signoff-14), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
+Sign-off's figure for the top, 80.68 mW (top-signoff-7), 81.61 mW on the revised top
+(top-signoff-14) and 81.72 mW on the signed-off top (top-signoff-17), adds 11.0 mW for the SRAMs a second time from its own per-macro allowance; the
 table leaves that out. The revised top's breakdown by group was not taken. The breakdown by group (clock network,
 registers, logic, repair and hold buffers, SRAMs) is in the run record top-cells-power.
 
@@ -348,11 +348,13 @@ The check reads the abstract and each timing model with the block as a macro in 
 netlist, times the block's ports against that corner's SDC in both modes, and links each netlist
 with the kit's cells, reading the parasitics of the logical ones. It fails on a missing view, a pin
 that the abstract and the timing model do not share, or a cell without a view. It does not read
-the GDS. On top-route-9 every view was read and every netlist linked. The ports met their budgets
-except ``scan_out[1]`` to ``[6]`` in ``func`` at SS, which miss setup by up to 41.8 ps and which the
-top's own sign-off passes (top-signoff-14). In ``func`` the scan outputs carry nothing. On top-route-8
-the AXI4-Lite outputs also missed hold in ``shift``, by up to 11.7 ps at FF; on top-route-9 they hold
-by 18.1 ps at FF and 31.1 ps at TT.
+the GDS. On the signed-off top-route-10 (``make handoff`` on 7e0b3d5) every view was read and every
+netlist linked, and the check passed. The ports met their budgets except six scan outputs
+(``scan_out[0]`` and ``[2]`` to ``[6]``) in ``func`` at SS, which miss setup by up to 33.6 ps and which
+the top's own sign-off passes (top-signoff-17); on top-route-9 the same kind of miss reached 41.8 ps.
+In ``func`` the scan outputs carry nothing. On top-route-8 the AXI4-Lite outputs also missed hold in
+``shift``, by up to 11.7 ps at FF; on top-route-10 they hold by 10.1 ps at FF and 17.5 ps at TT
+(18.1 ps and 31.1 ps on top-route-9).
 
 Both differences were traced. For ``scan_out``, the block's own timing credits the clock path that the
 launching register shares with the register its budget counts from, and a timing model with the
@@ -376,8 +378,8 @@ Open items
 - The flat timing of the signed-off build (top-route-10) reads ``core_clk`` at 490.0 to 564.9 ps at SS
   with 74.9 ps of skew, ``cfg_clk`` at 467.5 to 502.3 ps, ``scan_clk`` with 90.1 ps of skew at SS and
   73.5 ps at FF, and ``cfg_clk_out`` at +17.8 ps (SS) and -2.0 ps (FF) from the AXI4-Lite registers'
-  mean. The tables above give top-route-9 until the hand-off views are built again from top-route-10.
-- Timed through the hand-off views against their SDC, ``scan_out`` misses setup by up to 41.8 ps
+  mean.
+- Timed through the hand-off views against their SDC, ``scan_out`` misses setup by up to 33.6 ps
   at SS in ``func`` (see "Hand-off views").
 - Power in ``shift`` has not been measured.
 - No document or run gives a keep-out between the block's edge and your cells.

@@ -27,8 +27,9 @@ final stage now moves whole clock leaves by threshold-voltage swaps (53 leaves) 
 cells and scan flops (76 cells), which took the extracted top from -16.9 ps to +2.0 ps. The loop holds
 by 2.0 ps, so a rebuild that places it worse can miss again. The run record `runs/top-route-10.rst` gives
 the causes, the three sign-off runs on this top and the fixes between them. `make handoff` builds every
-view of the block and checks it as an integrator reads it; the integration notes give its results on
-top-route-9, the previous top.
+view of the block and checks it as an integrator reads it: on the signed-off build every view was read
+and the check passed, and timed through the views only six scan outputs miss setup in functional mode at
+SS, by up to 33.6 ps, where the top's own sign-off passes (the integration notes give the trace).
 
 The revision behind these runs, each change with its reason in the specification and in
 `doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
