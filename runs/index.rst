@@ -71,6 +71,9 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-signoff-14, vtie_channel, "make signoff on 7e0b3d5 from an empty folder (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `top-route-10.rst`_
    top-signoff-17, vtie_top, "make signoff on 7e0b3d5 from an empty folder, clock leaf and scan flop swaps (SIGNOFF PASS)", +2.0, 0, +1.8 (shift), 0, 0, 31883, `top-route-10.rst`_
    channel-signoff-15, vtie_channel, "sign-off again with --record (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `top-route-10.rst`_
+   top-signoff-18, vtie_top, "sign-off again with --record (SIGNOFF PASS)", +2.0, 0, +1.8 (shift), 0, 0, 31883, `top-route-10.rst`_
+   channel-release-1, vtie_channel, "sign-off with --release on 68f6d7d (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `top-route-10.rst`_
+   top-release-1, vtie_top, "sign-off with --release on 68f6d7d (SIGNOFF PASS)", +2.0, 0, +1.8 (shift), 0, 0, 31883, `top-route-10.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_

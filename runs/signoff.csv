@@ -20,16 +20,16 @@ vtie_top,bench_cycles,4261
 vtie_top,bench_merge_records_per_kcycle,2000
 vtie_top,bench_records_dropped,0
 vtie_top,bench_trigger_latency_cycles,6
-vtie_top,cell_area_um2,7053.99
+vtie_top,cell_area_um2,7058.64
 vtie_top,core_area_um2,60308.3
 vtie_top,die_area_um2,61474.2
 vtie_top,excepted_endpoints,12118
 vtie_top,exceptions,12
-vtie_top,hold_slack_ns,0.002162
+vtie_top,hold_slack_ns,0.001799
 vtie_top,max_delays_ns,0.6
 vtie_top,period_ns,0.8889
-vtie_top,power_mw,81.6092
-vtie_top,setup_slack_ns,0.003846
+vtie_top,power_mw,81.7182
+vtie_top,setup_slack_ns,0.002024
 vtie_top,synth_cells,43016
 vtie_top,timed_endpoints,14302
-vtie_top,wire_length_um,458664
+vtie_top,wire_length_um,458111

@@ -140,6 +140,21 @@ Setup at SS on the flow's own extraction and at sign-off
   - scan flush on both final netlists: 12 chains pass (the top's 2,873 to 2,906 flops long); four-state run:
     17 outputs known after every reset, 2 runs.
 
+Records, releases and hand-off views
+------------------------------------
+
+- channel-signoff-15 and top-signoff-18 are the same sign-off runs with ``--record``; both give SIGNOFF
+  PASS with the figures above, and ``runs/signoff.csv`` holds them.
+- channel-release-1 is ``signoff run signoff/vtie_channel.toml --release`` on commit 68f6d7d (the build of
+  7e0b3d5; later commits change documents only): SIGNOFF PASS.
+- top-release-1 is ``signoff run signoff/vtie_top.toml --release`` on the same commit: SIGNOFF PASS,
+  30 checks passed, its figures equal to the record.
+- ``make handoff`` on the same build wrote every view and its check passed. Timed through the views,
+  six scan outputs miss setup in ``func`` at SS by up to 33.6 ps, where the top's sign-off passes (traced
+  on top-route-9 to a clock-path credit that a timing model cannot carry); the AXI4-Lite outputs hold in
+  ``shift`` by 10.1 ps at FF. The manifest names commit 7e0b3d5 with local changes: the sign-off runs
+  with ``--record`` had rewritten ``runs/signoff.csv`` in that clone.
+
 What is open
 ------------
 

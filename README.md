@@ -79,8 +79,18 @@ Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Release
 
-Release 1.0 is not made: it needs SIGNOFF PASS at both levels on one commit, and the hand-off views
-(`make handoff`) built from that commit.
+Release 1.0 is the build of commit 7e0b3d5; the commits after it change records and documents only,
+and the release runs are on commit 68f6d7d.
+
+| Step | Run | Result |
+|---|---|---|
+| `make signoff` from an empty `build/` | channel-signoff-14, top-signoff-17, own checks | SIGNOFF PASS at both levels, own checks pass |
+| `signoff run ... --record` | channel-signoff-15, top-signoff-18 | SIGNOFF PASS, figures in `runs/signoff.csv` |
+| `signoff run ... --release` | channel-release-1, top-release-1 | SIGNOFF PASS at both levels, nothing open |
+| `make handoff` | views of top-route-10 | every view written and read, check passed |
+
+The open item of `signoff/pending` is `lone_align_hunting` (design review R10), a behaviour that no
+sign-off check judges.
 
 ## Layout of the repository
 
