@@ -4,7 +4,9 @@ Vestry-TIE integration notes
 Vestry-TIE is delivered as one ASAP7 hard macro, ``vtie_top``, which contains four placed copies of
 the channel partition ``vtie_channel`` and six SRAM macros. You place one macro for every four input
 channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed at SS (0.63 V,
-100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``.
+100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C), in two modes, ``func`` and ``shift``. The kit's
+SRAMs have only a typical view, which every corner loads with ±10% derates, so the setup and hold
+figures of the paths at the SRAM pins are estimates at every corner.
 
 The block is signed off at both levels: ``make signoff`` on a build from an empty folder gives SIGNOFF
 PASS for the partition (channel-signoff-14) and the top (top-signoff-17, layout top-route-10), and the
@@ -147,11 +149,12 @@ through it. A lane whose clock is stopped keeps its write side out of reset. Lan
 independent of ``rst_n`` and of each other, and a lane reset affects only its channel. The
 ``core_clk`` and ``cfg_clk`` domains cannot be reset alone.
 
-``cfg_clk_out`` keeps running through a block reset. The first AXI4-Lite handshake can happen 12 or
-13 ``core_clk`` cycles after ``rst_n`` rises. When ``rst_n`` falls, the reset acts at the second or
-third ``cfg_clk_out`` rising edge, and your master must drop every transfer whose response has not
-completed by then. The reasons for these figures are given in *Vestry-TIE specification*, section
-"Resets", and the behaviour at the ports in *Vestry-TIE interface*, section "Resets at the ports".
+``cfg_clk_out`` keeps running through a block reset. The first AXI4-Lite handshake can happen at
+the 13th or 14th ``core_clk`` rising edge after ``rst_n`` rises. When ``rst_n`` falls, the reset
+acts at the second or third ``cfg_clk_out`` rising edge, and your master must drop every transfer
+whose response has not completed by then. The reasons for these figures are given in *Vestry-TIE
+specification*, section "Resets", and the behaviour at the ports in *Vestry-TIE interface*, section
+"Resets at the ports".
 Hold ``scan_mode`` and ``scan_en`` at 0 in functional operation.
 
 

@@ -417,8 +417,8 @@ Result stream
 -------------
 
 A result word is offered on ``res_data`` while ``res_valid`` is high and is taken in a cycle in
-which ``res_ready`` is also high. ``res_data`` does not change while ``res_valid`` is high and
-``res_ready`` is low. Each word holds the results of one merge pair. The first result goes in
+which ``res_ready`` is also high. ``res_valid`` stays high and ``res_data`` does not change until
+the word is taken. Each word holds the results of one merge pair. The first result goes in
 ``[31:0]``, whichever slot of the pair it came from, and the second in ``[63:32]``. A word with
 one result has ``[63:32]`` = 0, and a pair with no result gives no word.
 
@@ -695,8 +695,8 @@ Every counter is 16 bits wide and saturates at 0xFFFF. ``VIOLATIONS`` counts vio
 whatever the trigger enables and the result mode, so two violations in one merge pair add 2.
 ``TRIGGERS`` counts ``trigger`` pulses. ``COMMAND.clear`` resets every counter in the core cycle
 in which it acts, and the events of that cycle are counted after the clear, so a counter with
-an event in that cycle reads 1 (or 2). A read returns the value before the events of the core
-cycle in which the read acts.
+an event in that cycle reads 1 (or 2). The core cycles in which a clear and a read act are given
+in "AXI4-Lite behaviour".
 
 Interrupt
 ~~~~~~~~~
@@ -737,9 +737,10 @@ The slave runs on ``cfg_clk`` with 32-bit data and 16-bit byte addresses. Addres
 ignored. There is no ``prot`` signal. The slave serves one transaction at a time:
 
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are all high while the slave is idle and
-  out of reset. AW and W are accepted independently, in either order. Once one of them has
-  been taken, only the other is offered, and nothing else is accepted until the write
-  response has been taken. Nothing is accepted while a read is open.
+  out of reset, from the ``cfg_clk`` edge at which the last response handshake completes. AW
+  and W are accepted independently, in either order. Once one of them has been taken, only the
+  other is offered, and nothing else is accepted until the write response has been taken.
+  Nothing is accepted while a read is open.
 * A write acts at the ``cfg_clk`` edge after both its address and its data are held, and
   ``axi_bvalid`` rises at that edge. A read is answered with ``axi_rvalid`` after the latency
   given in "Latencies".
@@ -749,9 +750,12 @@ ignored. There is no ``prot`` signal. The slave serves one transaction at a time
 * A mapped address answers OKAY (``2'b00``). A write to a mapped read-only register is ignored.
 * An unmapped address answers SLVERR (``2'b10``). Read data are 0 and a write is ignored.
 
-A command or an ``IRQ_STATUS`` clear acts in ``core_clk`` one ``cfg_clk`` cycle after its write
-has acted, and ``COMMAND.swap`` lasts one core cycle. A read issued after the write response
-has been received sees the effect of the write.
+A command or an ``IRQ_STATUS`` clear acts in the core cycle that starts one ``cfg_clk`` cycle
+after the edge at which its write acted, and ``COMMAND.swap`` lasts one core cycle. A read of a
+``core_clk`` register acts in the core cycle that starts one ``cfg_clk`` cycle after its AR
+handshake, or after the B handshake of the write that it waited for, and returns the value
+before the events of that cycle. A read issued after the write response has been received sees
+the effect of the write.
 
 
 Latencies
@@ -814,8 +818,7 @@ Requests that meet
      - The queue still counts as holding a record, so the arriving record is dropped as late if
        its key is earlier than the popped record's key.
    * - ``COMMAND.swap`` and a software read of the table window
-     - A read that acts in the core cycle of the swap reads the table that the swap hands to
-       software. Each other word comes from the table that software reads when the read acts.
+     - Each word comes from the table that software reads when the read acts.
        A sequence of reads that straddles a swap mixes the two tables, so swap first and then
        read ``READ_COUNT`` entries.
    * - Configuration changes while running
@@ -824,19 +827,22 @@ Requests that meet
        ``WINDOW`` and the strobe channel only while ``CTRL[3:0]`` is 0 and the queues have
        drained. The block accepts such a write at any time but does not define the results
        until the affected channels have been disabled and enabled again. Channel
-       enables, trigger enables, result mode and ``IRQ_ENABLE`` may change at any time, and a
-       pair that is in flight during the write may see either setting. When you change channel
-       enables while others run, write the strobe channel field unchanged.
+       enables, trigger enables, result mode and ``IRQ_ENABLE`` may change at any time. A write
+       of the trigger enables or the result mode applies to every pair whose cycle 0 is at or
+       after the ``cfg_clk`` edge at which the write acts, and a pair whose cycle 0 is up to 5
+       cycles earlier may see either setting. When you change channel enables while others
+       run, write the strobe channel field unchanged.
 
 
 Resets at the ports
 -------------------
 
 The AXI4-Lite ready outputs are low while the block is in reset and rise one ``cfg_clk`` edge
-after the top's ``cfg_rst_n``, so the first handshake can happen 12 or 13 core cycles after
-``rst_n`` rises. ``res_valid``, ``trigger`` and ``irq`` are low during reset, every register
-takes its reset value, and the channels stay unaligned until software enables them. A lane
-reset discards the words of its lane and takes its channel unaligned. The channel's
+after the top's ``cfg_rst_n``, so the first handshake can happen at the 13th or 14th
+``core_clk`` rising edge after ``rst_n`` rises. ``res_valid``, ``trigger`` and ``irq`` are low
+during reset, every register takes its reset value, and the channels stay unaligned until
+software enables them. A lane reset discards the words of its lane and takes its channel
+unaligned. The channel's
 ``STATUS`` bit falls after the channel's last record has left. The minimum lengths and their
 reasons are given in *Vestry-TIE specification*, section "Resets".
 

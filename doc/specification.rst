@@ -197,8 +197,9 @@ two core cycles. The block therefore follows three rules:
 * Event counters and the interrupt status live in the ``core_clk`` domain next to their
   sources. Software reads them through the same request path as the burst tables.
 * A command from the ``cfg_clk`` domain (a COMMAND write, an IRQ_STATUS clear, a read request)
-  is used in ``core_clk`` only in the cycle in which ``cfg_phase`` is high. That is the core
-  cycle whose closing edge is a ``cfg_clk`` rising edge, so each command acts once.
+  is taken in ``core_clk`` only in the cycle in which ``cfg_phase`` is high, the core cycle whose
+  closing edge is a ``cfg_clk`` rising edge, and acts in the core cycle after it, so each command
+  acts once.
 * Configuration registers are ``cfg_clk`` flops that drive the core logic without a
   synchronizer. The partitions and the queues register some of them once more in ``core_clk``.
   The rules for changing them while the block runs are given in *Vestry-TIE interface*,
@@ -379,12 +380,13 @@ ALIGNED
    discarded as well, and the channel goes back to HUNT, which starts on the following words.
 
 On acceptance both CRC accumulators restart, and the first ALIGN pair is not checked. While
-``cfg_enable`` is 0 or either lane is in reset, the deskew is held in HUNT and every word of
-both lanes is discarded, ALIGN words included. A lane whose buffer stays empty for 16
+``cfg_enable`` is 0 or either lane is in reset, the deskew is held in HUNT and discards one head
+word of each lane in every cycle, ALIGN words included. A lane whose buffer stays empty for 16
 consecutive core cycles (a stopped lane clock) does the same in any state, and the deskew
 stays in HUNT, discarding both lanes, until that lane delivers a word again. A lane in reset
 counts as empty, so after its release the deskew stays in HUNT until the lane's first word
-arrives.
+arrives. After ``cfg_enable`` rises, the channel aligns on the first ALIGN pair neither of whose
+words was discarded, otherwise one ALIGN period later.
 
 A hold that gives up leaves the held lane about 12 words behind the other. Without a
 correction the next hold of the other lane would count that backlog against its window of 12,
@@ -455,11 +457,15 @@ below, adds the channel's offset, and drives ``rec_valid`` and ``rec_data`` from
 port. The 56-bit offset adder is split into two 28-bit halves over two stages. ``rec_valid``
 rises 7 core cycles after the deskew pops the pair. The second record of a confirmation passes
 through a one-entry spare register and takes 8, and so does every record that follows it in
-consecutive cycles, until the pipeline has a free cycle.
+consecutive cycles, until the pipeline has a free cycle. ``rec_valid`` rises 9 to 11 core cycles
+plus one lane cycle after the later word of its slot is captured at the lane pins, and a
+candidate leaves with its confirming record.
 
 ``stat_aligned`` is high while the deskew is in ALIGNED and the decode is not in SUSPEND. It is
 delayed to match the record pipeline, so it falls after the last record of an aligned period
-has left. While ``cfg_enable`` is 0 the channel delivers nothing and ``stat_aligned`` is 0.
+has left. When ``cfg_enable`` falls, the records already in the decode are still delivered, the
+last within 8 core cycles of the fall at the pin, and ``stat_aligned`` falls after it. After
+that, while ``cfg_enable`` is 0, the channel delivers nothing and ``stat_aligned`` is 0.
 
 
 Time rules
@@ -491,7 +497,8 @@ Time checks
 A record leaves before its CRC is known, so the decode checks every time, markers included,
 against the channel's previous one. ``MAX_STEP`` is the channel's bound in samples. In the
 rules below, *d* is the 56-bit modular difference between the new time and the reference,
-and its sample part *d*\ [55:12] is compared with ``MAX_STEP``.
+and its sample part *d*\ [55:12] is compared with ``MAX_STEP``. In these rules a record is an
+edge or a marker.
 
 CONFIRM
    Entered on every new alignment and every resume, with no reference. The first record is
@@ -660,10 +667,11 @@ stages are fixed:
      - Skew, TIE, limit checks, result and summary assembly
    * - 6
      - trigger output register
-     - ``trigger`` pulse, and the trigger event for the counter and ``IRQ_STATUS``
+     - ``trigger`` pulse, and the trigger event for ``TRIGGERS`` and ``IRQ_STATUS``
 
 ``trigger`` is a one-cycle pulse in cycle 6 when any violation of the pair is enabled in
-``CTRL``. The TIE enable applies to strobe edges and the skew enable to DQ edges. The
+``CTRL``. ``VIOLATIONS`` counts a pair's violations in cycle 5, one cycle before its trigger
+event. The TIE enable applies to strobe edges and the skew enable to DQ edges. The
 classifier's burst state passes straight to the DQ edges of the same pair, and a state change
 made by slot 0 applies to slot 1.
 
@@ -681,7 +689,9 @@ has ``EDGES`` data strobe edges (256 when ``EDGES`` is 0). After the last of the
 edges of the last beat are measured in it. That strobe edge closes the burst and is itself
 outside it, unless its gap is larger than ``GAP``, in which case it opens a preamble as above. A
 gap closes an open burst at any point. Strobe edges after the close and before the next gap are
-outside any burst.
+outside any burst. The preamble, from the strobe edge that opens it up to data edge 0, is outside
+any burst. That edge and the DQ edges that leave the merge in it have the burst flags at 0 and are
+not counted in a summary.
 
 ``GAP`` and ``SPLIT`` are compared with the unsigned 56-bit modular distance between the two
 strobe edges. A gap opens a preamble only when it is strictly greater than ``GAP``, and it does
@@ -771,7 +781,9 @@ Merge rate
 
 Each channel offers at most one record (edge or marker) per slot, so four fully loaded
 channels offer 4 x 0.5 = 2.0 G records/s. The merge emits up to 2 records per core cycle,
-2.25 G records/s, which leaves 12.5% margin.
+2.25 G records/s, which leaves 12.5% margin. Two records leave in every cycle in which two head
+entries may leave. A queue refills its head by one record per cycle, so the records of one queue
+beyond its four head entries leave at one per cycle.
 
 Queue time and the spread of channel offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -813,9 +825,9 @@ Burst tables
 
 A table holds 256 summaries of 4 words, 1,024 words in all. The shortest full burst is the
 preamble edge and ``EDGES`` data strobe edges at one edge per 2 ns, which is 34 ns at the reset
-value of 16, plus the gap. A table therefore fills in no less than 256 x 34 ns = 8.7 us. Software
+value of 16, plus the gap. A table therefore fills in no less than 256 x 34 ns = 8.7 µs. Software
 reads one word per AXI4-Lite transaction. A master that keeps ``axi_arvalid`` and ``axi_rready``
-high reads a table word every six ``cfg_clk`` cycles (10.7 ns), so a full table takes 10.9 us,
+high reads a table word every five ``cfg_clk`` cycles (8.9 ns), so a full table takes 9.1 µs,
 and a processor behind an interconnect takes several times longer. You should read only the
 first ``READ_COUNT`` entries after each swap. Summaries are lost, and counted, only when
 bursts arrive on average faster than software reads four words.

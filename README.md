@@ -18,7 +18,9 @@ The block is **signed off** at both levels on commit 7e0b3d5. On a clone whose `
 empty, `make signoff` gives SIGNOFF PASS for the partition `vtie_channel` (channel-signoff-14: setup
 +19.1 ps, hold +0.3 ps, 57.4% utilization) and for the top `vtie_top` (top-signoff-17: setup +2.0 ps
 at SS, +56.2 ps at TT and +83.1 ps at FF, hold worst +1.8 ps in shift mode at FF, clock slew 44.7 ps,
-DRC, LVS and routing clean, IR drop 0.83%), and the project's own checks pass: flat timing across both levels (setup +2.0 ps, hold +4.7 ps, shift hold +1.8 ps, `scan_clk` skew 90.1 ps at SS), the Gray buses, the cell report, the scan flush and the four-state run. That build
+DRC, LVS and routing clean, IR drop 0.83%), and the project's own checks pass: flat timing across both levels (setup +2.0 ps, hold +4.7 ps, shift hold +1.8 ps, `scan_clk` skew 90.1 ps at SS), the Gray buses, the cell report, the scan flush and the four-state run. The kit's SRAMs
+have only a typical view, which every corner loads with ±10% derates, so at every corner the setup and
+hold figures of the paths at the SRAM pins are estimates. That build
 ran from synthesis of both levels to GDS in sittings that each resumed from the first stage whose inputs
 had changed, since every stage is keyed by the content of its inputs; each stage's inputs are those of
 7e0b3d5. Its top is top-route-10. The top's setup closes only after the final stage's ECO: setup repair
@@ -54,7 +56,7 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-14 |
 | Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | cell report after channel-signoff-14 |
 | Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,667 placed | channel-signoff-14 |
-| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.0 ps at SS (+56.2 ps at TT, +83.1 ps at FF), hold worst +1.8 ps (shift, FF) | top-signoff-17 |
+| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.0 ps at SS (+56.2 ps at TT, +83.1 ps at FF), hold worst +1.8 ps (shift, FF); estimates at the SRAM pins (typical-only SRAM view with ±10% derates) | top-signoff-17 |
 | Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.83% | top-signoff-17 |
 | Top clock slew | 60 ps at TT | 44.7 ps | top-signoff-17 |
 | Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-17 |
@@ -66,7 +68,7 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 | cfg_clk_out against the AXI registers' mean | 30 ps | flat: +17.8 ps at SS, -2.0 ps at FF | flat timing on top-route-10 |
 | SLVT share | 28% | 1.2% in the partition, 9.6% of the top's own cells, 5.0% over the block | cell report on top-route-10 |
 | Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 149.0 ps and 64.5 ps over all 16 buses at SS and FF | flat timing on top-route-10 |
-| Merge throughput | 2,000 records per 1,000 cycles | 2,000 | bench run merge |
+| Merge throughput | 2,000 records per 1,000 cycles | 2,000, over 256 cycles in which three channels at full load drain the backlog that their queues built while the fourth channel's markers held the merge for 100 slots | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
 | Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-17, channel-signoff-14 |
@@ -141,13 +143,13 @@ The project's own scripts cover what it does not: `scripts/flat_timing.py` times
 partitions flat and reports insertion delay and skew per domain across levels, the `cfg_clk_out` offset
 and every Gray pointer bus; `scripts/cell_report.py` gives the SLVT share and utilization by the
 plan's definition, and fails when a level's utilization leaves the window of the floorplan computation
-(it fails on the revised partition, 58.4%), with cells by kind and stage on request (`--stages`); `scripts/scan_flush.py` shifts a pattern through every chain of the gate-level
+(it passes on top-route-10, the partition at 57.4% and the top at 52.9%), with cells by kind and stage on request (`--stages`); `scripts/scan_flush.py` shifts a pattern through every chain of the gate-level
 netlists; `scripts/four_state.py` checks in Icarus that no control output is unknown after a reset.
 Each was seen to fail on a bad input. Their fault entries are in the top's configuration: the four-state
 run's passes in sign-off; those of the flat clock and Gray bus reports, the cell report and the scan shift
 simulation were seen to fail by hand on the partition's final netlist, and pass in sign-off's faults
 check (top-faults-1, runs/top-route-4.rst). The flat timing of both levels
-also covers what the views leave out, the paths inside the partitions (see `signoff/pending`).
+also covers what the views leave out, the paths inside the partitions, and passes on top-route-10.
 `scripts/power_report.tcl` breaks a level's power down by group (runs/top-cells-power.rst), and
 `scripts/check_handoff.tcl` reads every hand-off view as an integrator would.
 
