@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 STAGE = python3 flow/stage.py
 STAGES = synth floorplan pdn place
 
-.PHONY: all place layout channel top model bench bench-depths check-floorplan early signoff own-checks check clean
+.PHONY: all place layout channel top model bench bench-depths check-floorplan early signoff own-checks own-checks-eco check clean
 
 all: place
 
@@ -49,6 +49,25 @@ final-top: eco-top
 gds-top: final-top gds-channel
 	$(STAGE) vtie_top gds
 
+# Functional ECO of the partition: the frozen sources with the patches of eco/ in build/eco, their synthesis,
+# the patch on the routed partition, its views and GDS, and the top's frozen layout merged with it again
+.PHONY: eco-sources eco-synth eco-channel eco-handoff eco-gds-top eco
+eco-sources:
+	bash eco/prepare.sh
+eco-synth: eco-sources
+	cd build/eco && $(STAGE) vtie_channel synth
+eco-channel: eco-synth final-channel
+	python3 eco/run_eco.py
+eco-handoff: eco-channel
+	cd build/eco && $(STAGE) vtie_channel handoff && $(STAGE) vtie_channel gds
+eco-gds-top: eco-handoff gds-top
+	mkdir -p build/eco/build/vtie_top
+	for kind in def odb spef v; do \
+	    cmp -s build/vtie_top/6_final.$$kind build/eco/build/vtie_top/6_final.$$kind || cp build/vtie_top/6_final.$$kind build/eco/build/vtie_top/; \
+	done
+	cd build/eco && $(STAGE) vtie_top gds
+eco: eco-handoff eco-gds-top
+
 channel: place-channel
 top: place-top
 place: place-channel place-top
@@ -81,12 +100,15 @@ runs/vtie_top_place.png: build/vtie_top/4_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=build/vtie_top/4_place.def -rd out=$@ -rd width=900 \
 	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEFS)/fakeregfile_128x64.lef,$(LEFS)/fakeram_256x128.lef,build/vtie_channel/views/merged/vtie_channel.lef
 
-# Whole sign-off of both levels, partition first, then the project's own checks across the levels
-signoff: layout
+# Whole sign-off: the frozen design at both levels, then the patched partition and the top around it, and the
+# project's own checks across the levels of the patched block
+signoff: layout eco
 	status=0; \
 	signoff run signoff/vtie_channel.toml || status=1; \
 	signoff run signoff/vtie_top.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/vtie_channel_eco.toml || status=1; \
+	signoff run signoff/vtie_top_eco.toml || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # Flat timing, clocks and Gray buses across levels, cell shares, scan shift and the four-state reset run
@@ -96,6 +118,20 @@ own-checks:
 	openroad -python -no_splash -exit scripts/cell_report.py || status=1; \
 	python3 scripts/scan_flush.py build/signoff/vtie_channel/layout/final.v build/signoff/vtie_top/layout/final.v || status=1; \
 	python3 scripts/four_state.py || status=1; \
+	exit $$status
+
+# The same checks on the patched block, from its sign-off runs and the patched sources
+ECO_SIGNOFF = build/signoff/vtie_top_eco
+ECO_CHANNEL = build/signoff/vtie_channel_eco
+own-checks-eco:
+	status=0; \
+	python3 scripts/flat_timing.py --top-netlist $(ECO_SIGNOFF)/layout/final.v --channel-netlist $(ECO_CHANNEL)/layout/final.v \
+	    --top-spef '$(ECO_SIGNOFF)/parasitics/{corner}.spef' --channel-spef '$(ECO_CHANNEL)/parasitics/{corner}.spef' \
+	    --out build/flat_eco || status=1; \
+	openroad -python -no_splash -exit scripts/cell_report.py --top $(ECO_SIGNOFF)/layout/final.odb \
+	    --channel $(ECO_CHANNEL)/layout/final.odb || status=1; \
+	python3 scripts/scan_flush.py $(ECO_CHANNEL)/layout/final.v $(ECO_SIGNOFF)/layout/final.v --build build/scan_flush_eco || status=1; \
+	python3 build/eco/scripts/four_state.py || status=1; \
 	exit $$status
 
 # Layout picture of the routed partition
@@ -116,11 +152,11 @@ check:
 clean:
 	rm -rf build/vtie_channel build/vtie_top build/signoff
 
-# Hand-off views of the block for chip integration, then the integrator's check of every view. HANDOFF_SOURCE and
-# HANDOFF_OUT move the databases read and the views written away from build/ and build/handoff.
+# Hand-off views of the block with the patched partition for chip integration, then the integrator's check of every
+# view. HANDOFF_OUT moves the views written away from build/handoff.
 .PHONY: handoff
-handoff: gds-top handoff-channel
-	python3 flow/handoff.py
+handoff: eco
+	HANDOFF_SOURCE=build/eco/build python3 flow/handoff.py
 	openroad -no_init -no_splash -exit scripts/check_handoff.tcl
 
 # Floorplan picture of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pins by group

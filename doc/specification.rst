@@ -327,7 +327,9 @@ north edge.
 
 The block reset ``rst_n`` and the configuration inputs ``cfg_enable``, ``cfg_offset``,
 ``cfg_guard`` and ``cfg_max_step`` are registered at the partition boundary before use, so a
-change reaches the logic one core cycle later.
+change reaches the logic one core cycle later. The registers of ``cfg_offset``, ``cfg_guard``
+and ``cfg_max_step`` load only in cycles in which ``cfg_enable`` is 1 at the pin. They have no
+reset, so they are unknown until the channel is first enabled.
 
 Lane receiver
 ~~~~~~~~~~~~~
@@ -383,9 +385,15 @@ On acceptance both CRC accumulators restart, and the first ALIGN pair is not che
 ``cfg_enable`` is 0 or either lane is in reset, the deskew is held in HUNT and discards one head
 word of each lane in every cycle, ALIGN words included. A lane whose buffer stays empty for 16
 consecutive core cycles (a stopped lane clock) does the same in any state, and the deskew
-stays in HUNT, discarding both lanes, until that lane delivers a word again. A lane in reset
-counts as empty, so after its release the deskew stays in HUNT until the lane's first word
-arrives. After ``cfg_enable`` rises, the channel aligns on the first ALIGN pair neither of whose
+stays in HUNT, discarding both lanes, until that lane delivers a word again. The first two words
+that the lane delivers after the stop were captured before it (the word in its port register and
+the word held on its pins), so they are discarded as well, together with the other lane's head
+words of the same cycles. HUNT resumes on the lane's third word, and the channel aligns on the
+first ALIGN pair that reaches the heads after that word, otherwise one ALIGN period later. A stall
+while the lane still discards starts the two words again. A lane in reset counts as empty, so
+after its release the deskew stays in HUNT until the lane's first word arrives. That word and the
+next are kept, because a lane that has delivered nothing since a block or lane reset holds no
+word from before it. After ``cfg_enable`` rises, the channel aligns on the first ALIGN pair neither of whose
 words was discarded, otherwise one ALIGN period later.
 
 A hold that gives up leaves the held lane about 12 words behind the other. Without a
@@ -464,7 +472,9 @@ candidate leaves with its confirming record.
 ``stat_aligned`` is high while the deskew is in ALIGNED and the decode is not in SUSPEND. It is
 delayed to match the record pipeline, so it falls after the last record of an aligned period
 has left. When ``cfg_enable`` falls, the records already in the decode are still delivered, the
-last within 8 core cycles of the fall at the pin, and ``stat_aligned`` falls after it. After
+last within 8 core cycles of the fall at the pin, and ``stat_aligned`` falls after it. They carry
+the offset, and were checked with the guard and ``MAX_STEP``, of the last cycle in which
+``cfg_enable`` was 1, whatever the configuration inputs do after the fall. After
 that, while ``cfg_enable`` is 0, the channel delivers nothing and ``stat_aligned`` is 0.
 
 

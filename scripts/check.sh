@@ -39,5 +39,14 @@ step floorplan-top make floorplan-top
 step floorplan-top-check openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/2_floorplan.odb --unstitched
 step early-top signoff run signoff/vtie_top.toml --early build/vtie_top/2_floorplan.odb -D views=views/merged
 
+# Functional ECO: patched sources, their bench and mutants, and the endpoints that their synthesis changes
+step eco-sources bash eco/prepare.sh
+step bench-channel-eco signoff run signoff/vtie_channel_eco.toml --only lock,design,bench,coverage --out build/signoff/ci-channel-eco
+step bench-top-eco signoff run signoff/vtie_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-eco
+step eco-synth make eco-synth
+step eco-endpoints python3 eco/patch_netlist.py build/vtie_channel/1_synth.v build/eco/build/vtie_channel/1_synth.v \
+    --expected eco/expected_changes.txt --tcl build/eco/ci_edits.tcl
+step early-channel-eco signoff run signoff/vtie_channel_eco.toml --early build/eco/build/vtie_channel/1_synth.v --out build/signoff/ci-early-channel-eco
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
