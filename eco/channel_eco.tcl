@@ -8,21 +8,15 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
+source $::env(ECO_DIR)/eco_procs.tcl
 set start_cells [llength [$block getInsts]]
+set start_names {}
+foreach inst [$block getInsts] {
+    dict set start_names [$inst getName] 1
+}
 
 # Free the rows and lock every placed cell, so that only new cells move
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-set top_layer M5
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_placement
-global_route -start_incremental
+set placed [open_patch]
 
 # Edits that the generated script calls
 set created {}
@@ -131,36 +125,64 @@ proc new_register {name type} {
     lappend ::touched_nets [$chain getName]
 }
 
-# Hold a register while the channel is disabled: D = enable ? old input : Q, from an AO22 and an inverter on QN
+# Hold a register while the channel is disabled: D = enable ? old input : Q, from an AO22 and an inverter on QN.
+# The registers are collected first and given their enable in groups, see hold_registers below.
+set held {}
 proc hold_register {name enable} {
-    if {![info exists ::enable_net]} {
-        set ::enable_net [port_net $enable]
-        set inverter [new_cell INVx1_ASAP7_75t_R]
-        connect_pin $inverter A $::enable_net
-        set ::disable_net [new_net]
-        connect_pin $inverter Y $::disable_net
+    lappend ::held $name
+    set ::hold_enable $enable
+}
+
+# Fan the enable out in groups of about 13 registers in x order, each group with a buffer for the enable and an
+# inverter for its complement beside it, behind one buffer on the port. Left to repair, the two nets of 100
+# loads each came out 66 ps short of setup after routing, since the port's input delay leaves about 180 ps.
+proc hold_registers {} {
+    if {![llength $::held]} {
+        return
     }
-    set register [find_register $name]
-    set data [$register findITerm D]
-    set old [$data getNet]
-    set inverter [new_cell INVx1_ASAP7_75t_R]
-    connect_pin $inverter A [register_net $name QN]
-    set kept [new_net]
-    connect_pin $inverter Y $kept
-    set select [new_cell AO22x1_ASAP7_75t_R]
-    connect_pin $select A1 $old
-    connect_pin $select A2 $::enable_net
-    connect_pin $select B1 $kept
-    connect_pin $select B2 $::disable_net
-    set loaded [new_net]
-    connect_pin $select Y $loaded
-    $data disconnect
-    $data connect $loaded
+    set root [new_cell BUFx4_ASAP7_75t_R]
+    connect_pin $root A [port_net $::hold_enable]
+    set root_net [new_net]
+    connect_pin $root Y $root_net
+    set ordered [lsort -integer -index 1 [lmap name $::held {list $name [lindex [[find_register $name] getLocation] 0]}]]
+    set groups [expr {([llength $ordered] + 12) / 13}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set enable [new_cell BUFx4_ASAP7_75t_R]
+        connect_pin $enable A $root_net
+        set enable_net [new_net]
+        connect_pin $enable Y $enable_net
+        set disable [new_cell INVx3_ASAP7_75t_R]
+        connect_pin $disable A $enable_net
+        set disable_net [new_net]
+        connect_pin $disable Y $disable_net
+        foreach entry [lrange $ordered $first [expr {$first + $size - 1}]] {
+            set name [lindex $entry 0]
+            set register [find_register $name]
+            set data [$register findITerm D]
+            set old [$data getNet]
+            set inverter [new_cell INVx1_ASAP7_75t_R]
+            connect_pin $inverter A [register_net $name QN]
+            set kept [new_net]
+            connect_pin $inverter Y $kept
+            set select [new_cell AO22x1_ASAP7_75t_R]
+            connect_pin $select A1 $old
+            connect_pin $select A2 $enable_net
+            connect_pin $select B1 $kept
+            connect_pin $select B2 $disable_net
+            set loaded [new_net]
+            connect_pin $select Y $loaded
+            $data disconnect
+            $data connect $loaded
+        }
+    }
+    puts "eco: [llength $::held] registers held in $groups groups"
 }
 
 # Apply the patch
 puts "eco: applying $::env(EDITS)"
 source $::env(EDITS)
+hold_registers
 puts "eco: [llength $created] cells created"
 
 # Sweep the logic that no longer drives anything, from the nets that the patch cut loose
@@ -241,152 +263,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
 detailed_placement
 check_placement -verbose
 
-# Repair only the new logic: every net that the patch left alone is kept as it is, and so is every cell
-# except the new ones and the cells on their nets
-set new_nets {}
-foreach name $touched_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set new_nets $name $net
-    }
-}
-set free_cells {}
-foreach inst $created {
-    dict set free_cells [$inst getName] 1
-}
-dict for {name net} $new_nets {
-    foreach iterm [$net getITerms] {
-        dict set free_cells [[$iterm getInst] getName] 1
-    }
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $free_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $new_nets [$net getName]] && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-    }
-}
+# Repair the new logic on placement parasitics, then route it
+set new_cells [lmap inst $created {$inst getName}]
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 30 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 5 -max_passes 1000
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
-
-# Route the new and rewired nets again, with their neighbours in the row, whose pins the new cells can cut off
-set moved {}
-set repaired_nets {}
-set rows {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
-        lappend moved $inst
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend repaired_nets [[$iterm getNet] getName]
-            }
-        }
-    }
-}
-set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
-set reroute {}
-foreach inst $moved {
-    set box [$inst getBBox]
-    foreach neighbour [dict get $rows [$box yMin]] {
-        lassign $neighbour low high other
-        if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach || [[$other getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-                dict set reroute [$net getName] $net
-            }
-        }
-    }
-}
-foreach name [concat [dict keys $new_nets] $repaired_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
-        dict set reroute $name $net
-    }
-}
-dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-puts "eco: [llength $moved] cells placed, [dict size $reroute] nets routed again"
-global_route -end_incremental
-
-# Detach the clock tree's non-default rules while routing, and restore them after, as the shift-mode ECO does
-set clock_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend clock_rules $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-
-# Route, taking up the nets of pins left without an access point (DRT-1231)
-set log $::env(ECO_LOG)
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/logs/eco_drc.rpt -or_seed 1 -verbose 1} message]} {
-        break
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 4} {
-        error $message
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-        }
-        set net [[$inst findITerm [file tail $pin]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "eco: routing [$net getName] again for $pin"
-        }
-    }
-}
-
-# Mend antennas on the rerouted nets
-if {[check_antennas -report_file $build/logs/eco_antenna.rpt]} {
-    repair_antennas
-    detailed_route -output_drc $build/logs/eco_drc_antenna.rpt -or_seed 1 -verbose 1
-    check_antennas -report_file $build/logs/eco_antenna_2.rpt
-}
-foreach {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
-}
-
-# Fill the rows again and tie every new cell to the supplies
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt \
-    DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt}]]
-global_connect
-check_placement -verbose
+repair_new_logic $new_cells $touched_nets
+route_changes $placed $touched_nets $build/logs/patch.log
+save_patch $start_names $build/eco_cells.txt
 puts "eco: [llength $created] cells created, $swept swept, [expr {[llength [$block getInsts]] - $start_cells}] net change in instances"
-write_db $build/5_route.odb
+write_db $build/5_patch.odb

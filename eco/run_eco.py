@@ -17,7 +17,8 @@ THREADS = os.environ.get("FLOW_THREADS", "6")
 
 # Everything that the patch reads, by content
 INPUTS = [START / "1_synth.v", START / "6_final.odb", BUILD / "1_synth.v",
-          ROOT / "eco/patch_netlist.py", ROOT / "eco/expected_changes.txt", ROOT / "eco/channel_eco.tcl"]
+          ROOT / "eco/patch_netlist.py", ROOT / "eco/expected_changes.txt", ROOT / "eco/channel_eco.tcl",
+          ROOT / "eco/channel_repair.tcl", ROOT / "eco/eco_procs.tcl"]
 INPUTS += [COPY / name for name in ("flow/load.tcl", "flow/settings.tcl", "flow/extract.tcl", "flow/eco.tcl",
                                     "flow/final.tcl", "constraints/vtie_channel.func.sdc",
                                     "constraints/vtie_channel.shift.sdc")]
@@ -37,7 +38,7 @@ def digest():
 
 def openroad(script, log, **extra):
     env = dict(os.environ, LEVEL="vtie_channel", BUILD_DIR=str(BUILD), PROJECT_ROOT=str(COPY),
-               FLOW_HOME=FLOW_HOME, TMPDIR="/tmp", **extra)
+               ECO_DIR=str(ROOT / "eco"), FLOW_HOME=FLOW_HOME, TMPDIR="/tmp", **extra)
     print(f"eco: openroad {script.relative_to(ROOT)}, log in {log.relative_to(ROOT)}", flush=True)
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)],
@@ -65,9 +66,11 @@ def main():
     if result.returncode != 0:
         raise SystemExit("eco: the resynthesized netlist changes more than the patch may")
 
-    # Patch, place and route on the routed partition
+    # Patch, place and route on the routed partition, then repair the new logic on its extracted wires
     openroad(ROOT / "eco/channel_eco.tcl", BUILD / "logs/patch.log", START_DB=str(START / "6_final.odb"),
-             EDITS=str(edits), ECO_LOG=str(BUILD / "logs/patch.log"))
+             EDITS=str(edits))
+    openroad(COPY / "flow/extract.tcl", BUILD / "logs/extract_patch.log", ECO_INPUT="5_patch.odb")
+    openroad(ROOT / "eco/channel_repair.tcl", BUILD / "logs/repair.log")
 
     # Extract, mend shift-mode hold on the scan loads, and write the final views, as the frozen flow does
     openroad(COPY / "flow/extract.tcl", BUILD / "logs/extract.log", ECO_INPUT="5_route.odb")
