@@ -8,7 +8,10 @@ same was done again for the revised plan, which gave six further cases (R1 to R6
 after the RTL and the reference model were written, R8 and R9 in unit simulations of the merge
 and the deskew, and R10 with the fix of R9. The revision of the shift clock and the outlines was
 read the same way (S1 to S4), and the clock structure as built was read once more against the
-statement of work and the specification alone (C1 to C5). Every row below gives the failing
+statement of work and the specification alone (C1 to C5). The plan for a functional ECO of the
+partition was read against the specification, the RTL and the sign-off configurations (E1 to E5).
+E2 and E3 concern a deskew rule for case R10, which release 1.1 does not change, and the ECO of
+release 1.1 follows the flow that E1, E4 and E5 fixed. Every row below gives the failing
 case, its severity, the fix that went into the specification or the reason for none, and the
 test or run that covers it. Where the testbench found a fault in a fix, the row names the run
 that failed before the correction and passes after it.
@@ -301,3 +304,39 @@ that failed before the correction and passes after it.
      - Stated in the specification and the integration notes: the master must be held in reset
        or ignore the interface while the block shifts.
      - bench check that ``cfg_clk_out`` follows ``scan_clk`` in scan mode
+   * - E1
+     - Any deskew change that pops a word changes the pop nets, which enable each elastic
+       buffer's head register, read pointer and 48-way storage select. Copying the fan-in cones
+       of every changed register copies that select, over a thousand cells, onto the bounded
+       crossing paths.
+     - high
+     - The registers and nets that the patch may change are listed before the ECO
+       (``eco/expected_changes.txt``), the ECO stops on any other change, and the patch is cut at
+       the pop: the head word's clock gate gets a new enable, and its storage select is kept.
+     - channel-eco-1 (changed endpoints, cells added and removed); ``equiv`` and ``frozen`` in the
+       partition's ECO sign-off
+   * - E2
+     - A CRC rule for R10 as first written realigns one ALIGN period late after a lone ALIGN in
+       ALIGNED, and leaves four spliced records after a block reset.
+     - high
+     - No change in release 1.1, which leaves R10 open.
+     - none
+   * - E3
+     - Rules that test only the held ALIGN let a false partner on the lagging lane through.
+     - medium
+     - No change in release 1.1, which leaves R10 open.
+     - none
+   * - E4
+     - The bench already has twelve runs, the sign-off command's maximum, and it reads its cases
+       from ``tests/cases/``, so a patched bench in a copy still reads the frozen cases.
+     - medium
+     - New cases join the ``lanestop`` run, both benches read the patched copy's cases, and the ECO
+       design descriptions name that folder as the bench's data.
+     - ``design`` and ``bench`` of both ECO configurations
+   * - E5
+     - The partition is at 57.4% against 58%, which leaves about 30 um2 for the patch, repair
+       buffers and new flops included.
+     - medium
+     - The patch is held to that budget, and new flops are scan flops in an existing chain, listed
+       under the clock tree's ``except``.
+     - own cell report on the patched partition; ``frozen`` in the partition's ECO sign-off

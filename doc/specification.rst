@@ -447,7 +447,11 @@ decode spliced from two slots, until a pair of mismatched kinds or the held lane
 takes the channel back to HUNT. A spliced record carries the upper time bits of the lane 0 slot
 and the lower 32 bits of the lane 1 slot, which lie close to the lane 1 slot's time, so the time
 checks pass most of them. No CRC is compared for the blocks involved, and the channel realigns
-at the next ALIGN pair.
+at the next ALIGN pair. A stall can extend this weakness. While a false ALIGN on one lane is held,
+that lane's backlog grows. If the other lane then stalls and its own ALIGN is one of the two words
+discarded after the restart, the held lane's real ALIGN of that slot can still be in its backlog
+after the discard. It is then held and paired with the restarted lane's next ALIGN, 24 or more slots
+later, and spliced records reach the decode until a mismatched pair.
 
 CRC check
 ~~~~~~~~~

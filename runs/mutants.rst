@@ -242,3 +242,21 @@ lock,design,mutants``)::
 
 The survivors are 6, 21, 104 and 109, the same four as above, so no new test was needed. The bench was
 not changed. The partition's RTL is untouched by this, and its check was not run again.
+
+Release 1.1: the patched partition
+----------------------------------
+
+On the patched RTL of release 1.1 the partition's control draw of ``signoff run
+signoff/vtie_channel_eco.toml`` left the mutant ``hold_count == HOLD_LIMIT`` stuck at 1 for ``drop1``
+(the partition 94 above) alive. The ``align`` segment that caught it stops lane 0 for 8 words, which is
+now a stall, and lane 0's ALIGN is one of the two words discarded after the restart, so the hold that
+showed the mutant no longer happens. A trial on channel 1 of the case ``lane_restart`` (run
+``+test=lanestop,lane_restart,lane_restart_mirror``) now catches it: a false ALIGN on lane 1 is held
+while lane 0 delivers in runs between stops shorter than a stall, a stall then ends the hold, and lane
+0's ALIGN is held with lane 1's about 20 words back, so the hold must give up. Mutant: ``result 2425 is
+90000332, expected a0000333``. It passed and the mutant failed at 64 phase settings of channel 1's
+lanes. The partition then caught 30 of 30 mutants and 17 of 20 in control, with 1.0's survivors 93,
+95 and 106 left (94, 96 and 107 in the patched draw), and the top 28 of 30 and 18 of 20, with the same
+survivors as 1.0. The trial runs on channel 1 only, so at the top the mutant drawn in another channel
+instance would not be caught.
+

@@ -46,7 +46,6 @@ step bench-top-eco signoff run signoff/vtie_top_eco.toml --only lock,design,benc
 step eco-synth make eco-synth
 step eco-endpoints python3 eco/patch_netlist.py build/vtie_channel/1_synth.v build/eco/build/vtie_channel/1_synth.v \
     --expected eco/expected_changes.txt --tcl build/eco/ci_edits.tcl
-step early-channel-eco signoff run signoff/vtie_channel_eco.toml --early build/eco/build/vtie_channel/1_synth.v --out build/signoff/ci-early-channel-eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,7 +10,7 @@ gds = "build/eco/build/vtie_channel/6_final.gds"
 [frozen]
 start = "build/vtie_channel/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["restart*_reg*"]
+except = ["u_deskew.restart*"]
 reason = "the four flops of the two lanes' restart states are new sinks of the core clock tree, scan flops stitched into an existing chain"
 
 [[mode]]
@@ -93,3 +93,11 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The patch must stop when resynthesis changes a register that the list does not name
+[[fault]]
+name = "deskew_left_off_the_list"
+build = "sed -i /^u_deskew/d eco/expected_changes.txt"
+command = "python3 eco/patch_netlist.py build/vtie_channel/1_synth.v build/eco/build/vtie_channel/1_synth.v --expected eco/expected_changes.txt --tcl build/eco/fault_edits.tcl"
+says = "endpoints changed beyond the list"
+needs = ["build/vtie_channel/1_synth.v", "build/eco/build/vtie_channel/1_synth.v"]

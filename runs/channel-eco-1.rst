@@ -1,0 +1,93 @@
+channel-eco-1: functional ECO of the routed partition
+=====================================================
+
+The ECO of release 1.1 repairs two faults of ``vtie_channel`` on the routed partition of release 1.0
+(the final database of commit 7e0b3d5's flow, rebuilt from an empty ``build/``):
+
+* A stopped lane clock that restarts delivers the word in its port register and the word held on its
+  pins, both captured before the stop. The deskew hunted on them, held an ALIGN among them and paired it
+  with the other lane's next ALIGN, so records spliced from two slots left the partition. The deskew
+  now discards the first two words that a lane delivers after a stall, and starts the two again on a
+  stall during the discard (``eco/deskew_restart.patch``).
+* The offset, guard and ``MAX_STEP`` registers loaded their inputs in every cycle, so a record still in
+  the decode after ``cfg_enable`` fell could leave with its time torn between two offsets. They now load
+  only while ``cfg_enable`` is 1 (``eco/config_hold.patch``).
+
+The bench patches add a test of each fault. Each fails on the 1.0 RTL and passes on the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - 1.0 RTL
+     - patched RTL
+   * - ``+test=lanestop,lane_restart,lane_restart_mirror`` (sign-off bench)
+     - ``3 cases, 23 errors``, spliced results
+     - ``3 cases, 0 errors``
+   * - ``channel_restart_plus``, ``channel_restart_minus`` (partition bench)
+     - ``BENCH FAIL``, records never sent (spliced)
+     - ``BENCH PASS``
+   * - ``channel_config`` (partition bench)
+     - ``BENCH FAIL``, offsets written while disabled
+     - ``BENCH PASS``
+
+The double stop (a lane clock that restarts for one edge and stops again) was found by a probe of the
+first repair, which ignored a stall during the discard and still spliced records. The RTL was extended,
+and the lane-restart cases gained double stops that fail on the first repair (``channel_restart_minus``
+``BENCH FAIL``, sign-off bench ``3 cases, 5 errors``). Every 1.0 run passes on the patched RTL and no
+expected result of a 1.0 case changed: the 1.0 case files regenerate byte for byte from the patched
+generator. The ``lanestop`` run carries the new cases, so its cycle count grew from 3,049 to 8,581.
+
+Patch
+-----
+
+``eco/patch_netlist.py`` compares the next state of every register and the enable of every clock gate of
+the resynthesized netlist with the 1.0 netlist on 1,024 random input patterns, and stops when a change
+falls outside ``eco/expected_changes.txt``. That comparison is not a proof: the sign-off ``equiv`` check
+is. It found 38 changed endpoints, 5 new ones and 27 listed ones that it could not tell apart:
+
+* the deskew's state, hold counter, behind marks and empty counters, and the four new restart flops;
+* ``pair_edge``, ``pair_marker``, ``pair_align``, ``pair_start`` and ``pair_stop``;
+* each elastic buffer's read side, cut at the pop: ``head_valid``, the read index and address, the read
+  pointer register and the enable of the head word's clock gate. The head word's storage select is not
+  copied, because its function does not change;
+* a new clock gate on the 100 configuration registers.
+
+The cones of those endpoints were copied from the new netlist (332 cells, synthesis buffers passed
+through), the four new flops were added as scan flops ahead of ``u_deskew.state[0]_reg`` in its chain,
+and the clock gate was replaced by a hold multiplexer in front of each register, so that the clock tree
+is unchanged. 282 cells of the old cones were swept.
+
+The first placement of the multiplexers took their enable and its complement straight from the port, two
+nets of 100 loads each. Repair on placement parasitics buffered them with a clock inverter, and the final
+stage's report after routing read::
+
+   worst slack max -65.8
+   tns max -2556.0
+   worst slack min -0.2
+   eco_cell_176/A2                       320.00  326.37   -6.37 (VIOLATED)
+
+The enable now fans out in eight groups of about 13 registers in x order, each with a buffer and an
+inverter, behind one buffer on ``cfg_enable``. A second session repairs the added cells on the extracted
+wires and routes what it changed (one threshold-voltage swap), and the frozen flow's extraction,
+shift-mode hold ECO (no cell added) and final stage follow.
+
+=====================================  ================  ===================
+Figure                                 1.0 partition     patched partition
+=====================================  ================  ===================
+Setup, sign-off (func, SS)             +19.1 ps          +4.0 ps
+Hold, sign-off (worst, shift at FF)    +0.3 ps           +1.5 ps
+Cell area, sign-off (no taps)          2,780.7 um2       2,805.2 um2
+Utilization, with taps                 57.4%             57.92%
+Cells added, removed, resized          n/a               557, 282, 3
+Nets routed again                      n/a               2,130
+Static IR drop                         0.10%             0.11%
+=====================================  ================  ===================
+
+The worst setup path is now ``cfg_offset[29]`` to ``u_record_decode.offset[29]_reg``, whose input budget
+of 600 ps leaves the multiplexer little room. The first detailed route of each session ended with 154 and
+177 violations that its later iterations did not reduce, and the next session's route cleared them
+(0 violations, DRC clean in sign-off). The partition ECO configuration gave SIGNOFF PASS
+(channel-eco-signoff-1). Its mutation check then left one control-draw survivor that the 1.0 bench
+caught, ``hold_count == HOLD_LIMIT`` stuck at 1 for ``drop1``, because the 1.0 test's lane stop of 8 words
+is now a stall whose first two words are discarded.
