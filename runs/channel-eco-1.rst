@@ -87,7 +87,24 @@ Static IR drop                         0.10%             0.11%
 The worst setup path is now ``cfg_offset[29]`` to ``u_record_decode.offset[29]_reg``, whose input budget
 of 600 ps leaves the multiplexer little room. The first detailed route of each session ended with 154 and
 177 violations that its later iterations did not reduce, and the next session's route cleared them
-(0 violations, DRC clean in sign-off). The partition ECO configuration gave SIGNOFF PASS
-(channel-eco-signoff-1). Its mutation check then left one control-draw survivor that the 1.0 bench
-caught, ``hold_count == HOLD_LIMIT`` stuck at 1 for ``drop1``, because the 1.0 test's lane stop of 8 words
-is now a stall whose first two words are discarded.
+(0 violations, DRC clean in sign-off).
+
+The first sign-off of the partition's ECO configuration (channel-eco-signoff-1) failed ``frozen`` only::
+
+   fail clock_tree: 4 changes: u_deskew.restart0[0]_reg (added), u_deskew.restart0[1]_reg (added), ...
+   fail listed: 1 frozen.except names that match no change: restart*_reg*
+
+The ``except`` entry now names the flops as sign-off prints them (``u_deskew.restart*``). Its mutation
+check left one control-draw survivor that the 1.0 bench caught, ``hold_count == HOLD_LIMIT`` stuck at 1
+for ``drop1``, because the 1.0 test's lane stop of 8 words is now a stall whose first two words are
+discarded. A new lane-restart trial catches it (``runs/mutants.rst``). The second sign-off, with
+``--record``, gave SIGNOFF PASS with 29 checks passed (channel-eco-signoff-2), the fault entry of the
+endpoint check included. The 1.0 partition of this build, which the ECO starts from, also gave SIGNOFF
+PASS again (channel-signoff-16), with figures within 0.1% of channel-signoff-14 (cell area 2,781.2
+against 2,780.7 um2, wire length 75,861 against 75,827 um), so the rebuild is close to but not exactly
+the layout of release 1.0.
+
+A probe of the patched RTL found one case that the patch makes worse, listed in the specification under
+the false-ALIGN weakness: with a false ALIGN held on lane 1, a lane 0 stall whose ALIGN is one of the two
+discarded words leaves lane 1's ALIGN of that slot in its backlog, where it is held and paired with lane
+0's next ALIGN 24 slots later. It needs a corrupted word, and no test covers it.

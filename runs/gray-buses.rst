@@ -1,6 +1,50 @@
 Gray pointer buses, flat at SS and FF
 =====================================
 
+Release 1.1: the patched partition in the top of release 1.0
+-------------------------------------------------------------
+
+``scripts/flat_timing.py`` ran on the flow's final netlists and parasitics of the rebuilt top of release
+1.0 and of the partition after its functional ECO (channel-eco-1), the databases that top-eco-signoff-1
+and channel-eco-signoff-2 signed off, and it reported every bus as passing. The table is the script's own, with the
+delay of the worst bit and the skew of the arrivals at the first synchronizer stage.
+
+::
+
+   bus                                       run         bits   delay   skew  status
+   u_channel0/u_lane0_buffer.write_pointer   slow-func      7   133.4   44.5  pass
+   u_channel0/u_lane0_buffer.read_pointer    slow-func      7   109.3   11.9  pass
+   u_channel0/u_lane1_buffer.write_pointer   slow-func      7   149.7   65.0  pass
+   u_channel0/u_lane1_buffer.read_pointer    slow-func      7   112.2   12.7  pass
+   u_channel1/u_lane0_buffer.write_pointer   slow-func      7   133.4   44.5  pass
+   u_channel1/u_lane0_buffer.read_pointer    slow-func      7   109.3   11.9  pass
+   u_channel1/u_lane1_buffer.write_pointer   slow-func      7   149.7   65.0  pass
+   u_channel1/u_lane1_buffer.read_pointer    slow-func      7   112.2   12.8  pass
+   u_channel2/u_lane0_buffer.write_pointer   slow-func      7   133.4   44.5  pass
+   u_channel2/u_lane0_buffer.read_pointer    slow-func      7   109.3   11.9  pass
+   u_channel2/u_lane1_buffer.write_pointer   slow-func      7   149.7   65.0  pass
+   u_channel2/u_lane1_buffer.read_pointer    slow-func      7   112.2   12.8  pass
+   u_channel3/u_lane0_buffer.write_pointer   slow-func      7   133.4   44.6  pass
+   u_channel3/u_lane0_buffer.read_pointer    slow-func      7   109.3   11.9  pass
+   u_channel3/u_lane1_buffer.write_pointer   slow-func      7   149.7   65.0  pass
+   u_channel3/u_lane1_buffer.read_pointer    slow-func      7   112.2   12.8  pass
+   u_channel0/u_lane0_buffer.write_pointer   fast-func      7    68.6   24.3  pass
+   u_channel0/u_lane0_buffer.read_pointer    fast-func      7    57.3    7.6  pass
+   u_channel0/u_lane1_buffer.write_pointer   fast-func      7    78.4   36.3  pass
+   u_channel0/u_lane1_buffer.read_pointer    fast-func      7    56.6    5.4  pass
+   u_channel1/u_lane0_buffer.write_pointer   fast-func      7    68.6   24.3  pass
+   u_channel1/u_lane0_buffer.read_pointer    fast-func      7    57.3    7.5  pass
+   u_channel1/u_lane1_buffer.write_pointer   fast-func      7    78.4   36.2  pass
+   u_channel1/u_lane1_buffer.read_pointer    fast-func      7    56.6    5.3  pass
+   u_channel2/u_lane0_buffer.write_pointer   fast-func      7    68.6   24.3  pass
+   u_channel2/u_lane0_buffer.read_pointer    fast-func      7    57.3    7.6  pass
+   u_channel2/u_lane1_buffer.write_pointer   fast-func      7    78.4   36.3  pass
+   u_channel2/u_lane1_buffer.read_pointer    fast-func      7    56.6    5.4  pass
+   u_channel3/u_lane0_buffer.write_pointer   fast-func      7    68.6   24.3  pass
+   u_channel3/u_lane0_buffer.read_pointer    fast-func      7    57.3    7.6  pass
+   u_channel3/u_lane1_buffer.write_pointer   fast-func      7    78.4   36.2  pass
+   u_channel3/u_lane1_buffer.read_pointer    fast-func      7    56.6    5.4  pass
+
 Signed-off build: top-route-10 with channel-signoff-14
 ------------------------------------------------------
 

@@ -74,6 +74,11 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-signoff-18, vtie_top, "sign-off again with --record (SIGNOFF PASS)", +2.0, 0, +1.8 (shift), 0, 0, 31883, `top-route-10.rst`_
    channel-release-1, vtie_channel, "sign-off with --release on 68f6d7d (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `top-route-10.rst`_
    top-release-1, vtie_top, "sign-off with --release on 68f6d7d (SIGNOFF PASS)", +2.0, 0, +1.8 (shift), 0, 0, 31883, `top-route-10.rst`_
+   channel-signoff-16, vtie_channel, "1.0 partition rebuilt from an empty folder, the start of the ECO (SIGNOFF PASS)", +19.1, 0, +0.3, 0, 0, 2781, `channel-eco-1.rst`_
+   channel-eco-1a, vtie_channel, "functional ECO, enable straight from the port (failed: setup, slew)", -65.8 (final stage), -2556.0, -0.2, n/a, 0, n/a, `channel-eco-1.rst`_
+   channel-eco-1, vtie_channel, "functional ECO, grouped enable, repair on extracted wires", +7.0 (final stage), 0, +7.5, n/a, 0, n/a, `channel-eco-1.rst`_
+   channel-eco-signoff-1, vtie_channel, "sign-off of the patched partition (failed: frozen except pattern)", +4.0, 0, +1.5 (shift), 0, 0, 2805, `channel-eco-1.rst`_
+   channel-eco-signoff-2, vtie_channel, "sign-off of the patched partition with --record, drop1 mutant caught (SIGNOFF PASS)", +4.0, 0, +1.5 (shift), 0, 0, 2805, `channel-eco-1.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -123,3 +128,4 @@ the gating of commit ec40c30 for a placement run's timing (its record says why).
 .. _top-cells-power.rst: top-cells-power.rst
 .. _gray-buses.rst: gray-buses.rst
 .. _mutants.rst: mutants.rst
+.. _channel-eco-1.rst: channel-eco-1.rst

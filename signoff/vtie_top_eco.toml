@@ -7,10 +7,10 @@ related_clocks = [["core_clk", "cfg_clk", "cfg_clk_out"]]
 
 [files]
 synth = "build/vtie_top/1_synth.v"
-odb = "build/vtie_top/6_final.odb"
+odb = "build/eco/build/vtie_top/6_final.odb"
 gds = "build/eco/build/vtie_top/6_final.gds"
 
-# The top's own database is the frozen design's; only the partition inside it changed
+# The top's own database is the frozen design's, copied beside the patched partition; only the partition changed
 [frozen]
 start = "build/vtie_top/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
@@ -104,11 +104,12 @@ name = "queue_turned_away"
 build = "openroad -no_splash -exit tests/faults/turn_queue.tcl"
 command = "openroad -python -no_splash -exit scripts/check_floorplan.py vtie_top build/vtie_top/4_place.odb"
 says = "FAIL  queue orientations"
+needs = ["build/vtie_top/4_place.odb"]
 
 # The four-state run must see the cfg_clk divider held through the whole reset
 [[fault]]
 patch = "tests/faults/divider_reset.patch"
-build = "bash eco/prepare.sh && patch -s -p1 -d build/eco < tests/faults/divider_reset.patch"
+build = "bash eco/prepare.sh"
 command = "python3 build/eco/scripts/four_state.py"
 says = "FAIL  axi_awready"
 
