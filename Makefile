@@ -50,7 +50,8 @@ gds-top: final-top gds-channel
 	$(STAGE) vtie_top gds
 
 # Functional ECO of the partition: the frozen sources with the patches of eco/ in build/eco, their synthesis,
-# the patch on the routed partition, its views and GDS, and the top's frozen layout merged with it again
+# the patch on the routed partition, its views and GDS, and the top's frozen database moved onto the patched
+# partition's abstract, its GDS merged with the patched partition's again
 .PHONY: eco-sources eco-synth eco-channel eco-handoff eco-gds-top eco
 eco-sources:
 	bash eco/prepare.sh
@@ -62,9 +63,17 @@ eco-handoff: eco-channel
 	cd build/eco && $(STAGE) vtie_channel handoff && $(STAGE) vtie_channel gds
 eco-gds-top: eco-handoff gds-top
 	mkdir -p build/eco/build/vtie_top
-	for kind in def odb spef v; do \
+	for kind in def spef v; do \
 	    cmp -s build/vtie_top/6_final.$$kind build/eco/build/vtie_top/6_final.$$kind || cp build/vtie_top/6_final.$$kind build/eco/build/vtie_top/; \
 	done
+	key=$$(cat build/vtie_top/6_final.odb build/eco/build/vtie_channel/handoff/merged/vtie_channel.lef eco/top_relink.tcl | sha256sum); \
+	if [ "$$key" != "$$(cat build/eco/build/vtie_top/relink.sha256 2>/dev/null)" ] || [ ! -f build/eco/build/vtie_top/6_final.odb ]; then \
+	    rm -f build/eco/build/vtie_top/relink.sha256; \
+	    TOP_DB=build/vtie_top/6_final.odb ECO_BUILD=build/eco/build/vtie_top CHANNEL_VIEWS=build/eco/build/vtie_channel/handoff/merged \
+	        openroad -no_init -no_splash -exit eco/top_relink.tcl > build/eco/build/vtie_top/relink.log 2>&1 && \
+	    echo "$$key" > build/eco/build/vtie_top/relink.sha256; \
+	fi
+	grep top_relink: build/eco/build/vtie_top/relink.log
 	cd build/eco && $(STAGE) vtie_top gds
 eco: eco-handoff eco-gds-top
 

@@ -108,3 +108,27 @@ A probe of the patched RTL found one case that the patch makes worse, listed in 
 the false-ALIGN weakness: with a false ALIGN held on lane 1, a lane 0 stall whose ALIGN is one of the two
 discarded words leaves lane 1's ALIGN of that slot in its backlog, where it is held and paired with lane
 0's next ALIGN 24 slots later. It needs a corrupted word, and no test covers it.
+
+The top
+-------
+
+The top of release 1.0 was rebuilt from an empty folder on the same inputs as top-route-10. Its final
+stage made other swaps (5 clock leaves and 134 cells for hold, against 53 leaves on top-route-10), and its
+slow-corner session read +4.5 ps on the merge loop. The top's own database is not changed by the ECO.
+``make eco`` copies it beside the patched partition and merges its GDS with the patched partition's GDS.
+
+The first sign-off of ``signoff/vtie_top_eco.toml`` (top-eco-signoff-1) passed every check of the layout,
+timing included (setup +4.5 ps at SS, hold +1.7 ps in shift mode at FF), and failed in two places::
+
+   ERROR frozen       0 of 1 items passed, 8 s
+           error run: frozen.start is the final layout itself
+   ERROR faults       4 of 6 items passed, 908 s
+           error queue_turned_away: the command fails without the fault: what():  basic_ios::clear: iostream error
+           error divider_reset: the fault's build failed, which is no catch
+
+The configuration now signs off the copy of the top that ``make eco`` places beside the patched
+partition, with the frozen top as the start, so that ``frozen`` compares the two. The floorplan fault names
+the placed top under ``needs``, since sign-off's copy of a project over 3 GB leaves out large built files,
+and the four-state fault only refreshes the patched copy from the project that sign-off has already
+patched, where it had applied the patch a second time. The second sign-off is top-eco-signoff-2.
+
