@@ -10,7 +10,7 @@ figures of the paths at the SRAM pins are estimates at every corner.
 
 The block of release 1.1 is signed off at both levels: its partition carries a functional ECO on the
 routed partition of release 1.0 (channel-eco-signoff-2), and the top's own layout is that of release
-1.0 (top-eco-signoff-1, with the patched partition's views), and the project's own checks pass on the
+1.0 (top-eco-signoff-3, with the patched partition's views), and the project's own checks pass on the
 patched block. The ECO changes no port, pin, outline or clock tree of the partition, so the four
 instances keep their wiring. Release 1.0 itself was signed off as channel-signoff-14 and top-signoff-17
 (layout top-route-10). Figures marked *revised* come from top-route-9 and channel-signoff-10 unless
@@ -357,7 +357,7 @@ that the abstract and the timing model do not share, or a cell without a view. I
 the GDS. On the block of release 1.1 (``make handoff``, which reads the patched partition and the top's
 1.0 layout) every view was read and every netlist linked, and the check passed. The ports met their
 budgets except six scan outputs in ``func`` at SS, which miss setup by up to 32.8 ps and which the
-top's own sign-off passes (top-eco-signoff-1); on top-route-10 the same outputs missed by up to 33.6
+top's own sign-off passes (top-eco-signoff-3); on top-route-10 the same outputs missed by up to 33.6
 ps, and on top-route-9 by 41.8 ps. In ``shift`` the outputs hold by 18.7 ps at FF.
 In ``func`` the scan outputs carry nothing. On top-route-8 the AXI4-Lite outputs also missed hold in
 ``shift``, by up to 11.7 ps at FF; on top-route-10 they hold by 10.1 ps at FF and 17.5 ps at TT

@@ -126,9 +126,15 @@ timing included (setup +4.5 ps at SS, hold +1.7 ps in shift mode at FF), and fai
            error queue_turned_away: the command fails without the fault: what():  basic_ios::clear: iostream error
            error divider_reset: the fault's build failed, which is no catch
 
-The configuration now signs off the copy of the top that ``make eco`` places beside the patched
-partition, with the frozen top as the start, so that ``frozen`` compares the two. The floorplan fault names
-the placed top under ``needs``, since sign-off's copy of a project over 3 GB leaves out large built files,
-and the four-state fault only refreshes the patched copy from the project that sign-off has already
-patched, where it had applied the patch a second time. The second sign-off is top-eco-signoff-2.
+A byte copy of the frozen top as the final database gave the same refusal (top-eco-signoff-2, stopped
+after it). ``make eco`` now writes the top's ECO database from the frozen one by reading the patched
+partition's abstract as a library of its own and moving the four partition instances onto it. Pins and
+outline are the frozen partition's, so nothing is placed or routed again, and ``frozen`` compares the two
+databases. The floorplan fault names the placed top under ``needs``, since sign-off's copy of a project
+over 3 GB leaves out large built files, and the four-state fault only refreshes the patched copy from the
+project that sign-off has already patched, where it had applied the patch a second time. The third
+sign-off is top-eco-signoff-3. It gave SIGNOFF PASS with 31 checks passed,
+the ``frozen`` table of 26 items among them (no cell added, removed or moved, no net rerouted), and every
+fault caught: setup +4.5 ps at SS (``u_merge.select_valid_q[0]_reg`` to ``u_queue2.ev_queue_drop_reg``),
+hold +1.7 ps in shift mode at FF, clock slew 45.9 ps, IR drop 0.86%, 81.94 mW.
 

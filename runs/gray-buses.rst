@@ -5,7 +5,7 @@ Release 1.1: the patched partition in the top of release 1.0
 -------------------------------------------------------------
 
 ``scripts/flat_timing.py`` ran on the flow's final netlists and parasitics of the rebuilt top of release
-1.0 and of the partition after its functional ECO (channel-eco-1), the databases that top-eco-signoff-1
+1.0 and of the partition after its functional ECO (channel-eco-1), the databases that top-eco-signoff-3
 and channel-eco-signoff-2 signed off, and it reported every bus as passing. The table is the script's own, with the
 delay of the worst bit and the skew of the arrivals at the first synchronizer stage.
 

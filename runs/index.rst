@@ -81,6 +81,8 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-eco-signoff-2, vtie_channel, "sign-off of the patched partition with --record, drop1 mutant caught (SIGNOFF PASS)", +4.0, 0, +1.5 (shift), 0, 0, 2805, `channel-eco-1.rst`_
    top-route-11, vtie_top, "1.0 top rebuilt from an empty folder, final stage", +4.5 (slow session), 0, +7.1, 0, 0, n/a, `channel-eco-1.rst`_
    top-eco-signoff-1, vtie_top, "sign-off of the top with the patched partition (failed: frozen start, two fault inputs)", +4.5, 0, +1.7 (shift), 0, 0, 31904, `channel-eco-1.rst`_
+   top-eco-signoff-2, vtie_top, "the same with a byte copy of the top (stopped: frozen start)", n/a, n/a, n/a, n/a, n/a, n/a, `channel-eco-1.rst`_
+   top-eco-signoff-3, vtie_top, "sign-off of the top moved onto the patched abstract, with --record (SIGNOFF PASS)", +4.5, 0, +1.7 (shift), 0, 0, 31904, `channel-eco-1.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_

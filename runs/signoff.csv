@@ -50,3 +50,20 @@ vtie_top,setup_slack_ns,0.002024
 vtie_top,synth_cells,43016
 vtie_top,timed_endpoints,14302
 vtie_top,wire_length_um,458111
+vtie_top_eco,bench_cycles,4261
+vtie_top_eco,bench_merge_records_per_kcycle,2000
+vtie_top_eco,bench_records_dropped,0
+vtie_top_eco,bench_trigger_latency_cycles,6
+vtie_top_eco,cell_area_um2,7079.26
+vtie_top_eco,core_area_um2,60308.3
+vtie_top_eco,die_area_um2,61474.2
+vtie_top_eco,excepted_endpoints,12118
+vtie_top_eco,exceptions,12
+vtie_top_eco,hold_slack_ns,0.001691
+vtie_top_eco,max_delays_ns,0.6
+vtie_top_eco,period_ns,0.8889
+vtie_top_eco,power_mw,81.9391
+vtie_top_eco,setup_slack_ns,0.004465
+vtie_top_eco,synth_cells,43016
+vtie_top_eco,timed_endpoints,14302
+vtie_top_eco,wire_length_um,458999

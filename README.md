@@ -10,38 +10,42 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Floorplan of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pin groups](runs/vtie_top_floorplan.png)
 
 The picture is drawn by `scripts/floorplan_picture.py` (`make runs/vtie_top_floorplan.png`) from the
-routed top of top-route-10.
+routed top of top-route-11, the rebuild of release 1.0 that release 1.1 keeps.
 
 ## Status
 
-The block is **signed off** at both levels on commit 7e0b3d5. On a clone whose `build/` started
-empty, `make signoff` gives SIGNOFF PASS for the partition `vtie_channel` (channel-signoff-14: setup
-+19.1 ps, hold +0.3 ps, 57.4% utilization) and for the top `vtie_top` (top-signoff-17: setup +2.0 ps
-at SS, +56.2 ps at TT and +83.1 ps at FF, hold worst +1.8 ps in shift mode at FF, clock slew 44.7 ps,
-DRC, LVS and routing clean, IR drop 0.83%), and the project's own checks pass: flat timing across both levels (setup +2.0 ps, hold +4.7 ps, shift hold +1.8 ps, `scan_clk` skew 90.1 ps at SS), the Gray buses, the cell report, the scan flush and the four-state run. The kit's SRAMs
-have only a typical view, which every corner loads with ±10% derates, so at every corner the setup and
-hold figures of the paths at the SRAM pins are estimates. That build
-ran from synthesis of both levels to GDS in sittings that each resumed from the first stage whose inputs
-had changed, since every stage is keyed by the content of its inputs; each stage's inputs are those of
-7e0b3d5. Its top is top-route-10. The top's setup closes only after the final stage's ECO: setup repair
-on global-route parasitics stopped at -22.1 ps on the merge loop, whose cells are SLVT already, and the
-final stage now moves whole clock leaves by threshold-voltage swaps (53 leaves) before it swaps logic
-cells and scan flops (76 cells), which took the extracted top from -16.9 ps to +2.0 ps. The loop holds
-by 2.0 ps, so a rebuild that places it worse can miss again. The run record `runs/top-route-10.rst` gives
-the causes, the three sign-off runs on this top and the fixes between them. `make handoff` builds every
-view of the block and checks it as an integrator reads it: on the signed-off build every view was read
-and the check passed, and timed through the views only six scan outputs miss setup in functional mode at
-SS, by up to 33.6 ps, where the top's own sign-off passes (the integration notes give the trace).
+Release 1.1 is **signed off**: the block of release 1.0 with a functional ECO of the partition. The
+ECO discards the two words that a lane held through a stopped clock, and keeps the offset, guard and
+`MAX_STEP` of the enabled channel for the records still in the decode when `cfg_enable` falls
+(*Vestry-TIE specification*, "Deskew" and "Record decode"). It runs on the routed partition of release
+1.0, and the top's own database is unchanged. A build from an empty `build/` (`make layout`,
+then `make eco`; layout inputs of commit 4b8b2ad, benches of commit 660952d) gave SIGNOFF PASS for the patched partition (channel-eco-signoff-2:
+setup +4.0 ps, hold +1.5 ps, 557 cells added and 282 removed, 57.9% utilization) and for the frozen top
+around it (top-eco-signoff-3: setup +4.5 ps at SS, +62.3 ps at TT and +85.8 ps at FF, hold worst +1.7 ps in
+shift mode at FF, clock slew 45.9 ps, DRC, LVS and routing clean, IR drop 0.86%, and `frozen` finds no cell
+added, removed or moved and no net rerouted in the top's own database). The project's own checks pass on the patched block: flat
+timing across both levels (setup +4.5 ps, hold +9.7 ps, shift hold +1.7 ps, `scan_clk` skew 83.0 ps at
+SS), the Gray buses, the cell report, the scan flush and the four-state run. The same build's 1.0
+partition gave SIGNOFF PASS again (channel-signoff-16). `make signoff` as one command, which runs all
+four configurations, was not run on this build: its steps were run one by one, and the 1.0 top's own
+sign-off was not repeated. The kit's SRAMs have only a typical view, which every corner loads with ±10%
+derates, so at every corner the setup and hold figures of the paths at the SRAM pins are estimates.
+`runs/channel-eco-1.rst` gives the patch, its tests and the runs.
 
-The revision behind these runs, each change with its reason in the specification and in
-`doc/design_review.rst`: the shift clock enters each partition through `core_clk` (no partition
-`scan_clk` port), the lane and `cfg_clk` muxes are tapped off the core clock and balanced by the
-clock-tree stages, the outlines are resized to the die-area ceilings (partition 80.16 x 64.80 um, top
-350.64 x 175.32 um), review cases R7, R8 and R9 are fixed in the RTL and the reference model, and the
-routed top is mended by a shift-mode hold ECO and by threshold-voltage swaps in the final stage. The
-gating of the merge's last key and the measure unit's burst fields was taken back, because the flat
-mapping that came with it placed about 88 ps worse (record of top-route-7). Figures marked *previous
-design* come from commit 86d4b38.
+The top's setup closes only after the final stage of release 1.0, which moves whole clock leaves by
+threshold-voltage swaps and then swaps logic cells and scan flops on the merge loop, whose cells are
+SLVT already. The rebuilt top holds by 4.5 ps, so a rebuild that places it worse can miss again
+(`runs/top-route-10.rst`). The patched partition's worst setup path is `cfg_offset[29]` into its offset
+register, at +4.0 ps, where the new hold multiplexer sits behind the port's 600 ps input budget. `make
+handoff` builds every view of the block with the patched partition and checks it as an integrator reads
+it: every view was read and the check passed, and timed through the views only six scan outputs miss
+setup in functional mode at SS, by up to 32.8 ps, where the top's own sign-off passes (the integration
+notes give the trace).
+
+Release 1.0 is described in the previous revision of this file (commit b81f5dc): the shift clock enters
+each partition through `core_clk`, the lane and `cfg_clk` muxes are tapped off the core clock, the
+outlines are resized to the die-area ceilings, review cases R7, R8 and R9 are fixed, and the routed top
+is mended by a shift-mode hold ECO and by threshold-voltage swaps in the final stage.
 
 ## Targets and results
 
@@ -51,48 +55,54 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +19.1 ps (SS), hold +0.3 ps | channel-signoff-14 |
-| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.10% | channel-signoff-14 |
-| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-signoff-14 |
-| Partition utilization | 56% to 58% | 57.4% (own cell report, taps included) | cell report after channel-signoff-14 |
-| Partition cells (estimate) | 22,000 | 14,626 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,667 placed | channel-signoff-14 |
-| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.0 ps at SS (+56.2 ps at TT, +83.1 ps at FF), hold worst +1.8 ps (shift, FF); estimates at the SRAM pins (typical-only SRAM view with ±10% derates) | top-signoff-17 |
-| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.83% | top-signoff-17 |
-| Top clock slew | 60 ps at TT | 44.7 ps | top-signoff-17 |
-| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-signoff-17 |
-| Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | cell report on top-route-10 |
-| Top cells (estimate) | 18,000 | 43,016 synthesized, 53,877 of its own after routing | top-signoff-17 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.0 ps (SS), hold +1.5 ps | channel-eco-signoff-2 |
+| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.11% | channel-eco-signoff-2 |
+| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-eco-signoff-2 |
+| Partition utilization | 56% to 58% | 57.9% (own cell report, taps included) | cell report on the patched partition |
+| Partition cells (estimate) | 22,000 | 14,685 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,947 placed | channel-eco-signoff-2 |
+| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.5 ps at SS (+62.3 ps at TT, +85.8 ps at FF), hold worst +1.7 ps (shift, FF); estimates at the SRAM pins (typical-only SRAM view with ±10% derates) | top-eco-signoff-3 |
+| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.86% | top-eco-signoff-3 |
+| Top clock slew | 60 ps at TT | 45.9 ps | top-eco-signoff-3 |
+| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-eco-signoff-3 |
+| Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | cell report on the patched block |
+| Top cells (estimate) | 18,000 | 43,016 synthesized, 54,181 of its own after routing | top-eco-signoff-3 |
 | Channels between partitions | 4 to 12 um | 8.83 um | top-route-8 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 564.9 ps, cfg_clk latest 502.3 ps, lane clocks at most 233.7 ps (SS) | flat timing on top-route-10 |
-| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 74.9 ps, cfg_clk 34.8 ps, lane clocks at most 23.1 ps, scan_clk 90.1 ps at SS and 73.5 ps at FF | flat timing on top-route-10 |
-| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +17.8 ps at SS, -2.0 ps at FF | flat timing on top-route-10 |
-| SLVT share | 28% | 1.2% in the partition, 9.6% of the top's own cells, 5.0% over the block | cell report on top-route-10 |
-| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 149.0 ps and 64.5 ps over all 16 buses at SS and FF | flat timing on top-route-10 |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 539.0 ps, cfg_clk latest 495.5 ps, lane clocks at most 235.4 ps (SS) | flat timing on the patched block |
+| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 70.2 ps, cfg_clk 38.8 ps, lane clocks at most 22.8 ps, scan_clk 83.0 ps at SS and 53.6 ps at FF | flat timing on the patched block |
+| cfg_clk_out against the AXI registers' mean | 30 ps | flat: +23.8 ps at SS, +1.9 ps at FF | flat timing on the patched block |
+| SLVT share | 28% | 1.7% in the partition, 11.2% of the top's own cells, 5.9% over the block | cell report on the patched block |
+| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 149.7 ps and 65.0 ps over all 16 buses at SS and FF | flat timing on the patched block |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000, over 256 cycles in which three channels at full load drain the backlog that their queues built while the fourth channel's markers held the merge for 100 slots | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
-| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-signoff-17, channel-signoff-14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-signoff-17 and channel-signoff-14 |
-| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on top-route-10 |
+| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-eco-signoff-3, channel-eco-signoff-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-eco-signoff-3 and channel-eco-signoff-2 |
+| Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on the patched block |
 
-The figures come from the build of commit 7e0b3d5 (RTL of commit 3e624b1), run from an empty `build/`.
+The figures come from the build of release 1.1 described above, run from an empty `build/`. The own checks on the
+patched block (flat timing, cell report, scan flush, four-state run) read the final databases, netlists and
+parasitics of the flow, from which sign-off takes its own.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Release
 
-Release 1.0 is the build of commit 7e0b3d5; the commits after it change records and documents only,
-and the release runs are on commit 68f6d7d.
+Release 1.1 is the block with the patched partition and its hand-off views.
 
 | Step | Run | Result |
 |---|---|---|
-| `make signoff` from an empty `build/` | channel-signoff-14, top-signoff-17, own checks | SIGNOFF PASS at both levels, own checks pass |
-| `signoff run ... --record` | channel-signoff-15, top-signoff-18 | SIGNOFF PASS, figures in `runs/signoff.csv` |
-| `signoff run ... --release` | channel-release-1, top-release-1 | SIGNOFF PASS at both levels, nothing open |
-| `make handoff` | views of top-route-10 | every view written and read, check passed |
+| `make layout` from an empty `build/`, then `make eco` | channel-signoff-16 (1.0 partition), channel-eco-1, top-route-11 (1.0 top) | ECO applied, the top's database unchanged |
+| `signoff run signoff/vtie_channel_eco.toml --record` | channel-eco-signoff-2 | SIGNOFF PASS |
+| `signoff run signoff/vtie_top_eco.toml --record` | top-eco-signoff-3 | SIGNOFF PASS |
+| own checks on the patched block | flat timing, cell report, scan flush, four-state run | all pass |
+| `make handoff` | views of the patched block | every view written and read, check passed |
+| `signoff run ... --release` | not run for release 1.1 | |
+
+Release 1.0 is the build of commit 7e0b3d5, released on commit 68f6d7d with SIGNOFF PASS of `--release`
+at both levels (channel-release-1, top-release-1).
 
 The open item of `signoff/pending` is `lone_align_hunting` (design review R10), a behaviour that no
-sign-off check judges.
+sign-off check judges, which release 1.1 leaves as it is.
 
 ## Layout of the repository
 
@@ -107,6 +117,7 @@ sign-off check judges.
 | `scripts/` | own checks (floorplan and scan, flat timing with clocks and Gray buses, cell shares, scan shift, four-state reset run) and the landing checks |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/` | patches of the functional ECO to the frozen sources, and the scripts that apply it to the routed partition |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -124,8 +135,8 @@ Make `build/` a link to a scratch folder if you want results kept outside the ch
 make place        # both levels through placement, each stage rerun only when its inputs change
 make layout       # both levels to GDS, with the partition's hand-off views
 make eco-top      # shift-mode hold ECO by delay cells on the routed top, which the top's final stage reads
-make handoff      # hand-off views of the block and the integrator's check
-make signoff      # the whole sign-off run of each level, then the project's own checks
+make handoff      # hand-off views of the block with the patched partition, and the integrator's check
+make signoff      # sign-off of both levels of 1.0 and of both ECO configurations, then the own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
 make check        # what every landing must pass (the test command of CI, run by .ci/run)
@@ -155,4 +166,32 @@ also covers what the views leave out, the paths inside the partitions, and passe
 
 `make check` runs the reference model, the bench, coverage and mutants through `signoff run --only`, the four-state reset run, the
 partition flow through placement, the floorplan and scan check on both levels and `signoff run
---early` on both levels, and ends with a line `N passed, N failed`.
+--early` on both levels, then the patched sources' bench, coverage and mutants at both levels and the
+patch's endpoint check on their synthesis, and ends with a line `N passed, N failed`.
+
+## Functional ECO
+
+The sources of release 1.0 are frozen, and `make` still rebuilds its databases from them. Release 1.1
+changes the partition by a functional ECO on its routed database:
+
+```
+make eco-sources  # copy of the frozen sources in build/eco with the patches of eco/ applied
+make eco-synth    # synthesis of the patched partition with the frozen settings
+make eco-channel  # the patch on the routed 1.0 partition, repaired, routed and extracted
+make eco          # the patched partition's views and GDS, and the frozen top's GDS merged with it
+```
+
+`eco/patch_netlist.py` compares the next state of every register and the enable of every clock gate of
+the two synthesized netlists on random inputs and stops when a change falls outside
+`eco/expected_changes.txt`. It then writes the edits: the changed cones copied from the new netlist, the
+new scan flops, and a hold multiplexer on each configuration register in place of the clock gate that
+resynthesis adds, so that the clock tree stays as it is. `eco/channel_eco.tcl` applies them, sweeps the
+dead logic, places and repairs only the new cells and routes incrementally; `eco/channel_repair.tcl`
+repairs the new cells again on the extracted wires; the frozen flow's extraction, shift-mode hold ECO
+and final stage follow (`eco/run_eco.py`). The top's database is not changed: `eco/top_relink.tcl` reads
+the patched partition's abstract as a library of its own and moves the four partition instances onto it,
+which places and routes nothing, so that sign-off's `frozen` check compares that database with the frozen
+top, and its GDS is merged with the patched partition's again. The configurations
+`signoff/vtie_channel_eco.toml` and `signoff/vtie_top_eco.toml` sign off the patched partition and the
+frozen top around it, each with a `[frozen]` table whose start is the 1.0 database of its level. The
+run record is `runs/channel-eco-1.rst`.
