@@ -109,14 +109,27 @@ runs/vtie_top_place.png: build/vtie_top/4_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=build/vtie_top/4_place.def -rd out=$@ -rd width=900 \
 	    -rd lefs=$(LEFS)/asap7_tech_1x_201209.lef,$(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LEFS)/fakeregfile_128x64.lef,$(LEFS)/fakeram_256x128.lef,build/vtie_channel/views/merged/vtie_channel.lef
 
-# Whole sign-off: the frozen design at both levels, then the patched partition and the top around it, and the
-# project's own checks across the levels of the patched block
-signoff: layout eco
+# Whole sign-off: the frozen design at both levels, the patched partition and the top around it, and the
+# project's own checks across the levels of the patched block. Each level's run starts as soon as its layout is
+# built, so that with make -j the partitions' runs overlap the top's layout. A run that fails leaves its status
+# and the others go on; the target fails at the end.
+SIGNOFF_LEVELS = vtie_channel vtie_top vtie_channel_eco vtie_top_eco
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff-vtie_channel: gds-channel
+signoff-vtie_top: gds-top
+signoff-vtie_channel_eco: eco-handoff
+signoff-vtie_top_eco: eco-gds-top
+$(addprefix signoff-,$(SIGNOFF_LEVELS)):
+	mkdir -p build/signoff
+	rm -f build/signoff/$(@:signoff-%=%).status
+	signoff run signoff/$(@:signoff-%=%).toml; echo $$? > build/signoff/$(@:signoff-%=%).status
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	status=0; \
-	signoff run signoff/vtie_channel.toml || status=1; \
-	signoff run signoff/vtie_top.toml || status=1; \
-	signoff run signoff/vtie_channel_eco.toml || status=1; \
-	signoff run signoff/vtie_top_eco.toml || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    echo "signoff: $$level exit status $$(cat build/signoff/$$level.status)"; \
+	    [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 

@@ -390,11 +390,21 @@ that the lane delivers after the stop were captured before it (the word in its p
 the word held on its pins), so they are discarded as well, together with the other lane's head
 words of the same cycles. HUNT resumes on the lane's third word, and the channel aligns on the
 first ALIGN pair that reaches the heads after that word, otherwise one ALIGN period later. A stall
-while the lane still discards starts the two words again. A lane in reset counts as empty, so
-after its release the deskew stays in HUNT until the lane's first word arrives. That word and the
-next are kept, because a lane that has delivered nothing since a block or lane reset holds no
-word from before it. After ``cfg_enable`` rises, the channel aligns on the first ALIGN pair neither of whose
-words was discarded, otherwise one ALIGN period later.
+while the lane still discards starts the two words again.
+
+After a block or lane reset the deskew stays in HUNT, as while the lane is in reset, until each
+lane has delivered its first word, and the count of empty cycles starts at the release. A first
+word that arrives within 16 core cycles of the release is kept, and so is the next. A lane clock
+that stops within the first few edges after the release can leave a word in the port register and
+a word on the pins that the lane has not yet written. A lane that stays empty for 16 core cycles
+after the release therefore counts as stopped, and its first two words are discarded as after any
+other stop.
+
+After ``cfg_enable`` rises, the channel aligns on the first ALIGN pair neither of whose words was
+discarded, otherwise one ALIGN period later. When ``cfg_enable`` rises while records of the last
+enabled period are still in the decode (see "Record decode"), the deskew stays in HUNT, as while
+``cfg_enable`` is 0, until they have left, at most 8 core cycles after the fall, and the ALIGN pair
+counts from then.
 
 A hold that gives up leaves the held lane about 12 words behind the other. Without a
 correction the next hold of the other lane would count that backlog against its window of 12,
@@ -480,6 +490,12 @@ last within 8 core cycles of the fall at the pin, and ``stat_aligned`` falls aft
 the offset, and were checked with the guard and ``MAX_STEP``, of the last cycle in which
 ``cfg_enable`` was 1, whatever the configuration inputs do after the fall. After
 that, while ``cfg_enable`` is 0, the channel delivers nothing and ``stat_aligned`` is 0.
+
+The configuration registers load from the inputs only while the channel is enabled and the decode
+holds no record of an earlier enabled period. When ``cfg_enable`` rises again before the records
+of the last period have left, the channel stays disabled until they have, at most 8 core cycles
+after the fall, and loads the configuration then. Every record therefore carries the offset, and
+was checked with the guard and ``MAX_STEP``, of the enabled period in which its slot was received.
 
 
 Time rules

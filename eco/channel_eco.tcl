@@ -126,34 +126,54 @@ proc new_register {name type} {
 }
 
 # Hold a register while the channel is disabled: D = enable ? old input : Q, from an AO22 and an inverter on QN.
-# The registers are collected first and given their enable in groups, see hold_registers below.
+# The enable is a port, or a port AND a condition net. The registers are collected first and given their
+# enable in groups, see hold_registers below.
 set held {}
-proc hold_register {name enable} {
+proc hold_register {name port condition} {
     lappend ::held $name
-    set ::hold_enable $enable
+    set ::hold_port $port
+    set ::hold_condition $condition
 }
 
-# Fan the enable out in groups of about 13 registers in x order, each group with a buffer for the enable and an
-# inverter for its complement beside it, behind one buffer on the port. Left to repair, the two nets of 100
-# loads each came out 66 ps short of setup after routing, since the port's input delay leaves about 180 ps.
+# Fan the enable out in groups of about 13 registers in x order, behind one buffer on the port. Left to repair,
+# the two nets of 100 loads each came out 66 ps short of setup after routing, since the port's input delay
+# leaves about 180 ps. Each group has a buffer for the enable and an inverter for its complement, or with a
+# condition an AND and a NAND of port and condition, so that the port passes the same number of gates.
 proc hold_registers {} {
     if {![llength $::held]} {
         return
     }
     set root [new_cell BUFx4_ASAP7_75t_R]
-    connect_pin $root A [port_net $::hold_enable]
+    connect_pin $root A $::hold_port
     set root_net [new_net]
     connect_pin $root Y $root_net
+    if {$::hold_condition ne ""} {
+        set condition [new_cell BUFx4_ASAP7_75t_R]
+        connect_pin $condition A $::hold_condition
+        set condition_net [new_net]
+        connect_pin $condition Y $condition_net
+    }
     set ordered [lsort -integer -index 1 [lmap name $::held {list $name [lindex [[find_register $name] getLocation] 0]}]]
     set groups [expr {([llength $ordered] + 12) / 13}]
     set size [expr {([llength $ordered] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-        set enable [new_cell BUFx4_ASAP7_75t_R]
-        connect_pin $enable A $root_net
-        set enable_net [new_net]
-        connect_pin $enable Y $enable_net
-        set disable [new_cell INVx3_ASAP7_75t_R]
-        connect_pin $disable A $enable_net
+        if {$::hold_condition eq ""} {
+            set enable [new_cell BUFx4_ASAP7_75t_R]
+            connect_pin $enable A $root_net
+            set enable_net [new_net]
+            connect_pin $enable Y $enable_net
+            set disable [new_cell INVx3_ASAP7_75t_R]
+            connect_pin $disable A $enable_net
+        } else {
+            set enable [new_cell AND2x4_ASAP7_75t_R]
+            connect_pin $enable A $root_net
+            connect_pin $enable B $condition_net
+            set enable_net [new_net]
+            connect_pin $enable Y $enable_net
+            set disable [new_cell NAND2x2_ASAP7_75t_R]
+            connect_pin $disable A $root_net
+            connect_pin $disable B $condition_net
+        }
         set disable_net [new_net]
         connect_pin $disable Y $disable_net
         foreach entry [lrange $ordered $first [expr {$first + $size - 1}]] {

@@ -7,3 +7,4 @@ lane[01]_head_valid_reg
 gate:lane[01]_head\[\d+\]_reg
 gate:u_record_decode\.(offset|guard|max_step)\[\d+\]_reg
 u_lane[01]_buffer\.gen_read_pointer_sync\[\d\]\.u_read_pointer_sync\.d_reg
+enable_reg

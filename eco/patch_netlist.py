@@ -159,6 +159,22 @@ def gate_groups(netlist):
     return groups
 
 
+# The enable of held registers: a port, or a port AND a condition from registers, which the hold
+# multiplexers take at different gates so that the port keeps its path
+def split_enable(netlist, functions, net):
+    if net in netlist.ports:
+        return net, None
+    driver = netlist.driver.get(net)
+    if driver is None:
+        fail(f"the hold enable {net} has no driver")
+    cell = netlist.cells[driver[0]]
+    inputs = [cell["pins"][pin] for pin in ("A", "B") if pin in cell["pins"]]
+    ports = [input_net for input_net in inputs if input_net in netlist.ports]
+    if not cell["type"].startswith("AND2") or functions[cell["type"]].get("Y") != "(A * B)" or len(ports) != 1:
+        fail(f"the hold enable {net} is neither a port nor a port AND a condition")
+    return ports[0], next(input_net for input_net in inputs if input_net != ports[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("frozen", help="synthesized netlist of the frozen design")
@@ -273,8 +289,10 @@ def main():
             clocked = [load for load, load_pin in patched.loads[patched.cells[name]["pins"]["GCLK"]] if load_pin == "CLK"]
             if not all(HELD.match(register) for register in clocked):
                 fail(f"new clock gate {name} clocks registers that the ECO cannot hold")
+            port, condition = split_enable(patched, functions, patched.cells[name]["pins"]["ENA"])
+            condition = db_net(condition) if condition else "{}"
             for register in sorted(clocked):
-                lines.append(f"hold_register {{{register}}} {{{patched.cells[name]['pins']['ENA']}}}")
+                lines.append(f"hold_register {{{register}}} [port_net {{{port}}}] {condition}")
             held += clocked
             continue
         target = db_net(patched.cells[name]["pins"][pin])
