@@ -3,8 +3,10 @@
 read_db $::env(TOP_DB)
 
 # Read the patched abstract as a library of its own and move the four partitions onto it. Its pins and
-# outline are the frozen partition's, so no placement or wire changes.
-set lef $::env(ECO_BUILD)/vtie_channel_eco.lef
+# outline are the frozen partition's, so no placement or wire changes. Keep the renamed copy out of the
+# DEF's folder, since the GDS stream reads every LEF that it finds there.
+file mkdir $::env(ECO_BUILD)/relink
+set lef $::env(ECO_BUILD)/relink/vtie_channel_eco.lef
 file copy -force $::env(CHANNEL_VIEWS)/vtie_channel.lef $lef
 read_lef $lef
 set master [[[ord::get_db] findLib vtie_channel_eco] findMaster vtie_channel]
