@@ -306,7 +306,9 @@ Ports of ``vtie_channel``
      - Chain outputs (0 in RTL, stitched after placement)
 
 The configuration inputs are static. They may change only while ``cfg_enable`` is 0, except
-``cfg_enable`` itself. The port budgets of the partition are given in *Vestry-TIE
+``cfg_enable`` itself. The partition loads them when ``cfg_enable`` is 1 and no record of an earlier
+enabled period is left in its decode, so an enable within 8 core cycles of a fall takes effect only once
+those records have left (*Vestry-TIE specification*, "Record decode"). The port budgets of the partition are given in *Vestry-TIE
 specification*, section "Port budgets of the partition".
 
 

@@ -83,6 +83,9 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    top-eco-signoff-1, vtie_top, "sign-off of the top with the patched partition (failed: frozen start, two fault inputs)", +4.5, 0, +1.7 (shift), 0, 0, 31904, `channel-eco-1.rst`_
    top-eco-signoff-2, vtie_top, "the same with a byte copy of the top (stopped: frozen start)", n/a, n/a, n/a, n/a, n/a, n/a, `channel-eco-1.rst`_
    top-eco-signoff-3, vtie_top, "sign-off of the top moved onto the patched abstract, with --record (SIGNOFF PASS)", +4.5, 0, +1.7 (shift), 0, 0, 31904, `channel-eco-1.rst`_
+   channel-eco-2, vtie_channel, "second ECO round on the routed 1.0 partition, repair on extracted wires", +5.3 (final stage), 0, +9.1, n/a, 0, 2831, `channel-eco-2.rst`_
+   channel-eco-signoff-3, vtie_channel, "sign-off of the second round with --record (SIGNOFF PASS)", +2.4, 0, +1.4 (shift), 0, 0, 2807, `channel-eco-2.rst`_
+   top-eco-signoff-4, vtie_top, "sign-off of the top around the second round, with --record (SIGNOFF PASS)", +4.5, 0, +1.7 (shift), 0, 0, 31904, `channel-eco-2.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -133,3 +136,4 @@ the gating of commit ec40c30 for a placement run's timing (its record says why).
 .. _gray-buses.rst: gray-buses.rst
 .. _mutants.rst: mutants.rst
 .. _channel-eco-1.rst: channel-eco-1.rst
+.. _channel-eco-2.rst: channel-eco-2.rst

@@ -260,3 +260,23 @@ lanes. The partition then caught 30 of 30 mutants and 17 of 20 in control, with 
 survivors as 1.0. The trial runs on channel 1 only, so at the top the mutant drawn in another channel
 instance would not be caught.
 
+
+Second ECO round
+----------------
+
+The RTL of the second round changes the draw, and the same survivors come back under new numbers.
+``signoff run signoff/vtie_channel_eco.toml`` and ``signoff/vtie_top_eco.toml``, each with ``--only
+lock,design,bench,coverage,mutants`` on the patched sources::
+
+   vtie_channel_eco  all      30 of 30 caught (3 others proved equivalent)
+   vtie_channel_eco  control  18 of 20 caught, survivors 94 and 96
+   vtie_top_eco      all      28 of 30 caught, survivors 7 and 21
+   vtie_top_eco      control  18 of 20 caught, survivors 104 and 110
+
+Partition 94 is ``base_load`` inverted for ``base_polarity`` (93 above), and 96 is ``head_valid`` of the
+lane 0 buffer not cleared by the read-side reset (95 above). Top 7 is the Gray conversion of the lane 1
+read pointer in channel 0 (6 above) and 110 is ``rdata_q`` kept through reset (109 above), with 21 and
+104 unchanged. For 96 the explanation above holds with one change: lane 0's empty counter now stays at
+0 through the lane reset and restarts at its release, so the mutant leaves no trace in it either. The
+``drop1`` mutant of release 1.1 (95 in this draw) is caught by the same ``lane_restart`` trial. The
+partition bench's new cases do not run in the sign-off check, which runs only the top bench.

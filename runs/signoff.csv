@@ -20,19 +20,19 @@ vtie_channel_eco,bench_cycles,4261
 vtie_channel_eco,bench_merge_records_per_kcycle,2000
 vtie_channel_eco,bench_records_dropped,0
 vtie_channel_eco,bench_trigger_latency_cycles,6
-vtie_channel_eco,cell_area_um2,2805.16
+vtie_channel_eco,cell_area_um2,2807.29
 vtie_channel_eco,core_area_um2,4884.42
 vtie_channel_eco,die_area_um2,5194.37
 vtie_channel_eco,excepted_endpoints,8788
 vtie_channel_eco,exceptions,17
-vtie_channel_eco,hold_slack_ns,0.001495
+vtie_channel_eco,hold_slack_ns,0.001441
 vtie_channel_eco,max_delays_ns,0.6
 vtie_channel_eco,period_ns,0.8889
-vtie_channel_eco,power_mw,4.56332
-vtie_channel_eco,setup_slack_ns,0.003969
-vtie_channel_eco,synth_cells,14685
+vtie_channel_eco,power_mw,4.56827
+vtie_channel_eco,setup_slack_ns,0.002416
+vtie_channel_eco,synth_cells,14633
 vtie_channel_eco,timed_endpoints,8920
-vtie_channel_eco,wire_length_um,80104.6
+vtie_channel_eco,wire_length_um,79829.5
 vtie_top,bench_cycles,4261
 vtie_top,bench_merge_records_per_kcycle,2000
 vtie_top,bench_records_dropped,0
@@ -62,7 +62,7 @@ vtie_top_eco,exceptions,12
 vtie_top_eco,hold_slack_ns,0.001691
 vtie_top_eco,max_delays_ns,0.6
 vtie_top_eco,period_ns,0.8889
-vtie_top_eco,power_mw,81.9391
+vtie_top_eco,power_mw,81.9587
 vtie_top_eco,setup_slack_ns,0.004465
 vtie_top_eco,synth_cells,43016
 vtie_top_eco,timed_endpoints,14302

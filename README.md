@@ -10,42 +10,49 @@ for software. It is an ASAP7 hard macro at 1.125 GHz in two levels: the channel 
 ![Floorplan of the routed top: partitions, SRAMs, the top's cells by RTL unit and the pin groups](runs/vtie_top_floorplan.png)
 
 The picture is drawn by `scripts/floorplan_picture.py` (`make runs/vtie_top_floorplan.png`) from the
-routed top of top-route-11, the rebuild of release 1.0 that release 1.1 keeps.
+routed top of top-route-11, the rebuild of release 1.0 whose database the ECO keeps.
 
 ## Status
 
-Release 1.1 is **signed off**: the block of release 1.0 with a functional ECO of the partition. The
-ECO discards the two words that a lane held through a stopped clock, and keeps the offset, guard and
-`MAX_STEP` of the enabled channel for the records still in the decode when `cfg_enable` falls
-(*Vestry-TIE specification*, "Deskew" and "Record decode"). It runs on the routed partition of release
-1.0, and the top's own database is unchanged. A build from an empty `build/` (`make layout`,
-then `make eco`; layout inputs of commit 4b8b2ad, benches of commit 660952d) gave SIGNOFF PASS for the patched partition (channel-eco-signoff-2:
-setup +4.0 ps, hold +1.5 ps, 557 cells added and 282 removed, 57.9% utilization) and for the frozen top
-around it (top-eco-signoff-3: setup +4.5 ps at SS, +62.3 ps at TT and +85.8 ps at FF, hold worst +1.7 ps in
-shift mode at FF, clock slew 45.9 ps, DRC, LVS and routing clean, IR drop 0.86%, and `frozen` finds no cell
-added, removed or moved and no net rerouted in the top's own database). The project's own checks pass on the patched block: flat
-timing across both levels (setup +4.5 ps, hold +9.7 ps, shift hold +1.7 ps, `scan_clk` skew 83.0 ps at
-SS), the Gray buses, the cell report, the scan flush and the four-state run. The same build's 1.0
-partition gave SIGNOFF PASS again (channel-signoff-16). `make signoff` as one command, which runs all
-four configurations, was not run on this build: its steps were run one by one, and the 1.0 top's own
-sign-off was not repeated. The kit's SRAMs have only a typical view, which every corner loads with ±10%
-derates, so at every corner the setup and hold figures of the paths at the SRAM pins are estimates.
-`runs/channel-eco-1.rst` gives the patch, its tests and the runs.
+The block is **not signed off**. It is the block of release 1.0 with two rounds of functional ECO on
+the partition (*Vestry-TIE specification*, "Deskew" and "Record decode"):
 
-The top's setup closes only after the final stage of release 1.0, which moves whole clock leaves by
-threshold-voltage swaps and then swaps logic cells and scan flops on the merge loop, whose cells are
-SLVT already. The rebuilt top holds by 4.5 ps, so a rebuild that places it worse can miss again
-(`runs/top-route-10.rst`). The patched partition's worst setup path is `cfg_offset[29]` into its offset
-register, at +4.0 ps, where the new hold multiplexer sits behind the port's 600 ps input budget. `make
-handoff` builds every view of the block with the patched partition and checks it as an integrator reads
-it: every view was read and the check passed, and timed through the views only six scan outputs miss
-setup in functional mode at SS, by up to 32.8 ps, where the top's own sign-off passes (the integration
-notes give the trace).
+* The deskew discards the two words that a lane held through a stopped clock, also when the clock
+  stops right after a lane or block reset, and it hunts until each lane has delivered its first word
+  after a reset.
+* The offset, guard and `MAX_STEP` registers load only while the channel is enabled and no record of
+  an earlier enabled period is left in the decode, so that every record carries the configuration of
+  its own enabled period. An enable within 8 core cycles of a fall waits until those records have left.
 
-Release 1.0 is described in the previous revision of this file (commit b81f5dc): the shift clock enters
-each partition through `core_clk`, the lane and `cfg_clk` muxes are tapped off the core clock, the
-outlines are resized to the die-area ceilings, review cases R7, R8 and R9 are fixed, and the routed top
-is mended by a shift-mode hold ECO and by threshold-voltage swaps in the final stage.
+The ECO runs on the routed partition of release 1.0, and the top's own database is unchanged. Each
+level passes on its own, on a build whose 1.0 databases were made from an empty `build/`: SIGNOFF
+PASS for the patched partition (channel-eco-signoff-3: setup +2.4 ps, hold +1.4 ps, 571 cells added and
+285 removed, 58.0% utilization) and for the frozen top around it (top-eco-signoff-4: setup +4.5 ps at SS, +62.3 ps at TT and +85.8 ps at FF, hold
+worst +1.7 ps in shift mode at FF, clock slew 45.9 ps, IR drop 0.86%, and `frozen` finds no cell added, removed or
+moved and no net rerouted in the top's own database). The project's own checks pass on the patched
+block: flat timing across both levels (setup +4.5 ps, hold +9.7 ps, shift hold +1.7 ps, `scan_clk` skew
+81.8 ps at SS), the Gray buses, the cell report, the scan flush and the four-state run. These runs were
+made one at a time. The block counts as signed off only when `make signoff`, run once from a clean
+checkout, gives SIGNOFF PASS at every level with the own checks passing, and that run has not been
+made.
+
+Release 1.1 was the first round alone. Its status said "signed off", but by the rule above it was not:
+its sign-off steps were run one by one, and the 1.0 top's own sign-off was not repeated on its build.
+
+The kit's SRAMs have only a typical view, which every corner loads with ±10% derates, so at every corner
+the setup and hold figures of the paths at the SRAM pins are estimates. The top's setup closes only after
+the final stage of release 1.0, which moves whole clock leaves by threshold-voltage swaps and then swaps
+logic cells and scan flops on the merge loop, whose cells are SLVT already. The rebuilt top holds by
+4.5 ps, so a rebuild that places it worse can miss again (`runs/top-route-10.rst`). The patched
+partition's worst setup path is `cfg_max_step[23]` into its register, at +2.4 ps, where the hold
+multiplexer sits behind the port's 600 ps input budget.
+`make handoff` builds every view of the block with the patched partition and checks it as an integrator
+reads it: every view was read and the check passed, and timed through the views only six scan outputs
+miss setup in functional mode at SS, by up to 32.8 ps, where the top's own sign-off passes (the
+integration notes give the trace).
+
+`runs/channel-eco-1.rst` and `runs/channel-eco-2.rst` give the two rounds, their tests and runs. Release
+1.0 is described in the revision of this file at commit b81f5dc.
 
 ## Targets and results
 
@@ -55,54 +62,57 @@ Bench figures come from `signoff run --only bench` on the RTL. Slack is at the s
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.0 ps (SS), hold +1.5 ps | channel-eco-signoff-2 |
-| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.11% | channel-eco-signoff-2 |
-| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-eco-signoff-2 |
-| Partition utilization | 56% to 58% | 57.9% (own cell report, taps included) | cell report on the patched partition |
-| Partition cells (estimate) | 22,000 | 14,685 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,947 placed | channel-eco-signoff-2 |
-| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.5 ps at SS (+62.3 ps at TT, +85.8 ps at FF), hold worst +1.7 ps (shift, FF); estimates at the SRAM pins (typical-only SRAM view with ±10% derates) | top-eco-signoff-3 |
-| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.86% | top-eco-signoff-3 |
-| Top clock slew | 60 ps at TT | 45.9 ps | top-eco-signoff-3 |
-| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-eco-signoff-3 |
+| Partition timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +2.4 ps (SS), hold +1.4 ps | channel-eco-signoff-3 |
+| Partition DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.11% | channel-eco-signoff-3 |
+| Partition die area | at most 5,200 um2 | 5,194.4 um2 | channel-eco-signoff-3 |
+| Partition utilization | 56% to 58% | 58.0% (own cell report, taps included; 57.96% in sign-off) | cell report on the patched partition |
+| Partition cells (estimate) | 22,000 | 14,633 synthesized at `LANE_FIFO_DEPTH` = 48, the largest allowed; 16,958 placed | channel-eco-signoff-3 |
+| Top timing, core_clk 888.9 ps | met | met in both modes at every corner: setup +4.5 ps at SS (+62.3 ps at TT, +85.8 ps at FF), hold worst +1.7 ps (shift, FF); estimates at the SRAM pins (typical-only SRAM view with ±10% derates) | top-eco-signoff-4 |
+| Top DRC, LVS, routing, static IR drop (1.5%) | clean, 1.5% | all passed, IR drop 0.86% | top-eco-signoff-4 |
+| Top clock slew | 60 ps at TT | 45.9 ps | top-eco-signoff-4 |
+| Top die area | at most 61,600 um2 | 61,474 um2 (350.64 x 175.32 um) | top-eco-signoff-4 |
 | Top utilization | 51% to 53% | 52.9% (cells, SRAMs and partition outlines over the core, own cell report) | cell report on the patched block |
-| Top cells (estimate) | 18,000 | 43,016 synthesized, 54,181 of its own after routing | top-eco-signoff-3 |
+| Top cells (estimate) | 18,000 | 43,016 synthesized, 54,181 of its own after routing | top-eco-signoff-4 |
 | Channels between partitions | 4 to 12 um | 8.83 um | top-route-8 |
-| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 539.0 ps, cfg_clk latest 495.5 ps, lane clocks at most 235.4 ps (SS) | flat timing on the patched block |
-| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 70.2 ps, cfg_clk 38.8 ps, lane clocks at most 22.8 ps, scan_clk 83.0 ps at SS and 53.6 ps at FF | flat timing on the patched block |
+| Insertion delay (core_clk, cfg_clk) | 590 ps, 710 ps | flat: core_clk latest 536.7 ps, cfg_clk latest 495.5 ps, lane clocks at most 235.7 ps (SS) | flat timing on the patched block |
+| Skew in each domain, scan_clk included | 100 ps | flat: core_clk 67.9 ps, cfg_clk 38.8 ps, lane clocks at most 22.8 ps, scan_clk 81.8 ps at SS and 52.3 ps at FF | flat timing on the patched block |
 | cfg_clk_out against the AXI registers' mean | 30 ps | flat: +23.8 ps at SS, +1.9 ps at FF | flat timing on the patched block |
-| SLVT share | 28% | 1.7% in the partition, 11.2% of the top's own cells, 5.9% over the block | cell report on the patched block |
-| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 149.7 ps and 65.0 ps over all 16 buses at SS and FF | flat timing on the patched block |
+| SLVT share | 28% | 1.5% in the partition, 11.2% of the top's own cells, 5.8% over the block | cell report on the patched block |
+| Gray pointer buses | 600 ps, 120 ps of skew | flat: at most 149.4 ps and 64.7 ps over all 16 buses at SS and FF | flat timing on the patched block |
 | Merge throughput | 2,000 records per 1,000 cycles | 2,000, over 256 cycles in which three channels at full load drain the backlog that their queues built while the fourth channel's markers held the merge for 100 slots | bench run merge |
 | Trigger latency | at most 6 core cycles | 6 | bench run trigger |
 | Records dropped at +/-300 ppm, 8 words of skew | 0 | 0 | bench run workload |
-| Coverage, lines and branches | 90% | top 99.8% and 99.8%, partition 100% and 100% | top-eco-signoff-3, channel-eco-signoff-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 17 of 20 (survivors in runs/mutants.rst) | mutation check, top-eco-signoff-3 and channel-eco-signoff-2 |
+| Coverage, lines and branches | 90% | top 99.5% and 99.4%, partition 99.1% and 98.8% | top-eco-signoff-4, channel-eco-signoff-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 18 of 20 (survivors in runs/mutants.rst) | mutation check, top-eco-signoff-4 and channel-eco-signoff-3 |
 | Scan chains flushed on both final netlists | pass | 12 chains pass | scan flush on the patched block |
 
-The figures come from the build of release 1.1 described above, run from an empty `build/`. The own checks on the
-patched block (flat timing, cell report, scan flush, four-state run) read the final databases, netlists and
+The figures come from the runs described above, on a build whose 1.0 databases were made from an empty
+`build/`. The own checks on the patched block (flat timing, cell report, scan flush, four-state run) read the final databases, netlists and
 parasitics of the flow, from which sign-off takes its own.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Release
 
-Release 1.1 is the block with the patched partition and its hand-off views.
+The current block is the block of release 1.0 with both rounds of the partition's ECO and its hand-off
+views. It has not been released.
 
 | Step | Run | Result |
 |---|---|---|
-| `make layout` from an empty `build/`, then `make eco` | channel-signoff-16 (1.0 partition), channel-eco-1, top-route-11 (1.0 top) | ECO applied, the top's database unchanged |
-| `signoff run signoff/vtie_channel_eco.toml --record` | channel-eco-signoff-2 | SIGNOFF PASS |
-| `signoff run signoff/vtie_top_eco.toml --record` | top-eco-signoff-3 | SIGNOFF PASS |
-| own checks on the patched block | flat timing, cell report, scan flush, four-state run | all pass |
+| `make layout` from an empty `build/` (release 1.1's build), then `make eco` on this revision | channel-signoff-16 (1.0 partition), top-route-11 (1.0 top), channel-eco-2 | ECO applied, the top's database unchanged |
+| `signoff run signoff/vtie_channel_eco.toml --record` | channel-eco-signoff-3 | SIGNOFF PASS |
+| `signoff run signoff/vtie_top_eco.toml --record` | top-eco-signoff-4 | SIGNOFF PASS |
+| `make own-checks-eco` | flat timing, cell report, scan flush, four-state run | all pass |
 | `make handoff` | views of the patched block | every view written and read, check passed |
-| `signoff run ... --release` | not run for release 1.1 | |
+| `make signoff` as one command from a clean checkout | not run | |
+| `signoff run ... --release` | not run | |
 
+Release 1.1 (commit 8f421f9) was the first round alone, with channel-eco-signoff-2 and top-eco-signoff-3.
 Release 1.0 is the build of commit 7e0b3d5, released on commit 68f6d7d with SIGNOFF PASS of `--release`
 at both levels (channel-release-1, top-release-1).
 
 The open item of `signoff/pending` is `lone_align_hunting` (design review R10), a behaviour that no
-sign-off check judges, which release 1.1 leaves as it is.
+sign-off check judges, which the ECO leaves as it is.
 
 ## Layout of the repository
 
@@ -136,11 +146,15 @@ make place        # both levels through placement, each stage rerun only when it
 make layout       # both levels to GDS, with the partition's hand-off views
 make eco-top      # shift-mode hold ECO by delay cells on the routed top, which the top's final stage reads
 make handoff      # hand-off views of the block with the patched partition, and the integrator's check
-make signoff      # sign-off of both levels of 1.0 and of both ECO configurations, then the own checks
+make -j4 signoff  # sign-off of both levels of 1.0 and of both ECO configurations, then the own checks
 make model        # reference model on its own cases
 make bench        # the testbench through the sign-off command
 make check        # what every landing must pass (the test command of CI, run by .ci/run)
 ```
+
+With `-j4`, each level's sign-off starts as soon as its layout exists, so the partitions' runs overlap
+the top's layout. From an empty `build/`, expect about five and a half hours on 15 cores, most of it in
+the top's routing (an estimate from the stage times of top-route-11 and the sign-off runs above).
 
 The sign-off command checks each level alone; the top reads the partition through its Liberty views.
 Each view merges the partition's functional and shift-mode views of one corner, with every arc
@@ -171,8 +185,18 @@ patch's endpoint check on their synthesis, and ends with a line `N passed, N fai
 
 ## Functional ECO
 
-The sources of release 1.0 are frozen, and `make` still rebuilds its databases from them. Release 1.1
-changes the partition by a functional ECO on its routed database:
+The sources of release 1.0 are frozen, and `make` still rebuilds its databases from them. The partition
+is changed by a functional ECO on its routed database, in two rounds whose patches `eco/prepare.sh`
+applies in order to a copy of the frozen sources. Every patch and script in `eco/` is used by this
+build:
+
+| Patch | Round | Change |
+|---|---|---|
+| `deskew_restart.patch` | 1 | discard the two words that a lane held through a stop |
+| `config_hold.patch` | 1 | hold the configuration registers while `cfg_enable` is 0 |
+| `deskew_reset_stop.patch` | 2 | the same discard after a stop right after a reset, and hunting until each lane's first word |
+| `config_drain.patch` | 2 | enable again only once the decode holds no record of the last enabled period |
+| `bench_*.patch` | 1, 2 | partition and top bench cases for both rounds |
 
 ```
 make eco-sources  # copy of the frozen sources in build/eco with the patches of eco/ applied
@@ -185,13 +209,14 @@ make eco          # the patched partition's views and GDS, and the frozen top's 
 the two synthesized netlists on random inputs and stops when a change falls outside
 `eco/expected_changes.txt`. It then writes the edits: the changed cones copied from the new netlist, the
 new scan flops, and a hold multiplexer on each configuration register in place of the clock gate that
-resynthesis adds, so that the clock tree stays as it is. `eco/channel_eco.tcl` applies them, sweeps the
-dead logic, places and repairs only the new cells and routes incrementally; `eco/channel_repair.tcl`
-repairs the new cells again on the extracted wires; the frozen flow's extraction, shift-mode hold ECO
-and final stage follow (`eco/run_eco.py`). The top's database is not changed: `eco/top_relink.tcl` reads
-the patched partition's abstract as a library of its own and moves the four partition instances onto it,
-which places and routes nothing, so that sign-off's `frozen` check compares that database with the frozen
-top, and its GDS is merged with the patched partition's again. The configurations
-`signoff/vtie_channel_eco.toml` and `signoff/vtie_top_eco.toml` sign off the patched partition and the
-frozen top around it, each with a `[frozen]` table whose start is the 1.0 database of its level. The
-run record is `runs/channel-eco-1.rst`.
+resynthesis adds, so that the clock tree stays as it is. The multiplexers take the port `cfg_enable` and
+the condition `config_ready` at separate gates, so that the port passes as many gates as in round 1.
+`eco/channel_eco.tcl` applies the edits, sweeps the dead logic, places and repairs only the new cells and
+routes incrementally; `eco/channel_repair.tcl` repairs the new cells again on the extracted wires; the
+frozen flow's extraction, shift-mode hold ECO and final stage follow (`eco/run_eco.py`). The top's
+database is not changed: `eco/top_relink.tcl` reads the patched partition's abstract as a library of its
+own and moves the four partition instances onto it, which places and routes nothing, so that sign-off's
+`frozen` check compares that database with the frozen top, and its GDS is merged with the patched
+partition's again. The configurations `signoff/vtie_channel_eco.toml` and `signoff/vtie_top_eco.toml`
+sign off the patched partition and the frozen top around it, each with a `[frozen]` table whose start is
+the 1.0 database of its level. The run records are `runs/channel-eco-1.rst` and `runs/channel-eco-2.rst`.
