@@ -8,11 +8,12 @@ channels, with its south edge facing the PHY. It runs at 1.125 GHz and is timed 
 SRAMs have only a typical view, which every corner loads with ±10% derates, so the setup and hold
 figures of the paths at the SRAM pins are estimates at every corner.
 
-The block of release 1.1 is signed off at both levels: its partition carries a functional ECO on the
-routed partition of release 1.0 (channel-eco-signoff-2), and the top's own layout is that of release
-1.0 (top-eco-signoff-3, with the patched partition's views), and the project's own checks pass on the
-patched block. The ECO changes no port, pin, outline or clock tree of the partition, so the four
-instances keep their wiring. Release 1.0 itself was signed off as channel-signoff-14 and top-signoff-17
+The block carries two rounds of functional ECO on the routed partition of release 1.0, and the top's
+own layout is that of release 1.0. Each level gives SIGNOFF PASS on its own (channel-eco-signoff-3,
+and top-eco-signoff-4 with the patched partition's views), and the project's own checks pass on the
+patched block, but the block is not signed off as a whole until one ``make signoff`` from a clean
+checkout passes at every level, which has not been run. The ECO changes no port, pin, outline or clock
+tree of the partition, so the four instances keep their wiring. Release 1.0 itself was signed off as channel-signoff-14 and top-signoff-17
 (layout top-route-10). Figures marked *revised* come from top-route-9 and channel-signoff-10 unless
 a run is named; the signed-off build of top-route-10 has the same RTL, outline, pins and partition
 placement, and its figures are given where they were measured. Figures marked *old build* come from the
@@ -354,10 +355,10 @@ The check reads the abstract and each timing model with the block as a macro in 
 netlist, times the block's ports against that corner's SDC in both modes, and links each netlist
 with the kit's cells, reading the parasitics of the logical ones. It fails on a missing view, a pin
 that the abstract and the timing model do not share, or a cell without a view. It does not read
-the GDS. On the block of release 1.1 (``make handoff``, which reads the patched partition and the top's
-1.0 layout) every view was read and every netlist linked, and the check passed. The ports met their
-budgets except six scan outputs in ``func`` at SS, which miss setup by up to 32.8 ps and which the
-top's own sign-off passes (top-eco-signoff-3); on top-route-10 the same outputs missed by up to 33.6
+the GDS. On the patched block (``make handoff``, which reads the patched partition and the top's 1.0 layout)
+every view was read and every netlist linked, and the check passed. The ports met their budgets
+except six scan outputs in ``func`` at SS, which miss setup by up to 32.8 ps and which the top's own
+sign-off passes (top-eco-signoff-4); on top-route-10 the same outputs missed by up to 33.6
 ps, and on top-route-9 by 41.8 ps. In ``shift`` the outputs hold by 18.7 ps at FF.
 In ``func`` the scan outputs carry nothing. On top-route-8 the AXI4-Lite outputs also missed hold in
 ``shift``, by up to 11.7 ps at FF; on top-route-10 they hold by 10.1 ps at FF and 17.5 ps at TT
