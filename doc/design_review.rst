@@ -11,7 +11,9 @@ read the same way (S1 to S4), and the clock structure as built was read once mor
 statement of work and the specification alone (C1 to C5). The plan for a functional ECO of the
 partition was read against the specification, the RTL and the sign-off configurations (E1 to E5).
 E2 and E3 concern a deskew rule for case R10, which release 1.1 does not change, and the ECO of
-release 1.1 follows the flow that E1, E4 and E5 fixed. Every row below gives the failing
+release 1.1 follows the flow that E1, E4 and E5 fixed. The second round of the ECO was read against
+the specification and its two RTL patches, with cases worked in small testbenches of the partition,
+the deskew and the decode (E6 to E9). Every row below gives the failing
 case, its severity, the fix that went into the specification or the reason for none, and the
 test or run that covers it. Where the testbench found a fault in a fix, the row names the run
 that failed before the correction and passes after it.
@@ -340,3 +342,36 @@ that failed before the correction and passes after it.
      - The patch is held to that budget, and new flops are scan flops in an existing chain, listed
        under the clock tree's ``except``.
      - own cell report on the patched partition; ``frozen`` in the partition's ECO sign-off
+   * - E6
+     - Block reset with ``cfg_enable`` at 1 and lane 1 one word behind lane 0: lane 0's ALIGN reaches
+       its head 9 core cycles after the release, before lane 1's first word. The deskew, which now
+       hunts until each lane has delivered a word, discards it, so lane 1's ALIGN of that slot is
+       held without a partner and the channel realigns 32 slots later than release 1.1 did.
+     - low
+     - No change. The rule holds for block and lane resets alike, and no record is wrong. The loss
+       is stated in the specification ("Deskew").
+     - none in the project's benches (a review testbench showed it)
+   * - E7
+     - The specification kept a lane's second word after a reset as well. A lane that delivers its
+       first word within 16 core cycles and then stops for 20 loses its second and third words, as
+       after any stop.
+     - low
+     - The specification now says that the lane runs as after any other word.
+     - none in the project's benches (a review testbench showed it)
+   * - E8
+     - Two sentences described release 1.1: that a configuration change reaches the logic one cycle
+       later, and that drained records carry the offset of the last cycle in which ``cfg_enable`` was
+       1. With ``cfg_enable`` low for one cycle and the offset changed in that cycle, the enable
+       follows 7 cycles late and the drained records carry the earlier offset.
+     - low
+     - Both sentences now state the rule of the enabled period.
+     - ``channel_short_disable`` (enables 1 to 8 cycles after the fall); a one-cycle low only in a
+       review testbench
+   * - E9
+     - After a block reset a running lane's first word reaches its head at most 15 core cycles after
+       the release, by the synchronizer depths, against the stall limit of 16. A synchronizer's extra
+       cycle makes the lane count as stopped.
+     - low
+     - No change. The lane then loses its first two words and the channel aligns at the next ALIGN
+       pair. The margin is stated in the specification as derived and not simulated.
+     - none

@@ -327,9 +327,10 @@ north edge.
 
 The block reset ``rst_n`` and the configuration inputs ``cfg_enable``, ``cfg_offset``,
 ``cfg_guard`` and ``cfg_max_step`` are registered at the partition boundary before use, so a
-change reaches the logic one core cycle later. The registers of ``cfg_offset``, ``cfg_guard``
-and ``cfg_max_step`` load only in cycles in which ``cfg_enable`` is 1 at the pin. They have no
-reset, so they are unknown until the channel is first enabled.
+change normally reaches the logic one core cycle later. The registers of ``cfg_enable``,
+``cfg_offset``, ``cfg_guard`` and ``cfg_max_step`` load only in cycles in which ``cfg_enable`` is 1
+at the pin and the decode holds no record of an earlier enabled period (see "Record decode"). The
+configuration registers have no reset, so they are unknown until the channel is first enabled.
 
 Lane receiver
 ~~~~~~~~~~~~~
@@ -394,11 +395,19 @@ while the lane still discards starts the two words again.
 
 After a block or lane reset the deskew stays in HUNT, as while the lane is in reset, until each
 lane has delivered its first word, and the count of empty cycles starts at the release. A first
-word that arrives within 16 core cycles of the release is kept, and so is the next. A lane clock
-that stops within the first few edges after the release can leave a word in the port register and
-a word on the pins that the lane has not yet written. A lane that stays empty for 16 core cycles
-after the release therefore counts as stopped, and its first two words are discarded as after any
-other stop.
+word that arrives within 16 core cycles of the release is kept, and the lane then runs as after any
+other word. A lane clock that stops within the first few edges after the release can leave a word
+in the port register and a word on the pins that the lane has not yet written. A lane that stays
+empty for 16 core cycles after the release therefore counts as stopped, and its first two words are
+discarded as after any other stop.
+
+Because the rule holds for a block reset too, an ALIGN that reaches one lane's head after a block
+reset while ``cfg_enable`` is 1 and before the other lane has delivered its first word is discarded,
+and the channel aligns one ALIGN period later. By the synchronizer depths, a running lane's first
+word reaches its head at most 15 core cycles after a block reset's release, so the limit of 16 leaves
+less than one core cycle. A lane whose first word is later only by a synchronizer's extra cycle is
+treated as stopped, loses its first two words, and the channel aligns at the next ALIGN pair that
+follows. This margin was derived and not simulated.
 
 After ``cfg_enable`` rises, the channel aligns on the first ALIGN pair neither of whose words was
 discarded, otherwise one ALIGN period later. When ``cfg_enable`` rises while records of the last
@@ -487,8 +496,8 @@ candidate leaves with its confirming record.
 delayed to match the record pipeline, so it falls after the last record of an aligned period
 has left. When ``cfg_enable`` falls, the records already in the decode are still delivered, the
 last within 8 core cycles of the fall at the pin, and ``stat_aligned`` falls after it. They carry
-the offset, and were checked with the guard and ``MAX_STEP``, of the last cycle in which
-``cfg_enable`` was 1, whatever the configuration inputs do after the fall. After
+the offset, and were checked with the guard and ``MAX_STEP``, of the enabled period in which their
+slots were received, whatever the configuration inputs and ``cfg_enable`` do after the fall. After
 that, while ``cfg_enable`` is 0, the channel delivers nothing and ``stat_aligned`` is 0.
 
 The configuration registers load from the inputs only while the channel is enabled and the decode

@@ -71,6 +71,14 @@ tests:
   is not reached. ``MAX_STEP`` is checked only through ``stat_time_error``, with every step far below
   both sets' limits, so a record checked against the wrong ``MAX_STEP`` would not be seen.
 
+A review of the two RTL patches in small testbenches found no wrong record, torn offset or spliced
+pair, and four points of lesser weight, rows E6 to E9 of *Vestry-TIE design review*. The hunt until each
+lane's first word also acts after a block reset, where release 1.1 could pair an ALIGN that arrived
+before the other lane's first word, so the channel can realign one ALIGN period later there. Two
+sentences of the specification still described release 1.1 and one overstated which words are kept,
+and the limit of 16 empty cycles leaves less than one cycle after a block reset by the synchronizer
+depths. The specification now states all four, and none of them has a test in the project's benches.
+
 The mutation checks of ``signoff/vtie_channel_eco.toml`` and ``signoff/vtie_top_eco.toml`` draw the
 same survivors as release 1.1 under new numbers (``runs/mutants.rst``).
 
