@@ -111,14 +111,16 @@ runs/vtie_top_place.png: build/vtie_top/4_place.odb
 
 # Whole sign-off: the frozen design at both levels, the patched partition and the top around it, and the
 # project's own checks across the levels of the patched block. Each level's run starts as soon as its layout is
-# built, so that with make -j the partitions' runs overlap the top's layout. A run that fails leaves its status
-# and the others go on; the target fails at the end.
+# built, so that with make -j the partitions' runs overlap the top's layout. The two top runs wait for the
+# partitions' runs, because all four at once overran 48 GB and the kernel killed one; the two top runs
+# together took up to 33 GB. A run that fails leaves its status and the others go on; the target fails at
+# the end.
 SIGNOFF_LEVELS = vtie_channel vtie_top vtie_channel_eco vtie_top_eco
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-vtie_channel: gds-channel
-signoff-vtie_top: gds-top
 signoff-vtie_channel_eco: eco-handoff
-signoff-vtie_top_eco: eco-gds-top
+signoff-vtie_top: gds-top | signoff-vtie_channel signoff-vtie_channel_eco
+signoff-vtie_top_eco: eco-gds-top | signoff-vtie_channel signoff-vtie_channel_eco
 $(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	mkdir -p build/signoff
 	rm -f build/signoff/$(@:signoff-%=%).status

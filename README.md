@@ -152,9 +152,11 @@ make bench        # the testbench through the sign-off command
 make check        # what every landing must pass (the test command of CI, run by .ci/run)
 ```
 
-With `-j4`, each level's sign-off starts as soon as its layout exists, so the partitions' runs overlap
-the top's layout. From an empty `build/`, expect about five and a half hours on 15 cores, most of it in
-the top's routing (an estimate from the stage times of top-route-11 and the sign-off runs above).
+With `-j4`, the partitions' sign-off runs overlap the top's layout, and the two top runs follow
+together once the partitions' runs have ended, because all four at once overran 48 GB of memory. From
+an empty `build/`, expect about five and a half hours on 15 cores: the layout of both levels took
+4.1 hours from a clean checkout, most of it in the top's routing, and a top's sign-off run about 40
+minutes.
 
 The sign-off command checks each level alone; the top reads the partition through its Liberty views.
 Each view merges the partition's functional and shift-mode views of one corner, with every arc
