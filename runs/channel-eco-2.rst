@@ -151,4 +151,25 @@ Scan flush, four-state run             pass                 pass
 through the views, six scan outputs miss setup in functional mode at SS by up to 32.8 ps, where the
 top's own sign-off passes.
 
-Not done in this round: ``make signoff`` as one command from a clean checkout, and ``--release``.
+A clean checkout of commit 8f421f9 built release 1.0 again from an empty ``build/`` (``make layout``,
+4.1 hours). Its placement differs from the earlier rebuild's from the first mirroring step on
+(``DPL-0020 Mirrored 5445 instances`` against 5446), so the layout is a new one. The folder was moved
+to commit 3e1ff8b, with the same layout inputs, and ``make -j4 signoff`` ran there:
+
+======================  =======================================================================
+Run                     Result
+======================  =======================================================================
+vtie_channel            SIGNOFF PASS, setup +19.9 ps, hold +0.7 ps
+vtie_channel_eco        SIGNOFF PASS, setup +3.7 ps, hold +1.2 ps (the ECO on the new partition)
+vtie_top                killed by the kernel for memory (exit status 137) with four runs at once;
+                        SIGNOFF PASS when run again alone, setup +4.2 ps, hold +2.6 ps
+vtie_top_eco            SIGNOFF FAIL: ``levels`` and ``record``, every other check passed
+own checks              all pass, flat setup +4.2 ps, hold +3.5 ps, shift hold +2.4 ps
+======================  =======================================================================
+
+``levels`` failed with ``no run of its own has judged this GDS`` because the top's run started while
+the patched partition's run was emptying its folder, and ``record`` followed from it
+(``power_mw: 63.635, recorded as 81.959``, the four partitions' power left out). In ``make signoff``
+the two top runs now wait for the partitions' runs. Two top runs together used up to 33 GB. This was
+two commands on one folder and not one from a clean checkout, so it does not sign the block off.
+``--release`` was not run.

@@ -36,6 +36,16 @@ made one at a time. The block counts as signed off only when `make signoff`, run
 checkout, gives SIGNOFF PASS at every level with the own checks passing, and that run has not been
 made.
 
+A trial came close. A clean checkout of commit 8f421f9 built both levels of release 1.0 from an empty
+`build/` with `make layout` (4.1 hours, a new layout, because the flow's placement does not repeat
+exactly). The same folder then moved to commit 3e1ff8b, whose layout inputs are the same, and ran
+`make -j4 signoff`. The partition, the patched partition (setup +3.7 ps) and the own checks passed
+(flat setup +4.2 ps, hold +3.5 ps, shift hold +2.4 ps). With all four runs at once the kernel killed
+the 1.0 top's run for memory. Run again alone, it gave SIGNOFF PASS (setup +4.2 ps, hold +2.6 ps,
+clock slew 47.2 ps). The top's ECO run failed `levels`, because it started while the partition's run was
+still emptying its folder, and `record` with it, because the partitions' power was then left out. Every
+other check passed. The top runs now wait for the partitions' runs.
+
 Release 1.1 was the first round alone. Its status said "signed off", but by the rule above it was not:
 its sign-off steps were run one by one, and the 1.0 top's own sign-off was not repeated on its build.
 
