@@ -5,10 +5,10 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 target=build/eco
 
-# Patches in the order of application: release 1.1, then the second round
+# Patches in the order of application: release 1.1, then the second round, then the shift-hold stage's timing order
 patches=(
     bench_case_paths bench_config_hold bench_lane_restart config_hold deskew_restart
-    deskew_reset_stop config_drain bench_reset_stop bench_short_disable
+    deskew_reset_stop config_drain bench_reset_stop bench_short_disable flow_shift_hold
 )
 listed=$(printf '%s\n' "${patches[@]}" | sort)
 found=$(ls eco/*.patch | sed 's|eco/||; s|\.patch$||' | sort)

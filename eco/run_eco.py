@@ -4,6 +4,7 @@
 import hashlib
 import os
 import pathlib
+import shutil
 import subprocess
 import sys
 import time
@@ -16,7 +17,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 THREADS = os.environ.get("FLOW_THREADS", "6")
 
 # Everything that the patch reads, by content
-INPUTS = [START / "1_synth.v", START / "6_final.odb", BUILD / "1_synth.v",
+INPUTS = [START / "1_synth.v", START / "6_final.odb", BUILD / "1_synth.v", ROOT / "eco/run_eco.py",
           ROOT / "eco/patch_netlist.py", ROOT / "eco/expected_changes.txt", ROOT / "eco/channel_eco.tcl",
           ROOT / "eco/channel_repair.tcl", ROOT / "eco/eco_procs.tcl"]
 INPUTS += [COPY / name for name in ("flow/load.tcl", "flow/settings.tcl", "flow/extract.tcl", "flow/eco.tcl",
@@ -37,7 +38,8 @@ def digest():
 
 
 def openroad(script, log, **extra):
-    env = dict(os.environ, LEVEL="vtie_channel", BUILD_DIR=str(BUILD), PROJECT_ROOT=str(COPY),
+    env = {name: value for name, value in os.environ.items() if name != "VIEW_CORNER"}
+    env.update(LEVEL="vtie_channel", BUILD_DIR=str(BUILD), PROJECT_ROOT=str(COPY),
                ECO_DIR=str(ROOT / "eco"), FLOW_HOME=FLOW_HOME, TMPDIR="/tmp", **extra)
     print(f"eco: openroad {script.relative_to(ROOT)}, log in {log.relative_to(ROOT)}", flush=True)
     with open(log, "w") as handle:
@@ -72,9 +74,17 @@ def main():
     openroad(COPY / "flow/extract.tcl", BUILD / "logs/extract_patch.log", ECO_INPUT="5_patch.odb")
     openroad(ROOT / "eco/channel_repair.tcl", BUILD / "logs/repair.log")
 
-    # Extract, mend shift-mode hold on the scan loads, and write the final views, as the frozen flow does
-    openroad(COPY / "flow/extract.tcl", BUILD / "logs/extract.log", ECO_INPUT="5_route.odb")
-    openroad(COPY / "flow/eco.tcl", BUILD / "logs/eco.log", ECO_INPUT="5_route.odb")
+    # Extract, mend shift-mode hold on the scan loads, and write the final views, as the frozen flow does. The
+    # mend runs first at the slow and fast corners together, then once at FF and once at TT alone: sign-off times
+    # each corner in a session of its own, and the port budgets' reference register is chosen per session.
+    # flow/eco.tcl reads logs/eco.log for the router's messages, so each pass writes there and is kept after.
+    database = "5_route.odb"
+    for tag, corner in (("both", None), ("fast", "fast"), ("typical", "typical")):
+        corner_env = {"VIEW_CORNER": corner} if corner else {}
+        openroad(COPY / "flow/extract.tcl", BUILD / f"logs/extract_{tag}.log", ECO_INPUT=database)
+        openroad(COPY / "flow/eco.tcl", BUILD / "logs/eco.log", ECO_INPUT=database, **corner_env)
+        shutil.copyfile(BUILD / "logs/eco.log", BUILD / f"logs/eco_{tag}.log")
+        database = "5_eco.odb"
     (BUILD / "hold_swaps.txt").write_text("")
     openroad(COPY / "flow/final.tcl", BUILD / "logs/final.log", ROUTED_DB="5_eco.odb")
 
