@@ -86,6 +86,9 @@ not meaningful and is listed only for completeness. Area is the placed standard-
    channel-eco-2, vtie_channel, "second ECO round on the routed 1.0 partition, repair on extracted wires", +5.3 (final stage), 0, +9.1, n/a, 0, 2831, `channel-eco-2.rst`_
    channel-eco-signoff-3, vtie_channel, "sign-off of the second round with --record (SIGNOFF PASS)", +2.4, 0, +1.4 (shift), 0, 0, 2807, `channel-eco-2.rst`_
    top-eco-signoff-4, vtie_top, "sign-off of the top around the second round, with --record (SIGNOFF PASS)", +4.5, 0, +1.7 (shift), 0, 0, 31904, `channel-eco-2.rst`_
+   clean-signoff-1, both, "make -j4 signoff from a clean checkout of 2b147e6: vtie_channel and vtie_top PASS, vtie_channel_eco FAIL (shift hold), vtie_top_eco FAIL (levels)", +2.0 (top), 0, -0.5 (shift, patched partition), 0, 0, n/a, `clean-signoff-1.rst`_
+   channel-eco-3, vtie_channel, "the ECO with the shift-hold order fix, on copies of clean-signoff-1's partition", n/a, n/a, +1.9 (shift), n/a, 0, 2807, `clean-signoff-1.rst`_
+   channel-eco-signoff-4, vtie_channel, "sign-off of channel-eco-3, not recorded (SIGNOFF PASS)", +4.4, 0, +1.9 (shift), 0, 0, 2807, `clean-signoff-1.rst`_
 
 Overflow and DRC counts come from global and detailed routing. Records without a table row:
 `top-cells-power.rst`_ (cells by kind and stage, power by group, clock gating), `gray-buses.rst`_
@@ -137,3 +140,4 @@ the gating of commit ec40c30 for a placement run's timing (its record says why).
 .. _mutants.rst: mutants.rst
 .. _channel-eco-1.rst: channel-eco-1.rst
 .. _channel-eco-2.rst: channel-eco-2.rst
+.. _clean-signoff-1.rst: clean-signoff-1.rst

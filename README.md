@@ -33,18 +33,27 @@ moved and no net rerouted in the top's own database). The project's own checks p
 block: flat timing across both levels (setup +4.5 ps, hold +9.7 ps, shift hold +1.7 ps, `scan_clk` skew
 81.8 ps at SS), the Gray buses, the cell report, the scan flush and the four-state run. These runs were
 made one at a time. The block counts as signed off only when `make signoff`, run once from a clean
-checkout, gives SIGNOFF PASS at every level with the own checks passing, and that run has not been
-made.
+checkout, gives SIGNOFF PASS at every level with the own checks passing, and no such run has passed
+yet.
 
-A trial came close. A clean checkout of commit 8f421f9 built both levels of release 1.0 from an empty
-`build/` with `make layout` (4.1 hours, a new layout, because the flow's placement does not repeat
-exactly). The same folder then moved to commit 3e1ff8b, whose layout inputs are the same, and ran
-`make -j4 signoff`. The partition, the patched partition (setup +3.7 ps) and the own checks passed
-(flat setup +4.2 ps, hold +3.5 ps, shift hold +2.4 ps). With all four runs at once the kernel killed
-the 1.0 top's run for memory. Run again alone, it gave SIGNOFF PASS (setup +4.2 ps, hold +2.6 ps,
-clock slew 47.2 ps). The top's ECO run failed `levels`, because it started while the partition's run was
-still emptying its folder, and `record` with it, because the partitions' power was then left out. Every
-other check passed. The top runs now wait for the partitions' runs.
+The one-command run was made once (clean-signoff-1): a clean checkout of commit 2b147e6 ran `make -j4
+signoff` from an empty `build/`. The partition (SIGNOFF PASS, setup +19.1 ps, hold +0.3 ps) and the top of
+release 1.0 (SIGNOFF PASS, setup +2.0 ps, hold +1.8 ps, clock slew 44.7 ps) passed. The patched partition
+failed on one path, shift-mode hold from `scan_in[1]` at FF by 0.5 ps, and the top's ECO run failed
+`levels` because of it, with every other check passed. The shift-mode hold ECO that the partition's ECO
+runs had read the constraints before the parasitics and the clock gates' test enables, so it measured
+the input budgets against another reference register than sign-off does and saw 13.8 ps to spare. From
+commit 28770bf it reads them in sign-off's order (`eco/flow_shift_hold.patch`) and runs again at FF and at
+TT alone. On this build's partition it then put one delay cell in, and the patched partition gave SIGNOFF
+PASS (channel-eco-signoff-4: setup +4.4 ps, hold +1.9 ps). The top has not been signed off around that
+partition, and `make signoff` has not run again from a clean checkout. The 1.0 partition's own
+shift-hold repair reads the constraints first as well, so its +0.3 ps on the same path is a margin that no
+stage of the flow saw, and a rebuild can miss it; the 1.0 flow is left as it is, because the ECO starts
+from what it builds. `runs/clean-signoff-1.rst` has the run, the trace and the fix.
+
+An earlier trial (commit 8f421f9 for the layout, then 3e1ff8b for `make -j4 signoff` in the same folder)
+passed every level but the top's ECO run, whose `levels` check started while the partition's run was still
+emptying its folder; the top runs have waited for the partitions' runs since (`runs/channel-eco-2.rst`).
 
 Release 1.1 was the first round alone. Its status said "signed off", but by the rule above it was not:
 its sign-off steps were run one by one, and the 1.0 top's own sign-off was not repeated on its build.
@@ -52,8 +61,9 @@ its sign-off steps were run one by one, and the 1.0 top's own sign-off was not r
 The kit's SRAMs have only a typical view, which every corner loads with ±10% derates, so at every corner
 the setup and hold figures of the paths at the SRAM pins are estimates. The top's setup closes only after
 the final stage of release 1.0, which moves whole clock leaves by threshold-voltage swaps and then swaps
-logic cells and scan flops on the merge loop, whose cells are SLVT already. The rebuilt top holds by
-4.5 ps, so a rebuild that places it worse can miss again (`runs/top-route-10.rst`). The patched
+logic cells and scan flops on the merge loop, whose cells are SLVT already. The rebuilt tops hold by
+4.5 ps (top-eco-signoff-4), 4.2 ps (the trial) and 2.0 ps (clean-signoff-1), so a rebuild that places it
+worse can miss again (`runs/top-route-10.rst`). The patched
 partition's worst setup path is `cfg_max_step[23]` into its register, at +2.4 ps, where the hold
 multiplexer sits behind the port's 600 ps input budget.
 `make handoff` builds every view of the block with the patched partition and checks it as an integrator
@@ -114,7 +124,7 @@ views. It has not been released.
 | `signoff run signoff/vtie_top_eco.toml --record` | top-eco-signoff-4 | SIGNOFF PASS |
 | `make own-checks-eco` | flat timing, cell report, scan flush, four-state run | all pass |
 | `make handoff` | views of the patched block | every view written and read, check passed |
-| `make signoff` as one command from a clean checkout | not run | |
+| `make signoff` as one command from a clean checkout | clean-signoff-1 (commit 2b147e6) | SIGNOFF FAIL: the patched partition misses shift hold by 0.5 ps, fixed in 28770bf but not run again from a clean checkout |
 | `signoff run ... --release` | not run | |
 
 Release 1.1 (commit 8f421f9) was the first round alone, with channel-eco-signoff-2 and top-eco-signoff-3.
@@ -164,9 +174,9 @@ make check        # what every landing must pass (the test command of CI, run by
 
 With `-j4`, the partitions' sign-off runs overlap the top's layout, and the two top runs follow
 together once the partitions' runs have ended, because all four at once overran 48 GB of memory. From
-an empty `build/`, expect about five and a half hours on 15 cores: the layout of both levels took
-4.1 hours from a clean checkout, most of it in the top's routing, and a top's sign-off run about 40
-minutes.
+an empty `build/`, expect about six hours on 15 cores: clean-signoff-1 took 5.7 hours, of which the
+layout of both levels 4.5 hours (most of it the top's routing), the two top runs together 57 minutes and
+the own checks 15 minutes.
 
 The sign-off command checks each level alone; the top reads the partition through its Liberty views.
 Each view merges the partition's functional and shift-mode views of one corner, with every arc
@@ -209,6 +219,7 @@ build:
 | `deskew_reset_stop.patch` | 2 | the same discard after a stop right after a reset, and hunting until each lane's first word |
 | `config_drain.patch` | 2 | enable again only once the decode holds no record of the last enabled period |
 | `bench_*.patch` | 1, 2 | partition and top bench cases for both rounds |
+| `flow_shift_hold.patch` | 2 | the copy's shift-mode hold ECO reads the parasitics and the clock gates' test enables before the constraints, as sign-off's timer does, so that the port budgets take sign-off's reference register |
 
 ```
 make eco-sources  # copy of the frozen sources in build/eco with the patches of eco/ applied
@@ -225,7 +236,9 @@ resynthesis adds, so that the clock tree stays as it is. The multiplexers take t
 the condition `config_ready` at separate gates, so that the port passes as many gates as in round 1.
 `eco/channel_eco.tcl` applies the edits, sweeps the dead logic, places and repairs only the new cells and
 routes incrementally; `eco/channel_repair.tcl` repairs the new cells again on the extracted wires; the
-frozen flow's extraction, shift-mode hold ECO and final stage follow (`eco/run_eco.py`). The top's
+frozen flow's extraction, shift-mode hold ECO and final stage follow (`eco/run_eco.py`). The hold ECO runs
+three times, at the slow and fast corners together and then at FF and at TT alone, since sign-off times
+each corner in a session of its own and chooses the port budgets' reference register in each. The top's
 database is not changed: `eco/top_relink.tcl` reads the patched partition's abstract as a library of its
 own and moves the four partition instances onto it, which places and routes nothing, so that sign-off's
 `frozen` check compares that database with the frozen top, and its GDS is merged with the patched
